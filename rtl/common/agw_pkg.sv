@@ -1,7 +1,7 @@
 package agw_pkg;
 
   // sizing
-  localparam int WAYS = 4;
+  localparam int WAYS = 6;
   localparam int WAY_BITS = 3;
   localparam int BANKS = 4;
   localparam int BUCKET_BITS = 9;
@@ -11,9 +11,9 @@ package agw_pkg;
   localparam int SIGNATURE_BITS = 13;
 
   // scan chains per level, fixed after the first synthesis
-  localparam int SLICE_CHAINS = 24;
-  localparam int REQ_CHAINS = 24;
-  localparam int TOP_CHAINS = 16;
+  localparam int SLICE_CHAINS = 16;
+  localparam int REQ_CHAINS = 60;
+  localparam int TOP_CHAINS = 20;
   localparam int SCAN_CHAINS = TOP_CHAINS + REQ_CHAINS + BANKS * SLICE_CHAINS;
 
   // entry data, bits of the codeword that are not check bits

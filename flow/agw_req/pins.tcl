@@ -1,0 +1,25 @@
+source flow/open.tcl
+
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set middle [expr {$die_height / 2}]
+
+proc ports {patterns} {
+  lmap port [get_ports $patterns] {get_name $port}
+}
+
+# clock at the east end of the south edge, nearest the top's trunk
+place_pin -pin_name clk -layer M5 -location [list [expr {$die_width - 3.0}] 0] -force_to_die_boundary
+
+# trap above reply on the west edge, flood on the east edge
+set_io_pin_constraint -pin_names [ports {trap_*}] -region left:$middle-$die_height
+set_io_pin_constraint -pin_names [ports {reply_*}] -region left:0-$middle
+set_io_pin_constraint -pin_names [ports {flood_*}] -region right:*
+
+# hub ports, reset and scan on the south edge, toward the hub
+set_io_pin_constraint -pin_names [ports {lkp_* cfg_* rsp_* rst_n scan_*}] -region bottom:*
+
+place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 3
+
+source flow/save.tcl

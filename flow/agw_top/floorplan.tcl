@@ -1,0 +1,106 @@
+source flow/open.tcl
+
+proc insts_of {block master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+set slices [insts_of $block agw_slice]
+set req [insts_of $block agw_req]
+set queue [insts_of $block fakeram7_64x256]
+if {[llength $slices] != 4 || [llength $req] != 1 || [llength $queue] != 1} {
+  error "top: [llength $slices] slices, [llength $req] request partitions and [llength $queue] learn queues"
+}
+set req_master [$req getMaster]
+set req_height [expr {[$req_master getHeight] / double($dbu)}]
+source flow/outline.tcl
+set queue_master [$queue getMaster]
+set queue_width [expr {[$queue_master getWidth] / double($dbu)}]
+set queue_height [expr {[$queue_master getHeight] / double($dbu)}]
+
+# die: the L of five squares of side W/4, with the traffic manager's buffer in the notch
+set margin 1.08
+set notch_x $upright_width
+set notch_y $bar_height
+set die [list 0 0 $top_width 0 $top_width $notch_y $notch_x $notch_y $notch_x $top_height 0 $top_height]
+set core [list $margin $margin [expr {$top_width - $margin}] $margin \
+  [expr {$top_width - $margin}] [expr {$notch_y - $margin}] [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] \
+  [expr {$notch_x - $margin}] [expr {$top_height - $margin}] $margin [expr {$top_height - $margin}]]
+puts "top: W [format %.2f $top_width] um, H [format %.2f $top_height] um, slices [format %.2f $slice_width] x [format %.2f $slice_height] um"
+initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# slices along the bar, left to right; a pitch on the M5 and M7 track grid keeps every channel within 12 um
+set track_grid 0.192
+set pitch [expr {floor(($slice_width + $channel) / $track_grid) * $track_grid}]
+set slice_x {}
+foreach inst $slices index {0 1 2 3} {
+  set x [expr {$strip + $index * $pitch}]
+  lappend slice_x $x
+  place_macro -macro_name [$inst getName] -location [list $x $strip] -orientation R0
+}
+
+# request partition across the upright square, against its top
+set req_x $strip
+set req_y [expr {$top_height - $strip - $req_height}]
+place_macro -macro_name [$req getName] -location [list $req_x $req_y] -orientation R0
+
+# learn queue in the hub, at the inner corner of the L
+set queue_x [expr {$notch_x - $strip - $queue_width - 4.0}]
+set queue_y [expr {$notch_y + 2.0}]
+place_macro -macro_name [$queue getName] -location [list $queue_x $queue_y] -orientation R0
+
+foreach inst [concat $slices $req $queue] {
+  $inst setPlacementStatus FIRM
+}
+cut_rows -halo_width_x 1 -halo_width_y 1
+
+# bus stations in the channels, each on the way from the hub to its slice and near the top of the channel,
+# where the slices' pins are: stations 0 and 1 share the channel between slices 0 and 1; the learn port
+# registers go to the bottom end of that channel
+proc fence {block name box members} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "top: [llength $members] cells in $name"
+}
+
+# cells by the hierarchy of the RTL, matched on their names without escapes
+proc members {block pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc to_dbu {dbu values} {
+  lmap value $values {expr {round($value * $dbu)}}
+}
+
+set slice_top [expr {$strip + $slice_height}]
+set station_height 60.0
+foreach station {0 1 2 3} gap {0 0 1 2} level {0 1 0 0} {
+  set left [expr {[lindex $slice_x $gap] + $slice_width}]
+  set right [lindex $slice_x [expr {$gap + 1}]]
+  set top [expr {$slice_top - $level * $station_height}]
+  set box [to_dbu $dbu [list $left [expr {$top - $station_height}] $right $top]]
+  fence $block station$station $box [members $block "^g_station\\\[$station\\\]\\."]
+}
+
+set left [expr {[lindex $slice_x 0] + $slice_width}]
+set right [lindex $slice_x 1]
+set box [to_dbu $dbu [list $left $strip $right [expr {$strip + 60.0}]]]
+fence $block learn_port $box [members $block {^u_learn_port\.}]
+
+source flow/save.tcl

@@ -1,0 +1,42 @@
+source flow/open.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# the top's own rows: rails on M1 and M2, carried up by M5 straps between the partitions; the M9 straps
+# are the supply pins, where the bumps land
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the mesh over everything, M6 to M9
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+# vias spaced apart from each other, as the deck's V6 and V8 spacing rules ask
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# each partition is joined from the layer above its supply pins: the slices' M5 from M6, the request
+# partition's M6 from M7
+define_pdn_grid -name slices -macro -cells agw_slice -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M5 M6}
+define_pdn_grid -name req -macro -cells agw_req -voltage_domains CORE
+add_pdn_connect -grid req -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name sram -macro -cells fakeram7_64x256 -halo 1.0 -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+source flow/save.tcl

@@ -1,0 +1,2 @@
+write_db $level_dir/$stage.odb
+write_def $level_dir/$stage.def
