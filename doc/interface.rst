@@ -3,7 +3,7 @@ Otorohanga-AGW interface
 
 Otorohanga-AGW answers trapped ARP requests and IPv6 Neighbor Solicitations
 for the anycast gateway of an EVPN leaf. It keeps a host-route table of
-8,192 entries, sends an ARP reply or a Neighbor Advertisement for a request
+12,288 entries, sends an ARP reply or a Neighbor Advertisement for a request
 whose target is in the table, floods a request that misses to the traffic
 manager, and answers the missed request later, once its target is learned.
 Routes are installed from a learn port and from configuration packets on
@@ -336,7 +336,13 @@ The operations:
   event of the packets ahead of it on the trap stream.
 * Raw write writes the 256-bit codeword unchanged into the given way of the
   given bank and bucket, so that single and double errors can be tested. It
-  frees no PRQ slot.
+  frees no PRQ slot. A way number of ``WAYS`` or more writes nothing and
+  leaves status bit 0 clear.
+
+The ECC status bits of a write, delete or raw write describe the bucket as it
+was read, before the update. Should raw writes leave one key in two ways of a
+bucket, the lowest of those ways is the one that lookups, reads, writes and
+deletes use.
 
 A matching entry is replaced by any write, whether the old or the new entry is
 static. Static only protects an entry from replacement by another key.
@@ -405,7 +411,7 @@ most significant byte first. Of the result ``c``:
    * - 31:19
      - PRQ key signature
 
-A bank holds 512 buckets of ``WAYS`` entries (four in this design, 8,192
+A bank holds 512 buckets of ``WAYS`` entries (six in this design, 12,288
 entries in all).
 
 Counters
@@ -519,8 +525,8 @@ Backpressure
 
 ``reply_tready`` and ``flood_tready`` may be held low for any time. Requests
 then wait inside the design, holding their tags, and ``trap_tready`` falls
-when all 64 tags are in use. ``learn_ready`` falls when the learn queue is
-nearly full. Backpressure never drops a request, a reply or a learn record.
+when all 64 tags are in use. ``learn_ready`` falls when 62 of the 64
+entries of the learn queue are in use. Backpressure never drops a request, a reply or a learn record.
 Only the deferred reply queue drops, as described above.
 
 Reset
@@ -632,10 +638,13 @@ to the hub.
      - as the slice's ``res_*``
 
 ``u_req`` sends at most one operation, on ``lkp_*`` or ``cfg_*``, in any two
-consecutive cycles, and stops sending in the cycle after it has registered
-``lkp_hold`` high. The hub therefore has room for the two operations that
-can be on their way when it raises ``lkp_hold``. Results arrive in grant
-order, at most one per cycle, and every operation gets exactly one result.
+consecutive cycles. When ``lkp_hold`` is high at its pin in cycle ``c``, no
+new operation appears on ``lkp_valid`` or ``cfg_valid`` from cycle ``c + 2``
+for as long as ``lkp_hold`` stays high. The hub therefore has room for the two
+operations that can be on their way when it raises ``lkp_hold``. Results
+arrive in grant order, at most one per cycle. Every operation and every learn
+record gets exactly one result, whether it hit, missed or was dropped; the
+result of a learn record has tag 0.
 ``rsp_early_valid`` is high with a tag exactly two cycles before the
 ``rsp_valid`` of every lookup or read result.
 
@@ -676,7 +685,7 @@ Bank slice
    * - ``res_way``
      - out
      - 3
-     - way found or written
+     - way found or written, 0 when ``res_hit`` is low
    * - ``res_data``
      - out
      - 247

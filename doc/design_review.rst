@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reviewers who had only
+the requirements and the plan and worked concrete cases through it. A second
+review of the plan added the cases S1 to S3. Each finding below was fixed in
+the plan or the specification as stated, and the last column names the
+testbench run (``+test=NAME``), model or report that shows it handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A hit reached ``u_req`` at edge 15 but the single-port header buffer could take the tag only at 16, so the last beat left at 18 or 19, reads collided with writes at full rate, and the NA checksum did not fit after the read.
+     - serious
+     - The hub announces each result's tag two cycles early, the header is written in one cycle so that reads and writes alternate, and the checksum's partial sum is formed at parse time.
+     - ``latency``, ``workload``
+   * - R2
+     - With every request missing at one per two cycles and a learn every four, the PRQ needed six accesses in four cycles on single-port macros, with no backpressure from the slices.
+     - serious
+     - Valid bits and a 13-bit key signature are kept in flops, a miss writes blind, a free clears a flop, and updates are capped at one per frame over all banks, which leaves at most three accesses in four cycles.
+     - ``workload`` with all misses, ``prq``
+   * - R3
+     - Holding updates when the deferred queue was full lost the deferred replies of updates already in flight, and under full-rate hits it stopped every update.
+     - serious
+     - There is no update hold. A deferred reply that finds the queue full is dropped and counted, since its request was flooded already.
+     - ``workload``, ``prq``
+   * - R4
+     - A configuration write took its update slot after a lookup that was granted later, and the lookup returned an entry that the write then evicted.
+     - serious
+     - Every operation is granted in its own slot, so grant order is execution order.
+     - ``ordering`` (full bucket, evicting write, lookup right behind)
+   * - R5
+     - Runs of configuration writes arrive faster than one update per frame, and lookups behind them had to wait in the hub with no way to stop ``u_req``.
+     - serious
+     - ``lkp_hold`` from the hub stops ``u_req``, with room for the two operations that can be on their way.
+     - ``ordering`` (back-to-back writes and lookups to one bank)
+   * - R6
+     - A reset in mid-traffic cleared ``trap_tready`` one edge after the logic behind it, so a beat was taken in reset, and the half packet misaligned every later request. The learn port had the same fault.
+     - serious
+     - The ready registers take the reset one stage early, requests are framed by ``tlast``, and a packet that is not two beats is dropped and counted.
+     - ``reset``
+   * - R7
+     - A register group behind a clock gate enabled by a valid bit got no edge during reset, so random start states leaked out as phantom commands.
+     - serious
+     - ``agw_clock_gate`` is open while reset is asserted.
+     - gate-level runs from random starts (sign-off), four-state reset run
+   * - R8
+     - The clock insertion split did not fit: the branch to ``u_req`` was 700 to 770 um and a slice rooted at its north edge needed about 300 ps.
+     - serious
+     - ``u_req``'s clock pin at the east end of its south edge, slice clock pins at their middle, LVT tree buffers, and 300 ps to the taps with 350 ps inside a partition.
+     - tap report and the insertion and skew script (not yet run)
+   * - R9
+     - The SRAM inputs need 50 ps of hold at every corner, and five hold buffers per input on 10,566 inputs would use the whole hold-buffer share.
+     - serious
+     - SRAM clock pins are taken one buffer ahead of the register tree, about 30 ps early.
+     - hold-buffer share script and fast-corner hold (not yet run)
+   * - R10
+     - The 64-bit sideband had no storage between a request and its reply, flood or PRQ descriptor.
+     - minor
+     - A 64-entry sideband file in ``u_req``, indexed by tag.
+     - every run checks ``tuser``
+   * - R11
+     - A miss and a learn of its key could reach the PRQ in the wrong order inside ``u_req``, so the notification read the slot before the miss had written it.
+     - minor
+     - Valid and signature are set on arrival, and a notification is matched against a pending descriptor write.
+     - ``prq`` (miss and learn in adjacent slots)
+   * - R12
+     - A later miss to a PRQ slot could pass an earlier install notification at the hub and evict the requester that the notification would have answered.
+     - minor
+     - Results reach ``rsp_*`` in grant order with no queue, from frames that run in phase in every slice.
+     - ``prq`` (two keys on one slot)
+   * - R13
+     - The stock SRAM model ORs writes, so the project's own four-state and shift simulations read X after the clearing sweep.
+     - minor
+     - The project has its own model of both SRAMs.
+     - every run
+   * - R14
+     - With ``scan_en`` held in both modes its transitions were timed nowhere.
+     - minor
+     - ``scan_en`` is free in ``shift``, and ``clk`` and ``scan_en`` are exempt from the port-register rule.
+     - sign-off timing in ``shift``
+   * - R15
+     - 258 learn pins do not fit on the 12 um stretch under a channel.
+     - minor
+     - The learn pins spread under slices 0 and 1, about 33 um at every second M7 track.
+     - floorplan check script
+   * - R16
+     - Equal total wire length leaves about 15 ps between branches whose lengths differ by layer.
+     - minor
+     - Branches are matched per layer and per repeater segment.
+     - tap report at each corner (not yet run)
+   * - S1
+     - With ``reply_tready`` and ``flood_tready`` registered at the pin, the output register cannot tell in time whether its beat was taken, so it either loses or repeats a beat whenever ready changes. Tests with ready always high pass.
+     - serious
+     - Both ready inputs enable the output registers directly, as a stated exception to the port-register rule, within the 433 ps and 516 ps left at the top.
+     - ``backpressure``
+   * - S2
+     - A notification for K1 starts its PRQ slot read, a miss for K2 on the same slot arrives a cycle later, and the late valid clear for K1 then frees K2's slot, so K2 never gets a deferred reply and no counter shows it.
+     - serious
+     - Each notification's slot read carries a cancel bit that a later miss to the slot sets. It suppresses the valid clear but still lets K1's deferred reply go.
+     - ``prq``, messages model
+   * - S3
+     - Replacement picks the oldest entry, but nothing said who sets age or which value is older, so the control plane, the slice and the model could disagree and evict the newest route.
+     - minor
+     - Age is stored as given by the learn record or configuration write and never changed by the design, the larger value is older, and the lowest way wins a tie.
+     - ``ordering`` (replacement by age)

@@ -1,0 +1,401 @@
+Otorohanga-AGW plan
+===================
+
+Otorohanga-AGW is the anycast gateway ARP and ND proxy of the EVPN leaf. It
+holds a host-route table of 8,192 entries in four bank slices, answers a
+trapped ARP request or Neighbor Solicitation whose target is in the table,
+floods one that misses to the traffic manager, and answers it later from the
+pending-resolve queue (PRQ) once the route is learned. One instance serves
+all four ingress pipelines of the leaf. It is built in ASAP7 at 1.2 GHz.
+What is seen at the ports is specified in the interface document; this
+document is the implementation plan: partitions, pipeline, floorplan,
+clocking, power and budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Units
+     - SRAMs
+     - Planned cells
+   * - ``agw_req``
+     - ``u_req``
+     - trap ingress, parser, key hash, tag allocator, header buffer, sideband file, PRQ, reply builder, flood builder, egress, counters
+     - 4 fakeram7_64x256 (header buffer), 3 fakeram_256x128 (PRQ)
+     - 50,000
+   * - ``agw_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - slot controller, bucket array, merge and forward, ECC decoder, way compare, update engine, ECC encoder, result port
+     - 4 x ``WAYS`` fakeram_256x128
+     - 55,000 each
+   * - ``agw_top``
+     - the die
+     - hub (update arbiter, lookup dispatch, crossbar, configuration decoder, response merge), learn queue, bus stations, learn port registers, reset cluster
+     - 1 fakeram7_64x256 (learn queue)
+     - 30,000 own
+
+The slice is hardened once and placed four times from one abstract. ``WAYS``
+(2 to 6, planned 4) sets the size: 8,192 entries at 4 ways and 4,096 at 2.
+At four ways the design holds 72 SRAMs and about 300,000 cells. ``WAYS`` is
+set after the first synthesis to the value whose total cell count lies
+nearest 300,000, and the cell counts of that synthesis are recorded in
+runs/.
+
+SRAMs are instantiated only through ``agw_sram_256x128`` and
+``agw_sram_64x256``, and clock gates only through ``agw_clock_gate``, which
+wraps ICGx1_ASAP7_75t_R with its test enable on ``scan_en`` and is held open
+while reset is asserted. The stock model of fakeram_256x128 ORs each write
+into the old word and fakeram7_64x256 ships with no model, so the project
+has its own model of both, with read-before-write and the output held while
+the macro is not selected.
+
+Clock, reset and modes
+----------------------
+
+There is one clock, ``clk``, with its pin at the middle of the bottom edge.
+No other clock exists, so the design has no clock-domain crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Case analysis
+   * - ``func``
+     - 0.833 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - 10.0 ns
+     - none, so that ``scan_en`` itself is timed into the scan muxes and clock gates
+
+Both modes use 25 ps of setup and 10 ps of hold uncertainty and 5% OCV on
+cells and nets. The SRAM views are typical only and get 10%. Setup is timed
+at SS (0.63 V, 100 C) with maximum RC, hold at SS and at FF (0.77 V, 0 C)
+with minimum RC, and power at TT.
+
+``rst_n`` is active low and synchronous. The top registers it once in its
+reset cluster and feeds that register to the ``rst_n`` port of every
+partition, where it is registered once more. The top's own logic uses a
+second register of its own, so the logic of every level leaves reset on the
+same cycle. Every register has a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. The ready registers of the trap stream and the
+learn port take the first stage of the reset, one cycle ahead of the logic
+behind them, so that no transfer is accepted on the edge at which that logic
+enters reset. After reset every slice writes all its buckets invalid in 256
+cycles, and both ready signals stay low until that sweep is over.
+
+Operation
+---------
+
+A request enters as two 512-bit beats with a 64-bit sideband. The request
+partition registers both beats, writes them together to the header buffer at
+a free tag (64 tags), writes the sideband to a 64-entry file, parses the
+target, hashes the key and sends a lookup to the hub. The hub places it in
+the next lookup slot of its bank and sends it down that slice's bus. The
+slice reads the bucket, corrects it, compares the key in every way and
+returns hit, way and entry. The request partition reads the header back and
+sends the reply or the flood.
+
+Every slice runs the same four-cycle frame with two lookup slots, one
+update-read slot and one update-write slot, so each slice sustains a lookup
+every two cycles and an update every four even when all traffic goes to one
+bank. The hub grants at most one update per frame over all banks, and grants
+every operation in its own slot, so grant order is execution order. Because
+lookups take the even cycles and updates the update-read cycle, at most one
+slot is granted per cycle over all slices, and the four slices' results can
+be merged into one response bus with no queue.
+
+Counter reads are answered inside the request partition, since every event
+that a counter counts is seen there: the slices report ECC events and update
+outcomes in their results, which reach ``u_req`` in grant order. The hub
+therefore carries only writes, deletes and raw writes on ``cfg_*``.
+
+Slice pipeline
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 7
+     - command input; its frame value is its slot
+   * - 8
+     - SRAM address taken
+   * - 9
+     - merged bucket: group select, then each way with a pending codeword of the same bucket replaced by it
+   * - 10
+     - corrected bucket, SEC-DED per way
+   * - 11
+     - way compare with late correction; an update's way is chosen and its codeword enters the pending table
+   * - 12
+     - output
+
+An update read in cycle ``c`` has its way at edge 11 and is written in the
+frame-3 slot of cycle ``c + 6``. A lookup in the slot right after it (cycle
+``c + 1``) merged before the way was known and is corrected at its compare
+stage, by key and by way. Every later operation sees the pending codeword at
+its merge stage until the write. With one update per frame, at most one
+codeword is pending in a slice at a time.
+
+Latency
+~~~~~~~
+
+Edges count from the register that takes the first request beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0, 1
+     - request beats in ``u_req``
+   * - 2
+     - parse result, header and sideband written, partial checksum
+   * - 3
+     - key hash and lookup command at the ``u_req`` output
+   * - 4
+     - hub input, slot chosen (up to one more cycle of slot wait)
+   * - 5, 6
+     - crossbar output and bus station
+   * - 7 to 12
+     - slice
+   * - 13, 14
+     - bus station and hub response merge; the hub announces the tag at 12
+   * - 14
+     - header buffer address taken, from the announced tag
+   * - 15
+     - ``u_req`` input, header read data
+   * - 16, 17
+     - reply beats at the ``u_req`` output, MAC and checksum folded in at 16
+
+The last reply beat is in its output register at edge 17, or 18 with the
+slot wait, against the limit of 20. The header buffer is written and read in
+alternate cycles, and a write may wait one cycle in the beat registers. Every
+slice is the same number of cycles from the hub in each direction, with its
+stations placed by distance.
+
+Floorplan
+---------
+
+The outline is an L inside a 2:1 bounding box of width W and height H. The
+upper-right notch, 0.75 W by 0.5 H, holds the traffic manager's buffer, so
+the L is five squares of side W/4. The four squares of the bottom bar hold
+``u_slice0`` to ``u_slice3`` from left to right with 12 um channels between
+them. The upright square holds ``u_req`` against its top, spanning its width,
+so that the trap and reply pins face its west edge and the flood pins its
+east edge. The hub and the learn queue lie below ``u_req`` at the inner
+corner.
+
+Sizes
+~~~~~
+
+A fakeram_256x128 is 16.72 by 84.0 um (1,404 um2) and a fakeram7_64x256
+33.25 by 46.8 um (1,556 um2). ASAP7 logic cells average about 0.146 um2 in
+a design of this kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SRAM area
+     - Cell area
+     - Utilization
+     - Area
+   * - slice
+     - 16 x 1,404 = 22,470 um2
+     - 55,000 x 0.146 = 8,030 um2
+     - 62%
+     - 49,200 um2, 222 by 222 um
+   * - request partition
+     - 4 x 1,556 + 3 x 1,404 = 10,440 um2
+     - 50,000 x 0.146 = 7,300 um2
+     - 64%
+     - 27,700 um2
+
+Four slices and three 12 um channels give a bar of about 924 um, and with a
+strip for the top's cells along the die edge W is near 950 um and H near
+475 um. The upright square, W/4 wide, then holds ``u_req`` (about 237 by 117
+um) and leaves the lower half for the hub. The exact outline is derived from
+the placed partitions at RTL freeze.
+
+Slice
+~~~~~
+
+Each slice places its way columns side by side. In a column the low-half and
+high-half macros face a shared channel, one of them mirrored so that both
+pin edges face it, with group 0 in the upper band and group 1 in the lower.
+The column's merge, ECC and compare logic sits in that channel. The slot
+controller and result port sit at the north edge, where every slice pin is.
+All four slices share one abstract, unmirrored.
+
+Request partition
+~~~~~~~~~~~~~~~~~
+
+The header buffer sits between ingress and egress near the west edge, and
+the PRQ near the south edge, facing the hub. Trap and reply pins are on the
+west edge, flood pins on the east edge, and the hub's ports on the south edge.
+
+Top
+~~~
+
+The top routes over the partitions on M6 and M7 and places its own cells only
+in the hub, in the channels and in a strip along the die edge. The bus
+stations sit in the channels between slices. The learn pins take about 33 um
+of the bottom edge at every second M7 track, spread under slices 0 and 1
+about the channel between them, and the learn port registers sit at the
+bottom end of that channel.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply pins
+   * - slice
+     - M1 to M5
+     - M5 straps
+   * - request partition
+     - M1 to M6
+     - M6 straps
+   * - top
+     - M1 to M7
+     - grid on M6 to M9, joining each partition from the layer above its pins
+
+Clock tree
+----------
+
+The top's clock is an H-tree scripted on M6 and M7 from the ``clk`` pin to
+one tap for each partition and one for each of the top's clusters (hub,
+learn port, reset, and the station clusters in each channel). Its trunk runs
+up the channel between slices 1 and 2 to the bar's mid-height and branches
+along M6 to the slice taps. A slice's clock pin is at the middle of the slice
+on M5, or at the middle of its north edge if the abstract cannot carry an
+inner pin. The clock pin of ``u_req`` is at the east end of its south edge,
+nearest the trunk. The spur to ``u_req`` is the longest branch, at about 580
+um against 475 um to a slice, so the other branches get matching wire.
+Branches are balanced by equal wire length on each layer and equal buffer
+stages in each segment, not by delay cells, so that they track across
+corners. The tree uses LVT buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Split
+   * - tap arrival spread
+     - 15 ps at every corner
+     - 
+   * - insertion delay
+     - 650 ps
+     - 300 ps to the taps, 350 ps inside a partition
+   * - skew over all registers
+     - 120 ps
+     - 
+
+Each cluster's own tree is built to the partitions' insertion, so that
+stations and port registers arrive together. The SRAM clock pins are taken
+one buffer ahead of the register tree, about 30 ps early. That meets the
+macros' 50 ps input hold at FF without a delay chain on each of their inputs,
+and gives the read path the same time.
+
+Power
+-----
+
+The static drop budget of 2.5% per rail is split between the levels, because
+their drops add: 0.8% inside a partition and 1.7% in the top. The top's
+supply is fed from points on its M9 straps at the pitch of the leaf's bump
+array, not from every strap. SRAM power is taken as 1.5 mW per 256x128 and
+1.8 mW per 64x256 at one access per cycle, scaled by the workload's access
+rate. These SRAM figures are estimates, and every power or drop figure that
+rests on them is marked as one.
+
+Scan
+----
+
+Every register is a scan flop, in chains of at most 400 flops, stitched by
+location within each level after the first global placement. The chains
+invert, because the ASAP7 scan flop has only QN. Scan ports are declared in
+the RTL with their final widths and tied low until stitching. Shift runs at
+100 MHz on ``clk``, and every clock gate is open while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+   * - slice
+     - ``SLICE_CHAINS``
+   * - request partition
+     - ``REQ_CHAINS``
+   * - top, own registers
+     - ``TOP_CHAINS``
+   * - top ports
+     - ``SCAN_CHAINS`` = ``TOP_CHAINS`` + ``REQ_CHAINS`` + 4 x ``SLICE_CHAINS``
+
+The chain counts are set in ``agw_pkg`` from the flop counts of the first
+synthesis.
+
+Timing budgets
+--------------
+
+Every partition port but ``clk`` and ``scan_en`` is registered inside its
+partition with at most a buffer between pin and register, and every bus
+station is a register, so each path across a boundary is register to register
+through top-level wire. A partition port keeps 40% of the period (333 ps)
+inside its partition and leaves 60% (500 ps) to the top-level wire and the
+far register. The partition constraints therefore put 500 ps of outside delay
+on the hub-facing ports. The stream ports of ``u_req`` get the top's outside
+delay plus 30 ps for the short top-level wire between the die edge and the
+partition's west and east edges.
+
+``reply_tready`` and ``flood_tready`` enable the output registers of ``u_req``
+directly. At the top they have 833 - 375 - 25 = 433 ps and 833 - 292 - 25 =
+516 ps for their buffer trees and the enable mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Judged by
+   * - clock
+     - 0.833 ns at SS, 10 ns in shift
+     - sign-off limits
+   * - throughput
+     - a request every 2 cycles and an update every 4
+     - testbench workload run
+   * - reply latency
+     - 20 cycles
+     - testbench latency run
+   * - static drop
+     - 0.8% per partition, 1.7% in the top
+     - sign-off limits
+   * - tap spread, insertion, skew
+     - 15 ps, 650 ps, 120 ps
+     - the project's own script
+   * - hold buffers
+     - under 7% of cell area
+     - the project's own script
+   * - SLVT
+     - at most 35% of cells
+     - the project's own script
+   * - utilization, channels, pin edges, chains
+     - 62%, 64%, 12 um, as above, 400
+     - the project's own script
+
+Ordering models
+---------------
+
+The ordering rules were model-checked in two small Murphi models before the
+slice and the hub were written: one of the messages between the update
+arbiter, the slices and the PRQ, and one of the slice pipeline cycle by
+cycle. ``make model`` runs them.
