@@ -395,7 +395,51 @@ directly. At the top they have 833 - 375 - 25 = 433 ps and 833 - 292 - 25 =
 Ordering models
 ---------------
 
-The ordering rules were model-checked in two small Murphi models before the
-slice and the hub were written: one of the messages between the update
-arbiter, the slices and the PRQ, and one of the slice pipeline cycle by
-cycle. ``make model`` runs them.
+The ordering rules are model-checked in two small Murphi models, run by
+``make model`` (the Debian package rumur, outside CI). Each model has cover
+points, so a run that never reaches its cases fails, and each has deliberate
+faults behind constants that ``make model`` switches on one at a time and
+requires to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Checks
+     - States
+     - Leaves out
+   * - slice pipeline
+     - every result against a sequential reference in slot order, the array after the pipeline drains
+     - 3.7 million
+     - more than one bucket, the reset sweep, codewords beyond three kinds, the output register
+   * - messages, three tags with learn traffic
+     - lookups see exactly the updates granted before them, order, PRQ slot ownership, the cancel bit, the match against a pending descriptor write, ``lkp_hold`` room, draining within 32 cycles
+     - 4.3 million
+     - the table's data, configuration reads, counters, the four-slice merge, two-beat streams
+   * - messages, four tags
+     - as above, without learn traffic
+     - 2.3 million
+     - as above
+
+The models settled these points, which the specification and the RTL follow.
+
+* The hub serves lookups and configuration updates from one queue in
+  trap-stream order, and a learn record takes an update slot only when the
+  head of that queue is not a configuration update.
+* ``lkp_hold`` must count the operation on the link and the one that
+  ``u_req`` sends while the hold crosses the two registers; counting only the
+  link overflowed the queue.
+* A PRQ notification reads its slot only while the slot is valid with a
+  matching signature, a pending descriptor write is returned in place of the
+  macro's word, and a miss from the start of the read through its compare sets
+  the cancel bit. A valid set beats a valid clear in the same cycle.
+* Any write notification installs, including an overwrite of the same key,
+  and a dropped write does not.
+* Late correction replaces the overwritten way's codeword before the hit is
+  chosen, not the chosen result.
+
+Each counterexample of the models became a directed case in the testbench
+(see the verification document). The messages model takes the slice as an
+executor with a two-cycle result path, so the PRQ's own cycle timing in the
+RTL (descriptor written in the cycle after the miss, compare two cycles after
+the notification) is checked by the testbench and not by the model.
