@@ -74,7 +74,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=reset",
+      "+test=backpressure",
+      "+test=config",
+      "+test=prq",
+      "+test=malformed",
+      "+test=ordering",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "instance": "dut.u_req"
   },

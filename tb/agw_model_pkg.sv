@@ -1,0 +1,1078 @@
+`timescale 1ns/1ps
+
+package agw_model_pkg;
+
+  import agw_pkg::*;
+
+  typedef logic [1023:0] packet_t;
+  typedef bit [144:0] key_t;
+  typedef bit [DATA_BITS-1:0] entry_t;
+  typedef bit [CODE_BITS-1:0] codeword_t;
+  typedef bit [15:0][31:0] counters_t;
+
+  localparam int BUCKETS = 1 << BUCKET_BITS;
+  localparam int PRQ_SLOTS = 1 << PRQ_BITS;
+
+  // counter indices
+  localparam int C_PACKETS = 0;
+  localparam int C_BAD_LENGTH = 1;
+  localparam int C_BAD_HEADER = 2;
+  localparam int C_ARP_REPLIES = 3;
+  localparam int C_NA_REPLIES = 4;
+  localparam int C_FLOODS = 5;
+  localparam int C_PRQ_EVICTED = 6;
+  localparam int C_DEFERRED = 7;
+  localparam int C_DEFERRED_DROPPED = 8;
+  localparam int C_CONFIG = 9;
+  localparam int C_INSTALLS = 10;
+  localparam int C_UPDATE_DROPPED = 11;
+  localparam int C_ECC_CORRECTED = 12;
+  localparam int C_ECC_UNCORRECTABLE = 13;
+  localparam int C_DELETES = 14;
+  localparam int C_LEARN_RECORDS = 15;
+
+  // configuration opcodes and status bits
+  localparam bit [7:0] CFG_WRITE = 8'd1;
+  localparam bit [7:0] CFG_DELETE = 8'd2;
+  localparam bit [7:0] CFG_READ = 8'd3;
+  localparam bit [7:0] CFG_COUNTER = 8'd4;
+  localparam bit [7:0] CFG_RAW = 8'd5;
+  localparam bit [7:0] ST_DONE = 8'h01;
+  localparam bit [7:0] ST_CORRECTED = 8'h02;
+  localparam bit [7:0] ST_UNCORRECTABLE = 8'h04;
+  localparam bit [7:0] ST_FULL = 8'h08;
+  localparam bit [7:0] ST_UNKNOWN = 8'h10;
+
+  // output kinds, also used to file latencies
+  localparam int OUT_ARP = 0;
+  localparam int OUT_NA = 1;
+  localparam int OUT_CONFIG_READ = 2;
+  localparam int OUT_CONFIG = 3;
+  localparam int OUT_FLOOD = 4;
+
+  // codeword states
+  localparam byte CW_CLEAN = 0;
+  localparam byte CW_CORRECTED = 1;
+  localparam byte CW_UNCORRECTABLE = 2;
+
+  // free functions carry the no-inline mark of the simulator, because expanding them at every call
+  // multiplies the build time. The stimulus functions, which keep state, are class methods instead.
+
+  function automatic string counter_name(int index);
+    /*verilator no_inline_task*/
+    case (index)
+      C_PACKETS: return "packets";
+      C_BAD_LENGTH: return "bad_length";
+      C_BAD_HEADER: return "bad_header";
+      C_ARP_REPLIES: return "arp_replies";
+      C_NA_REPLIES: return "na_replies";
+      C_FLOODS: return "floods";
+      C_PRQ_EVICTED: return "prq_evicted";
+      C_DEFERRED: return "deferred_replies";
+      C_DEFERRED_DROPPED: return "deferred_dropped";
+      C_CONFIG: return "config_packets";
+      C_INSTALLS: return "installs";
+      C_UPDATE_DROPPED: return "update_dropped";
+      C_ECC_CORRECTED: return "ecc_corrected";
+      C_ECC_UNCORRECTABLE: return "ecc_uncorrectable";
+      C_DELETES: return "deletes";
+      default: return "learn_records";
+    endcase
+  endfunction
+
+  // xorshift64*, so that every simulator draws the same stimulus from a seed
+  class agw_random;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0)
+        state = 64'h1;
+      void'(next());
+    endfunction
+
+    function bit [31:0] next();
+      bit [63:0] product;
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      product = state * 64'h2545_F491_4F6C_DD1D;
+      return product[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      bit [31:0] span;
+      span = 32'(high - low + 1);
+      return low + int'(next() % span);
+    endfunction
+
+    function bit chance(int percent);
+      return (next() % 100) < 32'(percent);
+    endfunction
+
+    // one draw a statement, because the order of calls inside an expression differs between simulators
+    function bit [63:0] bits64();
+      bit [63:0] value;
+      value[63:32] = next();
+      value[31:0] = next();
+      return value;
+    endfunction
+
+    function bit [127:0] bits128();
+      bit [127:0] value;
+      value[127:64] = bits64();
+      value[63:0] = bits64();
+      return value;
+    endfunction
+
+    function packet_t fill();
+      packet_t value;
+      for (int i = 0; i < 32; i++)
+        value[32*i +: 32] = next();
+      return value;
+    endfunction
+  endclass
+
+  // packet bytes, most significant byte first within a field
+
+  function automatic bit [7:0] get_byte(packet_t packet, int index);
+    /*verilator no_inline_task*/
+    return packet[8*index +: 8];
+  endfunction
+
+  function automatic bit [127:0] get_field(packet_t packet, int first, int count);
+    /*verilator no_inline_task*/
+    bit [127:0] value = '0;
+    for (int i = 0; i < count; i++)
+      value = {value[119:0], packet[8*(first+i) +: 8]};
+    return value;
+  endfunction
+
+  function automatic packet_t put_field(packet_t packet, int first, int count, bit [127:0] value);
+    /*verilator no_inline_task*/
+    for (int i = 0; i < count; i++)
+      packet[8*(first+i) +: 8] = value[8*(count-1-i) +: 8];
+    return packet;
+  endfunction
+
+  // key: bit 0 family, 16:1 VRF, 144:17 address, as data bits 146:2
+
+  function automatic key_t make_key(bit family, bit [15:0] vrf, bit [127:0] address);
+    /*verilator no_inline_task*/
+    return {address, vrf, family};
+  endfunction
+
+  function automatic bit key_family(key_t key);
+    /*verilator no_inline_task*/
+    return key[0];
+  endfunction
+
+  function automatic bit [15:0] key_vrf(key_t key);
+    /*verilator no_inline_task*/
+    return key[16:1];
+  endfunction
+
+  function automatic bit [127:0] key_address(key_t key);
+    /*verilator no_inline_task*/
+    return key[144:17];
+  endfunction
+
+  function automatic string key_text(key_t key);
+    /*verilator no_inline_task*/
+    if (key[0])
+      return $sformatf("vrf %0d ip6 %h", key[16:1], key[144:17]);
+    return $sformatf("vrf %0d ip4 %0d.%0d.%0d.%0d", key[16:1], key[48:41], key[40:33], key[32:25], key[24:17]);
+  endfunction
+
+  // CRC-32C, reflected, over family, VRF and address
+
+  function automatic bit [31:0] crc32c_step(bit [31:0] crc, bit [7:0] value);
+    /*verilator no_inline_task*/
+    crc = crc ^ {24'b0, value};
+    for (int b = 0; b < 8; b++)
+      crc = crc[0] ? (crc >> 1) ^ 32'h82F6_3B78 : crc >> 1;
+    return crc;
+  endfunction
+
+  function automatic bit [31:0] crc32c_bytes(bit [7:0] bytes[], int count);
+    /*verilator no_inline_task*/
+    bit [31:0] crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < count; i++)
+      crc = crc32c_step(crc, bytes[i]);
+    return ~crc;
+  endfunction
+
+  function automatic bit [31:0] key_crc(key_t key);
+    /*verilator no_inline_task*/
+    bit [31:0] crc = 32'hFFFF_FFFF;
+    bit [151:0] message = {7'b0, key[0], key[16:1], key[144:17]};
+    for (int i = 18; i >= 0; i--)
+      crc = crc32c_step(crc, message[8*i +: 8]);
+    return ~crc;
+  endfunction
+
+  function automatic int key_bank(key_t key);
+    /*verilator no_inline_task*/
+    bit [31:0] crc = key_crc(key);
+    return int'(crc[1:0]);
+  endfunction
+
+  function automatic int key_bucket(key_t key);
+    /*verilator no_inline_task*/
+    bit [31:0] crc = key_crc(key);
+    return int'(crc[10:2]);
+  endfunction
+
+  function automatic int key_slot(key_t key);
+    /*verilator no_inline_task*/
+    bit [31:0] crc = key_crc(key);
+    return int'(crc[18:11]);
+  endfunction
+
+  // SEC-DED: data bits at the positions that are not powers of two, in ascending order
+
+  function automatic codeword_t ecc_encode(entry_t data);
+    /*verilator no_inline_task*/
+    codeword_t code = '0;
+    bit [7:0] syndrome = '0;
+    int index = 0;
+    for (int p = 3; p < CODE_BITS; p++)
+      if ((p & (p - 1)) != 0) begin
+        if (data[index]) begin
+          code[p] = 1'b1;
+          syndrome = syndrome ^ 8'(p);
+        end
+        index++;
+      end
+    for (int k = 0; k < 8; k++)
+      code[1 << k] = syndrome[k];
+    code[0] = ^code[255:1];
+    return code;
+  endfunction
+
+  function automatic void ecc_decode(codeword_t code, output byte state, output entry_t data);
+    /*verilator no_inline_task*/
+    bit [7:0] syndrome = '0;
+    bit parity = ^code;
+    int index = 0;
+    for (int p = 1; p < CODE_BITS; p++)
+      if (code[p])
+        syndrome = syndrome ^ 8'(p);
+    if (parity) begin
+      code[syndrome] = ~code[syndrome];
+      state = CW_CORRECTED;
+    end else if (syndrome != 0)
+      state = CW_UNCORRECTABLE;
+    else
+      state = CW_CLEAN;
+    data = '0;
+    for (int p = 3; p < CODE_BITS; p++)
+      if ((p & (p - 1)) != 0) begin
+        data[index] = code[p];
+        index++;
+      end
+  endfunction
+
+  function automatic entry_t make_entry(bit is_static, key_t key, bit [47:0] mac, bit [15:0] vtep, bit [7:0] age);
+    /*verilator no_inline_task*/
+    entry_t entry = '0;
+    entry[E_VALID] = 1'b1;
+    entry[E_STATIC] = is_static;
+    entry[E_MAC +: 48] = mac;
+    entry[E_VTEP +: 16] = vtep;
+    entry[E_AGE +: 8] = age;
+    entry[KEY_LSB +: KEY_BITS] = key;
+    return entry;
+  endfunction
+
+  function automatic key_t entry_key(entry_t entry);
+    /*verilator no_inline_task*/
+    return entry[KEY_LSB +: KEY_BITS];
+  endfunction
+
+  // requests
+
+  function automatic bit is_arp_request(packet_t q);
+    /*verilator no_inline_task*/
+    return get_field(q, 12, 2) == 16'h0806 && get_field(q, 14, 2) == 16'h0001 &&
+           get_field(q, 16, 2) == 16'h0800 && get_byte(q, 18) == 8'd6 && get_byte(q, 19) == 8'd4 &&
+           get_field(q, 20, 2) == 16'h0001;
+  endfunction
+
+  function automatic bit is_solicitation(packet_t q);
+    /*verilator no_inline_task*/
+    bit [7:0] version = get_byte(q, 14);
+    return get_field(q, 12, 2) == 16'h86DD && version[7:4] == 4'h6 && get_byte(q, 20) == 8'd58 &&
+           get_byte(q, 21) == 8'd255 && get_byte(q, 54) == 8'd135 && get_byte(q, 55) == 8'd0;
+  endfunction
+
+  function automatic key_t request_key(packet_t q, bit [63:0] sideband, bit ipv6);
+    /*verilator no_inline_task*/
+    if (ipv6)
+      return make_key(1'b1, sideband[49:34], get_field(q, 62, 16));
+    return make_key(1'b0, sideband[49:34], get_field(q, 38, 4));
+  endfunction
+
+  function automatic bit is_address_check(packet_t q, bit ipv6);
+    /*verilator no_inline_task*/
+    if (ipv6)
+      return get_field(q, 22, 16) == 0;
+    return get_field(q, 28, 4) == 0;
+  endfunction
+
+  // replies
+
+  function automatic bit [15:0] na_checksum(packet_t reply);
+    /*verilator no_inline_task*/
+    bit [31:0] sum = 0;
+    for (int i = 22; i < 54; i += 2)
+      sum += 32'(get_field(reply, i, 2));
+    sum += 32'd32 + 32'd58;
+    for (int i = 54; i < 86; i += 2)
+      if (i != 56)
+        sum += 32'(get_field(reply, i, 2));
+    while (sum[31:16] != 0)
+      sum = {16'b0, sum[15:0]} + {16'b0, sum[31:16]};
+    return ~sum[15:0];
+  endfunction
+
+  function automatic packet_t arp_reply(packet_t q, bit [47:0] mac);
+    /*verilator no_inline_task*/
+    packet_t r = '0;
+    r = put_field(r, 0, 6, get_field(q, 22, 6));
+    r = put_field(r, 6, 6, mac);
+    r = put_field(r, 12, 10, 80'h0806_0001_0800_0604_0002);
+    r = put_field(r, 22, 6, mac);
+    r = put_field(r, 28, 4, get_field(q, 38, 4));
+    r = put_field(r, 32, 6, get_field(q, 22, 6));
+    r = put_field(r, 38, 4, get_field(q, 28, 4));
+    return r;
+  endfunction
+
+  function automatic packet_t na_reply(packet_t q, bit [47:0] mac);
+    /*verilator no_inline_task*/
+    packet_t r = '0;
+    r = put_field(r, 0, 6, get_field(q, 6, 6));
+    r = put_field(r, 6, 6, mac);
+    r = put_field(r, 12, 10, 80'h86DD_6000_0000_0020_3AFF);
+    r = put_field(r, 22, 16, get_field(q, 62, 16));
+    r = put_field(r, 38, 16, get_field(q, 22, 16));
+    r = put_field(r, 54, 2, 16'h8800);
+    r = put_field(r, 58, 4, 32'h6000_0000);
+    r = put_field(r, 62, 16, get_field(q, 62, 16));
+    r = put_field(r, 78, 8, {16'h0201, mac});
+    r = put_field(r, 56, 2, na_checksum(r));
+    return r;
+  endfunction
+
+  function automatic bit [63:0] reply_user(bit [63:0] sideband, int kind, bit deferred);
+    /*verilator no_inline_task*/
+    bit [7:0] length = kind == OUT_ARP ? 8'd42 : kind == OUT_NA ? 8'd86 : 8'd64;
+    bit [1:0] code = kind == OUT_ARP ? 2'd0 : kind == OUT_NA ? 2'd1 : 2'd2;
+    return {2'b00, deferred, code, length, sideband[50:0]};
+  endfunction
+
+  // one output the model expects, or one deferred reply it may drop
+  typedef struct {
+    bit flood;
+    int kind;
+    packet_t data;
+    logic [63:0] user;
+    bit [127:0] ignore;
+    bit checksum_either;
+    bit [7:0] status_either;
+    int counter;
+    longint counter_low;
+    longint counter_sent;
+    int packet;
+    longint taken;
+    bit from_learn;
+    longint queued_after;
+    bit matched;
+    bit dropped;
+    string what;
+  } expect_t;
+
+  typedef struct {
+    packet_t data;
+    logic [63:0] user;
+    int beats;
+    int packet;
+    longint taken;
+    longint stamp;
+  } trap_op_t;
+
+  typedef struct {
+    bit [255:0] data;
+    int index;
+    longint taken;
+    longint stamp;
+  } learn_op_t;
+
+  // what the bench has seen at the ports, shared by every hypothesis
+  class agw_observed;
+    int learn_done;
+    int learn_accepted;
+    longint deferred_ends[$];
+    int deferred_seen;
+  endclass
+
+  class agw_model;
+    agw_observed seen;
+
+    codeword_t code[BANKS][BUCKETS][WAYS];
+    byte state[BANKS][BUCKETS][WAYS];
+    entry_t data[BANKS][BUCKETS][WAYS];
+
+    bit prq_valid[PRQ_SLOTS];
+    key_t prq_key[PRQ_SLOTS];
+    packet_t prq_request[PRQ_SLOTS];
+    bit [63:0] prq_sideband[PRQ_SLOTS];
+    bit prq_ipv6[PRQ_SLOTS];
+
+    counters_t trap_count;
+    counters_t learn_count;
+    counters_t slack;
+    counters_t learn_history[$];
+
+    expect_t immediate[$];
+    expect_t deferred[$];
+    expect_t progress[2];
+    bit in_progress[2];
+    int dropped_total;
+
+    bit have_first;
+    trap_op_t first;
+    trap_op_t trap_waiting[$];
+    learn_op_t learn_waiting[$];
+    int learn_before[int];
+    int learn_applied;
+    int learn_index;
+    int last_packet;
+
+    string name;
+    int read_counter;
+    longint read_value;
+
+    function new(agw_observed seen);
+      this.seen = seen;
+      name = "model";
+      reset();
+    endfunction
+
+    function agw_model clone(string suffix);
+      agw_model copy = new this;
+      copy.name = {name, suffix};
+      return copy;
+    endfunction
+
+    function void reset();
+      for (int b = 0; b < BANKS; b++)
+        for (int u = 0; u < BUCKETS; u++)
+          for (int w = 0; w < WAYS; w++) begin
+            code[b][u][w] = '0;
+            state[b][u][w] = CW_CLEAN;
+            data[b][u][w] = '0;
+          end
+      for (int s = 0; s < PRQ_SLOTS; s++)
+        prq_valid[s] = 0;
+      trap_count = '0;
+      learn_count = '0;
+      slack = '0;
+      learn_history.delete();
+      learn_history.push_back('0);
+      immediate.delete();
+      deferred.delete();
+      in_progress[0] = 0;
+      in_progress[1] = 0;
+      dropped_total = 0;
+      have_first = 0;
+      trap_waiting.delete();
+      learn_waiting.delete();
+      learn_before.delete();
+      learn_applied = 0;
+      learn_index = 0;
+      last_packet = -1;
+    endfunction
+
+    // table access
+
+    function void write_code(int bank, int bucket, int way, codeword_t value);
+      byte s;
+      entry_t d;
+      code[bank][bucket][way] = value;
+      ecc_decode(value, s, d);
+      state[bank][bucket][way] = s;
+      data[bank][bucket][way] = d;
+    endfunction
+
+    function bit [1:0] bucket_ecc(int bank, int bucket);
+      bit [1:0] flags = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        if (state[bank][bucket][w] == CW_CORRECTED)
+          flags[0] = 1'b1;
+        if (state[bank][bucket][w] == CW_UNCORRECTABLE)
+          flags[1] = 1'b1;
+      end
+      return flags;
+    endfunction
+
+    function int find_way(key_t key);
+      int bank = key_bank(key);
+      int bucket = key_bucket(key);
+      for (int w = 0; w < WAYS; w++)
+        if (state[bank][bucket][w] != CW_UNCORRECTABLE && data[bank][bucket][w][E_VALID] &&
+            entry_key(data[bank][bucket][w]) == key)
+          return w;
+      return -1;
+    endfunction
+
+    function bit way_free(int bank, int bucket, int way);
+      return state[bank][bucket][way] == CW_UNCORRECTABLE || !data[bank][bucket][way][E_VALID];
+    endfunction
+
+    function int free_ways(int bank, int bucket);
+      int count = 0;
+      for (int w = 0; w < WAYS; w++)
+        if (way_free(bank, bucket, w))
+          count++;
+      return count;
+    endfunction
+
+    function bit lookup(key_t key, output entry_t entry);
+      int way = find_way(key);
+      if (way < 0)
+        return 0;
+      entry = data[key_bank(key)][key_bucket(key)][way];
+      return 1;
+    endfunction
+
+    function void count(bit from_learn, int index);
+      if (from_learn)
+        learn_count[index] = learn_count[index] + 1;
+      else
+        trap_count[index] = trap_count[index] + 1;
+    endfunction
+
+    function void count_ecc(bit from_learn, bit [1:0] flags);
+      if (flags[0])
+        count(from_learn, C_ECC_CORRECTED);
+      if (flags[1])
+        count(from_learn, C_ECC_UNCORRECTABLE);
+    endfunction
+
+    // write, install and delete, from a learn record or a configuration packet
+    function void update(bit remove, key_t key, entry_t entry, bit from_learn, longint taken,
+                         output bit [7:0] status, output int way);
+      int bank = key_bank(key);
+      int bucket = key_bucket(key);
+      bit [1:0] flags = bucket_ecc(bank, bucket);
+      int match = find_way(key);
+      count_ecc(from_learn, flags);
+      status = {5'b0, flags, 1'b0};
+      way = match;
+      if (remove) begin
+        if (match >= 0) begin
+          write_code(bank, bucket, match, '0);
+          count(from_learn, C_DELETES);
+          status |= ST_DONE;
+        end
+        return;
+      end
+      if (way < 0)
+        for (int w = 0; w < WAYS && way < 0; w++)
+          if (way_free(bank, bucket, w))
+            way = w;
+      if (way < 0)
+        for (int w = 0; w < WAYS; w++)
+          if (!data[bank][bucket][w][E_STATIC] &&
+              (way < 0 || data[bank][bucket][w][E_AGE +: 8] > data[bank][bucket][way][E_AGE +: 8]))
+            way = w;
+      if (way < 0) begin
+        count(from_learn, C_UPDATE_DROPPED);
+        status |= ST_FULL;
+        return;
+      end
+      write_code(bank, bucket, way, ecc_encode(entry));
+      count(from_learn, C_INSTALLS);
+      status |= ST_DONE;
+      install(key, from_learn, taken);
+    endfunction
+
+    function void install(key_t key, bit from_learn, longint taken);
+      int slot = key_slot(key);
+      expect_t e;
+      if (!prq_valid[slot] || prq_key[slot] != key)
+        return;
+      e = reply_expect(prq_request[slot], prq_sideband[slot], prq_ipv6[slot],
+                       data[key_bank(key)][key_bucket(key)][find_way(key)][E_MAC +: 48], 1'b1);
+      e.from_learn = from_learn;
+      e.queued_after = taken;
+      e.what = {"deferred reply for ", key_text(key)};
+      deferred.push_back(e);
+      prq_valid[slot] = 0;
+      count(from_learn, C_DEFERRED);
+    endfunction
+
+    function expect_t blank_expect();
+      expect_t e;
+      e.flood = 0;
+      e.kind = OUT_CONFIG;
+      e.data = '0;
+      e.user = '0;
+      e.ignore = '0;
+      e.checksum_either = 0;
+      e.status_either = '0;
+      e.counter = -1;
+      e.counter_low = 0;
+      e.counter_sent = 0;
+      e.packet = -1;
+      e.taken = 0;
+      e.from_learn = 0;
+      e.queued_after = 0;
+      e.matched = 0;
+      e.dropped = 0;
+      e.what = "";
+      return e;
+    endfunction
+
+    function expect_t reply_expect(packet_t q, bit [63:0] sideband, bit ipv6, bit [47:0] mac, bit is_deferred);
+      expect_t e = blank_expect();
+      e.kind = ipv6 ? OUT_NA : OUT_ARP;
+      e.data = ipv6 ? na_reply(q, mac) : arp_reply(q, mac);
+      e.user = reply_user(sideband, e.kind, is_deferred);
+      if (ipv6) begin
+        bit [15:0] sum = 16'(get_field(e.data, 56, 2));
+        e.checksum_either = sum == 16'h0000 || sum == 16'hFFFF;
+      end
+      return e;
+    endfunction
+
+    // requests
+
+    function void apply_request(trap_op_t op);
+      packet_t q = op.data;
+      bit ipv6;
+      key_t key;
+      int bank;
+      int bucket;
+      int way;
+      bit check;
+      expect_t e;
+      if (is_arp_request(q))
+        ipv6 = 0;
+      else if (is_solicitation(q))
+        ipv6 = 1;
+      else begin
+        count(0, C_BAD_HEADER);
+        return;
+      end
+      key = request_key(q, op.user, ipv6);
+      bank = key_bank(key);
+      bucket = key_bucket(key);
+      count_ecc(0, bucket_ecc(bank, bucket));
+      way = find_way(key);
+      check = is_address_check(q, ipv6);
+      if (way >= 0 && !check) begin
+        e = reply_expect(q, op.user, ipv6, data[bank][bucket][way][E_MAC +: 48], 1'b0);
+        e.what = {ipv6 ? "Neighbor Advertisement for " : "ARP reply for ", key_text(key)};
+        count(0, ipv6 ? C_NA_REPLIES : C_ARP_REPLIES);
+      end else begin
+        e = blank_expect();
+        e.flood = 1;
+        e.kind = OUT_FLOOD;
+        e.data = q;
+        e.user = op.user;
+        e.what = {"flood of ", check ? "address check " : "", ipv6 ? "solicitation for " : "ARP request for ",
+                  key_text(key)};
+        count(0, C_FLOODS);
+        if (!check) begin
+          int slot = key_slot(key);
+          if (prq_valid[slot])
+            count(0, C_PRQ_EVICTED);
+          prq_valid[slot] = 1;
+          prq_key[slot] = key;
+          prq_request[slot] = q;
+          prq_sideband[slot] = op.user;
+          prq_ipv6[slot] = ipv6;
+        end
+      end
+      e.packet = op.packet;
+      e.taken = op.taken;
+      immediate.push_back(e);
+    endfunction
+
+    // configuration packets
+
+    function void apply_config(trap_op_t op);
+      packet_t q = op.data;
+      bit [7:0] opcode = get_byte(q, 0);
+      bit [7:0] flags = get_byte(q, 2);
+      bit [7:0] index = get_byte(q, 3);
+      key_t key = make_key(flags[1], 16'(get_field(q, 4, 2)), get_field(q, 6, 16));
+      expect_t e = blank_expect();
+      bit [7:0] status = '0;
+      int way = -1;
+      e.data = put_field(e.data, 0, 2, {opcode, get_byte(q, 1)});
+      e.user = reply_user(op.user, OUT_CONFIG, 1'b0);
+      e.packet = op.packet;
+      e.taken = op.taken;
+      e.what = $sformatf("configuration response to opcode %0d sequence %0d", opcode, get_byte(q, 1));
+      case (opcode)
+        CFG_WRITE: begin
+          entry_t entry = make_entry(flags[0], key, 48'(get_field(q, 22, 6)), 16'(get_field(q, 28, 2)),
+                                     get_byte(q, 30));
+          update(1'b0, key, entry, 1'b0, op.taken, status, way);
+        end
+        CFG_DELETE:
+          update(1'b1, key, '0, 1'b0, op.taken, status, way);
+        CFG_READ: begin
+          int bank = key_bank(key);
+          int bucket = key_bucket(key);
+          bit [1:0] ecc = bucket_ecc(bank, bucket);
+          count_ecc(0, ecc);
+          status = {5'b0, ecc, 1'b0};
+          way = find_way(key);
+          e.kind = OUT_CONFIG_READ;
+          if (way >= 0) begin
+            entry_t entry = data[bank][bucket][way];
+            status |= ST_DONE;
+            e.data = put_field(e.data, 4, 2, entry[E_VRF +: 16]);
+            e.data = put_field(e.data, 6, 16, entry[E_ADDR +: 128]);
+            e.data = put_field(e.data, 22, 6, entry[E_MAC +: 48]);
+            e.data = put_field(e.data, 28, 2, entry[E_VTEP +: 16]);
+            e.data = put_field(e.data, 30, 1, entry[E_AGE +: 8]);
+            e.data = put_field(e.data, 31, 1, {6'b0, entry[E_FAMILY], entry[E_STATIC]});
+          end
+        end
+        CFG_COUNTER: begin
+          status = ST_DONE;
+          e.counter = index;
+          e.counter_low = counter_low(index);
+          e.counter_sent = seen.deferred_seen;
+          e.what = $sformatf("counter read of %s", counter_name(index));
+        end
+        CFG_RAW: begin
+          int bank = get_byte(q, 31) & 3;
+          int bucket = int'(get_field(q, 32, 2)) & (BUCKETS - 1);
+          bit [1:0] ecc = bucket_ecc(bank, bucket);
+          way = index;
+          status = ST_DONE;
+          e.status_either = {5'b0, ecc, 1'b0};
+          if (ecc[0])
+            slack[C_ECC_CORRECTED] = slack[C_ECC_CORRECTED] + 1;
+          if (ecc[1])
+            slack[C_ECC_UNCORRECTABLE] = slack[C_ECC_UNCORRECTABLE] + 1;
+          write_code(bank, bucket, way, {get_field(q, 64, 16), get_field(q, 80, 16)});
+        end
+        default:
+          status = ST_UNKNOWN;
+      endcase
+      e.data = put_field(e.data, 2, 1, status);
+      if (way >= 0 && (status & ST_DONE) != 0)
+        e.data = put_field(e.data, 3, 1, way);
+      else
+        e.ignore[3] = 1'b1;
+      immediate.push_back(e);
+    endfunction
+
+    // counters: the low bound holds every event ahead on the trap stream and of the learn records
+    // known to be done, the high bound every event of what has been taken so far
+    function longint counter_low(int index);
+      int done = seen.learn_done < learn_history.size() ? seen.learn_done : learn_history.size() - 1;
+      counters_t learned = learn_history[done];
+      if (index == C_DEFERRED || index == C_DEFERRED_DROPPED)
+        return 0;
+      return longint'(trap_count[index]) + longint'(learned[index]);
+    endfunction
+
+    function longint counter_high(int index);
+      return longint'(trap_count[index]) + longint'(learn_count[index]) + longint'(slack[index]);
+    endfunction
+
+    function string check_counter(expect_t e, longint value);
+      longint low = e.counter_low;
+      longint high = counter_high(e.counter);
+      if (e.counter == C_DEFERRED) begin
+        low = e.counter_sent;
+        high = counter_high(C_DEFERRED);
+      end else if (e.counter == C_DEFERRED_DROPPED) begin
+        low = 0;
+        high = counter_high(C_DEFERRED) - e.counter_sent;
+      end
+      if (value >= low && value <= high)
+        return "";
+      // follow the design from here on, so that each discrepancy is reported once
+      if (e.counter != C_DEFERRED && e.counter != C_DEFERRED_DROPPED)
+        trap_count[e.counter] = trap_count[e.counter] + 32'(value - (value > high ? high : low));
+      return $sformatf("%s: counter %0d (%s) reads %0d, allowed %0d to %0d (Counters; Configuration packets, counter read)",
+                       name, e.counter, counter_name(e.counter), value, low, high);
+    endfunction
+
+    // port events, applied in one execution order
+
+    function void accept_beat(logic [511:0] beat, logic [63:0] user, logic last, int packet, longint cycle);
+      if (!have_first) begin
+        first.data = '0;
+        first.data[511:0] = beat;
+        first.user = user;
+        first.packet = packet;
+        first.taken = cycle;
+        if (last === 1'b1) begin
+          first.beats = 1;
+          first.stamp = 2 * cycle;
+          trap_waiting.push_back(first);
+          pump();
+        end else
+          have_first = 1;
+        return;
+      end
+      have_first = 0;
+      first.data[1023:512] = beat;
+      first.beats = last === 1'b1 ? 2 : 0;
+      first.stamp = 2 * cycle;
+      trap_waiting.push_back(first);
+      pump();
+    endfunction
+
+    function void accept_learn(bit [255:0] record, longint cycle);
+      learn_op_t op;
+      op.data = record;
+      op.index = learn_index;
+      op.taken = cycle;
+      op.stamp = 2 * cycle + 1;
+      learn_index++;
+      learn_waiting.push_back(op);
+      pump();
+    endfunction
+
+    function bit trap_blocked(int packet);
+      foreach (learn_before[index])
+        if (index >= learn_applied && learn_before[index] <= packet)
+          return 1;
+      return 0;
+    endfunction
+
+    function void pump();
+      forever begin
+        if (learn_waiting.size() > 0 && learn_before.exists(learn_waiting[0].index)) begin
+          int limit = learn_before[learn_waiting[0].index];
+          if (last_packet >= limit - 1 || (trap_waiting.size() > 0 && trap_waiting[0].packet >= limit))
+            apply_learn(learn_waiting.pop_front());
+          else if (trap_waiting.size() > 0)
+            apply_trap(trap_waiting.pop_front());
+          else
+            break;
+        end else if (learn_waiting.size() > 0 && trap_waiting.size() > 0) begin
+          if (trap_waiting[0].stamp < learn_waiting[0].stamp && !trap_blocked(trap_waiting[0].packet))
+            apply_trap(trap_waiting.pop_front());
+          else
+            apply_learn(learn_waiting.pop_front());
+        end else if (learn_waiting.size() > 0)
+          apply_learn(learn_waiting.pop_front());
+        else if (trap_waiting.size() > 0 && !trap_blocked(trap_waiting[0].packet))
+          apply_trap(trap_waiting.pop_front());
+        else
+          break;
+      end
+    endfunction
+
+    function void apply_trap(trap_op_t op);
+      last_packet = op.packet;
+      if (op.beats != 2) begin
+        count(0, C_BAD_LENGTH);
+        return;
+      end
+      count(0, C_PACKETS);
+      if (op.user[50] === 1'b1) begin
+        count(0, C_CONFIG);
+        apply_config(op);
+      end else
+        apply_request(op);
+    endfunction
+
+    function void apply_learn(learn_op_t op);
+      key_t key = op.data[146:2];
+      bit [7:0] status;
+      int way;
+      count(1, C_LEARN_RECORDS);
+      update(!op.data[0], key, {28'b0, op.data[218:1], 1'b1}, 1'b1, op.taken, status, way);
+      learn_applied++;
+      learn_history.push_back(learn_count);
+    endfunction
+
+    // outputs
+
+    function string describe(string rule, expect_t e, packet_t got, logic [63:0] got_user, int first, int last);
+      string text = $sformatf("%s: %s (request %0d taken at cycle %0d) breaks %s:", name, e.what, e.packet, e.taken, rule);
+      int shown = 0;
+      for (int i = first; i <= last && shown < 4; i++)
+        if (!e.ignore[i] && got[8*i +: 8] !== e.data[8*i +: 8]) begin
+          text = {text, $sformatf(" byte %0d expected %h got %h;", i, e.data[8*i +: 8], got[8*i +: 8])};
+          shown++;
+        end
+      if (got_user !== e.user)
+        text = {text, $sformatf(" tuser expected %h got %h", e.user, got_user)};
+      return text;
+    endfunction
+
+    function string compare_half(expect_t e, logic [511:0] beat, int half, logic [63:0] user, bit with_user);
+      packet_t got = e.data;
+      bit bad = 0;
+      string rule;
+      got[512*half +: 512] = beat;
+      for (int i = 64 * half; i < 64 * half + 64; i++) begin
+        if (e.ignore[i])
+          continue;
+        if (e.checksum_either && (i == 56 || i == 57))
+          continue;
+        if (i == 2 && e.status_either != 0) begin
+          if ((got[23:16] & ~e.status_either) !== (e.data[23:16] & ~e.status_either))
+            bad = 1;
+          continue;
+        end
+        if (i >= 32 && i < 36 && e.counter >= 0)
+          continue;
+        if (got[8*i +: 8] !== e.data[8*i +: 8])
+          bad = 1;
+      end
+      if (half == 0 && e.checksum_either && got[56*8 +: 16] !== 16'h0000 && got[56*8 +: 16] !== 16'hFFFF)
+        bad = 1;
+      if (with_user && user !== e.user)
+        bad = 1;
+      if (!bad)
+        return "";
+      rule = e.flood ? "Requests (a miss is sent unchanged with its sideband)" :
+             e.kind == OUT_ARP ? "Replies (ARP reply)" :
+             e.kind == OUT_NA ? "Replies (Neighbor Advertisement)" : "Configuration packets (response)";
+      return describe(rule, e, got, with_user ? user : e.user, 64 * half, 64 * half + 63);
+    endfunction
+
+    function string start(bit flood, logic [511:0] beat, logic [63:0] user, longint cycle, output int packet);
+      expect_t e;
+      string message;
+      packet = -1;
+      read_counter = -1;
+      if (!flood && user[61] === 1'b1)
+        return start_deferred(beat, user, cycle);
+      if (immediate.size() == 0)
+        return $sformatf("%s: unexpected %s packet at cycle %0d, tuser %h, first bytes %h (Order of outputs)",
+                         name, flood ? "flood" : "reply", cycle, user, beat[127:0]);
+      e = immediate.pop_front();
+      packet = e.packet;
+      progress[flood] = e;
+      in_progress[flood] = 1;
+      if (e.flood != flood)
+        return $sformatf("%s: %s packet at cycle %0d, but the next output in request order is %s on the %s stream (Order of outputs)",
+                         name, flood ? "flood" : "reply", cycle, e.what, e.flood ? "flood" : "reply");
+      message = compare_half(e, beat, 0, user, 1);
+      if (message != "")
+        return message;
+      if (e.counter >= 0) begin
+        logic [31:0] value = {beat[263:256], beat[271:264], beat[279:272], beat[287:280]};
+        if ($isunknown(value))
+          return $sformatf("%s: counter %0d reads %h (Counters)", name, e.counter, value);
+        read_counter = e.counter;
+        read_value = longint'(value);
+        return check_counter(e, longint'(value));
+      end
+      return "";
+    endfunction
+
+    function string start_deferred(logic [511:0] beat, logic [63:0] user, longint cycle);
+      int found = -1;
+      foreach (deferred[i])
+        if (!deferred[i].matched && !deferred[i].dropped && found < 0 && user === deferred[i].user &&
+            compare_half(deferred[i], beat, 0, user, 1) == "")
+          found = i;
+      if (found < 0) begin
+        string text = $sformatf("%s: deferred reply at cycle %0d matches no waiting request whose key was installed, tuser %h, bytes 0-41 %h (Pending-resolve queue)",
+                                name, cycle, user, beat[335:0]);
+        foreach (deferred[i])
+          if (!deferred[i].matched && !deferred[i].dropped) begin
+            text = {text, "; nearest: ", compare_half(deferred[i], beat, 0, user, 1)};
+            break;
+          end
+        return text;
+      end
+      for (int i = 0; i < found; i++)
+        if (!deferred[i].matched && !deferred[i].dropped && deferred[i].from_learn == deferred[found].from_learn) begin
+          string message = drop(i);
+          if (message != "")
+            return message;
+        end
+      deferred[found].matched = 1;
+      progress[0] = deferred[found];
+      in_progress[0] = 1;
+      return "";
+    endfunction
+
+    // a deferred reply may only be lost while four others wait in the queue
+    function string drop(int index);
+      int later = 0;
+      foreach (seen.deferred_ends[i])
+        if (seen.deferred_ends[i] >= deferred[index].queued_after)
+          later++;
+      deferred[index].dropped = 1;
+      dropped_total++;
+      if (later < 4)
+        return $sformatf("%s: %s (install taken at cycle %0d) was never sent, but only %0d deferred replies left after it was queued, so the queue of four was not full (Pending-resolve queue)",
+                         name, deferred[index].what, deferred[index].queued_after, later);
+      return "";
+    endfunction
+
+    function string finish(bit flood, logic [511:0] beat, longint cycle, output int kind, output longint taken);
+      expect_t e;
+      kind = -1;
+      taken = 0;
+      if (!in_progress[flood])
+        return "";
+      e = progress[flood];
+      in_progress[flood] = 0;
+      kind = e.kind;
+      taken = e.taken;
+      if (e.user[61])
+        kind = -1;
+      return compare_half(e, beat, 1, e.user, 0);
+    endfunction
+
+    // every deferred reply not seen by now was dropped
+    function string settle_deferred(longint dropped_counter);
+      string message = "";
+      foreach (deferred[i])
+        if (!deferred[i].matched && !deferred[i].dropped) begin
+          string text = drop(i);
+          if (message == "")
+            message = text;
+        end
+      if (message == "" && longint'(dropped_total) != dropped_counter)
+        message = $sformatf("%s: %0d deferred replies were never sent, but deferred_dropped reads %0d (Pending-resolve queue; Counters)",
+                            name, dropped_total, dropped_counter);
+      dropped_total = int'(dropped_counter);
+      deferred.delete();
+      return message;
+    endfunction
+
+    // a learn record may still wait for its place among trap packets
+    function bit idle();
+      return immediate.size() == 0 && !in_progress[0] && !in_progress[1] && trap_waiting.size() == 0;
+    endfunction
+
+    function bit same_state(agw_model other);
+      if (trap_count != other.trap_count || learn_count != other.learn_count || slack != other.slack)
+        return 0;
+      if (learn_applied != other.learn_applied || immediate.size() != other.immediate.size())
+        return 0;
+      for (int s = 0; s < PRQ_SLOTS; s++)
+        if (prq_valid[s] != other.prq_valid[s] || (prq_valid[s] && prq_key[s] != other.prq_key[s]))
+          return 0;
+      for (int b = 0; b < BANKS; b++)
+        for (int u = 0; u < BUCKETS; u++)
+          for (int w = 0; w < WAYS; w++)
+            if (code[b][u][w] != other.code[b][u][w])
+              return 0;
+      return 1;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,983 @@
+`timescale 1ns/1ps
+
+package agw_tests_pkg;
+
+  import agw_pkg::*;
+  import agw_model_pkg::*;
+  import agw_scoreboard_pkg::*;
+  import agw_stimulus_pkg::*;
+
+  class agw_tests extends agw_stimulus;
+
+    // waits, reads and quiet points
+
+    task tick(int count = 1);
+      repeat (count) @(step);
+    endtask
+
+    task wait_until_ready();
+      int limit = 400;
+      tick();
+      while (!(trap_ready_now === 1'b1 && learn_ready_now === 1'b1) && limit > 0) begin
+        tick();
+        limit--;
+      end
+      tick();
+    endtask
+
+    // rst_n follows reset_hold at the next falling edge
+    task apply_reset(int low_cycles);
+      reset_hold = 1;
+      tick(low_cycles);
+      reset_hold = 0;
+    endtask
+
+    task wait_taken(int packet);
+      int limit = 2000;
+      while (last_taken_packet < packet && limit > 0) begin
+        tick();
+        limit--;
+      end
+      if (limit == 0)
+        fail($sformatf("bench: packet %0d was never taken", packet));
+    endtask
+
+    // until every queue is empty and every expected output has been seen
+    task drain(int limit = 20000);
+      while (limit > 0 && !(trap_queue.size() == 0 && !trap_busy && learn_queue.size() == 0 && !learn_busy &&
+                            sb.idle())) begin
+        tick();
+        limit--;
+      end
+      if (limit == 0) begin
+        if (trap_queue.size() > 0 || trap_busy)
+          fail($sformatf("the trap stream stopped taking packets, %0d beats still offered (Backpressure)",
+                         trap_queue.size() + trap_busy));
+        else if (learn_queue.size() > 0 || learn_busy)
+          fail($sformatf("the learn port stopped taking records, %0d still offered (Backpressure)",
+                         learn_queue.size() + learn_busy));
+        else if (sb.model().immediate.size() > 0)
+          fail($sformatf("%0d expected outputs never left, the next is %s (request %0d taken at cycle %0d)",
+                         sb.waiting_outputs(), sb.model().immediate[0].what, sb.model().immediate[0].packet,
+                         sb.model().immediate[0].taken));
+        else if (sb.model().in_progress[0] || sb.model().in_progress[1])
+          fail("the second beat of an output packet never left (Replies: every reply is two beats)");
+        else
+          fail("bench: a packet waits for a learn record that never came");
+        finish_run();
+      end
+      tick(2);
+    endtask
+
+    task read_counter(int index, output longint value);
+      int reads = sb.counter_reads;
+      void'(send(counter_read(index), config_sideband()));
+      drain();
+      if (sb.counter_reads == reads)
+        value = -1;
+      else
+        value = sb.counter_value[index];
+    endtask
+
+    // until the learn_records counter shows every learn record taken
+    task settle_learns();
+      longint value = -1;
+      for (int tries = 0; tries < 40 && value != sb.seen.learn_accepted; tries++) begin
+        read_counter(C_LEARN_RECORDS, value);
+        if (value != sb.seen.learn_accepted)
+          tick(8);
+      end
+      if (value != sb.seen.learn_accepted)
+        fail($sformatf("learn records lost: %0d taken, learn_records reads %0d (Learn records; Backpressure)",
+                       sb.seen.learn_accepted, value));
+    endtask
+
+    // quiet point: learn records done, deferred replies out, dropped ones accounted for
+    task sync();
+      longint queued;
+      longint dropped;
+      int limit = 2000;
+      drain();
+      settle_learns();
+      read_counter(C_DEFERRED, queued);
+      while (sb.seen.deferred_seen < queued && limit > 0) begin
+        tick();
+        limit--;
+      end
+      if (limit == 0)
+        fail($sformatf("deferred_replies reads %0d but only %0d deferred replies left (Pending-resolve queue)",
+                       queued, sb.seen.deferred_seen));
+      read_counter(C_DEFERRED_DROPPED, dropped);
+      sb.settle_deferred(dropped);
+      sb.merge();
+    endtask
+
+    task read_all_counters();
+      longint value;
+      for (int i = 0; i < 16; i++)
+        read_counter(i, value);
+    endtask
+
+    task finish_run();
+      tick(4);
+      if (sb.models.size() > 1)
+        $display("note: %0d orders of execution still explain every output", sb.models.size());
+      if (errors == 0)
+        $display("BENCH PASS");
+      else begin
+        $display("%0d errors", errors);
+        $display("BENCH FAIL");
+      end
+      $finish;
+    endtask
+
+    // stimulus shorthands
+
+    function void learn_key(key_t key, bit is_static = 0, bit [7:0] age = 8'd0, int gap = 0);
+      bit [47:0] mac = random_mac();
+      send_learn(learn_install(key, is_static, mac, 16'(rng.next()), age), gap);
+    endfunction
+
+    function void write_key(key_t key, bit is_static = 0, bit [7:0] age = 8'd0);
+      void'(send_config(CFG_WRITE, key, is_static, age));
+    endfunction
+
+    function void clear_stalls();
+      trap_gap_percent = 0;
+      learn_gap_percent = 0;
+      reply_stall_percent = 0;
+      flood_stall_percent = 0;
+      reply_block = 0;
+      flood_block = 0;
+      long_stall_rate = 0;
+    endfunction
+
+    // explicit checks of a configuration response, beside the model's
+
+    task expect_response(bit [7:0] opcode, key_t key, bit [7:0] status, int way, string rule, bit is_static = 0);
+      logic [511:0] response;
+      void'(send_config(opcode, key, is_static));
+      drain();
+      response = sb.last_response;
+      if (response[23:16] !== status || (way >= 0 && response[31:24] !== 8'(way)))
+        fail($sformatf("%s of %s: status %h way %0d, expected status %h way %0d (%s)", opcode == CFG_READ ? "read" :
+                       opcode == CFG_DELETE ? "delete" : "write", key_text(key), response[23:16], response[31:24],
+                       status, way, rule));
+    endtask
+
+    task expect_counter(int index, longint expected, string rule);
+      longint value;
+      read_counter(index, value);
+      if (value != expected)
+        fail($sformatf("counter %s reads %0d, expected %0d (%s)", counter_name(index), value, expected, rule));
+    endtask
+
+    task expect_deferred(int count, string rule);
+      if (sb.seen.deferred_seen != count)
+        fail($sformatf("%0d deferred replies left, expected %0d (%s)", sb.seen.deferred_seen, count, rule));
+    endtask
+
+    function real interval(longint times[$]);
+      if (times.size() < 2)
+        return 1.0e9;
+      return real'(times[times.size() - 1] - times[0]) / real'(times.size() - 1);
+    endfunction
+
+    // runs
+
+    task run_workload();
+      agw_traffic traffic = new();
+      int requests = 4000;
+      bit feeding = 1;
+      real request_interval;
+      real update_interval;
+      traffic.start();
+      traffic.wanted_limit = 32;
+      traffic.any_bucket = 1;
+      traffic.preload(1000);
+      drain();
+      settle_learns();
+      traffic.refresh();
+      fork
+        begin
+          for (int i = 0; i < requests; i++) begin
+            while (trap_queue.size() >= 6)
+              tick();
+            if (i == 200)
+              record_activity = 1;
+            if (i == requests - 100)
+              record_activity = 0;
+            traffic.request_mixed();
+          end
+          feeding = 0;
+        end
+        begin
+          while (feeding) begin
+            if (learn_queue.size() < 2)
+              traffic.learn_new(1);
+            tick();
+          end
+        end
+      join
+      request_interval = interval(trap_first_beats);
+      update_interval = interval(learn_taken);
+      drain();
+      sync();
+      read_all_counters();
+      $display("workload: %0d requests and %0d learn records measured, %0d deferred replies", trap_first_beats.size(),
+               learn_taken.size(), sb.seen.deferred_seen);
+      $display("FIGURE request_interval_cycles %0.2f", request_interval);
+      $display("FIGURE update_interval_cycles %0.2f", update_interval);
+      if (request_interval > 2.0)
+        fail($sformatf("request interval %0.2f cycles, more than 2 (Performance)", request_interval));
+      if (update_interval > 4.0)
+        fail($sformatf("update interval %0.2f cycles, more than 4 (Performance)", update_interval));
+    endtask
+
+    task run_latency();
+      key_t arp[4];
+      key_t ns[4];
+      key_t read[4];
+      int worst = 0;
+      for (int b = 0; b < 4; b++) begin
+        arp[b] = search_key(0, b, -1, -1);
+        ns[b] = search_key(1, b, -1, -1);
+        read[b] = search_key(b % 2, b, -1, -1);
+        learn_key(arp[b]);
+        learn_key(ns[b]);
+        write_key(read[b]);
+      end
+      sync();
+      for (int phase = 0; phase < 4; phase++)
+        for (int b = 0; b < 4; b++) begin
+          tick(phase);
+          void'(send_request(arp[b]));
+          drain();
+          tick(phase);
+          void'(send_request(ns[b]));
+          drain();
+          tick(phase);
+          void'(send_config(CFG_READ, read[b]));
+          drain();
+        end
+      for (int k = 0; k < 3; k++) begin
+        if (sb.latency[k] == 0)
+          fail("latency: a kind of reply was never measured");
+        if (sb.latency[k] > worst)
+          worst = sb.latency[k];
+      end
+      $display("reply latency: ARP reply %0d, Neighbor Advertisement %0d, configuration read %0d cycles",
+               sb.latency[OUT_ARP], sb.latency[OUT_NA], sb.latency[OUT_CONFIG_READ]);
+      $display("FIGURE reply_latency_cycles %0d", worst);
+      if (worst > 20)
+        fail($sformatf("reply latency %0d cycles, more than 20 (Performance)", worst));
+    endtask
+
+    // the held beats and records must be taken in the first cycle the readies are high
+    task check_first_transfers(bit trap_offered, bit learn_offered);
+      if (trap_offered && trap_first_taken != trap_ready_edge)
+        fail($sformatf("first trap transfer after reset at cycle %0d, trap_tready rose at %0d (Reset)", trap_first_taken,
+                       trap_ready_edge));
+      if (learn_offered && learn_first_taken != learn_ready_edge)
+        fail($sformatf("first learn transfer after reset at cycle %0d, learn_ready rose at %0d (Reset)",
+                       learn_first_taken, learn_ready_edge));
+    endtask
+
+    // each kind waits for the one before, because the learn records install keys that wait in the
+    // PRQ and must not race a configuration write or a miss on their slot
+    task fill_before_reset(ref key_t old[$], output key_t waiting_key);
+      foreach (old[i])
+        if (i % 3 == 0)
+          write_key(old[i]);
+      drain();
+      foreach (old[i])
+        if (i % 3 != 0)
+          learn_key(old[i]);
+      sync();
+      waiting_key = fresh_key(0);
+      void'(send_request(waiting_key));
+      sync();
+    endtask
+
+    task check_after_reset(ref key_t old[$], input key_t waiting_key);
+      foreach (old[i])
+        void'(send_request(old[i]));
+      void'(send_config(CFG_READ, old[0]));
+      learn_key(waiting_key);
+      sync();
+      expect_deferred(0, "Reset: the PRQ is cleared");
+      read_all_counters();
+    endtask
+
+    task run_reset();
+      key_t old[$];
+      key_t waiting_key;
+      packet_t p;
+      bit [63:0] user;
+      trap_beat_t beat;
+      longint asked;
+      for (int i = 0; i < 12; i++)
+        old.push_back(fresh_key(i % 2));
+
+      // in mid-traffic, with offers held through the reset
+      for (int round = 0; round < 3; round++) begin
+        fill_before_reset(old, waiting_key);
+        for (int i = 0; i < 24; i++) begin
+          if (i % 3 == 2)
+            void'(send_request(fresh_key(i % 2)));
+          else
+            void'(send_request(old[rng.range(0, old.size() - 1)]));
+          learn_key(fresh_key(i % 2));
+        end
+        tick(rng.range(14, 30));
+        for (int i = 0; i < 8; i++)
+          learn_key(fresh_key(i % 2));
+        $display("reset %0d at cycle %0d, %0d cycles low", round, cycle, round == 1 ? 1 : round + 2);
+        apply_reset(round == 1 ? 1 : round + 2);
+        wait_until_ready();
+        check_first_transfers(1, 1);
+        drain();
+        check_after_reset(old, waiting_key);
+      end
+
+      // between the two beats of a packet
+      fill_before_reset(old, waiting_key);
+      p = request_for(old[1], 0);
+      user = sideband_for(old[1]);
+      beat.data = p[511:0];
+      beat.user = user;
+      beat.last = 0;
+      beat.packet = next_packet;
+      beat.gap = 0;
+      next_packet++;
+      trap_queue.push_back(beat);
+      wait_taken(beat.packet);
+      asked = cycle;
+      reset_hold = 1;
+      tick();
+      while (!(reset_first > asked && cycle >= reset_first + 3))
+        tick();
+      beat.data = p[1023:512];
+      beat.last = 1;
+      trap_queue.push_back(beat);
+      void'(send_request(old[2]));
+      learn_key(old[3]);
+      tick(2);
+      reset_hold = 0;
+      wait_until_ready();
+      check_first_transfers(1, 1);
+      drain();
+      sync();
+      expect_counter(C_BAD_LENGTH, 1, "Reset: a packet cut by reset arrives as one beat");
+      check_after_reset(old, waiting_key);
+
+      // again while the table is being emptied
+      fill_before_reset(old, waiting_key);
+      apply_reset(3);
+      tick(120);
+      void'(send_request(old[0]));
+      learn_key(old[1]);
+      apply_reset(2);
+      wait_until_ready();
+      check_first_transfers(1, 1);
+      drain();
+      check_after_reset(old, waiting_key);
+    endtask
+
+    task run_backpressure();
+      agw_traffic traffic = new();
+      int peak;
+      int stalled;
+      bit fell;
+      traffic.start();
+      traffic.preload(300);
+      drain();
+      sync();
+      traffic.refresh();
+
+      // one output stream stopped, the trap stream full behind it: hits behind the reply stream, misses
+      // behind the flood stream, then every kind of packet behind the reply stream
+      for (int phase = 0; phase < 3; phase++) begin
+        reply_block = phase != 1;
+        flood_block = phase == 1;
+        peak = 0;
+        fell = 0;
+        stalled = 0;
+        for (int i = 0; i < 90 && stalled < 100; i++) begin
+          stalled = 0;
+          while (trap_queue.size() >= 4 && stalled < 100) begin
+            tick();
+            stalled++;
+            if (sb.waiting_outputs() > peak)
+              peak = sb.waiting_outputs();
+            if (trap_ready_now === 1'b0)
+              fell = 1;
+            if (phase == 2 && learn_queue.size() == 0)
+              traffic.learn_new(1);
+          end
+          if (phase == 0)
+            traffic.lookup_hit();
+          else if (phase == 1)
+            traffic.lookup_miss();
+          else if (rng.chance(15))
+            traffic.config_read();
+          else if (rng.chance(10))
+            traffic.config_write();
+          else
+            traffic.request_mixed();
+        end
+        tick(200);
+        if (sb.waiting_outputs() > peak)
+          peak = sb.waiting_outputs();
+        $display("%s stream stopped: %0d requests waited at most", phase == 1 ? "flood" : "reply", peak);
+        if (!fell)
+          fail("trap_tready never fell while an output stream was stopped (Backpressure)");
+        if (peak < TAGS || peak > TAGS + 2)
+          fail($sformatf("trap_tready fell with %0d requests waiting behind the stopped %s stream, not when all %0d tags were in use (Backpressure)",
+                         peak, phase == 1 ? "flood" : "reply", TAGS));
+        clear_stalls();
+        drain();
+        sync();
+        traffic.refresh();
+      end
+
+      // random and long stalls everywhere
+      trap_gap_percent = 20;
+      learn_gap_percent = 40;
+      reply_stall_percent = 40;
+      flood_stall_percent = 40;
+      long_stall_rate = 4;
+      for (int i = 0; i < 300; i++) begin
+        while (trap_queue.size() >= 4)
+          tick();
+        if (learn_queue.size() == 0)
+          traffic.learn_mixed();
+        traffic.trap_mixed();
+      end
+      clear_stalls();
+      drain();
+      sync();
+      traffic.refresh();
+
+      // learn queue full behind configuration writes, which go ahead of learn records
+      fell = 0;
+      for (int i = 0; i < 80; i++) begin
+        while (trap_queue.size() >= 4) begin
+          tick();
+          if (learn_ready_now === 1'b0)
+            fell = 1;
+          if (learn_queue.size() < 2)
+            traffic.learn_new(0);
+        end
+        traffic.config_write();
+      end
+      drain();
+      if (!fell)
+        $display("note: learn_ready stayed high behind 80 configuration writes");
+      sync();
+      traffic.refresh();
+
+      // nothing lost: every learned key hits
+      foreach (traffic.present[i])
+        if (traffic.is_present(traffic.present[i]))
+          void'(send_config(CFG_READ, traffic.keys[traffic.present[i]]));
+      sync();
+      read_all_counters();
+    endtask
+
+    task run_config();
+      key_t a = search_key(0, 0, -1, -1);
+      key_t b = search_key(1, 1, -1, -1);
+      key_t same[WAYS + 1];
+      key_t statics[WAYS + 1];
+      key_t k;
+      codeword_t code;
+      bit [47:0] mac;
+      bit [15:0] vtep;
+      int flips[8] = '{0, 1, 2, 3, 64, 128, 200, 255};
+      int unknown[5] = '{0, 6, 7, 128, 255};
+
+      // write, read, delete
+      write_key(a, 0, 8'd7);
+      expect_response(CFG_READ, a, ST_DONE, 0, "Configuration packets: read");
+      expect_response(CFG_DELETE, a, ST_DONE, 0, "Configuration packets: delete");
+      expect_response(CFG_READ, a, 8'h00, -1, "Configuration packets: read of a deleted key");
+      expect_response(CFG_DELETE, a, 8'h00, -1, "Configuration packets: delete of a missing key");
+      write_key(b, 1, 8'd200);
+      expect_response(CFG_READ, b, ST_DONE, 0, "Configuration packets: read");
+      void'(send_request(b));
+      write_key(b, 0, 8'd3);
+      void'(send_config(CFG_READ, b));
+      for (int bank = 0; bank < 4; bank++) begin
+        k = search_key(bank % 2, bank, -1, -1);
+        write_key(k, bank == 3, 8'(bank));
+        void'(send_config(CFG_READ, k));
+        void'(send_request(k));
+      end
+      sync();
+      read_all_counters();
+
+      // unknown opcodes change nothing
+      foreach (unknown[i])
+        void'(send(config_for(8'(unknown[i]), b, 1, 48'h1, 16'h1, 8'h1), config_sideband()));
+      void'(send_config(CFG_READ, b));
+      drain();
+      if (sb.last_response[23:16] !== ST_DONE)
+        fail("an unknown opcode changed the table (Configuration packets)");
+      sync();
+
+      // one flipped bit is corrected on every read and counted, never written back
+      foreach (flips[i]) begin
+        longint earlier;
+        read_counter(C_ECC_CORRECTED, earlier);
+        k = key_alone(i % 2, i % 4);
+        mac = random_mac();
+        vtep = 16'(rng.next());
+        code = ecc_encode(make_entry(i % 3 == 0, k, mac, vtep, 8'(rng.next())));
+        code[flips[i]] ^= 1'b1;
+        void'(send(raw_write(key_bank(k), key_bucket(k), i % WAYS, code), config_sideband()));
+        expect_response(CFG_READ, k, ST_DONE | ST_CORRECTED, i % WAYS, "Entries: a single flipped bit is corrected");
+        void'(send_request(k));
+        expect_response(CFG_READ, k, ST_DONE | ST_CORRECTED, i % WAYS, "Entries: a corrected codeword is not written back");
+        expect_counter(C_ECC_CORRECTED, earlier + 3, "Counters: ecc_corrected counts per read operation");
+      end
+
+      // two flipped bits never hit and leave a free way
+      same[0] = key_alone(0, 2);
+      for (int i = 1; i <= WAYS; i++)
+        same[i] = key_beside(same[0], i % 2, 1, 0);
+      for (int i = 0; i < WAYS; i++)
+        write_key(same[i], 0, 8'(10 + i));
+      drain();
+      code = ecc_encode(make_entry(0, same[0], random_mac(), 16'h5, 8'd10));
+      code[17] ^= 1'b1;
+      code[130] ^= 1'b1;
+      void'(send(raw_write(key_bank(same[0]), key_bucket(same[0]), 0, code), config_sideband()));
+      expect_response(CFG_READ, same[0], ST_UNCORRECTABLE, -1, "Entries: two flipped bits never hit");
+      void'(send_request(same[0]));
+      expect_response(CFG_WRITE, same[WAYS], ST_DONE | ST_UNCORRECTABLE, 0,
+                      "Entries: an uncorrectable codeword counts as a free way");
+      expect_response(CFG_READ, same[WAYS], ST_DONE, 0, "Configuration packets: read");
+      for (int i = 1; i < WAYS; i++)
+        expect_response(CFG_READ, same[i], ST_DONE, i, "Configuration packets: write keeps the other ways");
+      sync();
+      read_all_counters();
+
+      // a bucket full of static entries drops a write of another key
+      statics[0] = key_alone(1, 3);
+      for (int i = 1; i <= WAYS; i++)
+        statics[i] = key_beside(statics[0], i % 2, 1, 0);
+      for (int i = 0; i < WAYS; i++)
+        write_key(statics[i], 1, 8'(250 - i));
+      drain();
+      expect_response(CFG_WRITE, statics[WAYS], ST_FULL, -1, "Configuration packets: write into a bucket of static entries");
+      expect_response(CFG_READ, statics[WAYS], 8'h00, -1, "Configuration packets: a dropped write installs nothing");
+      expect_response(CFG_WRITE, statics[2], ST_DONE, 2, "Configuration packets: a write replaces its own key, even static",
+                      1);
+      learn_key(statics[WAYS], 0, 8'd9);
+      sync();
+      expect_response(CFG_READ, statics[WAYS], 8'h00, -1, "Learn records: a learn record into a bucket of static entries is dropped");
+      expect_counter(C_UPDATE_DROPPED, 2, "Counters: update_dropped");
+
+      // raw writes: a zero codeword clears a way, a valid one installs without freeing the PRQ
+      void'(send(raw_write(key_bank(statics[1]), key_bucket(statics[1]), 1, '0), config_sideband()));
+      expect_response(CFG_READ, statics[1], 8'h00, -1, "Entries: all-zero is an invalid entry");
+      k = search_key(0, 1, -1, -1);
+      void'(send_request(k));
+      drain();
+      code = ecc_encode(make_entry(0, k, random_mac(), 16'h7, 8'd7));
+      void'(send(raw_write(key_bank(k), key_bucket(k), WAYS - 1, code), config_sideband()));
+      void'(send_request(k));
+      sync();
+      expect_deferred(0, "Configuration packets: a raw write frees no PRQ slot");
+      read_all_counters();
+    endtask
+
+    // a request for one key and a learn record of another offered at an offset from each other, with
+    // both orders of execution allowed
+    task race_learn(int offset, key_t asked, key_t learned, bit [15:0] vtep);
+      packet_t p = request_for(asked, 0);
+      bit [63:0] user = sideband_for(asked);
+      bit [47:0] mac = random_mac();
+      bit [255:0] record = learn_install(learned, 0, mac, vtep, 8'h3);
+      int packet = next_packet;
+      sb.fork_learn(packet, packet);
+      if (offset < 0) begin
+        send_learn(record);
+        tick(-offset);
+        void'(send(p, user));
+      end else begin
+        void'(send(p, user));
+        wait_taken(packet);
+        tick(offset);
+        send_learn(record);
+      end
+    endtask
+
+    task run_prq();
+      key_t k;
+      key_t k2;
+      key_t pending[$];
+      int expected;
+      longint value;
+
+      // miss, then learn: the deferred reply
+      for (int family = 0; family < 2; family++) begin
+        k = fresh_key(family);
+        void'(send_request(k));
+        drain();
+        learn_key(k);
+        sync();
+      end
+      expect_deferred(2, "Pending-resolve queue: miss then install");
+      k = fresh_key(1);
+      void'(send_request(k));
+      drain();
+      write_key(k);
+      sync();
+      expect_deferred(3, "Pending-resolve queue: miss then configuration write");
+
+      // the same key missed twice keeps the newer request
+      k = fresh_key(0);
+      void'(send_request(k));
+      void'(send_request(k));
+      drain();
+      learn_key(k);
+      sync();
+      expect_deferred(4, "Pending-resolve queue: the newer miss owns the slot");
+
+      // two keys on one slot
+      k = fresh_key(0);
+      k2 = search_key(1, -1, -1, key_slot(k));
+      void'(send_request(k));
+      void'(send_request(k2));
+      drain();
+      learn_key(k);
+      sync();
+      learn_key(k2);
+      sync();
+      expect_deferred(5, "Pending-resolve queue: two keys on one slot");
+
+      // address checks and raw writes never resolve
+      k = fresh_key(1);
+      void'(send_request(k, 1));
+      drain();
+      learn_key(k);
+      k = fresh_key(0);
+      void'(send_request(k));
+      drain();
+      void'(send(raw_write(key_bank(k), key_bucket(k), 0, ecc_encode(make_entry(0, k, 48'h2, 16'h2, 8'h2))),
+                 config_sideband()));
+      sync();
+      expect_deferred(5, "Requests: an address check never enters the PRQ");
+
+      // install of K1 and a miss of K2 on the same slot, back to back on the trap stream
+      expected = 5;
+      for (int variant = 0; variant < 4; variant++) begin
+        k = fresh_key(variant % 2);
+        k2 = search_key(variant / 2, variant < 2 ? key_bank(k) : (key_bank(k) + 1) % 4, -1, key_slot(k));
+        void'(send_request(k));
+        drain();
+        write_key(k);
+        void'(send_request(k2, 0, variant % 2));
+        drain();
+        learn_key(k2);
+        sync();
+        expected += 2;
+        expect_deferred(expected, "Pending-resolve queue: a slot is owned by the newest miss");
+        read_counter(C_PRQ_EVICTED, value);
+      end
+
+      // a miss and a learn record of its key, at every offset around each other
+      for (int offset = -6; offset <= 10; offset++) begin
+        k = fresh_key(offset % 2 != 0);
+        race_learn(offset, k, k, 16'h3);
+        sync();
+      end
+
+      // install of K1 racing a miss of K2 on K1's slot
+      for (int offset = -6; offset <= 10; offset++) begin
+        k = fresh_key(0);
+        k2 = search_key(1, -1, -1, key_slot(k));
+        void'(send_request(k));
+        drain();
+        race_learn(offset, k2, k, 16'h5);
+        sync();
+        learn_key(k2);
+        sync();
+        read_counter(C_PRQ_EVICTED, value);
+      end
+
+      // the deferred queue overflows while the reply stream is stopped
+      for (int i = 0; i < 10; i++) begin
+        k = fresh_key(i % 2);
+        pending.push_back(k);
+        void'(send_request(k));
+      end
+      drain();
+      reply_block = 1;
+      foreach (pending[i])
+        learn_key(pending[i]);
+      tick(100);
+      reply_block = 0;
+      sync();
+      read_all_counters();
+    endtask
+
+    task run_malformed();
+      key_t hit4 = fresh_key(0);
+      key_t hit6 = fresh_key(1);
+      key_t miss4 = fresh_key(0);
+      key_t miss6 = fresh_key(1);
+      packet_t p;
+      packet_t junk;
+      int bad_header = 0;
+      trap_beat_t beat;
+      learn_key(hit4);
+      learn_key(hit6);
+      sync();
+
+      // lengths: one beat, three beats, four beats whose last two are a request, tlast on both beats
+      p = request_for(hit4, 0);
+      void'(send_beats(p, sideband_for(hit4), 1, 1'b1, 0));
+      void'(send_request(hit6));
+      p = request_for(hit4, 0);
+      void'(send_beats(p, sideband_for(hit4), 3, 1'b1, 0));
+      void'(send_request(hit4));
+      junk = rng.fill();
+      p = request_for(hit6, 0);
+      beat.user = sideband_for(hit6);
+      beat.gap = 0;
+      beat.packet = next_packet;
+      next_packet++;
+      for (int i = 0; i < 4; i++) begin
+        beat.data = i < 2 ? junk[512*i +: 512] : p[512*(i-2) +: 512];
+        beat.last = i == 3;
+        trap_queue.push_back(beat);
+      end
+      p = request_for(hit4, 0);
+      for (int i = 0; i < 2; i++) begin
+        beat.data = p[512*i +: 512];
+        beat.last = 1;
+        beat.packet = next_packet;
+        next_packet++;
+        trap_queue.push_back(beat);
+      end
+      void'(send_request(hit6));
+      sync();
+      expect_counter(C_BAD_LENGTH, 6, "Requests: packets not of two beats");
+
+      // headers that are neither ARP request nor Neighbor Solicitation
+      p = request_for(hit4, 0);
+      void'(send(put_field(p, 12, 2, 16'h0800), sideband_for(hit4)));
+      void'(send(put_field(p, 20, 2, 16'h0002), sideband_for(hit4)));
+      void'(send(put_field(p, 14, 2, 16'h0006), sideband_for(hit4)));
+      void'(send(put_field(p, 16, 2, 16'h86DD), sideband_for(hit4)));
+      void'(send(put_field(p, 18, 1, 8'd8), sideband_for(hit4)));
+      void'(send(put_field(p, 19, 1, 8'd16), sideband_for(hit4)));
+      p = request_for(hit6, 0);
+      void'(send(put_field(p, 21, 1, 8'd64), sideband_for(hit6)));
+      void'(send(put_field(p, 20, 1, 8'd17), sideband_for(hit6)));
+      void'(send(put_field(p, 54, 1, 8'd136), sideband_for(hit6)));
+      void'(send(put_field(p, 55, 1, 8'd1), sideband_for(hit6)));
+      void'(send(put_field(p, 14, 1, 8'h45), sideband_for(hit6)));
+      void'(send(put_field(p, 12, 2, 16'h86DE), sideband_for(hit6)));
+      bad_header = 12;
+      void'(send_request(hit4));
+      void'(send_request(hit6));
+      sync();
+      expect_counter(C_BAD_HEADER, bad_header, "Requests: bad_header");
+
+      // address checks: looked up, always flooded, never deferred
+      void'(send_request(hit4, 1));
+      void'(send_request(hit6, 1));
+      void'(send_request(miss4, 1));
+      void'(send_request(miss6, 1));
+      drain();
+      learn_key(miss4);
+      learn_key(miss6);
+      sync();
+      expect_deferred(0, "Requests: an address check never enters the PRQ");
+      void'(send_request(miss4));
+      void'(send_request(miss6));
+      sync();
+      read_all_counters();
+    endtask
+
+    task run_ordering();
+      key_t same[WAYS + 3];
+      key_t grow[WAYS + 2];
+      key_t bank_keys[24];
+      key_t x;
+      key_t y;
+      int packet;
+
+      // replacement by age, with the largest age in ways 1 and 2, and a lookup right behind the
+      // write that evicts
+      same[0] = key_alone(0, 1);
+      for (int i = 1; i < WAYS + 3; i++)
+        same[i] = key_beside(same[0], i % 2, 1, 0);
+      for (int i = 0; i < WAYS; i++)
+        write_key(same[i], 0, i == 1 || i == 2 ? 8'd50 : 8'(10 + i));
+      sync();
+      write_key(same[WAYS], 0, 8'd1);
+      void'(send_request(same[1]));
+      void'(send_request(same[WAYS]));
+      void'(send_request(same[2]));
+      sync();
+      expect_response(CFG_READ, same[WAYS], ST_DONE, 1, "Configuration packets: the oldest entry, lowest way on a tie");
+      expect_response(CFG_READ, same[1], 8'h00, -1, "Configuration packets: the evicted entry is gone");
+
+      // static entries are never replaced by another key
+      for (int i = 0; i < WAYS; i++)
+        if (i != 1)
+          write_key(same[i], 1, 8'(60 + i));
+      write_key(same[WAYS + 1], 0, 8'd0);
+      void'(send_request(same[WAYS]));
+      void'(send_request(same[WAYS + 1]));
+      sync();
+      expect_response(CFG_READ, same[WAYS + 1], ST_DONE, 1, "Configuration packets: only a non-static entry is replaced");
+      write_key(same[WAYS + 1], 1, 8'd0);
+      expect_response(CFG_WRITE, same[WAYS + 2], ST_FULL, -1, "Order and outcomes: write into a full bucket");
+      sync();
+
+      // the same through the learn port, and updates of one bucket back to back
+      grow[0] = key_alone(1, 2);
+      for (int i = 1; i < WAYS + 2; i++)
+        grow[i] = key_beside(grow[0], i % 2, 1, 0);
+      for (int i = 0; i < WAYS; i++)
+        learn_key(grow[i], 0, i == 1 || i == 2 ? 8'd9 : 8'(i % 4));
+      sync();
+      for (int i = 0; i < WAYS; i++)
+        expect_response(CFG_READ, grow[i], ST_DONE, i, "Order and outcomes: two updates to one bucket back to back");
+      learn_key(grow[WAYS], 0, 8'd2);
+      sync();
+      expect_response(CFG_READ, grow[WAYS], ST_DONE, 1, "Learn records: the oldest entry is replaced");
+      write_key(grow[WAYS + 1], 0, 8'd3);
+      write_key(grow[1], 0, 8'd3);
+      void'(send_request(grow[WAYS + 1]));
+      void'(send_request(grow[1]));
+      sync();
+
+      // writes and lookups back to back to one bank, more than one update a frame
+      for (int i = 0; i < 24; i++) begin
+        bank_keys[i] = search_key(i % 2, 2, -1, -1);
+        write_key(bank_keys[i], 0, 8'(i));
+        void'(send_request(bank_keys[i]));
+        if (i > 2)
+          void'(send_config(CFG_READ, bank_keys[i - 3]));
+      end
+      for (int i = 0; i < 24; i += 2) begin
+        void'(send_config(CFG_DELETE, bank_keys[i]));
+        void'(send_request(bank_keys[i]));
+        void'(send_request(bank_keys[i + 1]));
+      end
+      sync();
+
+      // an update and a lookup of one bucket in adjacent slots
+      x = key_alone(0, 3);
+      y = key_beside(x, 1, 1, 0);
+      write_key(y);
+      sync();
+      write_key(x);
+      void'(send_request(y));
+      void'(send_request(x));
+      void'(send_config(CFG_DELETE, x));
+      void'(send_request(x));
+      void'(send_request(y));
+      sync();
+      for (int offset = -6; offset <= 10; offset++) begin
+        x = key_beside(y, offset % 2 != 0, 1, 0);
+        race_learn(offset, x, x, 16'h4);
+        void'(send_request(y));
+        sync();
+        learn_key(x);
+        send_learn(learn_delete(x));
+        sync();
+      end
+
+      // a learn record and a configuration write of one key, and of one bucket
+      for (int offset = -4; offset <= 8; offset += 2) begin
+        x = key_beside(y, 0, 1, 0);
+        packet = next_packet;
+        sb.fork_learn(packet, packet);
+        if (offset < 0) begin
+          learn_key(x, 0, 8'd1);
+          tick(-offset);
+          write_key(x, 0, 8'd2);
+        end else begin
+          write_key(x, 0, 8'd2);
+          wait_taken(packet);
+          tick(offset);
+          learn_key(x, 0, 8'd1);
+        end
+        sync();
+        void'(send_config(CFG_READ, x));
+        void'(send_config(CFG_DELETE, x));
+        sync();
+      end
+      write_key(x, 0, 8'd2);
+      drain();
+      learn_key(x, 0, 8'd1);
+      sync();
+      void'(send_config(CFG_READ, x));
+      sync();
+      read_all_counters();
+    endtask
+
+    task run_random();
+      agw_traffic traffic = new();
+      int operations = 3000;
+      traffic.start();
+      traffic.preload(200);
+      drain();
+      sync();
+      traffic.refresh();
+      trap_gap_percent = rng.range(0, 20);
+      learn_gap_percent = rng.range(0, 60);
+      reply_stall_percent = rng.range(0, 40);
+      flood_stall_percent = rng.range(0, 40);
+      long_stall_rate = rng.range(0, 4);
+      $display("random: stalls %0d%% trap, %0d%% learn, %0d%% reply, %0d%% flood, %0d long stalls a thousand cycles",
+               trap_gap_percent, learn_gap_percent, reply_stall_percent, flood_stall_percent, long_stall_rate);
+      for (int i = 0; i < operations; i++) begin
+        while (trap_queue.size() >= 6)
+          tick();
+        if (learn_queue.size() == 0 && rng.chance(40))
+          traffic.learn_mixed();
+        traffic.trap_mixed();
+      end
+      clear_stalls();
+      drain();
+      sync();
+      traffic.refresh();
+      read_all_counters();
+      for (int i = 0; i < 60 && i < traffic.present.size(); i++)
+        void'(send_config(CFG_READ, traffic.keys[traffic.present[rng.range(0, traffic.present.size() - 1)]]));
+      sync();
+      $display("random: %0d packets, %0d learn records, %0d deferred replies, %0d outputs", next_packet,
+               sb.seen.learn_accepted, sb.seen.deferred_seen, sb.outputs_seen);
+    endtask
+
+    task run(string test);
+      reset_hold = 1;
+      tick(8);
+      reset_hold = 0;
+      wait_until_ready();
+      case (test)
+        "workload": run_workload();
+        "latency": run_latency();
+        "reset": run_reset();
+        "backpressure": run_backpressure();
+        "config": run_config();
+        "prq": run_prq();
+        "malformed": run_malformed();
+        "ordering": run_ordering();
+        "random": run_random();
+        default: fail({"bench: unknown test ", test});
+      endcase
+      finish_run();
+    endtask
+  endclass
+
+endpackage
