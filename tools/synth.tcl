@@ -42,7 +42,8 @@ if {[llength $gates]} {
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# the inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt
