@@ -3,16 +3,13 @@ include tools/flow.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+.NOTINTERMEDIATE:
 .SECONDEXPANSION:
 
 BUILD ?= build
-
-# placement and routing
-export PLACE_DENSITY ?= 0.75
-agw_slice_TOP_LAYER = M5
-agw_req_TOP_LAYER = M6
-agw_top_TOP_LAYER = M7
+LEVELS = agw_slice agw_req agw_top
+PARTITIONS = agw_slice agw_req
+PYTHON ?= python3
 
 # kit
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -26,6 +23,7 @@ corner_libs = $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 export SS_LIBS = $(strip $(call corner_libs,SS))
 export FF_LIBS = $(strip $(call corner_libs,FF))
+export TT_LIBS = $(strip $(call corner_libs,TT))
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACROS = fakeram_256x128 fakeram7_64x256
@@ -33,7 +31,11 @@ export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
 # cells: no flop without a scan twin, no scan flop before the swap, and the platform's own bars
-KIT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG*
+KIT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* $(SLOW_CELLS)
+
+# XOR trees mapped onto the full adder's inverted outputs ran 40 to 60 ps slower than on XOR and MAJ cells (the
+# parser's checksum, the learn queue's hash, the slice's parity), so the full adder is left out
+SLOW_CELLS = FAx1_*
 export SYNTH_DONT_USE = $(KIT_DONT_USE) SDF*
 export LAYOUT_DONT_USE = $(KIT_DONT_USE) DFFHQN* SDFL*
 
@@ -45,14 +47,31 @@ agw_req_SOURCES ?= $(COMMON) $(wildcard rtl/req/*.sv)
 agw_top_SOURCES ?= $(COMMON) $(wildcard rtl/top/*.sv) rtl/req/agw_req.sv rtl/slice/agw_slice.sv
 agw_top_BLACKBOXES = agw_req agw_slice
 
+# layout: routing layers, scan port edges and threads of each level
+agw_slice_TOP_LAYER = M5
+agw_req_TOP_LAYER = M6
+agw_top_TOP_LAYER = M7
+agw_slice_SCAN_EDGE = bottom
+agw_req_SCAN_EDGE = left
+agw_top_SCAN_EDGE = bottom
+
 # the top's own scan ports move to the ends of their chains once these are stitched
 agw_top_SCAN_PORTS = follow
+
+# slice and request partition are laid out side by side, and share the machine with other work
+$(BUILD)/agw_slice/%: THREADS = 7
+$(BUILD)/agw_req/%: THREADS = 7
+$(BUILD)/agw_top/%: THREADS = 8
+
+# placement
+export PLACE_DENSITY ?= 0.75
 
 # the top places the partitions by the views of their placed layouts
 agw_top_BLOCK_LEFS = $(BUILD)/agw_req/abstract/agw_req.lef $(BUILD)/agw_slice/abstract/agw_slice.lef
 agw_top_BLOCK_LIBS = $(BUILD)/agw_req/abstract/agw_req_ss.lib $(BUILD)/agw_slice/abstract/agw_slice_ss.lib
 
-.PHONY: synth-slice synth-req synth-top place-slice place-req place-top abstract-slice abstract-req clean
+.PHONY: synth-slice synth-req synth-top place-slice place-req place-top abstract-slice abstract-req place clean
+.PHONY: flow-ci early-ci floorplan-check floorplan-check-selftest
 
 synth-slice: $(BUILD)/agw_slice/synth/netlist.v
 synth-req: $(BUILD)/agw_req/synth/netlist.v
@@ -61,12 +80,58 @@ synth-top: $(BUILD)/agw_top/synth/netlist.v
 place-slice: $(BUILD)/agw_slice/9_detail_place.odb $(BUILD)/agw_slice/9_detail_place.png
 place-req: $(BUILD)/agw_req/9_detail_place.odb $(BUILD)/agw_req/9_detail_place.png
 place-top: $(BUILD)/agw_top/9_detail_place.odb $(BUILD)/agw_top/9_detail_place.png
+place: place-slice place-req place-top
 
 abstract-slice: $(BUILD)/agw_slice/abstract/agw_slice.lef
 abstract-req: $(BUILD)/agw_req/abstract/agw_req.lef
 
+# content stamps
+# A stage is redone when the content of its inputs changes, not their dates, so that a build folder kept
+# across fresh checkouts stays valid. Each target depends on a stamp: the hash of the files and settings
+# that the stage reads, rewritten only when it differs from the one in the file. Inputs that the build
+# itself makes are plain prerequisites, whose dates stay in step inside the build folder.
+FORCE:
+
+stamp_level = $(firstword $(subst /, ,$(1)))
+stamp_kind = $(notdir $(1))
+
+$(BUILD)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(foreach name,$(call $(call stamp_kind,$*)_SETTINGS,$(call stamp_level,$*)),'$(name)=$($(name))'); \
+	  sha256sum $(call $(call stamp_kind,$*)_INPUTS,$(call stamp_level,$*)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+kit_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS SS_LIBS FF_LIBS MACRO_LIBS
+synth_INPUTS = $($(1)_SOURCES) constraints/$(1)_func.sdc tools/synth.tcl tools/flow.mk
+synth_SETTINGS = $(kit_SETTINGS) SYNTH_DONT_USE $(1)_BLACKBOXES
+
+stage_INPUTS = flow/open.tcl flow/save.tcl constraints/$(1)_func.sdc tools/flow.mk
+stage_SETTINGS = $(kit_SETTINGS) LAYOUT_DONT_USE $(1)_TOP_LAYER
+1_floorplan_INPUTS = $(stage_INPUTS) flow/$(1)/floorplan.tcl $(if $(filter agw_slice,$(1)),,flow/outline.tcl)
+1_floorplan_SETTINGS = $(stage_SETTINGS)
+2_pins_INPUTS = $(stage_INPUTS) flow/$(1)/pins.tcl $(if $(filter agw_top,$(1)),flow/outline.tcl)
+2_pins_SETTINGS = $(stage_SETTINGS)
+3_pdn_INPUTS = $(stage_INPUTS) flow/$(1)/pdn.tcl
+3_pdn_SETTINGS = $(stage_SETTINGS)
+4_taps_INPUTS = $(stage_INPUTS) flow/taps.tcl
+4_taps_SETTINGS = $(stage_SETTINGS)
+5_scan_swap_INPUTS = $(stage_INPUTS) flow/scan_swap.tcl
+5_scan_swap_SETTINGS = $(stage_SETTINGS)
+6_global_place_INPUTS = $(stage_INPUTS) flow/global_place.tcl
+6_global_place_SETTINGS = $(stage_SETTINGS) PLACE_DENSITY
+7_scan_stitch_INPUTS = $(stage_INPUTS) flow/scan_stitch.tcl
+7_scan_stitch_SETTINGS = $(stage_SETTINGS) $(1)_SCAN_EDGE $(1)_SCAN_PORTS
+8_repair_INPUTS = $(stage_INPUTS) flow/repair.tcl
+8_repair_SETTINGS = $(stage_SETTINGS)
+9_detail_place_INPUTS = $(stage_INPUTS) flow/detail_place.tcl
+9_detail_place_SETTINGS = $(stage_SETTINGS)
+image_INPUTS = flow/image.tcl tools/flow.mk
+image_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS
+abstract_INPUTS = $(stage_INPUTS) flow/abstract.tcl
+abstract_SETTINGS = $(stage_SETTINGS) TT_LIBS
+
 # synthesis
-$(BUILD)/%/synth/netlist.v: $$($$*_SOURCES) constraints/%_func.sdc tools/synth.tcl
+$(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.sha
 	mkdir -p $(@D)
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_SOURCES="$($*_SOURCES)" SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
 	SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
@@ -74,61 +139,127 @@ $(BUILD)/%/synth/netlist.v: $$($$*_SOURCES) constraints/%_func.sdc tools/synth.t
 	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
 
 # layout, one session a stage; each stage leaves a database and a DEF
-level_env = LEVEL=$* LEVEL_DIR=$(BUILD)/$* STAGE_IN=$< TOP_LAYER=$($*_TOP_LAYER) SCAN_PORTS=$(or $($*_SCAN_PORTS),fixed) \
+level_env = LEVEL=$* LEVEL_DIR=$(BUILD)/$* STAGE_IN=$< TOP_LAYER=$($*_TOP_LAYER) \
+  SCAN_EDGE=$($*_SCAN_EDGE) SCAN_PORTS=$(or $($*_SCAN_PORTS),fixed) \
   BLOCK_LEFS="$($*_BLOCK_LEFS)" BLOCK_LIBS="$($*_BLOCK_LIBS)"
 stage = mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports && \
   $(level_env) STAGE=$(basename $(@F)) SDC=constraints/$*_func.sdc \
   $(LAYOUT) $(1) 2>&1 | tee $(BUILD)/$*/logs/$(basename $(@F)).log
 
-$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth/netlist.v flow/%/floorplan.tcl flow/open.tcl $$($$*_BLOCK_LEFS)
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth/netlist.v $(BUILD)/%/1_floorplan.sha $$($$*_BLOCK_LEFS)
 	$(call stage,flow/$*/floorplan.tcl)
 
 # the top's outline, and with it the request partition's width, follows from the slice
-$(BUILD)/agw_req/1_floorplan.odb $(BUILD)/agw_top/1_floorplan.odb: $(BUILD)/agw_slice/1_floorplan.odb flow/outline.tcl
+$(BUILD)/agw_req/1_floorplan.odb $(BUILD)/agw_top/1_floorplan.odb: $(BUILD)/agw_slice/1_floorplan.odb
 
-$(BUILD)/%/2_pins.odb: $(BUILD)/%/1_floorplan.odb flow/%/pins.tcl
+$(BUILD)/%/2_pins.odb: $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_pins.sha
 	$(call stage,flow/$*/pins.tcl)
 
-$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_pins.odb flow/%/pdn.tcl
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_pins.odb $(BUILD)/%/3_pdn.sha
 	$(call stage,flow/$*/pdn.tcl)
 
-$(BUILD)/%/4_taps.odb: $(BUILD)/%/3_pdn.odb flow/taps.tcl
+$(BUILD)/%/4_taps.odb: $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_taps.sha
 	$(call stage,flow/taps.tcl)
 
-$(BUILD)/%/5_scan_swap.odb: $(BUILD)/%/4_taps.odb flow/scan_swap.tcl
+$(BUILD)/%/5_scan_swap.odb: $(BUILD)/%/4_taps.odb $(BUILD)/%/5_scan_swap.sha
 	$(call stage,flow/scan_swap.tcl)
 
-$(BUILD)/%/6_global_place.odb: $(BUILD)/%/5_scan_swap.odb flow/global_place.tcl
+$(BUILD)/%/6_global_place.odb: $(BUILD)/%/5_scan_swap.odb $(BUILD)/%/6_global_place.sha
 	$(call stage,flow/global_place.tcl)
 
-$(BUILD)/%/7_scan_stitch.odb: $(BUILD)/%/6_global_place.odb flow/scan_stitch.tcl
+$(BUILD)/%/7_scan_stitch.odb: $(BUILD)/%/6_global_place.odb $(BUILD)/%/7_scan_stitch.sha
 	$(call stage,flow/scan_stitch.tcl)
 
-$(BUILD)/%/8_repair.odb: $(BUILD)/%/7_scan_stitch.odb flow/repair.tcl
+$(BUILD)/%/8_repair.odb: $(BUILD)/%/7_scan_stitch.odb $(BUILD)/%/8_repair.sha
 	$(call stage,flow/repair.tcl)
 
-$(BUILD)/%/9_detail_place.odb: $(BUILD)/%/8_repair.odb flow/detail_place.tcl
+$(BUILD)/%/9_detail_place.odb: $(BUILD)/%/8_repair.odb $(BUILD)/%/9_detail_place.sha
 	$(call stage,flow/detail_place.tcl)
 
-%.png: %.odb flow/image.tcl
-	STAGE_DEF=$*.def BLOCK_LEFS="$($(notdir $(@D))_BLOCK_LEFS)" $(VIEW) flow/image.tcl 2>&1 | tee $(@D)/logs/$(notdir $*)_image.log
+$(BUILD)/%/9_detail_place.def $(BUILD)/%/9_detail_place.v: $(BUILD)/%/9_detail_place.odb ;
+$(BUILD)/%/1_floorplan.def: $(BUILD)/%/1_floorplan.odb ;
 
-# views of a placed partition for the top, one corner a session
+$(BUILD)/%/9_detail_place.png: $(BUILD)/%/9_detail_place.odb $(BUILD)/%/image.sha
+	STAGE_DEF=$(BUILD)/$*/9_detail_place.def BLOCK_LEFS="$($*_BLOCK_LEFS)" \
+	$(VIEW) flow/image.tcl 2>&1 | tee $(BUILD)/$*/logs/9_detail_place_image.log
+
+# views of a placed partition for the top, one corner a session, from an SDC without the port drivers and
+# without the derates, which the top applies itself; the typical view serves the sign-off checks that time
+# at TT
 abstract = mkdir -p $(@D) && \
-  grep -v set_driving_cell constraints/$(1)_func.sdc > $(@D)/model.sdc && \
-  for corner in ss ff; do \
+  grep -v -e set_driving_cell -e set_timing_derate constraints/$(1)_func.sdc > $(@D)/model.sdc && \
+  for corner in ss ff tt; do \
     LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE_IN=$< TOP_LAYER=$($(1)_TOP_LAYER) STAGE=abstract CORNER=$$corner SDC=$(@D)/model.sdc \
     BLOCK_LEFS= BLOCK_LIBS= $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(@D)/$$corner.log || exit 1; \
   done
 
-$(BUILD)/agw_slice/abstract/agw_slice.lef: $(BUILD)/agw_slice/9_detail_place.odb flow/abstract.tcl constraints/agw_slice_func.sdc
+$(BUILD)/agw_slice/abstract/agw_slice.lef: $(BUILD)/agw_slice/9_detail_place.odb $(BUILD)/agw_slice/abstract.sha
 	$(call abstract,agw_slice)
 
-$(BUILD)/agw_req/abstract/agw_req.lef: $(BUILD)/agw_req/9_detail_place.odb flow/abstract.tcl constraints/agw_req_func.sdc
+$(BUILD)/agw_req/abstract/agw_req.lef: $(BUILD)/agw_req/9_detail_place.odb $(BUILD)/agw_req/abstract.sha
 	$(call abstract,agw_req)
 
-$(BUILD)/agw_slice/abstract/agw_slice_ss.lib: $(BUILD)/agw_slice/abstract/agw_slice.lef ;
-$(BUILD)/agw_req/abstract/agw_req_ss.lib: $(BUILD)/agw_req/abstract/agw_req.lef ;
+$(foreach corner,ss ff tt,$(BUILD)/agw_slice/abstract/agw_slice_$(corner).lib): $(BUILD)/agw_slice/abstract/agw_slice.lef ;
+$(foreach corner,ss ff tt,$(BUILD)/agw_req/abstract/agw_req_$(corner).lib): $(BUILD)/agw_req/abstract/agw_req.lef ;
+
+# placed checks for CI: legal placement and macros, every instance placed, every supply joined, and no
+# negative slack at SS in func unless signoff/pending lists the level's slack
+PENDING ?= signoff/pending
+placed_check_INPUTS = checks/placed.tcl flow/open.tcl constraints/$(1)_func.sdc tools/flow.mk $(wildcard $(PENDING))
+placed_check_SETTINGS = $(stage_SETTINGS) PENDING
+
+$(BUILD)/%/reports/placed_check.txt: $(BUILD)/%/9_detail_place.odb $(BUILD)/%/placed_check.sha
+	$(level_env) STAGE=placed_check SDC=constraints/$*_func.sdc PENDING=$(PENDING) \
+	$(LAYOUT) checks/placed.tcl 2>&1 | tee $(BUILD)/$*/logs/placed_check.log
+
+flow-ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/placed_check.txt)
+	@for level in $(LEVELS); do printf '%-10s ' $$level; grep '^result' $(BUILD)/$$level/reports/placed_check.txt; done
+
+# early sign-off on the placed layouts; its best verdict is SIGNOFF PARTIAL, and FAIL or ERROR ends CI
+SIGNOFF_JOBS ?= 4
+early_INPUTS = signoff/$(1).toml $(wildcard signoff/$(1).limits.toml) designs/$(1).json constraints/$(1)_func.sdc \
+  constraints/$(1)_shift.sdc $(wildcard signoff/pending)
+early_SETTINGS =
+
+$(BUILD)/signoff_early/%.log: $(BUILD)/%/9_detail_place.def $(BUILD)/%/early.sha \
+  $$(if $$(filter agw_top,$$*),$$(foreach corner,ss ff tt,$$(subst _ss.lib,_$$(corner).lib,$$(agw_top_BLOCK_LIBS))))
+	mkdir -p $(@D)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/$*/9_detail_place.def --out $(BUILD)/signoff_early/$* 2>&1 | tee $@.part
+	grep -q '^SIGNOFF PARTIAL' $@.part
+	mv $@.part $@
+
+early-ci: $(foreach level,$(LEVELS),$(BUILD)/signoff_early/$(level).log)
+	@for level in $(LEVELS); do printf '%-10s ' $$level; tail -1 $(BUILD)/signoff_early/$$level.log; done
+
+# the placed levels and the flow's settings against the floorplan and scan plan
+plan_check = $(PYTHON) checks/floorplan.py --build $(1) --lefs $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+  $(agw_top_BLOCK_LEFS) --top-layers $(foreach level,$(LEVELS),$(level)=$($(level)_TOP_LAYER))
+floorplan_INPUTS = checks/floorplan.py
+floorplan_SETTINGS = agw_slice_TOP_LAYER agw_req_TOP_LAYER agw_top_TOP_LAYER
+
+$(BUILD)/floorplan_check.txt: $(BUILD)/floorplan.sha $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_floorplan.def \
+  $(BUILD)/$(level)/9_detail_place.def) $(agw_top_BLOCK_LEFS)
+	$(call plan_check,$(BUILD)) 2>&1 | tee $@
+
+floorplan-check: $(BUILD)/floorplan_check.txt
+
+# the check must fail on copies of the placed slice and top with one fault each
+floorplan-check-selftest: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_floorplan.def $(BUILD)/$(level)/9_detail_place.def) \
+  $(agw_top_BLOCK_LEFS)
+	rm -rf $(BUILD)/floorplan_selftest
+	$(PYTHON) checks/floorplan_faults.py --build $(BUILD) --out $(BUILD)/floorplan_selftest
+	@for fault in $(BUILD)/floorplan_selftest/*/; do \
+	  expected=$$(cat $$fault/expected); \
+	  if $(call plan_check,$$fault) > $$fault/check.txt 2>&1; then \
+	    echo "$$(basename $$fault): the check passed a faulty layout"; exit 1; \
+	  fi; \
+	  if ! grep -q "^FAIL $$expected" $$fault/check.txt; then \
+	    echo "$$(basename $$fault): the check failed without 'FAIL $$expected'"; cat $$fault/check.txt; exit 1; \
+	  fi; \
+	  echo "$$(basename $$fault): failed as expected: $$(grep -m1 "^FAIL $$expected" $$fault/check.txt)"; \
+	done
+
+include tools/equiv.mk
 
 clean:
-	rm -rf $(BUILD)/agw_slice $(BUILD)/agw_req $(BUILD)/agw_top
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff_early floorplan_selftest floorplan_check.txt floorplan.sha)

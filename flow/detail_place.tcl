@@ -1,5 +1,8 @@
 source flow/open.tcl
 
+# new cells of the swap, the stitch and the repair onto the supply
+global_connect
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -9,8 +12,10 @@ estimate_parasitics -placement
 set reports $level_dir/reports
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_paths.txt
+report_checks -path_delay max -to [get_ports scan_out*] -group_path_count 3 -digits 1 > $reports/scan_out_paths.txt
 report_worst_slack -max -digits 1 > $reports/summary.txt
 report_tns -digits 1 >> $reports/summary.txt
+report_worst_slack -min -digits 1 >> $reports/summary.txt
 report_design_area >> $reports/summary.txt
 
 # cells by kind and Vt; utilization above counts cells and macros over the core, density below only cells
@@ -52,5 +57,8 @@ puts $file [format "cell_density %.1f%%" [expr {100.0 * [dict get $area cells] /
 close $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 report_cell_usage > $reports/cells.txt
+
+# the last netlist of the flow, for the equivalence check; taps have no function
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $level_dir/$stage.v
 
 source flow/save.tcl

@@ -11,7 +11,7 @@ set corner ss
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-set corner_libs [dict get [dict create ss $::env(SS_LIBS) ff $::env(FF_LIBS)] $corner]
+set corner_libs [dict get [dict create ss $::env(SS_LIBS) ff $::env(FF_LIBS) tt $::env(TT_LIBS)] $corner]
 foreach lib [concat $corner_libs $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
   read_liberty $lib
 }

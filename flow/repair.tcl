@@ -12,4 +12,6 @@ repair_timing -setup
 
 report_design_area
 
+global_connect
+
 source flow/save.tcl

@@ -55,100 +55,111 @@ if {$chains == 0 || $chains != [llength $outputs]} {
   error "scan stitch: $chains free scan inputs against [llength $outputs] free scan outputs"
 }
 
-# flops split by location into as many groups as there are chains, halving the longer side of each group's
-# box in turn, then each group in a serpentine through bands of 10 um
-proc split_flops {flops chains} {
-  if {$chains == 1} {
-    return [list $flops]
-  }
-  set xs [lmap flop $flops {lindex $flop 0}]
-  set ys [lmap flop $flops {lindex $flop 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $flops]
-  set first [expr {$chains / 2}]
-  set cut [expr {([llength $flops] * $first + $chains / 2) / $chains}]
-  concat [split_flops [lrange $sorted 0 [expr {$cut - 1}]] $first] \
-    [split_flops [lrange $sorted $cut end] [expr {$chains - $first}]]
+# each chain takes a strip of the level that runs away from the edge with the scan ports, the strips in the
+# order of the ports along that edge; inside its strip a chain snakes through bands of 10 um from the far end
+# toward the edge, and the last band runs toward its scan output, so that the flop that drives the port in
+# func mode lies next to it
+set edge $::env(SCAN_EDGE)
+if {$edge ni {bottom left}} {
+  error "scan stitch: no scan port edge $edge"
 }
+set along [expr {$edge eq "bottom" ? 0 : 1}]
+set across [expr {1 - $along}]
 
-proc serpentine {flops band} {
-  set keyed [lmap flop $flops {
-    lassign $flop x y inst
-    set row [expr {$y / $band}]
-    list $row [expr {$row % 2 ? -$x : $x}] $inst
-  }]
-  set keyed [lsort -integer -index 1 $keyed]
-  lmap flop [lsort -integer -index 0 $keyed] {lindex $flop 2}
-}
-
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [concat [$inst getLocation] $inst]
-  }
-}
-set count [llength $flops]
-set segments [lmap group [split_flops $flops $chains] {serpentine $group [expr {10 * $dbu}]}]
-set length [tcl::mathfunc::max {*}[lmap segment $segments {llength $segment}]]
-if {$length > 400} {
-  error "scan stitch: $count flops need chains of $length, over 400, with $chains chains"
-}
-
-# chains to port pairs, nearest first, each run in the direction that keeps both ends short
 proc centre {object} {
   set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+proc snake {flops along across band target} {
+  set bands [dict create]
+  foreach flop $flops {
+    dict lappend bands [expr {[lindex $flop $across] / $band}] $flop
+  }
+  set keys [lsort -integer -decreasing [dict keys $bands]]
+  set last [dict get $bands [lindex $keys end]]
+  set mean [expr {[tcl::mathop::+ {*}[lmap flop $last {lindex $flop $along}]] / double([llength $last])}]
+  set ascending [expr {$target >= $mean}]
+  if {[llength $keys] % 2 == 0} {
+    set ascending [expr {!$ascending}]
+  }
+  set order {}
+  foreach key $keys {
+    set members [lsort -integer -index $along [dict get $bands $key]]
+    if {!$ascending} {
+      set members [lreverse $members]
+    }
+    lappend order {*}[lmap flop $members {lindex $flop 2}]
+    set ascending [expr {!$ascending}]
+  }
+  return $order
 }
 
-set free_segments {}
-for {set index 0} {$index < $chains} {incr index} {
-  lappend free_segments $index
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops [concat [centre $inst] $inst]
+  }
 }
-set free_pairs $free_segments
-set plan {}
-while {[llength $free_segments]} {
-  set best {}
-  foreach segment $free_segments {
-    set first [centre [lindex $segments $segment 0]]
-    set last [centre [lindex $segments $segment end]]
-    foreach pair $free_pairs {
-      set in [centre [lindex [[lindex $inputs $pair] getBPins] 0]]
-      set out [centre [lindex [[lindex $outputs $pair] getBPins] 0]]
-      foreach reverse {0 1} {
-        set cost [expr {$reverse ? [distance $in $last] + [distance $out $first] : [distance $in $first] + [distance $out $last]}]
-        if {![llength $best] || $cost < [lindex $best 0]} {
-          set best [list $cost $segment $pair $reverse]
+set count [llength $flops]
+set length [expr {($count + $chains - 1) / $chains}]
+if {$length > 400} {
+  error "scan stitch: $count flops need chains of $length, over 400, with $chains chains"
+}
+
+set ports {}
+for {set pair 0} {$pair < $chains} {incr pair} {
+  lappend ports [list $pair [lindex [centre [lindex [[lindex $outputs $pair] getBPins] 0]] $along]]
+}
+set ports [lsort -integer -index 1 $ports]
+set flops [lsort -integer -index $along $flops]
+set plan [dict create]
+set index 0
+foreach port $ports {
+  lassign $port pair target
+  set first [expr {$index * $count / $chains}]
+  set last [expr {($index + 1) * $count / $chains - 1}]
+  dict set plan $pair [snake [lrange $flops $first $last] $along $across [expr {10 * $dbu}] $target]
+  incr index
+}
+
+# where the ports of a level's own chains are free to move (the top's), each pair goes to the bottom edge
+# below its chain's ends, on free M7 tracks, so that its func mode paths, which keep the port budget, stay short
+if {$::env(SCAN_PORTS) eq "follow"} {
+  set m7_pitch [expr {round(0.064 * $dbu)}]
+  set m7_offset [expr {round(0.016 * $dbu)}]
+  set moving [concat $inputs $outputs]
+  set used [dict create]
+  foreach term [$block getBTerms] {
+    if {$term in $moving} {
+      continue
+    }
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] == 0} {
+          dict set used [expr {([$box xMin] + [$box xMax]) / 2 / $m7_pitch}] 1
         }
       }
     }
   }
-  lassign $best cost segment pair reverse
-  set members [lindex $segments $segment]
-  if {$reverse} {
-    set members [lreverse $members]
-  }
-  dict set plan $pair $members
-  set free_segments [lsearch -all -inline -not -exact $free_segments $segment]
-  set free_pairs [lsearch -all -inline -not -exact $free_pairs $pair]
-}
-
-# where the ports of a level's own chains are free to move (the top's), each pair goes to the bottom edge
-# below its chain's ends, so that its func mode paths, which keep the port budget, stay short
-if {$::env(SCAN_PORTS) eq "follow"} {
-  set m7_pitch 0.064
-  dict for {pair members} $plan {
-    set first [expr {[lindex [centre [lindex $members 0]] 0] / double($dbu)}]
-    set last [expr {[lindex [centre [lindex $members end]] 0] / double($dbu)}]
-    if {abs($last - $first) < 4 * $m7_pitch} {
-      set last [expr {$first + 4 * $m7_pitch}]
+  proc free_track {x} {
+    upvar used used m7_pitch m7_pitch
+    set track [expr {$x / $m7_pitch}]
+    for {set step 0} {1} {incr step} {
+      foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
+        if {![dict exists $used [expr {$candidate - 1}]] && ![dict exists $used $candidate] \
+          && ![dict exists $used [expr {$candidate + 1}]]} {
+          dict set used $candidate 1
+          return $candidate
+        }
+      }
     }
-    place_pin -pin_name [[lindex $inputs $pair] getName] -layer M7 -location [list $first 0] -force_to_die_boundary
-    place_pin -pin_name [[lindex $outputs $pair] getName] -layer M7 -location [list $last 0] -force_to_die_boundary
+  }
+  dict for {pair members} $plan {
+    foreach term [list [lindex $inputs $pair] [lindex $outputs $pair]] inst [list [lindex $members 0] [lindex $members end]] {
+      set x [expr {([free_track [lindex [centre $inst] 0]] * $m7_pitch + $m7_offset) / double($dbu)}]
+      place_pin -pin_name [$term getName] -layer M7 -location [list $x 0] -force_to_die_boundary
+    }
   }
 }
 
@@ -242,5 +253,7 @@ if {$total != $count} {
 }
 close $file
 puts "scan stitch: $count flops in $chains chains of at most $length"
+
+global_connect
 
 source flow/save.tcl

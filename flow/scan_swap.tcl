@@ -44,4 +44,6 @@ puts $file "total $total"
 close $file
 puts "scan swap: $total flops"
 
+global_connect
+
 source flow/save.tcl

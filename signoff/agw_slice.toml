@@ -23,3 +23,20 @@ reason = "scan flops are swapped in and chains stitched by location after the fi
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
+
+# partition port budgets: 40% of the period inside, 60% to the top
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.020, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.020, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -32,10 +32,10 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "agw_req"
 lef = "build/agw_req/abstract/agw_req.lef"
 gds = "build/agw_req/final.gds"
-lib = { slow = "build/agw_req/abstract/agw_req_ss.lib", fast = "build/agw_req/abstract/agw_req_ff.lib" }
+lib = { slow = "build/agw_req/abstract/agw_req_ss.lib", typical = "build/agw_req/abstract/agw_req_tt.lib", fast = "build/agw_req/abstract/agw_req_ff.lib" }
 
 [[macro]]
 name = "agw_slice"
 lef = "build/agw_slice/abstract/agw_slice.lef"
 gds = "build/agw_slice/final.gds"
-lib = { slow = "build/agw_slice/abstract/agw_slice_ss.lib", fast = "build/agw_slice/abstract/agw_slice_ff.lib" }
+lib = { slow = "build/agw_slice/abstract/agw_slice_ss.lib", typical = "build/agw_slice/abstract/agw_slice_tt.lib", fast = "build/agw_slice/abstract/agw_slice_ff.lib" }

@@ -20,7 +20,10 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x256} -halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    check_power_grid -net [$net getName]
+  }
+}
 
 source flow/save.tcl

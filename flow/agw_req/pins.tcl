@@ -12,13 +12,16 @@ proc ports {patterns} {
 # clock at the east end of the south edge, nearest the top's trunk
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width - 3.0}] 0] -force_to_die_boundary
 
-# trap above reply on the west edge, flood on the east edge
+# west edge from the top: trap, reply, then scan below them, where the top's scan ports for these chains lie
+# on the die's left edge; flood on the east edge
+set scan_top 14.0
 set_io_pin_constraint -pin_names [ports {trap_*}] -region left:$middle-$die_height
-set_io_pin_constraint -pin_names [ports {reply_*}] -region left:0-$middle
+set_io_pin_constraint -pin_names [ports {reply_*}] -region left:$scan_top-$middle
+set_io_pin_constraint -pin_names [ports {scan_in* scan_out*}] -region left:0-$scan_top
 set_io_pin_constraint -pin_names [ports {flood_*}] -region right:*
 
-# hub ports, reset and scan on the south edge, toward the hub
-set_io_pin_constraint -pin_names [ports {lkp_* cfg_* rsp_* rst_n scan_*}] -region bottom:*
+# hub ports, reset and scan enable on the south edge, toward the hub
+set_io_pin_constraint -pin_names [ports {lkp_* cfg_* rsp_* rst_n scan_en}] -region bottom:*
 
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 3
 

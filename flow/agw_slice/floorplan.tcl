@@ -21,13 +21,16 @@ foreach inst [$block getInsts] {
 }
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 
-# core: macros and cells at 62% of a square, on the site and row grid
+# core: two bands of macros, the spine and a north strip for the slot controller and the result port set the
+# height; the width then gives 62%. Six way columns don't fit a square (columns of 41 um against 33.4 um of
+# macros), so the slice widens with the ways and its channels stay near 16 um.
 set utilization 0.62
 set site_width 0.054
 set row_height 0.270
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
+set spine 10.8
+set north_strip 21.6
+set core_height [expr {ceil((2 * $macro_height + $spine + $north_strip) / $row_height) * $row_height}]
+set core_width [expr {ceil(($cell_area + $macro_area) / $utilization / $core_height / $site_width) * $site_width}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -42,24 +45,20 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # high halves face their column's channel, and the lower band is flipped too so that all read data pins lie
 # near the middle of the slice. A spine between the bands carries what crosses from column to column, since
 # over the macros only M5, which runs north to south, is left for routing.
-set spine 10.8
-set column_width [expr {$core_width / $ways}]
-set channel [expr {$column_width - 2 * $macro_width}]
+set column_width [expr {floor($core_width / $ways / $site_width) * $site_width}]
+set high_half [expr {floor(($column_width - $macro_width) / $site_width) * $site_width}]
+set channel [expr {$high_half - $macro_width}]
 if {$channel < 10.0} {
   error "slice: way channels of [format %.1f $channel] um are too narrow for the merge and compare logic"
 }
-set north [expr {$core_height - 2 * $macro_height - $spine}]
-if {$north < 15.0} {
-  error "slice: a north strip of [format %.1f $north] um is too low for the slot controller and the result port"
-}
-puts "slice: $ways way columns of [format %.2f $column_width] um, channels of [format %.2f $channel] um, north strip of [format %.2f $north] um"
+puts "slice: $ways way columns of [format %.2f $column_width] um, channels of [format %.2f $channel] um"
 
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp {group\\?\[(\d)\\?\].*way\\?\[(\d)\\?\].*half\\?\[(\d)\\?\]} $name -> group way half]} {
     error "slice: no group, way and half in the macro name $name"
   }
-  set x [expr {$margin + $way * $column_width + $half * ($macro_width + $channel)}]
+  set x [expr {$margin + $way * $column_width + $half * $high_half}]
   set y [expr {$margin + (1 - $group) * ($macro_height + $spine)}]
   set orientation [lindex {{MY R0} {R180 MX}} $group $half]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation

@@ -22,27 +22,31 @@ foreach inst [$block getInsts] {
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] [expr {($lower_top + $upper_bottom) / 2}]] \
   -pin_size {0.024 0.48}
 
-# every other pin on the north edge, by the slot controller and the result port; the scan ports at its two
-# ends, above the channels through which the top takes them down to its bottom edge
+# scan ports along the south edge, which lies on the die's bottom edge below the top's scan ports for these
+# chains; each chain's pair shares a gap between the M5 strap pairs (1.0 um into the core, every 2.16 um) so
+# that its pins sit clear of the straps
+set margin 1.08
+set strap_pitch 2.16
+set m5_pitch 0.048
 set chains [llength [get_ports scan_in*]]
-set west {}
-set east {}
-foreach port [get_ports {scan_in* scan_out*}] {
-  regexp {\[(\d+)\]} [get_name $port] -> bit
-  if {$bit < $chains / 2} {
-    lappend west [get_name $port]
-  } else {
-    lappend east [get_name $port]
-  }
+set gaps [expr {int(($die_width - 2 * $margin - 1.0) / $strap_pitch)}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set gap [expr {int(($chain + 0.5) * $gaps / $chains)}]
+  set x [expr {$margin + 1.0 + $strap_pitch / 2 + $gap * $strap_pitch}]
+  set x [expr {round($x / $m5_pitch) * $m5_pitch + 0.012}]
+  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$x - 2 * $m5_pitch}] 0] \
+    -pin_size {0.024 0.48} -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 2 * $m5_pitch}] 0] \
+    -pin_size {0.024 0.48} -force_to_die_boundary
 }
+
+# every other pin on the north edge, by the slot controller and the result port
 set others [lmap port [get_ports *] {
   set name [get_name $port]
-  if {$name eq "clk" || $name in $west || $name in $east} continue
+  if {$name eq "clk" || [string match scan_in* $name] || [string match scan_out* $name]} continue
   set name
 }]
 set_io_pin_constraint -pin_names $others -region top:*
-set_io_pin_constraint -pin_names $west -region top:5-30
-set_io_pin_constraint -pin_names $east -region top:[expr {$die_width - 30}]-[expr {$die_width - 5}]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5
 
 source flow/save.tcl

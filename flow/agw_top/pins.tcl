@@ -67,8 +67,9 @@ set_io_pin_constraint -pin_names [ports {trap_*}] -region left:$req_middle-$req_
 set_io_pin_constraint -pin_names [ports {reply_*}] -region left:$req_bottom-$req_middle
 
 # scan ports next to what they reach, since scan outputs keep the port budget in func mode: the request
-# partition's on the left edge below the reply pins, each slice's on the bottom edge under it; the pairs of the
-# top's own chains start spread along the bottom edge, and the stitching moves each below its chain
+# partition's on the left edge below the reply pins, each slice's on the bottom edge right under its own pin;
+# the pairs of the top's own chains start spread along the bottom edge, and the stitching moves each below
+# its chain
 set_io_pin_constraint -pin_names [dict get $scan_ports [$req getName]] -region left:[expr {$strip + 10.0}]-[expr {$req_bottom - 2.0}]
 set own [lsort -dictionary [lsearch -all -inline [dict get $scan_ports top] scan_in*]]
 set spacing [expr {($top_width - 2 * $strip - 40.0) / [llength $own]}]
@@ -82,12 +83,16 @@ foreach name $own {
     -force_to_die_boundary
   set x [expr {$x + $spacing}]
 }
-dict for {owner names} $scan_ports {
-  if {[dict exists $partitions $owner] && [dict get $partitions $owner] ne $req} {
-    set box [[dict get $partitions $owner] getBBox]
-    set from [expr {[$box xMin] / double($dbu) + 10.0}]
-    set to [expr {[$box xMax] / double($dbu) - 10.0}]
-    set_io_pin_constraint -pin_names $names -region bottom:$from-$to
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {![regexp {^scan_(in|out)} [$term getName]] || $net eq "NULL"} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    if {[[[$pin getInst] getMaster] getName] eq "agw_slice"} {
+      set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2.0 / $dbu}]
+      place_pin -pin_name [$term getName] -layer M5 -location [list $x 0] -pin_size {0.024 0.48} -force_to_die_boundary
+    }
   }
 }
 
