@@ -259,6 +259,27 @@ floorplan-check-selftest: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_floorpla
 	  echo "$$(basename $$fault): failed as expected: $$(grep -m1 "^FAIL $$expected" $$fault/check.txt)"; \
 	done
 
+# sign-off's function checks at every level; the partitions are tested where they stand, by the top's bench
+FUNCTION_CHECKS ?= lock,design,bench
+
+$(BUILD)/signoff_ci/%.log: FORCE
+	mkdir -p $(@D)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_ci/$* 2>&1 | tee $@.part
+	grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' $@.part
+	mv $@.part $@
+
+function-ci: $(foreach level,$(LEVELS),$(BUILD)/signoff_ci/$(level).log)
+
+# the test command
+ci:
+	$(MAKE) -k -j4 function-ci flow-ci early-ci floorplan-check floorplan-check-selftest equiv-ci
+
+# ordering models, outside CI
+include model/model.mk
+
+.PHONY: FORCE function-ci ci
+FORCE:
+
 include tools/equiv.mk
 
 clean:

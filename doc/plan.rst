@@ -194,34 +194,30 @@ corner.
 Sizes
 ~~~~~
 
-A fakeram_256x128 is 16.72 by 84.0 um (1,404 um2) and a fakeram7_64x256
-33.25 by 46.8 um (1,556 um2). ASAP7 logic cells average about 0.146 um2 in
-a design of this kind.
+A fakeram_256x128 is 16.72 by 84.0 um (1,404.5 um2) and a fakeram7_64x256
+33.25 by 46.8 um (1,556 um2). The plan's cell estimates (55,000 a slice,
+50,000 in the request partition) gave a slice of about 222 by 222 um at four
+ways and a die near 950 by 475 um. The first synthesis needed far fewer cells
+in the slice, so ``WAYS`` is six (see the run record of the first synthesis),
+and the outline follows from the synthesized cell area.
 
-.. list-table::
-   :header-rows: 1
+A slice at six ways holds 24 macros (33,710 um2) and about 3,270 um2 of
+cells. Six way columns of two facing macros and a channel of at least 10 um
+need 43.4 um each, so the slice cannot be square at 62%. Its height is set
+by the two macro bands (2 x 84.0 um), a 10.8 um spine between them and a
+21.6 um strip along the north edge for the slot controller and result port:
+200.4 um, or 743 rows (200.6 um). At 62% the core is then (3,270 + 33,710) /
+0.62 / 200.6 = 297.3 um wide, which gives way columns of 49.5 um and
+channels of 16.1 um. With its margin the slice die is 299.5 by 202.8 um.
 
-   * - Level
-     - SRAM area
-     - Cell area
-     - Utilization
-     - Area
-   * - slice
-     - 16 x 1,404 = 22,470 um2
-     - 55,000 x 0.146 = 8,030 um2
-     - 62%
-     - 49,200 um2, 222 by 222 um
-   * - request partition
-     - 4 x 1,556 + 3 x 1,404 = 10,440 um2
-     - 50,000 x 0.146 = 7,300 um2
-     - 64%
-     - 27,700 um2
+The request partition holds 10,440 um2 of macros and about 10,000 um2 of
+cells; at 64% and the width of the upright square it is 299.9 by 109.6 um.
 
-Four slices and three 12 um channels give a bar of about 924 um, and with a
-strip for the top's cells along the die edge W is near 950 um and H near
-475 um. The upright square, W/4 wide, then holds ``u_req`` (about 237 by 117
-um) and leaves the lower half for the hub. The exact outline is derived from
-the placed partitions at RTL freeze.
+The top's width follows from the bar: W = 4 x 299.5 + 3 x 12 + 2 x 6 =
+1,247.6 um, and H = W/2 = 623.8 um. The upright square, W/4 wide, holds
+``u_req`` against its top and leaves the rest for the hub and the learn
+queue. These figures come from the placement run of commit fc24b30 and are
+fixed at RTL freeze.
 
 Slice
 ~~~~~
@@ -229,16 +225,23 @@ Slice
 Each slice places its way columns side by side. In a column the low-half and
 high-half macros face a shared channel, one of them mirrored so that both
 pin edges face it, with group 0 in the upper band and group 1 in the lower.
-The column's merge, ECC and compare logic sits in that channel. The slot
-controller and result port sit at the north edge, where every slice pin is.
-All four slices share one abstract, unmirrored.
+The lower band is flipped as well, so that every read-data pin lies near the
+middle of the slice, and a 10.8 um spine between the bands lets wires cross
+between columns, since over the macros only M5 is free. The column's merge,
+ECC and compare logic sits in its channel and the spine. The slot controller
+and result port sit at the north edge, where the hub's pins are. The clock
+pin is on M5 in the spine at the middle, and the scan pins are on the south
+edge, each above the top's scan pin at the die edge. All four slices share
+one abstract, unmirrored.
 
 Request partition
 ~~~~~~~~~~~~~~~~~
 
-The header buffer sits between ingress and egress near the west edge, and
-the PRQ near the south edge, facing the hub. Trap and reply pins are on the
-west edge, flood pins on the east edge, and the hub's ports on the south edge.
+The header buffer, a two-by-two block of macros facing a 16 um channel, sits
+between ingress and egress near the west edge, and the three PRQ macros stand
+upright on the south edge, facing the hub. Trap, reply and scan pins are on
+the west edge, flood pins on the east edge, and the hub's ports on the south
+edge.
 
 Top
 ~~~
