@@ -243,7 +243,8 @@ A slot is owned by the newest miss written to it. A notification that reads
 the slot for an older request never frees a newer one: if a miss for another
 key is written to the slot while the notification's read is in progress, the
 deferred reply for the older request is still sent and the newer request
-keeps the slot. A notification that arrives while a miss's slot write is
+keeps the slot. ``prq_evicted`` counts only requests that are lost, so the
+older request in that case, which gets its reply, is not counted. A notification that arrives while a miss's slot write is
 still pending is matched against that pending write.
 
 Learn records
@@ -525,7 +526,11 @@ Backpressure
 
 ``reply_tready`` and ``flood_tready`` may be held low for any time. Requests
 then wait inside the design, holding their tags, and ``trap_tready`` falls
-when all 64 tags are in use. ``learn_ready`` falls when 62 of the 64
+when all 64 tags are in use. A configuration read keeps its entry inside the
+design until its response is sent, and at most two configuration reads can
+wait so. While two wait, a third configuration read and every packet behind
+it wait at the point where operations are sent to the hub, so
+``trap_tready`` can then fall before all 64 tags are in use. ``learn_ready`` falls when 62 of the 64
 entries of the learn queue are in use. Backpressure never drops a request, a reply or a learn record.
 Only the deferred reply queue drops, as described above.
 

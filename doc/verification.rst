@@ -30,7 +30,7 @@ Testbench
      - learn port driver, with optional gaps
    * - ``tb/agw_output_sink.sv``
      - module
-     - reply and flood sinks: ready patterns, beat assembly, AXI4-Stream rules, unknown values on control outputs
+     - reply and flood sinks: ready patterns (blocked, fixed per cycle, random, long stalls), beat assembly, AXI4-Stream rules, unknown values on control outputs
    * - ``tb/agw_model_pkg.sv``
      - package
      - CRC-32C, SEC-DED, request parsing, reply and response builders, the model class ``agw_model``
@@ -51,7 +51,11 @@ Testbench
      - the testbench files in compile order, to follow the RTL list
 
 Inputs change at the falling edge and every port is sampled at the rising
-edge, so no result depends on the order of processes within an edge. The
+edge, so no result depends on the order of processes within an edge.
+``rst_n`` is low from time 0 by its declaration and the first rising edge
+comes half a period later, so the design's synchronous reset acts on the
+first edges, and nothing is judged before the third edge after ``rst_n`` was
+first sampled low. The
 runs step on an event just after each rising edge. The testbench draws its
 stimulus from its own generator seeded by ``+seed``, one draw a statement, and
 gives the same stimulus in every simulator that was tried.
@@ -97,6 +101,10 @@ Outcomes that are free
      - deferred replies (``reply_tuser`` bit 61) are matched by content anywhere on the reply stream, in queue order among those from learn records and among those from configuration writes
    * - deferred reply dropped
      - allowed only when at least four deferred replies left after the install was taken, because four must have waited in the queue. ``deferred_dropped`` must equal the number never sent.
+   * - learn record and request offered together
+     - both orders are explained, so a request of the learned key either hits, or is flooded and gets exactly one deferred reply. A miss of another key on the slot of a waiting key either leaves the waiting request its deferred reply, or evicts it and counts it in ``prq_evicted``, never both and never neither.
+   * - ``trap_tready`` with configuration reads waiting
+     - may fall before all 64 tags are in use only while at least three configuration reads wait for their responses
    * - counter read
      - the value must lie between the events of every packet ahead of it plus those of the learn records known to be done, and all events of what had been taken when the response left
    * - order of outputs on the two streams
@@ -141,8 +149,14 @@ Checks
      - Backpressure
    * - request interval at most 2 cycles, update interval at most 4, reply latency at most 20
      - Performance
-   * - with one output stream stopped, ``trap_tready`` falls, and not before all 64 tags hold waiting requests
+   * - with one output stream stopped, ``trap_tready`` falls, with at most 66 requests taken, and with fewer than 64 only while three or more configuration reads wait
      - Backpressure
+   * - a configuration read waiting behind two others is not passed by the write of its key behind it
+     - Order and outcomes
+   * - status and way of responses to chosen operations, by request, beside the model (raw write to a way past the last, a key held in two ways, an uncorrectable codeword, reads right behind writes)
+     - Configuration packets, Entries
+   * - the outcome of each race of a learn record and a request, by counts of hits, floods, deferred replies and ``prq_evicted``
+     - Pending-resolve queue, Order and outcomes
 
 A watchdog ends every run with ``BENCH FAIL`` after 200,000 cycles. Every
 wait for outputs, learn records or a rising ready has its own bound, and a
@@ -172,24 +186,24 @@ Runs
      - readies low in reset, first transfers, table, PRQ and counters empty afterwards, the cut packet counted in ``bad_length``
      - R6, R7 (four-state run), R13
    * - ``+test=backpressure``
-     - stopped reply stream behind hits, stopped flood stream behind misses, stopped reply stream behind every kind of packet, then random and long stalls on every port, then configuration writes ahead of a full learn port
-     - tag capacity, no loss, output order, AXI4-Stream rules, every learned key read back
+     - stopped reply stream behind hits, stopped flood stream behind misses, stopped reply stream behind every kind of packet, behind two configuration reads and hits, behind reads alone, and behind two reads, hits, a third read and hits; a read waiting behind two others with a write of its key and lookups behind it; readies toggling every cycle in phase and in opposite phase, in fixed patterns of 3 and 16 cycles and at random, under hits, misses and deferred replies at full rate; delete, two lookups, write and two lookups of each of 12 keys, twice, with both streams open one cycle in sixteen; random and long stalls on every port; configuration writes ahead of a full learn port
+     - tag capacity and the early fall behind a third read, no beat lost or repeated, no loss, output order, AXI4-Stream rules, every learned key read back
      - S1, Backpressure
    * - ``+test=config``
-     - write, read, delete, counter read of every counter, unknown opcodes, raw writes with one flipped bit at eight positions and with two flipped bits, a bucket of static entries, zero and valid raw codewords
-     - status and way of each response, correction on every read without write-back, ``ecc_corrected``, ``ecc_uncorrectable``, ``update_dropped``, uncorrectable way reused
+     - write, read, delete, counter read of every counter, unknown opcodes, raw writes with one flipped bit at eight positions and with two flipped bits, a bucket of static entries, zero and valid raw codewords, raw writes to ways 6, 7, 8 and 255, a key written to way 3 and raw-written with one flipped bit to way 1 or way 5 followed directly by read, lookup, write, read, delete, read, lookup and delete, an uncorrectable codeword raw-written to a way followed directly by lookups and reads of both keys of its bucket
+     - status and way of each response, correction on every read without write-back, ``ecc_corrected``, ``ecc_uncorrectable``, ``update_dropped``, uncorrectable way reused, nothing written past the last way, the lowest way used for a key held twice
      - Configuration packets, Entries
    * - ``+test=prq``
-     - miss then install (ARP, NS, configuration write), one key missed twice, two keys on one slot, address checks, raw writes, install of K1 and miss of K2 back to back on the trap stream, a miss and a learn record of its key at offsets of -6 to 10 cycles, install of K1 racing a miss of K2 at the same offsets, deferred queue overflow behind a stopped reply stream
-     - deferred replies, ``prq_evicted`` after each case, drop rule
+     - miss then install (ARP, NS, configuration write), one key missed twice, two keys on one slot, address checks, raw writes, install of K1 and miss of K2 back to back on the trap stream, a miss and a learn record of its key at offsets of -6 to 10 cycles, install of K1 racing a miss of K2 at the same offsets, K1 waiting while a learn record of K1 and a miss of K2 on its slot are offered 0 to 7 cycles apart in either order at two phases, a learn record and a request of its key 0 to 7 cycles behind at four phases, deferred queue overflow behind a stopped reply stream
+     - deferred replies, ``prq_evicted`` after each case, the outcome of each race, K2 keeping the slot, drop rule
      - R3, R11, R12, S2
    * - ``+test=malformed``
      - one-beat, three-beat and four-beat packets, ``tlast`` on both beats, twelve bad headers, address checks that hit and miss
      - ``bad_length``, ``bad_header``, framing by ``tlast``, address checks flooded and never deferred
      - Requests
    * - ``+test=ordering``
-     - replacement by age with a tie and static entries, the same through the learn port, 24 writes and lookups back to back to one bank, a write and lookups of its bucket back to back, a learn record racing lookups of its bucket and key, a learn record racing a configuration write of its key
-     - evicting write seen by the lookup behind it, way chosen, both updates of one bucket installed, the entry held by the last executed
+     - replacement by age with a tie and static entries, the same through the learn port, 24 writes and lookups back to back to one bank, a write and lookups of its bucket back to back, a learn record racing lookups of its bucket and key, a learn record racing a configuration write of its key, a configuration write followed directly by an ARP request or Neighbor Solicitation and a read of its key (new key alone, new key beside two others, new MAC for a key held) in each bank at four phases
+     - evicting write seen by the lookup behind it, way chosen, both updates of one bucket installed, the entry held by the last executed, the write seen by the request and the read right behind it
      - R4, R5, S3
    * - ``+test=random +seed=1``, ``+seed=2``, ``+seed=3``
      - 3,000 trap operations of every kind and learn records of every kind, with stall settings drawn from the seed
@@ -197,9 +211,10 @@ Runs
      - all
 
 In Verilator, on the current RTL with ``WAYS`` = 6, each run takes under one
-second and the eleven runs take 2 to 5 s together, depending on the load
-of the machine. ``workload`` runs for about 13,000 cycles and each random run
-for about 17,000.
+second and the eleven runs take 3 to 4 s together, depending on the load of
+the machine. ``backpressure`` runs for about 25,000 cycles, ``workload`` for
+about 13,000, ``prq`` for about 12,000 and each random run for 17,000 to
+22,000. The four-state simulator takes 0.4 to 1.4 s a run.
 
 Readings of the specification
 -----------------------------
@@ -220,16 +235,20 @@ the reading below.
      - 0x0000 and 0xFFFF are both accepted
    * - byte 3 of a response when nothing was found or written, and of counter reads and unknown opcodes
      - not judged
-   * - status bits 1 and 2 of a raw write, and whether it counts in ``ecc_corrected`` or ``ecc_uncorrectable``
-     - either, since the specification does not say whether a raw write reads its bucket
+   * - status bits 1 and 2 of a raw write
+     - judged, since the ECC status bits of a raw write describe the bucket as it was read before the update. For a way past the last, which writes nothing, either value is accepted.
+   * - whether a raw write counts in ``ecc_corrected`` or ``ecc_uncorrectable``
+     - either, since the counters name lookups, reads and updates, and a raw write corrects nothing
    * - ECC counters
      - once per operation that read a bucket holding such a codeword in any way, for lookups, reads, writes and deletes, found or not
    * - a counter read's own packet
      - may or may not be included in ``packets`` and ``config_packets``
-   * - ``prq_evicted`` when an install frees a slot and a miss of another key is written to it soon after
-     - not counted, because the install executed first, so the slot held no waiting request when the miss executed and the older request was not lost
    * - tags under backpressure
-     - ``trap_tready`` stays high until all 64 tags hold waiting requests, whatever the kind of packet. One more packet may sit in the beat registers.
+     - ``trap_tready`` stays high until all 64 tags hold waiting requests, unless three or more configuration reads wait. One more packet may sit in the beat registers, so up to 66 outputs may be owed.
+   * - a configuration read that waits
+     - from the cycle it is taken until the first beat of its response. How many packets are taken behind a third read before ``trap_tready`` falls is not specified and not judged.
+   * - a request and a learn record offered together
+     - the grant order between them is free, as no rule of Order and outcomes orders a request after a learn record that arrived earlier
    * - ``reply_tvalid`` and ``flood_tvalid`` in reset
      - low from the same edge as the readies
    * - a learn record counted in ``learn_records``
@@ -246,69 +265,96 @@ Results on the current RTL
    :header-rows: 1
 
    * - Run
-     - Result
+     - Verilator
+     - Four-state simulator
      - Figures
    * - ``test=workload``
      - pass
+     - fail (RTL assertions at the first edge)
      - request interval 2.00 cycles, update interval 4.00 cycles
    * - ``test=latency``
      - pass
+     - fail (RTL assertions at the first edge)
      - reply latency 19 cycles (ARP, NA and configuration read alike)
    * - ``test=reset``
      - pass
+     - fail (RTL assertions at the first edge)
      -
    * - ``test=backpressure``
-     - fail
-     - 65 requests wait behind a stopped stream of hits or of misses, 26 behind a mixed one
-   * - ``test=config``
      - pass
-     -
-   * - ``test=prq``
+     - fail (RTL assertions at the first edge)
+     - 65 requests wait behind a stopped stream of hits, of misses, and of two reads then hits; 26 behind every kind (four reads waiting), 6 behind reads alone
+   * - ``test=config``
      - fail
-     - ``prq_evicted`` one too high in five cases
+     - fail (the same errors, and RTL assertions at the first edge)
+     - a raw write to way 8 writes way 0
+   * - ``test=prq``
+     - pass
+     - fail (RTL assertions at the first edge)
+     -
    * - ``test=malformed``
      - pass
+     - fail (RTL assertions at the first edge)
      -
    * - ``test=ordering``
      - pass
+     - fail (RTL assertions at the first edge)
      -
    * - ``test=random +seed=1``, ``2``, ``3``
      - pass
+     - fail (RTL assertions at the first edge)
      -
 
-Two faults are open. In ``test=prq``, a configuration write installs K1
-while K1 waits in its PRQ slot, and a lookup of K2 on the same slot follows
-it on the trap stream. K1's deferred reply is sent and K2 keeps the slot, as
-required, but ``prq_evicted`` counts K1 as well (cycle 855: reads 3, allowed 2).
-This happens in all four back-to-back cases and once in the sweep of a learn
-record racing the miss (cycle 2881). ``+test=random +seed=23`` shows the same
-fault on a miss right behind such a write (cycle 4600: reads 40, allowed 38
-to 39). It breaks the Pending-resolve queue section, under which a request
-is counted only when it is lost.
+Both simulators print the same lines in every run, apart from the assertion
+reports. The random run also passes with seeds 4 to 40 in Verilator.
 
-In ``test=backpressure``, with the reply stream stopped behind hits,
-misses, configuration reads and writes, ``trap_tready`` falls with 26
-requests waiting (cycle 3333). With configuration reads alone it falls with
-6 waiting, while hits or configuration writes alone fill all 64 tags. The
-Backpressure section says that ``trap_tready`` falls when all 64 tags are in
-use.
+Two faults are open. In ``test=config``, a raw write with way 8 in byte 3
+writes its codeword into way 0 and answers status 0x01 with way 0, and the
+read behind it finds the key (cycle 1961: status 01 way 0, expected status
+00). Ways 6, 7 and 255 write nothing, as required, so only the low three bits
+of the way are decoded. This breaks the Configuration packets section, under
+which a way number of ``WAYS`` or more writes nothing and leaves status bit
+0 clear.
 
-In the four-state simulator every run gives the same lines as in Verilator.
-Three assertions of the RTL (``never_over_allocated`` in
-``agw_req_tags``, ``announced_apart`` in ``agw_req_result`` and
-``deferred_never_splits_a_reply`` in ``agw_req_egress``) fail there at the
-first rising edge, while ``rst_n`` is low and the registers are still
-unknown, so that simulator exits with an error although the testbench passes.
+In the four-state simulator, three assertions of the RTL
+(``never_over_allocated`` in ``agw_req_tags``, ``announced_apart`` in
+``agw_req_result`` and ``deferred_never_splits_a_reply`` in
+``agw_req_egress``) fail at the first rising edge (417 ps), in every run. At
+that edge ``rst_n`` at the top has been low since time 0, but the reset of
+``u_req`` arrives through a register and is still unknown, so the
+assertions judge registers that no reset has reached. No assertion fails
+after the first edge. The simulator exits with an error, so these runs fail
+although the testbench prints ``BENCH PASS``. The assertions, not the
+testbench, have to wait for a known reset.
+
+The two faults reported before on this RTL are closed. ``prq_evicted`` no
+longer counts a waiting request whose key is installed while a miss of
+another key takes its slot. In ``test=prq`` the design evicted K1 in all 14
+cases where the miss of K2 came first, and in 3 of the 16 where the learn
+record came first (offsets 0 and 1), and gave K1 its deferred reply in the
+other 13, each with the count to match. ``trap_tready`` falls with 26
+requests waiting behind a mix that holds four configuration reads, and with
+6 behind reads alone, which the Backpressure section now allows. With two
+reads and hits only, the design fills all 64 tags. With a third read 22
+packets behind the first two, it also filled all 64, which is allowed.
+
+A learn record and a request of its key 0 to 2 cycles behind it gave 5
+floods with deferred replies and 7 hits over 12 cases, and every later
+offset hit.
 
 The checks were seen to fail on bad inputs. A copy of the model was changed
 (NA checksum, ARP opcode, deferred bit), and a copy of the design was wrapped
 so that ``reply_tvalid`` drops once while its beat waits, a flood beat has one
 bit flipped, ``trap_tready`` or ``learn_ready`` stays high in reset, and
-``reply_tlast`` is unknown while ``reply_tvalid`` is low. Each was reported
-by the check meant for it. Faults of the testbench found while it was
-written tripped the order, counter, interval and first-transfer checks.
-Gate-level runs, coverage and mutants are judged by sign-off and were not run
-here.
+``reply_tlast`` is unknown while ``reply_tvalid`` is low. A copy of the
+testbench that hides the design's ``trap_tready`` once 30 requests wait with
+fewer than three configuration reads failed the tag check behind hits,
+behind misses and behind two reads then hits, and passed it behind the mixes
+with three or more reads. A copy that stops counting deferred replies failed
+the race and slot checks of ``test=prq``. The raw-write way check fails on the
+current RTL, and the response checks of ``test=backpressure`` caught a fault
+of the testbench (a key assumed alone in its bucket) while they were written. Gate-level runs, coverage and mutants
+are judged by sign-off and were not run here.
 
 Running
 -------
@@ -317,8 +363,12 @@ From the project's root, with the RTL list in its usual order (``agw_pkg``
 first, then ``rtl/common``, ``rtl/models``, ``rtl/slice``, ``rtl/req`` and
 ``rtl/top``) and the behavioural clock gate::
 
-   verilator --binary --timing -j 4 -Wno-fatal --top-module agw_tb RTL_FILES tb/cells/ICGx1_ASAP7_75t_R.sv -f tb/bench.f -Mdir build/tb/obj -o agw_tb
+   verilator --binary --timing --assert -j 4 -Wno-fatal --top-module agw_tb RTL_FILES tb/cells/ICGx1_ASAP7_75t_R.sv -f tb/bench.f -Mdir build/tb/obj -o agw_tb
    build/tb/obj/agw_tb +test=workload +period_ns=0.833
+
+The four-state simulator takes the same file list and the same plusargs, one
+run at a time. A run passes there only when the simulator exits without an
+error and the last line is ``BENCH PASS``.
 
 Sign-off supplies its own model of the clock gate, so its bench list is
 ``tb/bench.f`` alone.

@@ -756,14 +756,18 @@ package agw_model_pkg;
           int bank = get_byte(q, 31) & 3;
           int bucket = int'(get_field(q, 32, 2)) & (BUCKETS - 1);
           bit [1:0] ecc = bucket_ecc(bank, bucket);
-          way = index;
-          status = ST_DONE;
-          e.status_either = {5'b0, ecc, 1'b0};
+          status = {5'b0, ecc, 1'b0};
           if (ecc[0])
             slack[C_ECC_CORRECTED] = slack[C_ECC_CORRECTED] + 1;
           if (ecc[1])
             slack[C_ECC_UNCORRECTABLE] = slack[C_ECC_UNCORRECTABLE] + 1;
-          write_code(bank, bucket, way, {get_field(q, 64, 16), get_field(q, 80, 16)});
+          // a way past the last writes nothing, and may or may not read its bucket
+          if (index < WAYS) begin
+            way = index;
+            status |= ST_DONE;
+            write_code(bank, bucket, way, {get_field(q, 64, 16), get_field(q, 80, 16)});
+          end else
+            e.status_either = {5'b0, ecc, 1'b0};
         end
         default:
           status = ST_UNKNOWN;

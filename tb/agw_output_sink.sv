@@ -29,6 +29,7 @@ module agw_output_sink
   logic [63:0] held_user[2];
   logic held_last[2];
   int stall_left[2] = '{0, 0};
+  int phase = 0;
 
   initial begin
     reply_tready = 0;
@@ -111,8 +112,9 @@ module agw_output_sink
     end
   end
 
-  // ready patterns: blocked, random, or long random stalls
+  // ready patterns: blocked, fixed, random, or long random stalls
   always @(negedge clk) begin
+    phase = pattern_length > 0 ? (phase + 1) % pattern_length : 0;
     for (int s = 0; s < 2; s++) begin
       logic ready;
       bit block;
@@ -121,6 +123,8 @@ module agw_output_sink
       percent = s == 0 ? reply_stall_percent : flood_stall_percent;
       if (block)
         ready = 0;
+      else if (pattern_length > 0)
+        ready = s == 0 ? reply_pattern[phase] : flood_pattern[phase];
       else if (stall_left[s] > 0) begin
         stall_left[s]--;
         ready = 0;

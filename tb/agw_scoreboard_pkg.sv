@@ -54,6 +54,11 @@ package agw_scoreboard_pkg;
   bit flood_block = 0;
   int long_stall_rate = 0;
 
+  // fixed ready patterns, bit n in cycle n of each period
+  bit [15:0] reply_pattern = '0;
+  bit [15:0] flood_pattern = '0;
+  int pattern_length = 0;
+
   // port activity, for the figures
   longint trap_first_beats[$];
   longint learn_taken[$];
@@ -80,6 +85,9 @@ package agw_scoreboard_pkg;
     longint counter_value[16];
     int counter_reads;
     logic [511:0] last_response;
+    logic [511:0] response_of[int];
+    int replies_seen;
+    int floods_seen;
 
     function new();
       agw_model first;
@@ -90,6 +98,8 @@ package agw_scoreboard_pkg;
         latency[k] = 0;
       outputs_seen = 0;
       counter_reads = 0;
+      replies_seen = 0;
+      floods_seen = 0;
     endfunction
 
     function agw_model model();
@@ -227,8 +237,15 @@ package agw_scoreboard_pkg;
         end
         messages.push_back(message);
       end
-      if (reply_start && reply_user[60:59] === 2'd2)
+      if (reply_start && reply_user[60:59] === 2'd2) begin
         last_response = reply_beat;
+        if (second_packet >= 0)
+          response_of[second_packet] = reply_beat;
+      end
+      if (reply_start && reply_user[61] !== 1'b1 && reply_user[60:59] !== 2'd2)
+        replies_seen++;
+      if (flood_start)
+        floods_seen++;
       if (first_packet >= 0)
         retired.push_back(first_packet);
       if (second_packet >= 0)
@@ -265,6 +282,17 @@ package agw_scoreboard_pkg;
 
     function int waiting_outputs();
       return models[0].immediate.size() + models[0].in_progress[0] + models[0].in_progress[1];
+    endfunction
+
+    // configuration reads taken whose response has not left
+    function int reads_waiting();
+      int count = 0;
+      foreach (models[0].immediate[i])
+        if (models[0].immediate[i].kind == OUT_CONFIG_READ)
+          count++;
+      if (models[0].in_progress[0] && models[0].progress[0].kind == OUT_CONFIG_READ && !models[0].progress[0].user[61])
+        count++;
+      return count;
     endfunction
   endclass
 

@@ -177,6 +177,25 @@ package agw_tests_pkg;
         fail($sformatf("%0d deferred replies left, expected %0d (%s)", sb.seen.deferred_seen, count, rule));
     endtask
 
+    // a response already seen, by the packet that asked for it
+    function void check_response(int packet, bit [7:0] status, int way, string what, string rule);
+      logic [511:0] response;
+      if (!sb.response_of.exists(packet)) begin
+        fail($sformatf("%s: no response to request %0d (%s)", what, packet, rule));
+        return;
+      end
+      response = sb.response_of[packet];
+      if (response[23:16] !== status || (way >= 0 && response[31:24] !== 8'(way)))
+        fail($sformatf("%s: status %h way %0d, expected status %h way %0d (%s)", what, response[23:16],
+                       response[31:24], status, way, rule));
+    endfunction
+
+    function void clear_patterns();
+      pattern_length = 0;
+      reply_pattern = '0;
+      flood_pattern = '0;
+    endfunction
+
     function real interval(longint times[$]);
       if (times.size() < 2)
         return 1.0e9;
@@ -384,10 +403,73 @@ package agw_tests_pkg;
       check_after_reset(old, waiting_key);
     endtask
 
+    // one output stream stopped, the trap stream full behind it, mixes listed in the run
+    task stall_fill(agw_traffic traffic, int mix, bit stop_flood);
+      int stalled = 0;
+      int sent = 0;
+      int waiting;
+      int reads;
+      bit fell = 0;
+      string stream = stop_flood ? "flood" : "reply";
+      reply_block = !stop_flood;
+      flood_block = stop_flood;
+      for (int i = 0; i < 90 && stalled < 100; i++) begin
+        stalled = 0;
+        while (trap_queue.size() >= 4 && stalled < 100) begin
+          tick();
+          stalled++;
+          if (trap_ready_now === 1'b0)
+            fell = 1;
+          if (mix == 2 && learn_queue.size() == 0)
+            traffic.learn_new(1);
+        end
+        case (mix)
+          0: traffic.lookup_hit();
+          1: traffic.lookup_miss();
+          2:
+            if (rng.chance(15))
+              traffic.config_read();
+            else if (rng.chance(10))
+              traffic.config_write();
+            else
+              traffic.request_mixed();
+          3:
+            if (sent < 2)
+              traffic.config_read();
+            else
+              traffic.lookup_hit();
+          4: traffic.config_read();
+          default:
+            if (sent < 2 || sent == 22)
+              traffic.config_read();
+            else
+              traffic.lookup_hit();
+        endcase
+        sent++;
+      end
+      tick(200);
+      waiting = sb.waiting_outputs();
+      reads = sb.reads_waiting();
+      $display("%s stream stopped, mix %0d: %0d requests wait, %0d of them configuration reads", stream, mix,
+               waiting, reads);
+      if (!fell)
+        fail($sformatf("trap_tready never fell while the %s stream was stopped (Backpressure)", stream));
+      else if (waiting > TAGS + 2)
+        fail($sformatf("%0d requests taken behind the stopped %s stream, more than the %0d tags (Backpressure)",
+                       waiting, stream, TAGS));
+      else if (waiting < TAGS && reads < 3)
+        fail($sformatf("trap_tready fell with %0d requests waiting behind the stopped %s stream, %0d of them configuration reads, neither when all %0d tags were in use nor behind a third configuration read while two waited (Backpressure)",
+                       waiting, stream, reads, TAGS));
+      clear_stalls();
+      drain();
+      sync();
+      traffic.refresh();
+    endtask
+
     task run_backpressure();
       agw_traffic traffic = new();
+      key_t cycled[12];
       int peak;
-      int stalled;
       bit fell;
       traffic.start();
       traffic.preload(300);
@@ -395,51 +477,95 @@ package agw_tests_pkg;
       sync();
       traffic.refresh();
 
-      // one output stream stopped, the trap stream full behind it: hits behind the reply stream, misses
-      // behind the flood stream, then every kind of packet behind the reply stream
-      for (int phase = 0; phase < 3; phase++) begin
-        reply_block = phase != 1;
-        flood_block = phase == 1;
-        peak = 0;
-        fell = 0;
-        stalled = 0;
-        for (int i = 0; i < 90 && stalled < 100; i++) begin
-          stalled = 0;
-          while (trap_queue.size() >= 4 && stalled < 100) begin
+      // hits, misses, every kind, two reads then hits, reads alone, a third read among hits
+      stall_fill(traffic, 0, 0);
+      stall_fill(traffic, 1, 1);
+      stall_fill(traffic, 2, 0);
+      stall_fill(traffic, 3, 0);
+      stall_fill(traffic, 4, 0);
+      stall_fill(traffic, 5, 0);
+
+      // write behind a waiting third read
+      for (int round = 0; round < 2; round++) begin
+        key_t held = key_alone(round, round + 1);
+        int packets[3];
+        write_key(held, 0, 8'd1);
+        sync();
+        reply_block = 1;
+        for (int i = 0; i < 2 + round; i++)
+          traffic.config_read();
+        packets[0] = send_config(CFG_READ, held);
+        packets[1] = send_config(CFG_WRITE, held, 1, 8'd2);
+        void'(send_request(held));
+        packets[2] = send_config(CFG_READ, held);
+        void'(send_request(held));
+        tick(150);
+        reply_block = 0;
+        sync();
+        traffic.refresh();
+        check_response(packets[0], ST_DONE, 0, "read waiting behind two reads, a write of its key behind it",
+                       "Order and outcomes: a configuration write is executed after every packet ahead of it");
+        check_response(packets[2], ST_DONE, 0, "read behind that write",
+                       "Order and outcomes: configuration write, then a lookup behind it");
+      end
+
+      // ready toggling and patterns at full rate
+      for (int pattern = 0; pattern < 5; pattern++) begin
+        case (pattern)
+          0: begin pattern_length = 2; reply_pattern = 16'h0001; flood_pattern = 16'h0001; end
+          1: begin pattern_length = 2; reply_pattern = 16'h0001; flood_pattern = 16'h0002; end
+          2: begin pattern_length = 3; reply_pattern = 16'h0003; flood_pattern = 16'h0005; end
+          3: begin pattern_length = 16; reply_pattern = 16'hB4D2; flood_pattern = 16'h4B2D; end
+          default: begin reply_stall_percent = 50; flood_stall_percent = 50; end
+        endcase
+        for (int i = 0; i < 120; i++) begin
+          while (trap_queue.size() >= 6)
             tick();
-            stalled++;
-            if (sb.waiting_outputs() > peak)
-              peak = sb.waiting_outputs();
-            if (trap_ready_now === 1'b0)
-              fell = 1;
-            if (phase == 2 && learn_queue.size() == 0)
-              traffic.learn_new(1);
-          end
-          if (phase == 0)
-            traffic.lookup_hit();
-          else if (phase == 1)
-            traffic.lookup_miss();
-          else if (rng.chance(15))
-            traffic.config_read();
-          else if (rng.chance(10))
-            traffic.config_write();
-          else
-            traffic.request_mixed();
+          if (learn_queue.size() < 2)
+            traffic.learn_new(1);
+          traffic.request_mixed();
         end
-        tick(200);
-        if (sb.waiting_outputs() > peak)
-          peak = sb.waiting_outputs();
-        $display("%s stream stopped: %0d requests waited at most", phase == 1 ? "flood" : "reply", peak);
-        if (!fell)
-          fail("trap_tready never fell while an output stream was stopped (Backpressure)");
-        if (peak < TAGS || peak > TAGS + 2)
-          fail($sformatf("trap_tready fell with %0d requests waiting behind the stopped %s stream, not when all %0d tags were in use (Backpressure)",
-                         peak, phase == 1 ? "flood" : "reply", TAGS));
-        clear_stalls();
         drain();
+        clear_patterns();
+        clear_stalls();
         sync();
         traffic.refresh();
       end
+
+      // delete, miss, write and hit with streams nearly stopped
+      foreach (cycled[i]) begin
+        cycled[i] = fresh_key(i % 2);
+        write_key(cycled[i], 0, 8'(i));
+      end
+      sync();
+      pattern_length = 16;
+      reply_pattern = 16'h0001;
+      flood_pattern = 16'h0100;
+      peak = 0;
+      fell = 0;
+      for (int round = 0; round < 2; round++)
+        foreach (cycled[i]) begin
+          void'(send_config(CFG_DELETE, cycled[i]));
+          void'(send_request(cycled[i]));
+          void'(send_request(cycled[i]));
+          write_key(cycled[i], 0, 8'(round));
+          void'(send_request(cycled[i]));
+          void'(send_request(cycled[i]));
+        end
+      while (trap_queue.size() > 0) begin
+        tick();
+        if (trap_ready_now === 1'b0)
+          fell = 1;
+        if (sb.waiting_outputs() > peak)
+          peak = sb.waiting_outputs();
+      end
+      drain();
+      clear_patterns();
+      $display("delete, miss, write and hit behind nearly stopped streams: %0d requests waited at most", peak);
+      if (!fell || peak < TAGS)
+        fail($sformatf("trap_tready %s with at most %0d requests waiting behind nearly stopped streams, not when all %0d tags were in use (Backpressure)",
+                       fell ? "fell" : "never fell", peak, TAGS));
+      sync();
 
       // random and long stalls everywhere
       trap_gap_percent = 20;
@@ -496,6 +622,7 @@ package agw_tests_pkg;
       bit [15:0] vtep;
       int flips[8] = '{0, 1, 2, 3, 64, 128, 200, 255};
       int unknown[5] = '{0, 6, 7, 128, 255};
+      int past[4] = '{WAYS, 7, 8, 255};
 
       // write, read, delete
       write_key(a, 0, 8'd7);
@@ -590,6 +717,94 @@ package agw_tests_pkg;
       void'(send_request(k));
       sync();
       expect_deferred(0, "Configuration packets: a raw write frees no PRQ slot");
+
+      // raw write past the last way
+      foreach (past[i]) begin
+        int way = past[i];
+        int packet;
+        k = key_alone(i % 2, i % 4);
+        packet = send(raw_write(key_bank(k), key_bucket(k), way, ecc_encode(make_entry(0, k, 48'h6, 16'h6, 8'h6))),
+                      config_sideband());
+        void'(send_config(CFG_READ, k));
+        drain();
+        check_response(packet, 8'h00, -1, $sformatf("raw write to way %0d", way),
+                       "Configuration packets: a way of WAYS or more writes nothing");
+      end
+      sync();
+
+      // one key in two ways, below and above
+      for (int below = 1; below >= 0; below--) begin
+        key_t fill[3];
+        key_t dup = key_alone(below, below + 1);
+        int raw_way = below ? 1 : WAYS - 1;
+        int low_way = below ? 1 : 3;
+        int high_way = below ? 3 : WAYS - 1;
+        int packets[6];
+        int flip;
+        longint corrected;
+        for (int i = 0; i < 3; i++) begin
+          fill[i] = key_beside(dup, i % 2, 1, 0);
+          write_key(fill[i], 0, 8'(i));
+        end
+        write_key(dup, 0, 8'd20);
+        sync();
+        read_counter(C_ECC_CORRECTED, corrected);
+        code = ecc_encode(make_entry(0, dup, random_mac(), 16'h99, 8'd30));
+        flip = rng.range(0, 255);
+        code[flip] ^= 1'b1;
+        void'(send(raw_write(key_bank(dup), key_bucket(dup), raw_way, code), config_sideband()));
+        packets[0] = send_config(CFG_READ, dup);
+        void'(send_request(dup));
+        packets[1] = send_config(CFG_WRITE, dup, 0, 8'd40);
+        packets[2] = send_config(CFG_READ, dup);
+        packets[3] = send_config(CFG_DELETE, dup);
+        packets[4] = send_config(CFG_READ, dup);
+        void'(send_request(dup));
+        packets[5] = send_config(CFG_DELETE, dup);
+        sync();
+        check_response(packets[0], ST_DONE | ST_CORRECTED, low_way, "read of a key held in two ways",
+                       "Configuration packets: the lowest way holding a key is used");
+        check_response(packets[1], ST_DONE | ST_CORRECTED, low_way, "write of a key held in two ways",
+                       "Configuration packets: the lowest way holding a key is used");
+        check_response(packets[2], ST_DONE | (below ? 8'h00 : ST_CORRECTED), low_way, "read after the write",
+                       "Configuration packets: the lowest way holding a key is used");
+        check_response(packets[3], ST_DONE | (below ? 8'h00 : ST_CORRECTED), low_way, "delete of a key held in two ways",
+                       "Configuration packets: the lowest way holding a key is used");
+        check_response(packets[4], ST_DONE | (below ? 8'h00 : ST_CORRECTED), high_way, "read after the delete",
+                       "Configuration packets: the other way still holds the key");
+        check_response(packets[5], ST_DONE | (below ? 8'h00 : ST_CORRECTED), high_way, "second delete",
+                       "Configuration packets: the other way still holds the key");
+        expect_counter(C_ECC_CORRECTED, corrected + (below ? 3 : 8),
+                       "Counters: ecc_corrected counts lookups, reads and updates that met a corrected codeword");
+      end
+
+      // lookups right behind an uncorrectable raw write
+      for (int way = 0; way < 2; way++) begin
+        key_t pair[2];
+        int packets[2];
+        longint uncorrectable;
+        pair[0] = key_alone(way, 2 - way);
+        pair[1] = key_beside(pair[0], 1 - way, 1, 0);
+        write_key(pair[0]);
+        write_key(pair[1]);
+        sync();
+        read_counter(C_ECC_UNCORRECTABLE, uncorrectable);
+        code = ecc_encode(make_entry(0, pair[way], random_mac(), 16'h42, 8'd1));
+        code[3 + way] ^= 1'b1;
+        code[200 - way] ^= 1'b1;
+        void'(send(raw_write(key_bank(pair[0]), key_bucket(pair[0]), way, code), config_sideband()));
+        void'(send_request(pair[0]));
+        void'(send_request(pair[1]));
+        packets[0] = send_config(CFG_READ, pair[0]);
+        packets[1] = send_config(CFG_READ, pair[1]);
+        sync();
+        check_response(packets[0], way == 0 ? ST_UNCORRECTABLE : ST_DONE | ST_UNCORRECTABLE, way == 0 ? -1 : 0,
+                       "read behind an uncorrectable raw write", "Entries: an uncorrectable codeword never hits");
+        check_response(packets[1], way == 1 ? ST_UNCORRECTABLE : ST_DONE | ST_UNCORRECTABLE, way == 1 ? -1 : 1,
+                       "read behind an uncorrectable raw write", "Entries: an uncorrectable codeword never hits");
+        expect_counter(C_ECC_UNCORRECTABLE, uncorrectable + 4,
+                       "Counters: ecc_uncorrectable counts every lookup and read of the bucket");
+      end
       read_all_counters();
     endtask
 
@@ -614,10 +829,23 @@ package agw_tests_pkg;
       end
     endtask
 
+    // a negative offset puts the learn record behind the request
+    task race_together(int offset, key_t asked, key_t learned, bit [15:0] vtep, output int packet);
+      packet_t p = request_for(asked, 0);
+      bit [63:0] user = sideband_for(asked);
+      bit [47:0] mac = random_mac();
+      bit [255:0] record = learn_install(learned, 0, mac, vtep, 8'h3);
+      packet = next_packet;
+      sb.fork_learn(packet, packet);
+      send_learn(record, offset < 0 ? -offset : 0);
+      void'(send(p, user, offset > 0 ? offset : 0));
+    endtask
+
     task run_prq();
       key_t k;
       key_t k2;
       key_t pending[$];
+      string outcomes;
       int expected;
       longint value;
 
@@ -707,6 +935,68 @@ package agw_tests_pkg;
         sync();
         read_counter(C_PRQ_EVICTED, value);
       end
+
+      // learn of a waiting key against a miss on its slot. Either order of execution is allowed, so K1
+      // gets its deferred reply or is counted as evicted, but not both.
+      outcomes = "";
+      for (int offset = -7; offset <= 7; offset++)
+        for (int phase = 0; phase < 2; phase++) begin
+          longint evicted_before;
+          longint evicted_after;
+          int deferred_before;
+          int floods_before;
+          int packet;
+          k = fresh_key(phase);
+          k2 = search_key(offset & 1, -1, -1, key_slot(k));
+          void'(send_request(k));
+          sync();
+          read_counter(C_PRQ_EVICTED, evicted_before);
+          deferred_before = sb.seen.deferred_seen;
+          floods_before = sb.floods_seen;
+          tick(phase * 2 + (offset & 1));
+          race_together(offset, k2, k, 16'h6, packet);
+          sync();
+          read_counter(C_PRQ_EVICTED, evicted_after);
+          if (sb.seen.deferred_seen - deferred_before + evicted_after - evicted_before != 1 ||
+              sb.floods_seen != floods_before + 1)
+            fail($sformatf("learn record of a waiting key and a miss of another key on its slot at offset %0d: %0d deferred replies, prq_evicted up by %0d, %0d floods; expected one deferred reply or one eviction, and one flood (Pending-resolve queue)",
+                           offset, sb.seen.deferred_seen - deferred_before, evicted_after - evicted_before,
+                           sb.floods_seen - floods_before));
+          outcomes = {outcomes, evicted_after > evicted_before ? "e" : "r"};
+          deferred_before = sb.seen.deferred_seen;
+          learn_key(k2);
+          sync();
+          expect_deferred(deferred_before + 1, "Pending-resolve queue: the newer miss keeps the slot");
+          expect_counter(C_PRQ_EVICTED, evicted_after, "Pending-resolve queue: an install evicts nothing");
+        end
+      $display("prq: learn of a waiting key and a miss on its slot, offsets -7 to 7 at two phases: %s (r reply, e evicted)",
+               outcomes);
+
+      // learn, then a request of its key behind it
+      outcomes = "";
+      for (int offset = 0; offset <= 7; offset++)
+        for (int phase = 0; phase < 4; phase++) begin
+          int deferred_before = sb.seen.deferred_seen;
+          int floods_before = sb.floods_seen;
+          int replies_before = sb.replies_seen;
+          int hits;
+          int floods;
+          int deferred;
+          int packet;
+          k = fresh_key((offset + phase) % 2);
+          tick(phase);
+          race_together(offset, k, k, 16'h7, packet);
+          sync();
+          hits = sb.replies_seen - replies_before;
+          floods = sb.floods_seen - floods_before;
+          deferred = sb.seen.deferred_seen - deferred_before;
+          if (!(hits == 1 && floods == 0 && deferred == 0) && !(hits == 0 && floods == 1 && deferred == 1))
+            fail($sformatf("learn record and a request of its key %0d cycles behind: %0d hits, %0d floods, %0d deferred replies; expected a hit, or a flood and one deferred reply (Order and outcomes: a miss and an install of the same key)",
+                           offset, hits, floods, deferred));
+          outcomes = {outcomes, hits > 0 ? "h" : "d"};
+        end
+      $display("prq: learn and a request of its key behind it, offsets 0 to 7 at four phases: %s (h hit, d deferred)",
+               outcomes);
 
       // the deferred queue overflows while the reply stream is stopped
       for (int i = 0; i < 10; i++) begin
@@ -922,6 +1212,35 @@ package agw_tests_pkg;
       sync();
       void'(send_config(CFG_READ, x));
       sync();
+
+      // write, then a request and a read right behind
+      for (int bank = 0; bank < 4; bank++)
+        for (int variant = 0; variant < 3; variant++)
+          for (int phase = 0; phase < 4; phase++) begin
+            int packets[2];
+            int expected_way = 0;
+            x = key_alone((bank + phase) % 2, bank);
+            if (variant == 1) begin
+              for (int i = 0; i < 2; i++)
+                write_key(key_beside(x, i, 1, 0));
+              expected_way = 2;
+            end
+            if (variant == 2)
+              write_key(x, 1, 8'd5);
+            sync();
+            tick(phase);
+            packets[0] = send_config(CFG_WRITE, x, 0, 8'(phase));
+            if (phase % 2 == 0)
+              void'(send_request(x));
+            packets[1] = send_config(CFG_READ, x);
+            if (phase % 2 != 0)
+              void'(send_request(x));
+            sync();
+            check_response(packets[0], ST_DONE, expected_way, "write of a key looked up right behind",
+                           "Configuration packets: write");
+            check_response(packets[1], ST_DONE, expected_way, "read right behind a write of its key",
+                           "Order and outcomes: configuration write, then a lookup behind it");
+          end
       read_all_counters();
     endtask
 
