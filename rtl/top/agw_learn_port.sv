@@ -11,7 +11,7 @@ module agw_learn_port
   input  logic [E_USED-1:0]  learn_data,
 
   input  logic               sweep_done,
-  input  logic               room,
+  input  logic               admit,
 
   output logic               record_valid,
   output logic [E_USED-1:0]  record
@@ -26,7 +26,7 @@ module agw_learn_port
     if (!early_rst_n || reset)
       learn_ready <= 1'b0;
     else
-      learn_ready <= sweep_done && room;
+      learn_ready <= sweep_done && admit;
   end
 
   assign transfer = learn_valid && learn_ready;

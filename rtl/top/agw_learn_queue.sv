@@ -4,10 +4,11 @@ module agw_learn_queue
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   scan_en,
+  input  logic [1:0]             frame,
 
-  input  logic                   write_valid,
-  input  logic [E_USED-1:0]      write_record,
-  output logic                   room,
+  input  logic                   record_valid,
+  input  logic [E_USED-1:0]      record,
+  output logic                   admit,
 
   output logic                   head_valid,
   output logic [E_USED-1:0]      head_record,
@@ -19,14 +20,26 @@ module agw_learn_queue
   localparam int DEPTH = 64;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  // records not yet counted when ready is decided, the one in the port
-  // register and the one being transferred at the pins
-  localparam int IN_FLIGHT = 2;
+  // records that admit no longer covers once it falls: the one at the pins,
+  // the one in the port register and the one in the stage register
+  localparam int IN_FLIGHT = 3;
 
-  logic [POINTER_BITS:0]   write_pointer;
-  logic [POINTER_BITS:0]   read_pointer;
-  logic [POINTER_BITS:0]   count;
+  // the write port is left free in this frame for the read-ahead. A record
+  // read in frame 0 is at the head in frame 2, the hub's learn slot.
+  localparam logic [1:0] READ_FRAME = 2'd0;
 
+  // a record admitted in cycle c is written in cycle c + 3
+  localparam logic [1:0] WRITE_DELAY = 2'd3;
+
+  logic                    stage_valid;
+  logic [E_USED-1:0]       stage_record;
+  logic                    stage_clock;
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   used;
+
+  logic                    write;
   logic [31:0]             write_crc;
   logic [CODE_BITS-1:0]    write_data;
   logic                    read;
@@ -46,14 +59,37 @@ module agw_learn_queue
   logic                    head_clock;
   logic                    second_clock;
 
-  // pointers
-  assign count = write_pointer - read_pointer;
-  assign room = count < (POINTER_BITS + 1)'(DEPTH - IN_FLIGHT);
+  // stage register beside the macro, so that the wire from the port register
+  // and the hash below take a cycle each
+  always_ff @(posedge clk) begin
+    if (reset)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= record_valid;
+  end
+
+  agw_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (record_valid),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_record <= record;
+  end
+
+  // admission, low in frame 1 so that nothing reaches the write port in frame 0
+  assign admit = used < (POINTER_BITS + 1)'(DEPTH - IN_FLIGHT) && frame + WRITE_DELAY != READ_FRAME;
+
+  // pointers and fill level
+  assign write = stage_valid;
 
   always_ff @(posedge clk) begin
     if (reset)
       write_pointer <= '0;
-    else if (write_valid)
+    else if (write)
       write_pointer <= write_pointer + 1'b1;
   end
 
@@ -64,11 +100,20 @@ module agw_learn_queue
       read_pointer <= read_pointer + 1'b1;
   end
 
-  // writes never wait, because the port register cannot stall. A read takes a
+  always_ff @(posedge clk) begin
+    if (reset)
+      used <= '0;
+    else if (write)
+      used <= used + 1'b1;
+    else if (read)
+      used <= used - 1'b1;
+  end
+
+  // writes never wait, because the stage register cannot stall. A read takes a
   // cycle without a write, and only when the prefetch has room for its data,
   // so the second record and a pending read never meet.
   assign prefetch_full = head_valid && !take && (second_valid || read_pending);
-  assign read = !write_valid && count != '0 && !prefetch_full;
+  assign read = !write && used != '0 && !prefetch_full;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -80,20 +125,20 @@ module agw_learn_queue
   // bank and bucket are hashed on the way in and kept in spare bits of the
   // word, because the hash does not fit behind the macro's read in one cycle
   agw_key_hash u_hash (
-    .key (write_record[KEY_LSB +: KEY_BITS]),
+    .key (stage_record[KEY_LSB +: KEY_BITS]),
     .crc (write_crc)
   );
 
   assign write_data = {{(CODE_BITS - E_USED - 2 - BUCKET_BITS){1'b0}},
                        write_crc[2 +: BUCKET_BITS],
                        write_crc[1:0],
-                       write_record};
+                       stage_record};
 
   agw_sram_64x256 u_sram (
     .clk   (clk),
-    .ce    (write_valid || read),
-    .we    (write_valid),
-    .addr  (write_valid ? write_pointer[POINTER_BITS-1:0] : read_pointer[POINTER_BITS-1:0]),
+    .ce    (write || read),
+    .we    (write),
+    .addr  (write ? write_pointer : read_pointer),
     .wdata (write_data),
     .rdata (read_data)
   );
@@ -159,7 +204,10 @@ module agw_learn_queue
 
   // queue checks, off until reset is known
   no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    write_valid |-> count != (POINTER_BITS + 1)'(DEPTH));
+    write |-> used != (POINTER_BITS + 1)'(DEPTH));
+
+  read_frame_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    frame == READ_FRAME |-> !write);
 
   take_from_head: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     take |-> head_valid);

@@ -45,7 +45,7 @@ module agw_top
 
   logic                              record_valid;
   logic [E_USED-1:0]                 record;
-  logic                              room;
+  logic                              admit;
   logic                              learn_head_valid;
   logic [E_USED-1:0]                 learn_head_record;
   logic [1:0]                        learn_head_bank;
@@ -138,7 +138,7 @@ module agw_top
     .learn_ready  (learn_ready),
     .learn_data   (learn_data[E_USED-1:0]),
     .sweep_done   (sweep_done),
-    .room         (room),
+    .admit        (admit),
     .record_valid (record_valid),
     .record       (record)
   );
@@ -147,9 +147,10 @@ module agw_top
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
-    .write_valid  (record_valid),
-    .write_record (record),
-    .room         (room),
+    .frame        (frame),
+    .record_valid (record_valid),
+    .record       (record),
+    .admit        (admit),
     .head_valid   (learn_head_valid),
     .head_record  (learn_head_record),
     .head_bank    (learn_head_bank),

@@ -1,0 +1,62 @@
+module agw_req_result
+  import agw_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+
+  input  logic                   rsp_early_valid,
+  input  logic [TAG_BITS-1:0]    rsp_early_tag,
+  input  logic                   rsp_valid,
+  input  logic [2:0]             rsp_kind,
+  input  logic [TAG_BITS:0]      rsp_tag,
+  input  logic                   rsp_hit,
+  input  logic [WAY_BITS-1:0]    rsp_way,
+  input  logic [E_USED-1:1]      rsp_data,
+  input  logic [1:0]             rsp_ecc,
+
+  // announced tag: the header read starts from it, the tag files are read a cycle later
+  output logic                   early_valid,
+  output logic [TAG_BITS-1:0]    early_tag,
+  output logic                   fetch_valid,
+  output logic [TAG_BITS-1:0]    fetch_tag,
+  output logic [TAGS-1:0]        fetch_select,
+
+  output logic                   result_valid,
+  output logic [2:0]             result_kind,
+  output logic [TAG_BITS:0]      result_tag,
+  output logic                   result_hit,
+  output logic [WAY_BITS-1:0]    result_way,
+  output logic [E_USED-1:1]      result_data,
+  output logic [1:0]             result_ecc
+);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      early_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end
+    else begin
+      early_valid <= rsp_early_valid;
+      fetch_valid <= early_valid;
+      result_valid <= rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_tag <= rsp_early_tag;
+    fetch_tag <= early_tag;
+    fetch_select <= TAGS'(1) << early_tag;
+    result_kind <= rsp_kind;
+    result_tag <= rsp_tag;
+    result_hit <= rsp_hit;
+    result_way <= rsp_way;
+    result_data <= rsp_data;
+    result_ecc <= rsp_ecc;
+  end
+
+  // the header buffer has room for one announced read in two cycles
+  announced_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(early_valid && fetch_valid));
+
+endmodule
