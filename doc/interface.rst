@@ -530,8 +530,10 @@ when all 64 tags are in use. A configuration read keeps its entry inside the
 design until its response is sent, and at most two configuration reads can
 wait so. While two wait, a third configuration read and every packet behind
 it wait at the point where operations are sent to the hub, so
-``trap_tready`` can then fall before all 64 tags are in use. ``learn_ready`` falls when 62 of the 64
-entries of the learn queue are in use. Backpressure never drops a request, a reply or a learn record.
+``trap_tready`` can then fall before all 64 tags are in use. ``learn_ready`` falls when 61 of the 64
+entries of the learn queue are in use. It is also low in one cycle of every
+four, which leaves the learn queue's single-port SRAM a read cycle, so the
+learn port takes at most three records in four cycles. Backpressure never drops a request, a reply or a learn record.
 Only the deferred reply queue drops, as described above.
 
 Reset
