@@ -40,3 +40,8 @@ input_ns = [0.020, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# the bench runs the whole design, with the slice where it stands
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]

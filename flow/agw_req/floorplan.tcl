@@ -35,6 +35,13 @@ set row_height 0.270
 set margin $req_margin
 set core_width [expr {floor(($req_width - 2 * $margin) / $site_width) * $site_width}]
 set core_height [expr {ceil($req_area / $req_utilization / $core_width / $row_height) * $row_height}]
+
+# the header buffer block sets a floor on the height; where it binds, the width gives way to keep 64%
+set least_height [expr {ceil((2 * $header_height + 10.2) / $row_height) * $row_height}]
+if {$core_height < $least_height} {
+  set core_height $least_height
+  set core_width [expr {ceil($req_area / $req_utilization / $core_height / $site_width) * $site_width}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts "request partition: [format %.0f $req_area] um2 of cells and macros, core [format %.2f $core_width] x [format %.2f $core_height] um, W [format %.2f $top_width] um"
