@@ -91,7 +91,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/agw_model_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {

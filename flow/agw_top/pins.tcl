@@ -64,13 +64,16 @@ foreach name $flood {
 
 # trap above reply on the left edge beside the request partition
 set_io_pin_constraint -pin_names [ports {trap_*}] -region left:$req_middle-$req_top
-set_io_pin_constraint -pin_names [ports {reply_*}] -region left:$req_bottom-$req_middle
+# 579 reply pins at every second track need about 74 um, more than half the partition's height, so the
+# reply region runs 30 um below the partition
+set reply_bottom [expr {$req_bottom - 30.0}]
+set_io_pin_constraint -pin_names [ports {reply_*}] -region left:$reply_bottom-$req_middle
 
 # scan ports next to what they reach, since scan outputs keep the port budget in func mode: the request
 # partition's on the left edge below the reply pins, each slice's on the bottom edge right under its own pin;
 # the pairs of the top's own chains start spread along the bottom edge, and the stitching moves each below
 # its chain
-set_io_pin_constraint -pin_names [dict get $scan_ports [$req getName]] -region left:[expr {$strip + 10.0}]-[expr {$req_bottom - 2.0}]
+set_io_pin_constraint -pin_names [dict get $scan_ports [$req getName]] -region left:[expr {$strip + 10.0}]-[expr {$reply_bottom - 2.0}]
 set own [lsort -dictionary [lsearch -all -inline [dict get $scan_ports top] scan_in*]]
 set spacing [expr {($top_width - 2 * $strip - 40.0) / [llength $own]}]
 set x [expr {$strip + 20.0 + $spacing / 2}]
