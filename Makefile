@@ -71,6 +71,7 @@ agw_top_BLOCK_LEFS = $(BUILD)/agw_req/abstract/agw_req.lef $(BUILD)/agw_slice/ab
 agw_top_BLOCK_LIBS = $(BUILD)/agw_req/abstract/agw_req_ss.lib $(BUILD)/agw_slice/abstract/agw_slice_ss.lib
 
 .PHONY: synth-slice synth-req synth-top place-slice place-req place-top abstract-slice abstract-req place clean
+.PHONY: route-slice
 .PHONY: flow-ci early-ci floorplan-check floorplan-check-selftest
 
 synth-slice: $(BUILD)/agw_slice/synth/netlist.v
@@ -81,6 +82,7 @@ place-slice: $(BUILD)/agw_slice/9_detail_place.odb $(BUILD)/agw_slice/9_detail_p
 place-req: $(BUILD)/agw_req/9_detail_place.odb $(BUILD)/agw_req/9_detail_place.png
 place-top: $(BUILD)/agw_top/9_detail_place.odb $(BUILD)/agw_top/9_detail_place.png
 place: place-slice place-req place-top
+route-slice: $(BUILD)/agw_slice/final.gds $(BUILD)/agw_slice/final.png
 
 abstract-slice: $(BUILD)/agw_slice/abstract/agw_slice.lef
 abstract-req: $(BUILD)/agw_req/abstract/agw_req.lef
@@ -125,6 +127,16 @@ stage_SETTINGS = $(kit_SETTINGS) LAYOUT_DONT_USE $(1)_TOP_LAYER
 8_repair_SETTINGS = $(stage_SETTINGS)
 9_detail_place_INPUTS = $(stage_INPUTS) flow/detail_place.tcl
 9_detail_place_SETTINGS = $(stage_SETTINGS)
+10_cts_INPUTS = $(stage_INPUTS) flow/cts.tcl
+10_cts_SETTINGS = $(stage_SETTINGS) TT_LIBS
+11_global_route_INPUTS = $(stage_INPUTS) flow/global_route.tcl
+11_global_route_SETTINGS = $(stage_SETTINGS)
+12_detail_route_INPUTS = $(stage_INPUTS) flow/detail_route.tcl
+12_detail_route_SETTINGS = $(stage_SETTINGS)
+final_INPUTS = $(stage_INPUTS) flow/final.tcl
+final_SETTINGS = $(stage_SETTINGS)
+gds_INPUTS = flow/gds.py tools/flow.mk
+gds_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS SC_GDS
 image_INPUTS = flow/image.tcl tools/flow.mk
 image_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS
 abstract_INPUTS = $(stage_INPUTS) flow/abstract.tcl
@@ -143,7 +155,7 @@ level_env = LEVEL=$* LEVEL_DIR=$(BUILD)/$* STAGE_IN=$< TOP_LAYER=$($*_TOP_LAYER)
   SCAN_EDGE=$($*_SCAN_EDGE) SCAN_PORTS=$(or $($*_SCAN_PORTS),fixed) \
   BLOCK_LEFS="$($*_BLOCK_LEFS)" BLOCK_LIBS="$($*_BLOCK_LIBS)"
 stage = mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports && \
-  $(level_env) STAGE=$(basename $(@F)) SDC=constraints/$*_func.sdc \
+  $(level_env) STAGE=$(basename $(@F)) SDC=constraints/$*_func.sdc CORNERS="$(CORNERS)" CLOCK_TREE=$(CLOCK_TREE) \
   $(LAYOUT) $(1) 2>&1 | tee $(BUILD)/$*/logs/$(basename $(@F)).log
 
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth/netlist.v $(BUILD)/%/1_floorplan.sha $$($$*_BLOCK_LEFS)
@@ -176,12 +188,44 @@ $(BUILD)/%/8_repair.odb: $(BUILD)/%/7_scan_stitch.odb $(BUILD)/%/8_repair.sha
 $(BUILD)/%/9_detail_place.odb: $(BUILD)/%/8_repair.odb $(BUILD)/%/9_detail_place.sha
 	$(call stage,flow/detail_place.tcl)
 
+# from the tree on, sessions time the slow and fast corners together, so that hold is repaired at both
+$(BUILD)/%/10_cts.odb $(BUILD)/%/11_global_route.odb $(BUILD)/%/12_detail_route.odb $(BUILD)/%/final.odb: private CORNERS = ss ff
+$(BUILD)/%/11_global_route.odb $(BUILD)/%/12_detail_route.odb $(BUILD)/%/final.odb: private CLOCK_TREE = built
+
+$(BUILD)/%/10_cts.odb: $(BUILD)/%/9_detail_place.odb $(BUILD)/%/10_cts.sha
+	$(call stage,flow/cts.tcl)
+
+$(BUILD)/%/11_global_route.odb: $(BUILD)/%/10_cts.odb $(BUILD)/%/11_global_route.sha
+	$(call stage,flow/global_route.tcl)
+
+$(BUILD)/%/12_detail_route.odb: $(BUILD)/%/11_global_route.odb $(BUILD)/%/12_detail_route.sha
+	$(call stage,flow/detail_route.tcl)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/12_detail_route.odb $(BUILD)/%/final.sha
+	$(call stage,flow/final.tcl)
+
+# the router's database and DEF stream to GDS with the kit's cells merged; the SRAMs have no layout and stay
+# black boxes
+SC_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+STREAM = $(or $(PYTHON_EXE),python3)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/gds.sha
+	DEF=$(BUILD)/$*/final.def GDS=$@ TECH_LEF=$(TECH_LEF) LEFS="$(SC_LEFS) $(MACRO_LEFS) $($*_BLOCK_LEFS)" \
+	CELL_GDS="$(SC_GDS) $($*_BLOCK_GDS)" LAYER_MAP=$(LAYER_MAP) \
+	$(STREAM) flow/gds.py 2>&1 | tee $(BUILD)/$*/logs/gds.log
+
 $(BUILD)/%/9_detail_place.def $(BUILD)/%/9_detail_place.v: $(BUILD)/%/9_detail_place.odb ;
+$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 $(BUILD)/%/1_floorplan.def: $(BUILD)/%/1_floorplan.odb ;
 
 $(BUILD)/%/9_detail_place.png: $(BUILD)/%/9_detail_place.odb $(BUILD)/%/image.sha
 	STAGE_DEF=$(BUILD)/$*/9_detail_place.def BLOCK_LEFS="$($*_BLOCK_LEFS)" \
 	$(VIEW) flow/image.tcl 2>&1 | tee $(BUILD)/$*/logs/9_detail_place_image.log
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb $(BUILD)/%/image.sha
+	STAGE_DEF=$(BUILD)/$*/final.def BLOCK_LEFS="$($*_BLOCK_LEFS)" \
+	$(VIEW) flow/image.tcl 2>&1 | tee $(BUILD)/$*/logs/final_image.log
 
 # views of a placed partition for the top, one corner a session, from an SDC without the port drivers and
 # without the derates, which the top applies itself; the typical view serves the sign-off checks that time
@@ -190,10 +234,13 @@ abstract = mkdir -p $(@D) && \
   grep -v -e set_driving_cell -e set_timing_derate constraints/$(1)_func.sdc > $(@D)/model.sdc && \
   for corner in ss ff tt; do \
     LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE_IN=$< TOP_LAYER=$($(1)_TOP_LAYER) STAGE=abstract CORNER=$$corner SDC=$(@D)/model.sdc \
+    CLOCK_TREE=$(if $(filter %/final.odb,$<),built) \
     BLOCK_LEFS= BLOCK_LIBS= $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(@D)/$$corner.log || exit 1; \
   done
 
-$(BUILD)/agw_slice/abstract/agw_slice.lef: $(BUILD)/agw_slice/9_detail_place.odb $(BUILD)/agw_slice/abstract.sha
+# the routed slice's views replace the placed one's as soon as it exists
+slice_layout = $(if $(wildcard $(BUILD)/agw_slice/final.odb),final,9_detail_place)
+$(BUILD)/agw_slice/abstract/agw_slice.lef: $(BUILD)/agw_slice/$(slice_layout).odb $(BUILD)/agw_slice/abstract.sha
 	$(call abstract,agw_slice)
 
 $(BUILD)/agw_req/abstract/agw_req.lef: $(BUILD)/agw_req/9_detail_place.odb $(BUILD)/agw_req/abstract.sha
@@ -272,7 +319,7 @@ function-ci: $(foreach level,$(LEVELS),$(BUILD)/signoff_ci/$(level).log)
 
 # the test command
 ci:
-	$(MAKE) -k -j4 function-ci flow-ci early-ci floorplan-check floorplan-check-selftest equiv-ci
+	$(MAKE) -k -j4 function-ci four-state flow-ci early-ci floorplan-check floorplan-check-selftest equiv-ci
 
 # ordering models, outside CI
 include model/model.mk
@@ -281,6 +328,7 @@ include model/model.mk
 FORCE:
 
 include tools/equiv.mk
+include tools/sim.mk
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff_early floorplan_selftest floorplan_check.txt floorplan.sha)

@@ -6,14 +6,29 @@ if {[string match *.v $::env(STAGE_IN)]} {
   }
 }
 
-# slow corner unless a session names another
+# slow corner unless a session names another; sessions that repair hold name the slow and fast corners together
 set corner ss
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-set corner_libs [dict get [dict create ss $::env(SS_LIBS) ff $::env(FF_LIBS) tt $::env(TT_LIBS)] $corner]
-foreach lib [concat $corner_libs $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
-  read_liberty $lib
+set corners $corner
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+  set corner [lindex $corners 0]
+}
+set corner_files [dict create ss $::env(SS_LIBS) ff $::env(FF_LIBS) tt $::env(TT_LIBS)]
+if {[llength $corners] == 1} {
+  foreach lib [concat [dict get $corner_files $corner] $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
+    read_liberty $lib
+  }
+} else {
+  define_corners {*}$corners
+  foreach name $corners {
+    set block_libs [string map [list _ss.lib _$name.lib] $::env(BLOCK_LIBS)]
+    foreach lib [concat [dict get $corner_files $name] $::env(MACRO_LIBS) $block_libs] {
+      read_liberty -corner $name $lib
+    }
+  }
 }
 
 if {[string match *.v $::env(STAGE_IN)]} {
@@ -23,7 +38,14 @@ if {[string match *.v $::env(STAGE_IN)]} {
   read_db $::env(STAGE_IN)
 }
 
+# once the tree is built, port budgets count from its mean arrival at the registers
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "built"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 # the platform's wire values end at M7, and the top's grid on M8 and M9 needs their resistance for drop
 # analysis: the extraction rules' values

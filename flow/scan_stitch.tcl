@@ -172,7 +172,7 @@ proc scan_gate {block master enable name net near} {
   set gate [odb::dbInst_create $block $master $name]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $enable
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block ${name}_output]
   [$gate findITerm Y] connect $out
   $gate setLocation {*}[$near getLocation]
   $gate setPlacementStatus PLACED
