@@ -1,0 +1,131 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Timing is at SS
+in ``func`` with placement parasitics and an ideal clock unless the stage
+says otherwise; hold is at SS. Overflow and DRC counts are blank until a run
+reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - first placement, four ways
+     - 8f249c9
+     - agw_slice
+     - detailed placement
+     - +17.0
+     - 0
+     - +18.1
+     -
+     -
+     - 3,138
+   * - first placement, four ways, 400-flop chain limit lifted
+     - 8f249c9
+     - agw_req
+     - detailed placement (trial)
+     - -8.0
+     - -18.3
+     -
+     -
+     -
+     -
+   * - first placement, four ways, 400-flop chain limit lifted
+     - 8f249c9
+     - agw_top
+     - detailed placement (trial)
+     - -183.4
+     - -1,702
+     -
+     -
+     -
+     -
+   * - six ways, full adders barred
+     - fc24b30
+     - agw_slice
+     - detailed placement
+     - +56.1
+     - 0
+     - +23.5
+     -
+     -
+     -
+   * - six ways, full adders barred
+     - fc24b30
+     - agw_req
+     - detailed placement
+     - -2.5
+     - -5.6
+     - +21.2
+     -
+     -
+     -
+   * - six ways, full adders barred
+     - fc24b30
+     - agw_top
+     - detailed placement
+     - +25.3
+     - 0
+     - +23.6
+     -
+     -
+     -
+   * - CI flow, finished request partition
+     - 0fab276
+     - agw_slice
+     - detailed placement
+     - +56.1
+     - 0
+     - +23.5
+     -
+     -
+     - 4,178
+   * - CI flow, finished request partition
+     - 0fab276
+     - agw_req
+     - detailed placement
+     - +7.5
+     - 0
+     - +22.2
+     -
+     -
+     - 10,526
+   * - CI flow, finished request partition
+     - 0fab276
+     - agw_top
+     - detailed placement
+     - +10.5
+     - 0
+     - +24.1
+     -
+     -
+     - 4,481
+   * - first route, M1 to M5
+     - 08c8233
+     - agw_slice
+     - detailed route (stopped)
+     - -170.8 (global route)
+     -
+     - -12.9 (global route)
+     - 49.9% of the die
+     - 302,333
+     -
+
+Records
+-------
+
+- ``first_synthesis.rst``: the first synthesis at four ways, and why
+  ``WAYS`` is six.
+- ``placement_six_ways.rst``: the first placement at six ways, the full-adder
+  ban and the scan pin moves.
+- ``slice_route_m5.rst``: the first route of the slice, which fails on M1 to
+  M5, and the trials that located the cause.
