@@ -307,7 +307,7 @@ floorplan-check-selftest: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_floorpla
 	done
 
 # sign-off's function checks at every level; the partitions are tested where they stand, by the top's bench
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 $(BUILD)/signoff_ci/%.log: FORCE
 	mkdir -p $(@D)
