@@ -234,6 +234,10 @@ pin is on M5 in the spine at the middle, and the scan pins are on the south
 edge, each above the top's scan pin at the die edge. All four slices share
 one abstract, unmirrored.
 
+.. figure:: images/agw_slice_placed.png
+
+   The slice after detailed placement (CI flow run of commit 0fab276).
+
 Request partition
 ~~~~~~~~~~~~~~~~~
 
@@ -242,6 +246,10 @@ between ingress and egress near the west edge, and the three PRQ macros stand
 upright on the south edge, facing the hub. Trap, reply and scan pins are on
 the west edge, flood pins on the east edge, and the hub's ports on the south
 edge.
+
+.. figure:: images/agw_req_placed.png
+
+   The request partition after detailed placement (CI flow run of commit 0fab276).
 
 Top
 ~~~

@@ -30,7 +30,7 @@ Testbench
      - learn port driver, with optional gaps
    * - ``tb/agw_output_sink.sv``
      - module
-     - reply and flood sinks: ready patterns (blocked, fixed per cycle, random, long stalls), beat assembly, AXI4-Stream rules, unknown values on control outputs
+     - reply and flood sinks: ready patterns (blocked, fixed per cycle, random, long stalls, ``flood_tready`` low for one or more cycles right after a flood's first beat), beat assembly, AXI4-Stream rules, unknown values on control outputs
    * - ``tb/agw_model_pkg.sv``
      - package
      - CRC-32C, SEC-DED, request parsing, reply and response builders, the model class ``agw_model``
@@ -155,6 +155,8 @@ Checks
      - Order and outcomes
    * - status and way of responses to chosen operations, by request, beside the model (raw write to a way past the last, a key held in two ways, an uncorrectable codeword, reads right behind writes)
      - Configuration packets, Entries
+   * - a single flipped bit corrected by read, lookup and a second read, with status bit 1 and the corrected entry, at the overall parity bit, the eight check bits and data positions that set every syndrome bit alone and in combination (among them 65 to 127 and 192 to 255), in every way and bank
+     - Entries
    * - the outcome of each race of a learn record and a request, by counts of hits, floods, deferred replies and ``prq_evicted``
      - Pending-resolve queue, Order and outcomes
 
@@ -186,11 +188,11 @@ Runs
      - readies low in reset, first transfers, table, PRQ and counters empty afterwards, the cut packet counted in ``bad_length``
      - R6, R7 (four-state run), R13
    * - ``+test=backpressure``
-     - stopped reply stream behind hits, stopped flood stream behind misses, stopped reply stream behind every kind of packet, behind two configuration reads and hits, behind reads alone, and behind two reads, hits, a third read and hits; a read waiting behind two others with a write of its key and lookups behind it; readies toggling every cycle in phase and in opposite phase, in fixed patterns of 3 and 16 cycles and at random, under hits, misses and deferred replies at full rate; delete, two lookups, write and two lookups of each of 12 keys, twice, with both streams open one cycle in sixteen; random and long stalls on every port; configuration writes ahead of a full learn port
-     - tag capacity and the early fall behind a third read, no beat lost or repeated, no loss, output order, AXI4-Stream rules, every learned key read back
+     - stopped reply stream behind hits, stopped flood stream behind misses, stopped reply stream behind every kind of packet, behind two configuration reads and hits, behind reads alone, and behind two reads, hits, a third read and hits; a read waiting behind two others with a write of its key and lookups behind it; readies toggling every cycle in phase and in opposite phase, in fixed patterns of 3 and 16 cycles and at random, under hits, misses and deferred replies at full rate; ``flood_tready`` held low for exactly one cycle, for one or two, and for one to four right after each flood's first beat is taken, under misses and hits at full rate, with learn records, under reply stalls and under a fixed pattern; delete, two lookups, write and two lookups of each of 12 keys, twice, with both streams open one cycle in sixteen; random and long stalls on every port; configuration writes ahead of a full learn port, and bursts of three configuration writes, four lookups and a read back to back beside a full learn port
+     - tag capacity and the early fall behind a third read, no beat lost or repeated, the second flood beat (bytes 64 to 127 and ``tlast``) after every hold, no loss, output order, AXI4-Stream rules, every learned key read back
      - S1, Backpressure
    * - ``+test=config``
-     - write, read, delete, counter read of every counter, unknown opcodes, raw writes with one flipped bit at eight positions and with two flipped bits, a bucket of static entries, zero and valid raw codewords, raw writes to ways 6, 7, 8 and 255, a key written to way 3 and raw-written with one flipped bit to way 1 or way 5 followed directly by read, lookup, write, read, delete, read, lookup and delete, an uncorrectable codeword raw-written to a way followed directly by lookups and reads of both keys of its bucket
+     - write, read, delete, counter read of every counter, unknown opcodes, raw writes with one flipped bit at 49 positions and with two flipped bits, a bucket of static entries, zero and valid raw codewords, raw writes to ways 6, 7, 8 and 255, a key written to way 3 and raw-written with one flipped bit to way 1 or way 5 followed directly by read, lookup, write, read, delete, read, lookup and delete, an uncorrectable codeword raw-written to a way followed directly by lookups and reads of both keys of its bucket
      - status and way of each response, correction on every read without write-back, ``ecc_corrected``, ``ecc_uncorrectable``, ``update_dropped``, uncorrectable way reused, nothing written past the last way, the lowest way used for a key held twice
      - Configuration packets, Entries
    * - ``+test=prq``
@@ -202,19 +204,18 @@ Runs
      - ``bad_length``, ``bad_header``, framing by ``tlast``, address checks flooded and never deferred
      - Requests
    * - ``+test=ordering``
-     - replacement by age with a tie and static entries, the same through the learn port, 24 writes and lookups back to back to one bank, a write and lookups of its bucket back to back, a learn record racing lookups of its bucket and key, a learn record racing a configuration write of its key, a configuration write followed directly by an ARP request or Neighbor Solicitation and a read of its key (new key alone, new key beside two others, new MAC for a key held) in each bank at four phases
+     - replacement by age with a tie and static entries, the same through the learn port, 24 writes and lookups back to back to one bank, a write and lookups of its bucket back to back, a learn record racing lookups of its bucket and key, a learn record racing a configuration write of its key, a configuration write followed directly by an ARP request or Neighbor Solicitation and a read of its key (new key alone, new key beside two others, new MAC for a key held) in each bank at four phases, twelve rounds of three to six writes back to back to one bank followed by 16 lookups back to back and 48 drawn operations (ARP and NS lookups that hit and miss, reads, pairs of writes to the same bank, deletes, counter reads, raw writes, unknown opcodes, address checks), some rounds under reply or flood stalls
      - evicting write seen by the lookup behind it, way chosen, both updates of one bucket installed, the entry held by the last executed, the write seen by the request and the read right behind it
      - R4, R5, S3
    * - ``+test=random +seed=1``, ``+seed=2``, ``+seed=3``
-     - 3,000 trap operations of every kind and learn records of every kind, with stall settings drawn from the seed
+     - 3,000 trap operations of every kind and learn records of every kind, among them bursts of two to five configuration writes followed by twelve lookups and reads back to back, with stall settings drawn from the seed (the hold of ``flood_tready`` after a flood's first beat among them)
      - everything above
      - all
 
 In Verilator, on the current RTL with ``WAYS`` = 6, each run takes under one
-second and the eleven runs take 3 to 4 s together, depending on the load of
-the machine. ``backpressure`` runs for about 25,000 cycles, ``workload`` for
-about 13,000, ``prq`` for about 12,000 and each random run for 17,000 to
-22,000. The four-state simulator takes 0.4 to 1.4 s a run.
+second and the eleven runs took 3.7 s together. ``backpressure`` runs for about 31,000
+cycles, ``workload`` for about 13,000, ``prq`` and ``ordering`` for about
+12,000, ``config`` for about 6,000 and each random run for 18,000 to 22,000. The four-state simulator takes 0.4 to 1.4 s a run.
 
 Readings of the specification
 -----------------------------
