@@ -119,7 +119,6 @@ module agw_req
     .beat_data     (beat_data),
     .first_data    (first_data),
     .first_user    (first_user),
-    .good          (good),
     .alloc_tag     (alloc_tag),
     .write_request (write_request),
     .write_tag     (write_tag),

@@ -9,7 +9,8 @@ module agw_req_counters
   output logic [31:0] read_value
 );
 
-  // events are registered first, since they come late from the decisions that make them
+  // Events are registered first, since they come late from the decisions that make
+  // them; each half counts on its own, the upper one on a carry out of the lower.
   logic [15:0]       pending;
   logic [15:0][31:0] counts;
 
@@ -26,8 +27,11 @@ module agw_req_counters
     end
     else begin
       for (int i = 0; i < 16; i++) begin
-        if (pending[i])
-          counts[i] <= counts[i] + 32'd1;
+        if (pending[i]) begin
+          counts[i][15:0] <= counts[i][15:0] + 16'd1;
+          if (&counts[i][15:0])
+            counts[i][31:16] <= counts[i][31:16] + 16'd1;
+        end
       end
     end
   end

@@ -25,7 +25,6 @@ module agw_req_ingress
   output logic [63:0]         first_user,
 
   // header write
-  input  logic                good,
   input  logic [TAG_BITS-1:0] alloc_tag,
   output logic                write_request,
   output logic [TAG_BITS-1:0] write_tag,
@@ -107,8 +106,10 @@ module agw_req_ingress
     first_user <= beat_user;
   end
 
-  // header write; a read takes the buffer first, and the second beat then waits one cycle
-  assign defer = complete && good && !write_grant;
+  // Header write; a read takes the buffer first, and the second beat then waits one
+  // cycle. A packet with a bad header is written too, to a row that no tag holds, so
+  // that the parse result stays off the macro inputs.
+  assign defer = complete && !write_grant;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -130,7 +131,7 @@ module agw_req_ingress
     held_tag <= alloc_tag;
   end
 
-  assign write_request = held || (complete && good);
+  assign write_request = held || complete;
   assign write_tag = held ? held_tag : alloc_tag;
   assign write_data = {held ? held_data : beat_data, first_data};
 
