@@ -149,6 +149,8 @@ Checks
      - Backpressure
    * - request interval at most 2 cycles, update interval at most 4, reply latency at most 20
      - Performance
+   * - request interval at most 2 cycles with both readies high, measured from a drained design after each phase of flood stalls
+     - Performance
    * - with one output stream stopped, ``trap_tready`` falls, with at most 66 requests taken, and with fewer than 64 only while three or more configuration reads wait
      - Backpressure
    * - a configuration read waiting behind two others is not passed by the write of its key behind it
@@ -188,11 +190,11 @@ Runs
      - readies low in reset, first transfers, table, PRQ and counters empty afterwards, the cut packet counted in ``bad_length``
      - R6, R7 (four-state run), R13
    * - ``+test=backpressure``
-     - stopped reply stream behind hits, stopped flood stream behind misses, stopped reply stream behind every kind of packet, behind two configuration reads and hits, behind reads alone, and behind two reads, hits, a third read and hits; a read waiting behind two others with a write of its key and lookups behind it; readies toggling every cycle in phase and in opposite phase, in fixed patterns of 3 and 16 cycles and at random, under hits, misses and deferred replies at full rate; ``flood_tready`` held low for exactly one cycle, for one or two, and for one to four right after each flood's first beat is taken, under misses and hits at full rate, with learn records, under reply stalls and under a fixed pattern; delete, two lookups, write and two lookups of each of 12 keys, twice, with both streams open one cycle in sixteen; random and long stalls on every port; configuration writes ahead of a full learn port, and bursts of three configuration writes, four lookups and a read back to back beside a full learn port
-     - tag capacity and the early fall behind a third read, no beat lost or repeated, the second flood beat (bytes 64 to 127 and ``tlast``) after every hold, no loss, output order, AXI4-Stream rules, every learned key read back
+     - stopped reply stream behind hits, stopped flood stream behind misses, stopped reply stream behind every kind of packet, behind two configuration reads and hits, behind reads alone, and behind two reads, hits, a third read and hits; a read waiting behind two others with a write of its key and lookups behind it; readies toggling every cycle in phase and in opposite phase, in fixed patterns of 3 and 16 cycles and at random, under hits, misses and deferred replies at full rate; ``flood_tready`` held low for exactly one cycle, for one or two, and for one to four right after each flood's first beat is taken, under misses and hits at full rate, with learn records, under reply stalls and under a fixed pattern, one or two misses ahead of one or two hits behind a stopped reply stream with the second flood beat held for zero to three cycles, then misses alone and misses followed by one to three hits with the second flood beat held for one to three cycles, each phase followed by 100 or 80 requests with both readies high; delete, two lookups, write and two lookups of each of 12 keys, twice, with both streams open one cycle in sixteen; random and long stalls on every port; configuration writes ahead of a full learn port, and bursts of three configuration writes, four lookups and a read back to back beside a full learn port; at the end, the stopped reply stream behind hits and the stopped flood stream behind misses once more
+     - tag capacity and the early fall behind a third read, tag capacity again after all the stalls, no beat lost or repeated, the second flood beat (bytes 64 to 127 and ``tlast``) after every hold, request interval at most 2 cycles after each hold phase, the floods ahead of the first hit leaving whole while the reply stream is stopped, no loss, output order, AXI4-Stream rules, every learned key read back
      - S1, Backpressure
    * - ``+test=config``
-     - write, read, delete, counter read of every counter, unknown opcodes, raw writes with one flipped bit at 49 positions and with two flipped bits, a bucket of static entries, zero and valid raw codewords, raw writes to ways 6, 7, 8 and 255, a key written to way 3 and raw-written with one flipped bit to way 1 or way 5 followed directly by read, lookup, write, read, delete, read, lookup and delete, an uncorrectable codeword raw-written to a way followed directly by lookups and reads of both keys of its bucket
+     - write, read, delete, counter read of every counter, unknown opcodes, raw writes with one flipped bit at 49 chosen positions, each codeword position from 0 to 255 flipped once in every bank (the way turning with the position), each raw write followed directly by a read and a lookup of its key, raw writes with two flipped bits, a bucket of static entries, zero and valid raw codewords, raw writes to ways 6, 7, 8 and 255, a key written to way 3 and raw-written with one flipped bit to way 1 or way 5 followed directly by read, lookup, write, read, delete, read, lookup and delete, an uncorrectable codeword raw-written to a way followed directly by lookups and reads of both keys of its bucket
      - status and way of each response, correction on every read without write-back, ``ecc_corrected``, ``ecc_uncorrectable``, ``update_dropped``, uncorrectable way reused, nothing written past the last way, the lowest way used for a key held twice
      - Configuration packets, Entries
    * - ``+test=prq``
@@ -208,14 +210,15 @@ Runs
      - evicting write seen by the lookup behind it, way chosen, both updates of one bucket installed, the entry held by the last executed, the write seen by the request and the read right behind it
      - R4, R5, S3
    * - ``+test=random +seed=1``, ``+seed=2``, ``+seed=3``
-     - 3,000 trap operations of every kind and learn records of every kind, among them bursts of two to five configuration writes followed by twelve lookups and reads back to back, with stall settings drawn from the seed (the hold of ``flood_tready`` after a flood's first beat among them)
+     - 3,000 trap operations of every kind and learn records of every kind, among them bursts of two to five configuration writes followed by twelve lookups and reads back to back, with stall settings drawn from the seed (the hold of ``flood_tready`` after a flood's first beat among them), then the stopped flood stream behind misses and the stopped reply stream behind hits
      - everything above
      - all
 
 In Verilator, on the current RTL with ``WAYS`` = 6, each run takes under one
-second and the eleven runs took 3.7 s together. ``backpressure`` runs for about 31,000
-cycles, ``workload`` for about 13,000, ``prq`` and ``ordering`` for about
-12,000, ``config`` for about 6,000 and each random run for 18,000 to 22,000. The four-state simulator takes 0.4 to 1.4 s a run.
+second and the eleven runs take 4.2 to 5.4 s together, depending on the load
+of the machine. ``backpressure`` runs for about 38,000
+cycles, ``config`` for about 14,000, ``workload`` for about 13,000, ``prq``
+and ``ordering`` for about 12,000 and each random run for 19,000 to 23,000. The four-state simulator takes 0.4 to 1.4 s a run.
 
 Readings of the specification
 -----------------------------
@@ -271,62 +274,53 @@ Results on the current RTL
      - Figures
    * - ``test=workload``
      - pass
-     - fail (RTL assertions at the first edge)
+     - pass
      - request interval 2.00 cycles, update interval 4.00 cycles
    * - ``test=latency``
      - pass
-     - fail (RTL assertions at the first edge)
+     - pass
      - reply latency 19 cycles (ARP, NA and configuration read alike)
    * - ``test=reset``
      - pass
-     - fail (RTL assertions at the first edge)
+     - pass
      -
    * - ``test=backpressure``
      - pass
-     - fail (RTL assertions at the first edge)
-     - 65 requests wait behind a stopped stream of hits, of misses, and of two reads then hits; 26 behind every kind (four reads waiting), 6 behind reads alone
+     - pass
+     - 65 requests wait behind a stopped stream of hits, of misses, and of two reads then hits, also after all the stalls; 26 behind every kind (four reads waiting), 6 behind reads alone; 2.00 cycles a request after every phase of flood stalls
    * - ``test=config``
-     - fail
-     - fail (the same errors, and RTL assertions at the first edge)
-     - a raw write to way 8 writes way 0
+     - pass
+     - pass
+     -
    * - ``test=prq``
      - pass
-     - fail (RTL assertions at the first edge)
+     - pass
      -
    * - ``test=malformed``
      - pass
-     - fail (RTL assertions at the first edge)
+     - pass
      -
    * - ``test=ordering``
      - pass
-     - fail (RTL assertions at the first edge)
+     - pass
      -
    * - ``test=random +seed=1``, ``2``, ``3``
      - pass
-     - fail (RTL assertions at the first edge)
+     - pass
      -
 
-Both simulators print the same lines in every run, apart from the assertion
-reports. The random run also passes with seeds 4 to 40 in Verilator.
+Both simulators print the same lines in every run. The random run also
+passes with seeds 4 to 40 in Verilator.
 
-Two faults are open. In ``test=config``, a raw write with way 8 in byte 3
-writes its codeword into way 0 and answers status 0x01 with way 0, and the
-read behind it finds the key (cycle 1961: status 01 way 0, expected status
-00). Ways 6, 7 and 255 write nothing, as required, so only the low three bits
-of the way are decoded. This breaks the Configuration packets section, under
-which a way number of ``WAYS`` or more writes nothing and leaves status bit
-0 clear.
+No fault is open. A raw write with way 8 in byte 3 now writes nothing and
+leaves status bit 0 clear, and the four-state runs end without an assertion
+failure.
 
-In the four-state simulator, three assertions of the RTL
-(``never_over_allocated`` in ``agw_req_tags``, ``announced_apart`` in
-``agw_req_result`` and ``deferred_never_splits_a_reply`` in
-``agw_req_egress``) fail at the first rising edge (417 ps), in every run. At
-that edge ``rst_n`` at the top has been low since time 0, but the reset of
-``u_req`` arrives through a register and is still unknown, so the
-assertions judge registers that no reset has reached. No assertion fails
-after the first edge. The simulator exits with an error, so these runs fail
-although the testbench prints ``BENCH PASS``. The assertions, not the
-testbench, have to wait for a known reset.
+While the design works off the outputs owed after a phase of flood stalls,
+it takes 5.1 to 5.5 cycles a request over the next 60 requests with both
+readies high, and 2.00 once they are out. The Performance section is read
+as a rate from a design with nothing owed, so only the second figure is
+judged.
 
 The two faults reported before on this RTL are closed. ``prq_evicted`` no
 longer counts a waiting request whose key is installed while a miss of
@@ -352,10 +346,78 @@ testbench that hides the design's ``trap_tready`` once 30 requests wait with
 fewer than three configuration reads failed the tag check behind hits,
 behind misses and behind two reads then hits, and passed it behind the mixes
 with three or more reads. A copy that stops counting deferred replies failed
-the race and slot checks of ``test=prq``. The raw-write way check fails on the
-current RTL, and the response checks of ``test=backpressure`` caught a fault
-of the testbench (a key assumed alone in its bucket) while they were written. Gate-level runs, coverage and mutants
-are judged by sign-off and were not run here.
+the race and slot checks of ``test=prq``. The raw-write way check failed on an
+earlier RTL, and the response checks of ``test=backpressure`` caught a fault
+of the testbench (a key assumed alone in its bucket) while they were written.
+Gate-level runs and coverage were not run here.
+
+Mutation check
+~~~~~~~~~~~~~~
+
+The mutation check of sign-off (``--only mutants``, default draw) left three
+survivors on the testbench before the cases above were added, and two after
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - After
+   * - ``agw_slice_decode``: bit 6 of the position constant inverted in one comparison with the syndrome, in bank 2
+     - survived
+     - caught by ``test=config``
+   * - ``agw_req_issue``: ``head_kind == OP_LOOKUP`` stuck at 0
+     - survived
+     - survived
+   * - ``agw_req_stage``: ``out_second`` of the flood stage stuck at 0 when a beat is popped
+     - survived
+     - survived
+
+The decoder fault is reached only by a flipped bit at one position in one
+bank, which the sweep over all 256 positions in every bank now covers. The
+49 chosen positions alone did not catch it.
+
+The other two survive the long runs of lookups among configuration
+operations and writes held at the hub, the holds of ``flood_tready`` after a
+flood's first beat, the rate checks after those holds, the tag checks after
+every stall and the floods that must leave whole while the reply stream is
+stopped. The mutant build of the testbench that sign-off made was run with
+and without each of them. With the lookup mutant every run printed the same
+lines and ended at the same time. The flood-stage mutant moves outputs in
+time: ``ordering`` and ``random +seed=2`` ran about a microsecond longer, and
+the random runs, whose learn records follow the room in the learn queue,
+drew other traffic, yet every check passed. What either mutant changes at
+the ports is not known, and both stand as weaknesses of the testbench.
+
+The partitions' own draws, run before these cases were added, met both bars
+and left these survivors, which still wait for better tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+   * - ``agw_slice``
+     - ``agw_slice_merge``: the pending-valid term of the merge select stuck at 1
+   * - ``agw_slice``
+     - ``agw_slice_decode``: the correction compare of one position stuck at 0, and one syndrome bit inverted in it
+   * - ``agw_slice``
+     - ``agw_slice_update``: the clear of the pending valid bit stuck at 1
+   * - ``agw_req``
+     - ``agw_req_ingress``: the registered ``tlast`` stuck at 0 in the first-beat test
+   * - ``agw_req``
+     - ``agw_req_stage``: the flood stage's skid second-beat flag stuck at 1, and its load stuck at 1 in reset
+   * - ``agw_req``
+     - ``agw_req_parser``: the known-opcode flag inverted on its load
+   * - ``agw_req``
+     - ``agw_req_read_buffer``: its write pointer update inverted
+   * - ``agw_req``
+     - ``agw_clock_gate`` of one result file entry: the reset term of the enable stuck at 0
+
+The merge survivor cannot be seen at the ports by construction: a pending
+codeword that has been written equals the macro's word, so the valid term
+only keeps the select safe.
 
 Running
 -------

@@ -29,6 +29,7 @@ module agw_output_sink
   logic [63:0] held_user[2];
   logic held_last[2];
   int stall_left[2] = '{0, 0};
+  int split_left = 0;
   int phase = 0;
 
   initial begin
@@ -75,6 +76,7 @@ module agw_output_sink
     if (quiet) begin
       second = '{0, 0};
       waiting = '{0, 0};
+      split_left = 0;
     end else begin
       if (judged) begin
         check_hold(0, reply_tvalid, reply_tdata, reply_tuser, reply_tlast);
@@ -98,6 +100,8 @@ module agw_output_sink
         sb.deferred_done(cycle);
       if (start[0])
         deferred = reply_tuser[61] === 1'b1;
+      if (start[1] && flood_split_stall > 0)
+        split_left = stalls.range(1, flood_split_stall);
       for (int s = 0; s < 2; s++)
         if (transfer[s])
           second[s] = !second[s];
@@ -112,7 +116,7 @@ module agw_output_sink
     end
   end
 
-  // ready patterns: blocked, fixed, random, or long random stalls
+  // ready patterns: blocked, held after a flood's first beat, fixed, random, or long random stalls
   always @(negedge clk) begin
     phase = pattern_length > 0 ? (phase + 1) % pattern_length : 0;
     for (int s = 0; s < 2; s++) begin
@@ -123,7 +127,10 @@ module agw_output_sink
       percent = s == 0 ? reply_stall_percent : flood_stall_percent;
       if (block)
         ready = 0;
-      else if (pattern_length > 0)
+      else if (s == 1 && split_left > 0) begin
+        split_left--;
+        ready = 0;
+      end else if (pattern_length > 0)
         ready = s == 0 ? reply_pattern[phase] : flood_pattern[phase];
       else if (stall_left[s] > 0) begin
         stall_left[s]--;

@@ -54,6 +54,9 @@ package agw_scoreboard_pkg;
   bit flood_block = 0;
   int long_stall_rate = 0;
 
+  // flood_tready low for 1 to this many cycles right after each flood's first beat, 0 for never
+  int flood_split_stall = 0;
+
   // fixed ready patterns, bit n in cycle n of each period
   bit [15:0] reply_pattern = '0;
   bit [15:0] flood_pattern = '0;

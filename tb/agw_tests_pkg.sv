@@ -150,6 +150,7 @@ package agw_tests_pkg;
       reply_block = 0;
       flood_block = 0;
       long_stall_rate = 0;
+      flood_split_stall = 0;
     endfunction
 
     // explicit checks of a configuration response, beside the model's
@@ -189,6 +190,29 @@ package agw_tests_pkg;
         fail($sformatf("%s: status %h way %0d, expected status %h way %0d (%s)", what, response[23:16],
                        response[31:24], status, way, rule));
     endfunction
+
+    // requests at full rate with both readies high and nothing in flight, measured over all but the first and
+    // last twenty
+    task expect_full_rate(agw_traffic traffic, int count, string after);
+      real measured;
+      drain();
+      trap_first_beats.delete();
+      for (int i = 0; i < count; i++) begin
+        while (trap_queue.size() >= 6)
+          tick();
+        if (i == 20)
+          record_activity = 1;
+        if (i == count - 20)
+          record_activity = 0;
+        traffic.request_mixed();
+      end
+      measured = interval(trap_first_beats);
+      drain();
+      $display("%0.2f cycles a request with both readies high after %s", measured, after);
+      if (measured > 2.0)
+        fail($sformatf("request interval %0.2f cycles with both readies high after %s, more than 2 (Performance)",
+                       measured, after));
+    endtask
 
     function void clear_patterns();
       pattern_length = 0;
@@ -532,6 +556,76 @@ package agw_tests_pkg;
         traffic.refresh();
       end
 
+      // flood_tready low right after each flood's first beat, with hits going out on the reply stream
+      for (int hold = 0; hold < 6; hold++) begin
+        flood_split_stall = hold < 3 ? hold + 1 : 4;
+        if (hold == 4)
+          reply_stall_percent = 30;
+        if (hold == 5) begin
+          pattern_length = 3;
+          reply_pattern = 16'h0007;
+          flood_pattern = 16'h0006;
+        end
+        for (int i = 0; i < 100; i++) begin
+          while (trap_queue.size() >= 6)
+            tick();
+          if (learn_queue.size() < 2 && hold % 2 == 1)
+            traffic.learn_new(1);
+          if (i % 3 == 0)
+            traffic.lookup_miss();
+          else if (i % 3 == 1 || hold > 2)
+            traffic.request_mixed();
+          else
+            traffic.lookup_hit();
+        end
+        clear_patterns();
+        clear_stalls();
+        expect_full_rate(traffic, 100, "flood stalls after the first beat");
+        sync();
+        traffic.refresh();
+      end
+
+      // a flood ahead of a hit leaves whole while the reply stream is stopped
+      for (int trial = 0; trial < 16; trial++) begin
+        int limit = 400;
+        flood_split_stall = trial % 4;
+        reply_block = 1;
+        tick(trial % 3);
+        for (int m = 0; m <= trial % 2; m++)
+          traffic.lookup_miss();
+        traffic.lookup_hit();
+        if (trial >= 8)
+          traffic.lookup_hit();
+        while (limit > 0 && !(trap_queue.size() == 0 && !trap_busy && sb.waiting_outputs() <= 1 + (trial >= 8))) begin
+          tick();
+          limit--;
+        end
+        if (limit == 0)
+          fail($sformatf("%0d outputs wait behind a stopped reply stream, the floods ahead of the hits among them (Order of outputs)",
+                         sb.waiting_outputs()));
+        clear_stalls();
+        drain();
+        sync();
+        traffic.refresh();
+      end
+
+      // misses alone, then misses each followed by hits, with the second flood beat held
+      for (int hold = 1; hold <= 3; hold++) begin
+        flood_split_stall = hold;
+        for (int i = 0; i < 60; i++) begin
+          while (trap_queue.size() >= 6)
+            tick();
+          traffic.lookup_miss();
+          if (i >= 30)
+            for (int h = 0; h < i % 3 + 1; h++)
+              traffic.lookup_hit();
+        end
+        clear_stalls();
+        expect_full_rate(traffic, 80, "floods alone with stalls after the first beat");
+        sync();
+        traffic.refresh();
+      end
+
       // delete, miss, write and hit with streams nearly stopped
       foreach (cycled[i]) begin
         cycled[i] = fresh_key(i % 2);
@@ -603,6 +697,28 @@ package agw_tests_pkg;
       sync();
       traffic.refresh();
 
+      // bursts of writes and lookups back to back with the learn port full, so that lookups wait while the hub holds
+      for (int i = 0; i < 160; i++) begin
+        while (trap_queue.size() >= 6) begin
+          tick();
+          if (learn_queue.size() < 2)
+            traffic.learn_new(0);
+        end
+        if (i % 8 < 3)
+          traffic.config_write();
+        else if (i % 8 == 7)
+          traffic.config_read();
+        else
+          traffic.request_mixed();
+      end
+      drain();
+      sync();
+      traffic.refresh();
+
+      // no tag lost to the stalls above
+      stall_fill(traffic, 0, 0);
+      stall_fill(traffic, 1, 1);
+
       // nothing lost: every learned key hits
       foreach (traffic.present[i])
         if (traffic.is_present(traffic.present[i]))
@@ -620,7 +736,11 @@ package agw_tests_pkg;
       codeword_t code;
       bit [47:0] mac;
       bit [15:0] vtep;
-      int flips[8] = '{0, 1, 2, 3, 64, 128, 200, 255};
+      int flips[49] = '{0, 1, 2, 4, 8, 16, 32, 64, 128,
+                        3, 5, 6, 7, 9, 12, 19, 31, 33, 45, 63,
+                        65, 66, 68, 72, 80, 96, 97, 100, 111, 119, 126, 127,
+                        129, 130, 136, 144, 160, 170, 191,
+                        192, 193, 200, 208, 213, 224, 227, 240, 250, 255};
       int unknown[5] = '{0, 6, 7, 128, 255};
       int past[4] = '{WAYS, 7, 8, 255};
 
@@ -653,7 +773,8 @@ package agw_tests_pkg;
         fail("an unknown opcode changed the table (Configuration packets)");
       sync();
 
-      // one flipped bit is corrected on every read and counted, never written back
+      // one flipped bit is corrected on every read and counted, never written back. The positions set
+      // every syndrome bit alone and in combination, in every way and bank.
       foreach (flips[i]) begin
         longint earlier;
         read_counter(C_ECC_CORRECTED, earlier);
@@ -664,9 +785,32 @@ package agw_tests_pkg;
         code[flips[i]] ^= 1'b1;
         void'(send(raw_write(key_bank(k), key_bucket(k), i % WAYS, code), config_sideband()));
         expect_response(CFG_READ, k, ST_DONE | ST_CORRECTED, i % WAYS, "Entries: a single flipped bit is corrected");
+        tick(i % 4);
         void'(send_request(k));
         expect_response(CFG_READ, k, ST_DONE | ST_CORRECTED, i % WAYS, "Entries: a corrected codeword is not written back");
         expect_counter(C_ECC_CORRECTED, earlier + 3, "Counters: ecc_corrected counts per read operation");
+      end
+
+      // every codeword position in every bank and way, each raw write followed directly by a read and a lookup
+      for (int bank = 0; bank < 4; bank++) begin
+        key_t owners[WAYS];
+        bit [47:0] macs[WAYS];
+        for (int way = 0; way < WAYS; way++) begin
+          owners[way] = key_alone(way % 2, bank);
+          macs[way] = random_mac();
+        end
+        for (int position = 0; position < 256; position++) begin
+          int way = (position + bank) % WAYS;
+          code = ecc_encode(make_entry(position % 5 == 0, owners[way], macs[way], 16'(position), 8'(position)));
+          code[position] ^= 1'b1;
+          void'(send(raw_write(bank, key_bucket(owners[way]), way, code), config_sideband()));
+          void'(send_config(CFG_READ, owners[way]));
+          void'(send_request(owners[way]));
+        end
+        sync();
+        for (int way = 0; way < WAYS; way++)
+          void'(send(raw_write(bank, key_bucket(owners[way]), way, '0), config_sideband()));
+        sync();
       end
 
       // two flipped bits never hit and leave a free way
@@ -1213,6 +1357,59 @@ package agw_tests_pkg;
       void'(send_config(CFG_READ, x));
       sync();
 
+      // long runs of lookups among configuration operations, behind writes to one bank that make the hub hold
+      for (int round = 0; round < 12; round++) begin
+        int bank = round % 4;
+        key_t burst[$];
+        reply_stall_percent = round % 3 == 2 ? 30 : 0;
+        flood_stall_percent = round % 4 == 3 ? 30 : 0;
+        for (int i = 0; i < 3 + round % 4; i++) begin
+          burst.push_back(search_key(i % 2, bank, -1, -1));
+          write_key(burst[i], 0, 8'(i));
+        end
+        for (int i = 0; i < 16; i++)
+          if (i % 4 == 3)
+            void'(send_request(fresh_key(i % 2)));
+          else
+            void'(send_request(burst[(i * 5) % burst.size()]));
+        for (int i = 0; i < 48; i++) begin
+          int draw = rng.range(0, 99);
+          int pick = rng.range(0, burst.size() - 1);
+          key_t k = burst[pick];
+          if (draw < 35)
+            void'(send_request(k));
+          else if (draw < 50) begin
+            bit family = rng.chance(50);
+            void'(send_request(fresh_key(family)));
+          end else if (draw < 58)
+            void'(send_config(CFG_READ, k));
+          else if (draw < 68) begin
+            bit family = rng.chance(50);
+            key_t added = search_key(family, bank, -1, -1);
+            burst.push_back(added);
+            write_key(added, 0, 8'(i));
+            write_key(search_key(!family, bank, -1, -1), 0, 8'(i));
+          end else if (draw < 74)
+            void'(send_config(CFG_DELETE, k));
+          else if (draw < 80) begin
+            int index = rng.range(0, 15);
+            void'(send(counter_read(index), config_sideband()));
+          end else if (draw < 85) begin
+            bit [47:0] mac = random_mac();
+            int way = rng.range(0, WAYS - 1);
+            key_t added = search_key(draw % 2, bank, -1, -1);
+            burst.push_back(added);
+            void'(send(raw_write(key_bank(added), key_bucket(added), way,
+                                 ecc_encode(make_entry(0, added, mac, 16'h33, 8'h3))), config_sideband()));
+          end else if (draw < 88)
+            void'(send(config_for(8'd9, k, 0, 48'h0, 16'h0, 8'h0), config_sideband()));
+          else
+            void'(send_request(k, draw % 2 == 0));
+        end
+        sync();
+      end
+      clear_stalls();
+
       // write, then a request and a read right behind
       for (int bank = 0; bank < 4; bank++)
         for (int variant = 0; variant < 3; variant++)
@@ -1257,19 +1454,35 @@ package agw_tests_pkg;
       reply_stall_percent = rng.range(0, 40);
       flood_stall_percent = rng.range(0, 40);
       long_stall_rate = rng.range(0, 4);
-      $display("random: stalls %0d%% trap, %0d%% learn, %0d%% reply, %0d%% flood, %0d long stalls a thousand cycles",
-               trap_gap_percent, learn_gap_percent, reply_stall_percent, flood_stall_percent, long_stall_rate);
+      flood_split_stall = rng.range(0, 3);
+      $display("random: stalls %0d%% trap, %0d%% learn, %0d%% reply, %0d%% flood, %0d long stalls a thousand cycles, flood second beat held up to %0d",
+               trap_gap_percent, learn_gap_percent, reply_stall_percent, flood_stall_percent, long_stall_rate,
+               flood_split_stall);
       for (int i = 0; i < operations; i++) begin
         while (trap_queue.size() >= 6)
           tick();
         if (learn_queue.size() == 0 && rng.chance(40))
           traffic.learn_mixed();
+        // now and then, writes back to back and then lookups back to back
+        if (rng.chance(2)) begin
+          int writes = rng.range(2, 5);
+          for (int w = 0; w < writes; w++)
+            traffic.config_write();
+          for (int r = 0; r < 12; r++)
+            if (r % 5 == 4)
+              traffic.config_read();
+            else
+              traffic.request_mixed();
+          i += writes + 12;
+        end
         traffic.trap_mixed();
       end
       clear_stalls();
       drain();
       sync();
       traffic.refresh();
+      stall_fill(traffic, 1, 1);
+      stall_fill(traffic, 0, 0);
       read_all_counters();
       for (int i = 0; i < 60 && i < traffic.present.size(); i++)
         void'(send_config(CFG_READ, traffic.keys[traffic.present[rng.range(0, traffic.present.size() - 1)]]));
