@@ -79,12 +79,62 @@ The last trial timed at +67 ps setup at SS and +7.6 ps hold at FF, with
 top over the slices, and its hold buffers (9.5% of cell area) and SLVT share
 (38%) exceed the project's targets.
 
+Floorplans at global route
+--------------------------
+
+Further floorplans were judged at global route, each from the same slice
+netlist, in a scratch copy of the flow. Overflow is counted in tracks after
+the first route and after repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Placement density
+     - Overflow, first and after repair
+     - Worst spot
+     - Detailed route
+   * - planned, upright macros
+     - 0.45
+     - 290,148
+     - 1,169%
+     - not run
+   * - upright macros in three bands of two ways
+     - 0.45
+     - 256,712
+     - 1,274%
+     - not run
+   * - macros turned on their side, three channels of 25.65 um
+     - 0.75
+     - 4,636, 4,270
+     - 189%
+     - not run
+   * - the same
+     - 0.45
+     - 10, 10
+     - 142%
+     - no access point for any of the 6,408 macro pins, which lay off the tracks
+   * - turned, channels sized to their cells (17.0, 34.0, 26.3 um), pins moved onto the tracks, M5 straps at a 1.028 um offset
+     - 0.45
+     - 2, 1
+     - 157%
+     - 15,792 violations, 15,493 of them within 1 um of the macro pin edges
+
+Turning the macros clears global route on M5 (a 338.2 by 179.8 um slice,
+-7.1 ps setup and +7.9 ps hold at global route), but the detailed route
+then fails at the macro pins. Each SRAM pin is a 0.024 um M4 square on the
+macro's edge, and the SRAM's abstract blocks all of M4 over the macro. An
+upright macro's pin is reached by an M4 wire from the side; on a turned
+macro every way into the pin crosses the blocked M4, which gave 6,417 M4
+shorts for 6,408 macro pins. Allowing vias in pins changed nothing. Away
+from the pin edges only 299 violations were left, so the channels route.
+
 Next
 ----
 
-The slice must route on M5, so the fix lies in the floorplan or the RTL: a
-macro arrangement that leaves horizontal tracks where the way columns talk
-to each other (for example the macros turned so that their long side runs
-east and west, or the bands split by wider channels with fewer ways per
-band), or RTL that keeps the way-to-way traffic local to the north strip.
-Each is judged at global route before detailed routing is tried again.
+The slice must route on M5. Upright macros leave too few horizontal tracks,
+and turned macros leave their pins unreachable, so the next attempt is an
+upright arrangement that shortens the horizontal traffic (the result mux and
+the key and write-data broadcast between way columns), or an RTL change that
+keeps that traffic within the north strip. Each is judged at global route,
+and at the macro pins by a detailed route, before a whole run.
