@@ -109,6 +109,26 @@ reaches global and detailed routing.
      -
      -
      - 4,481
+   * - CI flow, request partition timing changes
+     - 02d25cf
+     - agw_req
+     - detailed placement
+     - +31.2
+     - 0
+     - +21.5
+     -
+     -
+     - 10,529
+   * - CI flow, request partition timing changes
+     - 02d25cf
+     - agw_top
+     - detailed placement
+     - +32.4
+     - 0
+     - +23.9
+     -
+     -
+     - 4,447
    * - first route, M1 to M5
      - 08c8233
      - agw_slice

@@ -23,8 +23,8 @@ request partition and the top have not been routed either, the top's H-tree
 is not built, and no level has a GDS that passes. Every known miss is listed
 in [signoff/pending](signoff/pending). The RTL is not frozen yet.
 
-The figures below come from commit 0fab276 (placement, CI flow), the bench
-runs of commit f3d88d8, and the slice routing run of commit 08c8233, as the
+The figures below come from commit 02d25cf (synthesis and placement, CI
+flow), the bench runs of commit f3d88d8, and the slice routing run of commit 08c8233, as the
 run table in [runs/](runs/README.rst) gives them. Timing is at SS in `func`
 with placement parasitics and an ideal clock unless stated.
 
@@ -32,11 +32,11 @@ with placement parasitics and an ideal clock unless stated.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| clock | 0.833 ns at SS | placed WNS +56.1 ps slice, +7.5 ps request partition, +10.5 ps top | placement, not yet sign-off |
+| clock | 0.833 ns at SS | placed WNS +56.1 ps slice, +31.2 ps request partition, +32.4 ps top | placement, not yet sign-off |
 | request interval | 2 cycles | 2.00 | bench `workload` |
 | update interval | 4 cycles | 4.00 | bench `workload` |
 | reply latency | 20 cycles | 19 (ARP, NA and configuration read) | bench `latency` |
-| cells | slice 110,000, request partition 100,000, top 60,000 (ceilings) | 20,045, 56,885, 15,507 at synthesis | synthesis |
+| cells | slice 110,000, request partition 100,000, top 60,000 (ceilings) | 20,045, 47,133, 15,507 at synthesis | synthesis |
 | scan chains | 400 flops | longest 302 slice, 378 request partition, 360 top | floorplan check |
 | starting utilization | 62% slice, 64% request partition | 62.0%, 64.0% | floorplan check |
 | channels | 12 um | 11.94 um | floorplan check |
@@ -44,7 +44,7 @@ with placement parasitics and an ideal clock unless stated.
 | static drop | 0.8% partition, 1.7% top | not measured on a routed layout | open |
 | tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | not measured, H-tree not built | open |
 | hold buffers | under 7% of cell area | 6.5% in the unrouted slice layout | open |
-| SLVT | at most 35% of cells | 25.0% slice, 4.6% request partition, 20.5% top placed | open until routed |
+| SLVT | at most 35% of cells | 25.0% slice, 5.6% request partition, 19.2% top placed | open until routed |
 
 ## Building
 
@@ -55,7 +55,7 @@ OpenROAD with the ASAP7 platform under `$FLOW_HOME`, Verilator, and the
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): sign-off's lock, design and testbench checks at every level, the flow through detailed placement at every level, sign-off's early constraint check on each placed level, equivalence of the placed netlists with the RTL, and the floorplan check |
+| `make ci` | the test command (run by `.ci/run`): sign-off's lock, design, testbench and mutant checks at every level, the four-state runs, the flow through detailed placement at every level, sign-off's early constraint check on each placed level, equivalence of the placed netlists with the RTL, and the floorplan check |
 | `make place-slice`, `place-req`, `place-top` | synthesis and the layout stages of one level, through detailed placement |
 | `make four-state` | every bench run in the four-state simulator |
 | `make route-slice` | the slice's clock tree, routing, fill and GDS |
