@@ -11,7 +11,6 @@
     "rtl/req/agw_req_deferred.sv",
     "rtl/req/agw_req_egress.sv",
     "rtl/req/agw_req_flood.sv",
-    "rtl/req/agw_req_hash.sv",
     "rtl/req/agw_req_header.sv",
     "rtl/req/agw_req_ingress.sv",
     "rtl/req/agw_req_issue.sv",

@@ -124,7 +124,7 @@ module agw_req_issue
   assign head_read = head_kind == OP_READ;
   assign head_raw = head_kind == OP_RAW;
 
-  agw_req_hash u_hash (
+  agw_key_hash u_hash (
     .key (head_data[KEY_LSB +: KEY_BITS]),
     .crc (crc)
   );

@@ -61,17 +61,17 @@ module agw_req_prq
   assign ns_key = {landed_ns_target, landed_sideband[49:34], 1'b1};
   assign key = result_kind == OP_WRITE ? result_data[KEY_LSB +: KEY_BITS] : (landed_ns ? ns_key : arp_key);
 
-  agw_req_hash u_arp_hash (
+  agw_key_hash u_arp_hash (
     .key (arp_key),
     .crc (arp_crc)
   );
 
-  agw_req_hash u_ns_hash (
+  agw_key_hash u_ns_hash (
     .key (ns_key),
     .crc (ns_crc)
   );
 
-  agw_req_hash u_install_hash (
+  agw_key_hash u_install_hash (
     .key (result_data[KEY_LSB +: KEY_BITS]),
     .crc (install_crc)
   );
