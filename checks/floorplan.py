@@ -347,7 +347,7 @@ def trace_chains(lef, placed):
             elif master in PARTITIONS:
                 start = f"partition {clean(inst)}"
                 break
-            elif re.match(r"(BUF|HB|INV|AND2)", master):
+            elif re.match(r"(BUF|HB|INV|CKINV|CKBUF|AND2)", master):
                 net = net_of.get((inst, "A"))
             else:
                 break
