@@ -24,7 +24,7 @@ testbench run (``+test=NAME``), model or report that shows it handled.
    * - R2
      - With every request missing at one per two cycles and a learn every four, the PRQ needed six accesses in four cycles on single-port macros, with no backpressure from the slices.
      - serious
-     - Valid bits and a 13-bit key signature are kept in flops, a miss writes blind, a free clears a flop, and updates are capped at one per frame over all banks, which leaves at most three accesses in four cycles.
+     - Valid bits are kept in flops, a miss writes blind, a free clears a flop, and updates are capped at one per frame over all banks, which leaves at most three accesses in four cycles. The RTL keeps no signature flops: every install notification reads its slot, which the cap still allows, and it saved about 8,500 cells.
      - ``workload`` with all misses, ``prq``
    * - R3
      - Holding updates when the deferred queue was full lost the deferred replies of updates already in flight, and under full-rate hits it stopped every update.
@@ -69,7 +69,7 @@ testbench run (``+test=NAME``), model or report that shows it handled.
    * - R11
      - A miss and a learn of its key could reach the PRQ in the wrong order inside ``u_req``, so the notification read the slot before the miss had written it.
      - minor
-     - Valid and signature are set on arrival, and a notification is matched against a pending descriptor write.
+     - The valid flop is set in the stage that writes the descriptor, so no descriptor write is ever pending behind a notification; a miss in the cycle between an install's read and its release wins over the release.
      - ``prq`` (miss and learn in adjacent slots)
    * - R12
      - A later miss to a PRQ slot could pass an earlier install notification at the hub and evict the requester that the notification would have answered.

@@ -410,7 +410,7 @@ most significant byte first. Of the result ``c``:
    * - 18:11
      - PRQ slot index
    * - 31:19
-     - PRQ key signature
+     - reserved (planned as a PRQ key signature, which the design does not keep)
 
 A bank holds 512 buckets of ``WAYS`` entries (six in this design, 12,288
 entries in all).

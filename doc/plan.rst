@@ -449,6 +449,12 @@ The models settled these points, which the specification and the RTL follow.
 * Late correction replaces the overwritten way's codeword before the hit is
   chosen, not the chosen result.
 
+The request partition as built differs from the model in two points: it keeps
+no signature flops (every install notification reads its slot), and it sets
+the valid flop in the stage that writes the descriptor, so no descriptor
+write is ever pending. The ownership rules the model checks still hold, and
+the testbench checks them at the ports.
+
 Each counterexample of the models became a directed case in the testbench
 (see the verification document). The messages model takes the slice as an
 executor with a two-cycle result path, so the PRQ's own cycle timing in the
