@@ -241,11 +241,14 @@ one abstract, unmirrored.
 Request partition
 ~~~~~~~~~~~~~~~~~
 
-The header buffer, a two-by-two block of macros facing a 16 um channel, sits
-between ingress and egress near the west edge, and the three PRQ macros stand
-upright on the south edge, facing the hub. Trap, reply and scan pins are on
-the west edge, flood pins on the east edge, and the hub's ports on the south
-edge.
+The four header buffer macros stand in a row along the north edge, west of
+the PRQ, and the three PRQ macros stand upright on the south edge, facing
+the hub. Each macro has a channel of its own on its pin edge (14 um for the
+header buffer, 13 um for the PRQ), because a macro's 512 or 256 data pins
+lie at every M4 track on a short stretch of its edge and leave through
+vertical tracks only, and two macros facing one channel had twice the wires
+its tracks could take. Trap, reply and scan pins are on the west edge, flood
+pins on the east edge, and the hub's ports on the south edge.
 
 .. figure:: images/agw_req_placed.png
 
