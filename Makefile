@@ -66,12 +66,13 @@ $(BUILD)/agw_top/%: THREADS = 8
 # placement
 export PLACE_DENSITY ?= 0.75
 
-# the top places the partitions by the views of their placed layouts
+# the top is built on the views of the routed partitions, and its GDS takes in theirs
+agw_top_BLOCK_GDS = $(BUILD)/agw_req/final.gds $(BUILD)/agw_slice/final.gds
 agw_top_BLOCK_LEFS = $(BUILD)/agw_req/abstract/agw_req.lef $(BUILD)/agw_slice/abstract/agw_slice.lef
 agw_top_BLOCK_LIBS = $(BUILD)/agw_req/abstract/agw_req_ss.lib $(BUILD)/agw_slice/abstract/agw_slice_ss.lib
 
 .PHONY: synth-slice synth-req synth-top place-slice place-req place-top abstract-slice abstract-req place clean
-.PHONY: route-slice
+.PHONY: route-slice route-req route-top handoff signoff
 .PHONY: flow-ci early-ci floorplan-check floorplan-check-selftest
 
 synth-slice: $(BUILD)/agw_slice/synth/netlist.v
@@ -83,6 +84,8 @@ place-req: $(BUILD)/agw_req/9_detail_place.odb $(BUILD)/agw_req/9_detail_place.p
 place-top: $(BUILD)/agw_top/9_detail_place.odb $(BUILD)/agw_top/9_detail_place.png
 place: place-slice place-req place-top
 route-slice: $(BUILD)/agw_slice/final.gds $(BUILD)/agw_slice/final.png
+route-req: $(BUILD)/agw_req/final.gds $(BUILD)/agw_req/final.png
+route-top: $(BUILD)/agw_top/final.gds $(BUILD)/agw_top/final.png
 
 abstract-slice: $(BUILD)/agw_slice/abstract/agw_slice.lef
 abstract-req: $(BUILD)/agw_req/abstract/agw_req.lef
@@ -210,13 +213,13 @@ SC_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gd
 LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
 STREAM = $(or $(PYTHON_EXE),python3)
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/gds.sha
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/gds.sha $$($$*_BLOCK_GDS)
 	DEF=$(BUILD)/$*/final.def GDS=$@ TECH_LEF=$(TECH_LEF) LEFS="$(SC_LEFS) $(MACRO_LEFS) $($*_BLOCK_LEFS)" \
 	CELL_GDS="$(SC_GDS) $($*_BLOCK_GDS)" LAYER_MAP=$(LAYER_MAP) \
 	$(STREAM) flow/gds.py 2>&1 | tee $(BUILD)/$*/logs/gds.log
 
 $(BUILD)/%/9_detail_place.def $(BUILD)/%/9_detail_place.v: $(BUILD)/%/9_detail_place.odb ;
-$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 $(BUILD)/%/1_floorplan.def: $(BUILD)/%/1_floorplan.odb ;
 
 $(BUILD)/%/9_detail_place.png: $(BUILD)/%/9_detail_place.odb $(BUILD)/%/image.sha
@@ -238,12 +241,11 @@ abstract = mkdir -p $(@D) && \
     BLOCK_LEFS= BLOCK_LIBS= $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(@D)/$$corner.log || exit 1; \
   done
 
-# the routed slice's views replace the placed one's as soon as it exists
-slice_layout = $(if $(wildcard $(BUILD)/agw_slice/final.odb),final,9_detail_place)
-$(BUILD)/agw_slice/abstract/agw_slice.lef: $(BUILD)/agw_slice/$(slice_layout).odb $(BUILD)/agw_slice/abstract.sha
+# the partitions' views come from their routed layouts
+$(BUILD)/agw_slice/abstract/agw_slice.lef: $(BUILD)/agw_slice/final.odb $(BUILD)/agw_slice/abstract.sha
 	$(call abstract,agw_slice)
 
-$(BUILD)/agw_req/abstract/agw_req.lef: $(BUILD)/agw_req/9_detail_place.odb $(BUILD)/agw_req/abstract.sha
+$(BUILD)/agw_req/abstract/agw_req.lef: $(BUILD)/agw_req/final.odb $(BUILD)/agw_req/abstract.sha
 	$(call abstract,agw_req)
 
 $(foreach corner,ss ff tt,$(BUILD)/agw_slice/abstract/agw_slice_$(corner).lib): $(BUILD)/agw_slice/abstract/agw_slice.lef ;
@@ -329,6 +331,32 @@ FORCE:
 
 include tools/equiv.mk
 include tools/sim.mk
+
+# hand-off views of each level: GDS, netlist, parasitics and constraints, and for the partitions their LEF and
+# Liberty at each corner
+handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
+  $(if $(filter $(1),$(PARTITIONS)),$(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,ss ff tt,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib))
+
+$(BUILD)/handoff/%/files.txt: $$(call handoff_files,$$*)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $^ $(@D)/
+	cd $(@D) && sha256sum $(notdir $^) > files.txt
+
+handoff: $(foreach level,$(LEVELS),$(BUILD)/handoff/$(level)/files.txt)
+
+# every level from its sources to GDS, the sign-off command at every level, partitions first, and the
+# project's own checks; every step runs, and the target fails if any of them failed
+SIGNOFF_RECORD ?=
+$(BUILD)/signoff/%.log: $(BUILD)/%/final.gds $(BUILD)/%/final.def
+	mkdir -p $(@D)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$* 2>&1 | tee $@.part; \
+	  grep -Eq '^SIGNOFF (PASS|OPEN)' $@.part; status=$$?; mv $@.part $@; exit $$status
+
+$(BUILD)/signoff/agw_top.log: | $(BUILD)/signoff/agw_slice.log $(BUILD)/signoff/agw_req.log
+
+signoff:
+	$(MAKE) -k handoff $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level).log) own-checks
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff_early floorplan_selftest floorplan_check.txt floorplan.sha)
