@@ -1,0 +1,33 @@
+# The prerequisites below name LEVELS, the kit's LEFs and the top's block LEFs, so include this file after
+# they are set.
+
+.PHONY: cell-shares cell-shares-selftest
+
+# hold-buffer and SLVT shares of each level's layout
+CELL_SHARES_STAGE ?= final
+cell_shares = $(PYTHON) checks/cell_shares.py --lefs $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(agw_top_BLOCK_LEFS)
+
+cell-shares: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(CELL_SHARES_STAGE).def) $(agw_top_BLOCK_LEFS)
+	$(cell_shares) --defs $(filter %.def,$^) --pending $(PENDING) 2>&1 | tee $(BUILD)/cell_shares.txt
+
+# the check must give the expected verdict and exit status on copies of the placed levels with one fault each
+cell-shares-selftest: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_detail_place.def) $(agw_top_BLOCK_LEFS)
+	rm -rf $(BUILD)/cell_shares_selftest
+	$(PYTHON) checks/cell_shares_faults.py --build $(BUILD) --out $(BUILD)/cell_shares_selftest \
+	  --lefs $(SC_LEFS) $(MACRO_LEFS) $(agw_top_BLOCK_LEFS)
+	@count=0; \
+	for fault in $(BUILD)/cell_shares_selftest/*/; do \
+	  name=$$(basename $$fault); \
+	  test -s $$fault/expected || { echo "$$name: no expected verdict"; exit 1; }; \
+	  expected=$$(cat $$fault/expected); \
+	  case $$expected in PASS*|OPEN*) wanted=0 ;; FAIL*) wanted=1 ;; *) wanted=2 ;; esac; \
+	  $(cell_shares) $$(cat $$fault/lefs) --defs $$(cat $$fault/defs) $$(cat $$fault/options) > $$fault/check.txt 2>&1; \
+	  status=$$?; \
+	  if [ $$status != $$wanted ] || ! grep -Eq "^$$expected" $$fault/check.txt; then \
+	    echo "$$name: exit $$status and no line '$$expected', expected exit $$wanted and that line"; \
+	    cat $$fault/check.txt; exit 1; \
+	  fi; \
+	  echo "$$name: exit $$status, $$(grep -Em1 "^$$expected" $$fault/check.txt)"; \
+	  count=$$((count + 1)); \
+	done; \
+	echo "cell-shares-selftest: $$count faults judged as expected"
