@@ -140,6 +140,37 @@ reaches global and detailed routing.
      - 302,333
      -
 
+   * - first pass to GDS, extracted wires
+     - 543e464
+     - agw_slice
+     - final (router stopped after its first pass)
+     - -80.6
+     - -11,607
+     - -23.2
+     - 491,722 tracks
+     - 302,333
+     - 4,967
+   * - first pass to GDS, macro row, extracted wires
+     - 543e464
+     - agw_req
+     - final
+     - -164.4
+     - -3,397
+     - +2.8
+     - 124,881 tracks
+     - 10,701
+     - 12,047
+   * - first pass to GDS on the routed views, extracted wires
+     - 543e464
+     - agw_top
+     - final
+     - -693.4
+     - -342,052
+     - -193.0
+     - 262,766 tracks
+     - 620
+     - 7,085
+
 Records
 -------
 
@@ -149,3 +180,5 @@ Records
   ban and the scan pin moves.
 - ``slice_route_m5.rst``: the first route of the slice, which fails on M1 to
   M5, and the trials that located the cause.
+- ``first_full_pass.rst``: every level to GDS and a whole sign-off run at
+  each, the request partition's macro row, and what keeps each level open.

@@ -9,30 +9,32 @@ learn port and in configuration packets. The block is built in ASAP7 at
 1.2 GHz as a request partition, four bank slices placed from one abstract,
 and the top.
 
-![placed top](doc/images/agw_top_placed.png)
-
 ## Status
 
-The RTL of every level is written and passes all eleven runs of the
-top-level testbench in Verilator and in the four-state simulator, and
-sign-off's lock, design, bench and mutant checks. Every level is synthesized
-and placed at full size (six ways, 96 slice SRAMs, 104 SRAMs in all) and
-meets timing at placement. The design is **not signed off**: the slice does
-not yet route on its M1 to M5 layers (see runs/slice_route_m5.rst), so the
-request partition and the top have not been routed either, the top's H-tree
-is not built, and no level has a GDS that passes. Every known miss is listed
-in [signoff/pending](signoff/pending). The RTL is not frozen yet.
+The RTL of every level is written and passes all bench runs in Verilator
+and in the four-state simulator, and sign-off's lock, design, bench and
+mutant checks. Every level has been taken through routing to a GDS, the top
+on the views of the routed partitions, and the sign-off command has run
+whole at every level. The design is **not signed off**: no layout closes.
+The slice does not route on its M1 to M5 layers, the request partition is
+left with 10,701 router violations and -164 ps of setup slack, and the top,
+whose H-tree is not built yet, with 620 violations and -693 ps of setup and
+-193 ps of hold slack. Every known miss is listed in
+[signoff/pending](signoff/pending), and runs/first_full_pass.rst gives the
+causes. The RTL is not frozen yet.
 
-The figures below come from commit 02d25cf (synthesis and placement, CI
-flow), the bench runs of commit f3d88d8, and the slice routing run of commit 08c8233, as the
-run table in [runs/](runs/README.rst) gives them. Timing is at SS in `func`
-with placement parasitics and an ideal clock unless stated.
+The figures below come from the layouts of commit 543e464 (first pass to
+GDS, final stage timing on extracted wires), the bench runs of commit
+f3d88d8, and the cell share check on those layouts, as the run table in
+[runs/](runs/README.rst) gives them. Timing is at SS in `func`.
+
+![routed top](doc/images/agw_top_routed.png)
 
 ## Targets
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| clock | 0.833 ns at SS | placed WNS +56.1 ps slice, +31.2 ps request partition, +32.4 ps top | placement, not yet sign-off |
+| clock | 0.833 ns at SS | WNS -80.6 ps slice, -164.4 ps request partition, -693.4 ps top | final stage, extracted wires; sign-off open |
 | request interval | 2 cycles | 2.00 | bench `workload` |
 | update interval | 4 cycles | 4.00 | bench `workload` |
 | reply latency | 20 cycles | 19 (ARP, NA and configuration read) | bench `latency` |
@@ -40,11 +42,11 @@ with placement parasitics and an ideal clock unless stated.
 | scan chains | 400 flops | longest 302 slice, 378 request partition, 360 top | floorplan check |
 | starting utilization | 62% slice, 64% request partition | 62.0%, 64.0% | floorplan check |
 | channels | 12 um | 11.94 um | floorplan check |
-| routing layers | slice M5, request partition M6, top M7 | slice does not route on M5 | open |
+| routing layers | slice M5, request partition M6, top M7 | slice does not route on M5; 10,701 and 620 router violations left in the request partition and the top | open |
 | static drop | 0.8% partition, 1.7% top | not measured on a routed layout | open |
 | tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | not measured, H-tree not built | open |
-| hold buffers | under 7% of cell area | 6.5% in the unrouted slice layout | open |
-| SLVT | at most 35% of cells | 25.0% slice, 5.6% request partition, 19.2% top placed | open until routed |
+| hold buffers | under 7% of cell area | 6.49% slice, 8.65% request partition, 31.6% top | cell share check, open |
+| SLVT | at most 35% of cells | 31.9% slice, 9.2% request partition, 21.4% top | cell share check |
 
 ## Building
 
@@ -58,7 +60,10 @@ OpenROAD with the ASAP7 platform under `$FLOW_HOME`, Verilator, and the
 | `make ci` | the test command (run by `.ci/run`): sign-off's lock, design, testbench and mutant checks at every level, the four-state runs, the flow through detailed placement at every level, sign-off's early constraint check on each placed level, equivalence of the placed netlists with the RTL, and the floorplan check |
 | `make place-slice`, `place-req`, `place-top` | synthesis and the layout stages of one level, through detailed placement |
 | `make four-state` | every bench run in the four-state simulator |
-| `make route-slice` | the slice's clock tree, routing, fill and GDS |
+| `make route-slice`, `route-req`, `route-top` | a level's clock tree, routing, fill and GDS, the top on the routed partitions' views |
+| `make handoff` | the hand-off views of every level in `build/handoff/`: GDS, netlist, SPEF, SDC, and the partitions' LEF and Liberty at SS, FF and TT |
+| `make signoff` | every level from its sources to GDS, the sign-off command at every level (partitions first), and `own-checks` |
+| `make own-checks` | the project's own checks of what sign-off does not measure: floorplan and scan plan, hold-buffer and SLVT shares, each with its fault self-test |
 | `make model` | the two Murphi models of the ordering rules, outside CI (needs the Debian package rumur) |
 
 ## Documents
