@@ -45,3 +45,7 @@ load_ff = 5.0
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[coverage.exclude]]
+module = "agw_key_hash"
+reason = "the slice has no instance of the key hash, which its design list carries with the other common files, so no input of the slice reaches it"

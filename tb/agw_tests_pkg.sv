@@ -1201,6 +1201,26 @@ package agw_tests_pkg;
       sync();
       expect_counter(C_BAD_LENGTH, 6, "Requests: packets not of two beats");
 
+      // bad_length through 65,535 and past it, one-beat packets back to back
+      p = request_for(miss4, 0);
+      beat.data = p[511:0];
+      beat.user = sideband_for(miss4);
+      beat.last = 1;
+      beat.gap = 0;
+      for (int target = 65535; target <= 65537; target += 2) begin
+        longint counted;
+        read_counter(C_BAD_LENGTH, counted);
+        for (longint i = counted; i < target; i++) begin
+          while (trap_queue.size() >= 4)
+            tick();
+          beat.packet = next_packet;
+          next_packet++;
+          trap_queue.push_back(beat);
+        end
+        drain();
+        expect_counter(C_BAD_LENGTH, target, "Counters: 32-bit counters");
+      end
+
       // headers that are neither ARP request nor Neighbor Solicitation
       p = request_for(hit4, 0);
       void'(send(put_field(p, 12, 2, 16'h0800), sideband_for(hit4)));
