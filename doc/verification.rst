@@ -137,6 +137,8 @@ Checks
      - Order of outputs
    * - every counter read against the model, and all sixteen counters exactly at quiet points
      - Counters
+   * - ``bad_length`` read exactly at 65,535 and at 65,537, so that a counter keeps counting past its low 16 bits
+     - Counters
    * - ``tvalid`` held with ``tdata``, ``tuser`` and ``tlast`` unchanged until the transfer, ``tlast`` on the second beat only
      - Conventions, Replies
    * - no unknown value on ``trap_tready``, ``learn_ready``, ``reply_tvalid``, ``reply_tlast``, ``flood_tvalid`` or ``flood_tlast`` from the third edge of the first reset on
@@ -202,9 +204,9 @@ Runs
      - deferred replies, ``prq_evicted`` after each case, the outcome of each race, K2 keeping the slot, drop rule
      - R3, R11, R12, S2
    * - ``+test=malformed``
-     - one-beat, three-beat and four-beat packets, ``tlast`` on both beats, twelve bad headers, address checks that hit and miss
-     - ``bad_length``, ``bad_header``, framing by ``tlast``, address checks flooded and never deferred
-     - Requests
+     - one-beat, three-beat and four-beat packets, ``tlast`` on both beats, 65,531 more one-beat packets back to back, twelve bad headers, address checks that hit and miss
+     - ``bad_length``, also at 65,535 and 65,537, ``bad_header``, framing by ``tlast``, address checks flooded and never deferred
+     - Requests, Counters
    * - ``+test=ordering``
      - replacement by age with a tie and static entries, the same through the learn port, 24 writes and lookups back to back to one bank, a write and lookups of its bucket back to back, a learn record racing lookups of its bucket and key, a learn record racing a configuration write of its key, a configuration write followed directly by an ARP request or Neighbor Solicitation and a read of its key (new key alone, new key beside two others, new MAC for a key held) in each bank at four phases, twelve rounds of three to six writes back to back to one bank followed by 16 lookups back to back and 48 drawn operations (ARP and NS lookups that hit and miss, reads, pairs of writes to the same bank, deletes, counter reads, raw writes, unknown opcodes, address checks), some rounds under reply or flood stalls
      - evicting write seen by the lookup behind it, way chosen, both updates of one bucket installed, the entry held by the last executed, the write seen by the request and the read right behind it
@@ -214,11 +216,13 @@ Runs
      - everything above
      - all
 
-In Verilator, on the current RTL with ``WAYS`` = 6, each run takes under one
-second and the eleven runs take 4.2 to 5.4 s together, depending on the load
-of the machine. ``backpressure`` runs for about 38,000
+In Verilator, on the current RTL with ``WAYS`` = 6, ``malformed`` takes 2.1
+to 3.2 s and every other run under 2 s. The eleven runs took 9.7 s together,
+one after another, while the mutation check loaded the machine.
+``malformed`` runs for about 66,000 cycles, nearly all of them one-beat
+packets. ``backpressure`` runs for about 38,000
 cycles, ``config`` for about 14,000, ``workload`` for about 13,000, ``prq``
-and ``ordering`` for about 12,000 and each random run for 19,000 to 23,000. The four-state simulator takes 0.4 to 1.4 s a run.
+and ``ordering`` for about 12,000 and each random run for 19,000 to 23,000. The four-state simulator takes 0.4 to 1.9 s a run, ``malformed`` being the longest.
 
 Readings of the specification
 -----------------------------
@@ -349,7 +353,69 @@ with three or more reads. A copy that stops counting deferred replies failed
 the race and slot checks of ``test=prq``. The raw-write way check failed on an
 earlier RTL, and the response checks of ``test=backpressure`` caught a fault
 of the testbench (a key assumed alone in its bucket) while they were written.
-Gate-level runs and coverage were not run here.
+A copy of the design whose counters never add the carry into their upper 16
+bits failed ``test=malformed``: ``bad_length`` read 1 where the model and the
+explicit check expected 65,537. Gate-level runs were not run here.
+
+Coverage
+~~~~~~~~
+
+Sign-off measures coverage over all eleven runs together (``--only
+coverage``), at each level with that level's RTL. The bar is 90% of lines and
+of branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines before
+     - Branches before
+     - Lines now
+     - Branches now
+   * - ``agw_top``
+     - 99.77% (864 of 866)
+     - 99.72% (355 of 356)
+     - 100% (866 of 866)
+     - 100% (356 of 356)
+   * - ``agw_req``
+     - 99.58% (475 of 477)
+     - 99.50% (198 of 199)
+     - 100% (477 of 477)
+     - 100% (199 of 199)
+   * - ``agw_slice``
+     - 85.56% (160 of 187)
+     - 100% (51 of 51)
+     - 100% (160 of 160)
+     - 100% (51 of 51)
+
+Before the long run of one-beat packets, no counter had passed 65,535, so the
+carry into the upper half of the counters was never taken. The slice fell
+short only on ``agw_key_hash``, whose file is in the slice's design list with
+the other common files but which has no instance in the slice. It is excluded
+from the slice's coverage in its sign-off configuration, as no input of the
+slice reaches it. No other code is excluded. Constant functions, such as
+those that build the key hash's taps, are not counted by sign-off at any
+level.
+
+The mutation check of sign-off (``--only mutants``, default draw) gave the
+same verdict on every drawn mutant with and without the run of one-beat
+packets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All mutants caught
+     - Control mutants caught
+   * - ``agw_top``
+     - 30 of 30
+     - 18 of 20
+   * - ``agw_req``
+     - 27 of 30
+     - 17 of 20
+   * - ``agw_slice``
+     - 29 of 30
+     - 19 of 20
 
 Mutation check
 ~~~~~~~~~~~~~~
@@ -435,3 +501,60 @@ error and the last line is ``BENCH PASS``.
 
 Sign-off supplies its own model of the clock gate, so its bench list is
 ``tb/bench.f`` alone.
+
+Scan shift
+----------
+
+A second bench, ``tb/scan/scan_shift_tb.sv``, shifts every scan chain of the
+placed netlists, as written at detailed placement with the chains stitched,
+in the four-state simulator without timing, with the kit's cell models and
+the project's SRAM models. The top runs with the request partition's and the
+slice's netlists linked in, so that the shift passes through all 144 chains
+at the top's ports.
+
+The bench holds ``scan_en`` and ``rst_n`` at 1, clocks the level at 10 ns for
+1,200 cycles and drives a pseudo-random pattern into every scan input. For
+each chain it finds the number of cycles after which the matching scan
+output repeats that pattern bit for bit, and whether the copy is inverted
+(chains with an odd number of flops come out inverted, since the scan flop
+has only QN). A run fails when a chain's pattern does not come out within
+1,000 cycles, a chain holds more than 400 flops, a chain's length or
+polarity differs from a walk of the netlist, the chains together miss a flop
+of the netlist, or a clock gate does not follow the clock in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Flops
+     - Clock gates
+   * - ``agw_slice``
+     - 16
+     - 301 or 302
+     - 4,820
+     - 7
+   * - ``agw_req``
+     - 60
+     - 328 or 329
+     - 19,712
+     - 149
+   * - ``agw_top``
+     - 144
+     - 359 or 360 in the top's own chains, the partitions' as above
+     - 46,176
+     - 208
+
+``make scan-shift-selftest`` writes copies of the placed netlists with one
+fault each (a scan input taken from another chain, two chains joined, a flop
+skipped, a clock gate's enable on its test input, and a broken slice linked
+into the top) and requires the bench to fail with the line that names each
+fault. All five failed as required. The figures above come from the placed
+netlists of the first pass to GDS (commit 543e464 for the partitions).
+
+The bench runs without timing, so it shows that the chains and clock gates
+are connected and work in logic, not that shift meets setup or hold, which
+is left to the timing checks in shift mode. A chain that skips a flop still
+shifts its pattern, one cycle sooner, and only the count of flops catches
+it. Capture is not exercised, and the routed netlists have not been run.
