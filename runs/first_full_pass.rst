@@ -81,11 +81,24 @@ what the plan calls for here.
 Sign-off
 --------
 
-The whole sign-off runs are excerpted in the verdict lines of
-``runs/signoff/``. The slice's run ended SIGNOFF FAIL with coverage and
+The whole sign-off runs of the slice and the request partition are excerpted
+in the verdict lines of ``runs/signoff/``. The request partition's ended
+SIGNOFF FAIL with -110.9 ps of setup slack at SS, 0.52% static drop and
+12,683 router violations, and 29 of its rsp_data inputs are read by nothing.
+The top's whole run was started on the same layouts and had passed lock,
+design, equiv, bench, coverage, rtl and mutants, and failed gatesim, when
+this record was written. Its layout and timing checks had not finished, so
+they are not recorded here. The slice's run ended SIGNOFF FAIL with coverage and
 record failing only because their pending rows had nothing left to fail.
 Both rows are removed. Its gate-level runs stop on the PRQ assertion
 ``notifications_apart`` in every run, from both seeds, with the synthesized
 and the routed slice netlist, and that cause is not found yet. Its timing
 checks cannot read the extraction of the unrouted layout (STA-1670 at line
 1,393,094 of the SPEF), as in its first route.
+
+The gate-level runs fail at every level in the same way: with one
+partition's netlist in the whole-chip bench, an assertion in the RTL of the
+other partition fires (the PRQ's ``notifications_apart`` with the slice
+netlist, the slice's ``no_late_update`` with the request partition's, and the
+slice's ``no_command_in_sweep`` with the top's). The common cause is not
+found yet.
