@@ -14,8 +14,11 @@ and the top.
 The RTL of every level is written and passes all bench runs in Verilator
 and in the four-state simulator, and sign-off's lock, design, bench and
 mutant checks. Every level has been taken through routing to a GDS, the top
-on the views of the routed partitions, and the sign-off command has run
-whole at every level. The design is **not signed off**: no layout closes.
+on the views of the routed partitions. The sign-off command has run whole on
+the slice and the request partition, whose benches reach 100% of lines and
+branches; the top's whole run had not finished its layout checks when these
+figures were written. A scan shift bench of the project's own passes every
+chain of every level. The design is **not signed off**: no layout closes.
 The slice does not route on its M1 to M5 layers, the request partition is
 left with 10,701 router violations and -164 ps of setup slack, and the top,
 whose H-tree is not built yet, with 620 violations and -693 ps of setup and
