@@ -333,11 +333,12 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/scan.mk
 include checks/checks.mk
+include checks/checks_timing.mk
 
 # the project's own checks of what the sign-off command does not measure
 .PHONY: own-checks
 own-checks:
-	$(MAKE) -k floorplan-check floorplan-check-selftest cell-shares cell-shares-selftest scan-shift scan-shift-selftest
+	$(MAKE) -k floorplan-check floorplan-check-selftest cell-shares cell-shares-selftest scan-shift scan-shift-selftest flat-timing flat-timing-selftest
 
 # hand-off views of each level: GDS, netlist, parasitics and constraints, and for the partitions their LEF and
 # Liberty at each corner
