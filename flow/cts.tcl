@@ -1,13 +1,40 @@
 source flow/open.tcl
 
 set reports $level_dir/reports
+set level $::env(LEVEL)
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
-# macro clock pins off the register tree
+# the top's H-tree takes its parasitics from its drawn wires after every estimate
+proc estimate {} {
+  estimate_parasitics -placement
+  if {$::level eq "agw_top"} {
+    htree_parasitics
+  }
+}
+
+# The top's clock starts on the H-tree, whose taps drive the partitions' clock pins and the clusters' entry
+# buffers. The tree builder then takes the whole clock with the H-tree's nets left out, so that it
+# builds from each cluster's entry buffer and balances the branches behind the clusters' clock gates. Given the tap
+# nets and the gates' nets as its roots instead, it built each gate's branch as a tree of its own, and one
+# cluster's registers spread over 460 ps.
+set tree_roots [list [[$block findBTerm clk] getNet]]
+if {$level eq "agw_top"} {
+  source flow/agw_top/htree.tcl
+  htree_build
+  set tree_roots {}
+  dict for {cluster prefixes} $htree_clusters {
+    lappend tree_roots [$block findNet htree_entry_${cluster}_clk]
+  }
+  set_cts_config -skip_nets [lmap net [$block getNets] {
+    expr {[$net getName] eq "clk" || ([string match htree_* [$net getName]] && $net ni $tree_roots) ? [$net getName] : [continue]}
+  }]
+}
+estimate
+
+# macro clock pins off the register tree; the partitions keep their taps on the H-tree
 set macro_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in {agw_slice agw_req}} {
     continue
   }
   set term [$inst findITerm clk]
@@ -20,7 +47,7 @@ foreach inst [$block getInsts] {
 # register tree
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx16f_ASAP7_75t_L -max_skew 25 -max_slew 55 -apply_ndr none
-estimate_parasitics -placement
+estimate
 
 # The macros are clocked ahead of the registers, about 30 ps early. That gives their inputs the macros' own
 # hold time without a delay cell on each, and the read path the same time. A macro clock pin loads 25 fF and
@@ -105,10 +132,11 @@ set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
 set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 set trunk [add_buffer $leaf_buffer macro_clock_trunk $x $y $drivers]
 
-# the tree's buffers, walked from the clock port; clock gates end the walk, so gated branches offer no tap
+# the tree's buffers, walked from the roots of the register trees; clock gates end the walk, so gated
+# branches offer no tap
 proc tree_taps {} {
   set taps {}
-  set nets [list [[$::block findBTerm clk] getNet]]
+  set nets $::tree_roots
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -154,7 +182,7 @@ proc pick_tap {taps x y aim} {
 # first pick on a guess of the macro branch's delay, then two more on what it measures
 global_connect
 detailed_placement
-estimate_parasitics -placement
+estimate
 set taps [tree_taps]
 set branch 130.0
 set input [$trunk findITerm A]
@@ -167,7 +195,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     $input connect $net
   }
-  estimate_parasitics -placement
+  estimate
   set ends [lmap term $macro_pins {clock_arrival [get_pins [[$term getInst] getName]/clk]}]
   set branch [expr {[tcl::mathop::+ {*}$ends] / [llength $ends] - [clock_arrival [get_pins [$trunk getName]/A]]}]
   puts [format "macro clock: tap %s, macro arrivals %.1f to %.1f ps, aim %.1f ps" [$net getName] \
@@ -176,7 +204,7 @@ for {set round 0} {$round < 3} {incr round} {
 
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate
 report_clock_latency > $reports/cts_latency_built.txt
 
 # scan_en is held by case analysis in func, so the repair would leave its tree as it is; its SE pins keep their
@@ -188,7 +216,7 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+estimate
 
 # tree and timing figures
 set file [open $reports/macro_clock.txt w]
@@ -210,5 +238,10 @@ report_tns -digits 1 >> $reports/cts_summary.txt
 report_worst_slack -min -digits 1 >> $reports/cts_summary.txt
 report_design_area >> $reports/cts_summary.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+
+# the tap report comes last, since it adds the typical scene to the session
+if {$level eq "agw_top"} {
+  htree_report $reports/htree_taps.txt
+}
 
 source flow/save.tcl
