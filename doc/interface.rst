@@ -388,7 +388,8 @@ every read and counted in ``ecc_corrected``. It is not written back. A
 codeword with two flipped bits is uncorrectable: it never hits, it counts as
 a free way for a write, and it is counted in ``ecc_uncorrectable``. The
 counts are per read operation, not per codeword. All-zero is the codeword
-of an invalid entry.
+of an invalid entry. A result carries the entry's bits 218:1 only, since bit 0
+is given by the hit and bits 246:219 are zero.
 
 Hashing
 ~~~~~~~
@@ -641,7 +642,7 @@ to the hub.
      - a result; tag bit 6 is set for operations from the trap stream
    * - ``rsp_hit``, ``rsp_way``, ``rsp_data``, ``rsp_ecc``
      - in
-     - 1, 3, 247, 2
+     - 1, 3, 218, 2
      - as the slice's ``res_*``
 
 ``u_req`` sends at most one operation, on ``lkp_*`` or ``cfg_*``, in any two
@@ -695,8 +696,8 @@ Bank slice
      - way found or written, 0 when ``res_hit`` is low
    * - ``res_data``
      - out
-     - 247
-     - entry data found (lookup, read) or written (write), else zero
+     - 218
+     - entry data bits 218:1 found (lookup, read) or written (write), else zero
    * - ``res_ecc``
      - out
      - 2

@@ -29,6 +29,9 @@ package agw_pkg;
   localparam int E_AGE = 211;
   localparam int E_USED = 219;
 
+  // data bits 246:219 are always zero, so neither the slice's read path nor a result carries them
+  localparam int FIELD_BITS = E_USED;
+
   // the key is data bits 146:2: family, VRF, address
   localparam int KEY_BITS = 145;
   localparam int KEY_LSB = E_FAMILY;

@@ -55,7 +55,7 @@ module agw_req
   input  logic [TAG_BITS:0]      rsp_tag,
   input  logic                   rsp_hit,
   input  logic [WAY_BITS-1:0]    rsp_way,
-  input  logic [DATA_BITS-1:0]   rsp_data,
+  input  logic [E_USED-1:1]      rsp_data,
   input  logic [1:0]             rsp_ecc
 );
 
@@ -232,7 +232,7 @@ module agw_req
     .rsp_tag         (rsp_tag),
     .rsp_hit         (rsp_hit),
     .rsp_way         (rsp_way),
-    .rsp_data        (rsp_data[E_USED-1:1]),
+    .rsp_data        (rsp_data),
     .rsp_ecc         (rsp_ecc),
     .early_valid     (early_valid),
     .early_tag       (early_tag),

@@ -22,7 +22,7 @@ module agw_slice
   output logic [TAG_BITS:0]       res_tag,
   output logic                    res_hit,
   output logic [WAY_BITS-1:0]     res_way,
-  output logic [DATA_BITS-1:0]    res_data,
+  output logic [E_USED-1:1]       res_data,
   output logic [1:0]              res_ecc
 );
 
@@ -48,7 +48,7 @@ module agw_slice
   logic [BUCKET_BITS-1:0]         merged_bucket;
   logic [KEY_BITS-1:0]            merged_key;
   logic [WAY_BITS-1:0]            merged_way;
-  logic [WAYS-1:0][DATA_BITS-1:0] merged_data;
+  logic [WAYS-1:0][FIELD_BITS-1:0] merged_data;
   logic [WAYS-1:0][1:0][6:0]      merged_syndrome;
   logic [WAYS-1:0][1:0]           merged_parity;
 
@@ -58,7 +58,7 @@ module agw_slice
   logic [BUCKET_BITS-1:0]         corrected_bucket;
   logic [KEY_BITS-1:0]            corrected_key;
   logic [WAY_BITS-1:0]            corrected_way;
-  logic [WAYS-1:0][DATA_BITS-1:0] corrected_data;
+  logic [WAYS-1:0][FIELD_BITS-1:0] corrected_data;
   logic [WAYS-1:0]                corrected_single;
   logic [WAYS-1:0]                corrected_double;
 
@@ -66,7 +66,7 @@ module agw_slice
   logic [WAYS-1:0]                free;
   logic [WAYS-1:0]                static_entry;
   logic [WAYS-1:0][7:0]           age;
-  logic [DATA_BITS-1:0]           found_data;
+  logic [FIELD_BITS-1:0]          found_data;
   logic [1:0]                     ecc;
 
   logic [WAYS-1:0]                way_select;

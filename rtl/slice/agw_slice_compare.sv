@@ -2,7 +2,7 @@ module agw_slice_compare
   import agw_pkg::*;
 (
   input  logic [KEY_BITS-1:0]            corrected_key,
-  input  logic [WAYS-1:0][DATA_BITS-1:0] corrected_data,
+  input  logic [WAYS-1:0][FIELD_BITS-1:0] corrected_data,
   input  logic [WAYS-1:0]                corrected_single,
   input  logic [WAYS-1:0]                corrected_double,
 
@@ -13,7 +13,7 @@ module agw_slice_compare
   output logic [WAYS-1:0]                free,
   output logic [WAYS-1:0]                static_entry,
   output logic [WAYS-1:0][7:0]           age,
-  output logic [DATA_BITS-1:0]           found_data,
+  output logic [FIELD_BITS-1:0]          found_data,
   output logic [1:0]                     ecc
 );
 
@@ -21,7 +21,7 @@ module agw_slice_compare
   logic [WAYS-1:0]      match;
   logic [WAYS-1:0]      single;
   logic [WAYS-1:0]      double;
-  logic [DATA_BITS-1:0] read_data;
+  logic [FIELD_BITS-1:0] read_data;
 
   // the update that chose its way at this edge is missing from the merged
   // bucket. its entry is compared apart and replaces the results of its way.
@@ -30,7 +30,7 @@ module agw_slice_compare
   assign late_match = pending_data[E_VALID] && pending_data[KEY_LSB +: KEY_BITS] == corrected_key;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
-    logic [DATA_BITS-1:0] entry;
+    logic [FIELD_BITS-1:0] entry;
     logic                 entry_match;
 
     assign entry = corrected_data[way];
@@ -50,10 +50,10 @@ module agw_slice_compare
   always_comb begin
     read_data = '0;
     for (int way = 0; way < WAYS; way++)
-      read_data = read_data | ({DATA_BITS{found[way]}} & corrected_data[way]);
+      read_data = read_data | ({FIELD_BITS{found[way]}} & corrected_data[way]);
   end
 
-  assign found_data = |(found & late_way) ? pending_data : read_data;
+  assign found_data = |(found & late_way) ? pending_data[FIELD_BITS-1:0] : read_data;
 
   assign ecc = {|double, |single};
 

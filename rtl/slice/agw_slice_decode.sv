@@ -11,7 +11,7 @@ module agw_slice_decode
   input  logic [BUCKET_BITS-1:0]            merged_bucket,
   input  logic [KEY_BITS-1:0]               merged_key,
   input  logic [WAY_BITS-1:0]               merged_way,
-  input  logic [WAYS-1:0][DATA_BITS-1:0]    merged_data,
+  input  logic [WAYS-1:0][FIELD_BITS-1:0]   merged_data,
   input  logic [WAYS-1:0][1:0][6:0]         merged_syndrome,
   input  logic [WAYS-1:0][1:0]              merged_parity,
 
@@ -21,12 +21,12 @@ module agw_slice_decode
   output logic [BUCKET_BITS-1:0]            corrected_bucket,
   output logic [KEY_BITS-1:0]               corrected_key,
   output logic [WAY_BITS-1:0]               corrected_way,
-  output logic [WAYS-1:0][DATA_BITS-1:0]    corrected_data,
+  output logic [WAYS-1:0][FIELD_BITS-1:0]   corrected_data,
   output logic [WAYS-1:0]                   corrected_single,
   output logic [WAYS-1:0]                   corrected_double
 );
 
-  logic [WAYS-1:0][DATA_BITS-1:0] data;
+  logic [WAYS-1:0][FIELD_BITS-1:0] data;
   logic [WAYS-1:0]                single;
   logic [WAYS-1:0]                double;
   logic                           corrected_clock;
@@ -48,7 +48,9 @@ module agw_slice_decode
       for (genvar position = (1 << level) + 1; position < (2 << level); position++) begin : g_position
         localparam int INDEX = position - level - 2;
 
-        assign data[way][INDEX] = merged_data[way][INDEX] ^ (syndrome == 8'(position));
+        if (INDEX < FIELD_BITS) begin : g_entry
+          assign data[way][INDEX] = merged_data[way][INDEX] ^ (syndrome == 8'(position));
+        end
       end
     end
   end

@@ -29,7 +29,7 @@ module agw_slice_merge
   output logic [BUCKET_BITS-1:0]              merged_bucket,
   output logic [KEY_BITS-1:0]                 merged_key,
   output logic [WAY_BITS-1:0]                 merged_way,
-  output logic [WAYS-1:0][DATA_BITS-1:0]      merged_data,
+  output logic [WAYS-1:0][FIELD_BITS-1:0]     merged_data,
   output logic [WAYS-1:0][1:0][6:0]           merged_syndrome,
   output logic [WAYS-1:0][1:0]                merged_parity
 );
@@ -43,7 +43,7 @@ module agw_slice_merge
   logic [WAYS-1:0]                   raw_near;
   logic [WAYS-1:0]                   pending_match;
   logic [WAYS-1:0][CODE_BITS-1:0]    bucket_code;
-  logic [WAYS-1:0][DATA_BITS-1:0]    bucket_data;
+  logic [WAYS-1:0][FIELD_BITS-1:0]   bucket_data;
   logic [WAYS-1:0][1:0][6:0]         bucket_syndrome;
   logic [WAYS-1:0][1:0]              bucket_parity;
   logic                              merged_clock;
@@ -87,7 +87,9 @@ module agw_slice_merge
     // data bits between check positions 2^level and 2^(level+1)
     for (genvar level = 1; level < 8; level++) begin : g_level
       for (genvar position = (1 << level) + 1; position < (2 << level); position++) begin : g_position
-        assign bucket_data[way][position - level - 2] = bucket_code[way][position];
+        if (position - level - 2 < FIELD_BITS) begin : g_entry
+          assign bucket_data[way][position - level - 2] = bucket_code[way][position];
+        end
       end
     end
 

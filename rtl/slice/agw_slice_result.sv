@@ -10,7 +10,7 @@ module agw_slice_result
   input  logic [TAG_BITS:0]      corrected_tag,
   input  logic [WAYS-1:0]        way_select,
   input  logic [1:0]             ecc,
-  input  logic [DATA_BITS-1:0]   found_data,
+  input  logic [FIELD_BITS-1:0]  found_data,
   input  logic [DATA_BITS-1:0]   pending_data,
 
   output logic                   res_valid,
@@ -18,7 +18,7 @@ module agw_slice_result
   output logic [TAG_BITS:0]      res_tag,
   output logic                   res_hit,
   output logic [WAY_BITS-1:0]    res_way,
-  output logic [DATA_BITS-1:0]   res_data,
+  output logic [E_USED-1:1]      res_data,
   output logic [1:0]             res_ecc
 );
 
@@ -31,12 +31,12 @@ module agw_slice_result
   logic                  compare_hit;
   logic [INDEX_BITS-1:0] compare_way;
   logic [1:0]            compare_ecc;
-  logic [DATA_BITS-1:0]  compare_data;
+  logic [E_USED-1:1]     compare_data;
   logic                  compare_clock;
 
   logic                  lookup;
   logic                  written;
-  logic [DATA_BITS-1:0]  data;
+  logic [E_USED-1:1]     data;
   logic                  result_clock;
   logic [INDEX_BITS-1:0] index;
   logic [INDEX_BITS-1:0] res_index;
@@ -70,13 +70,13 @@ module agw_slice_result
     compare_hit <= |way_select;
     compare_way <= index;
     compare_ecc <= ecc;
-    compare_data <= found_data;
+    compare_data <= found_data[E_USED-1:1];
   end
 
   // entry returned: found by a lookup or read, or installed by a write
   assign lookup = compare_kind == OP_LOOKUP || compare_kind == OP_READ;
   assign written = compare_kind == OP_WRITE && compare_hit;
-  assign data = ({DATA_BITS{lookup}} & compare_data) | ({DATA_BITS{written}} & pending_data);
+  assign data = ({(E_USED - 1){lookup}} & compare_data) | ({(E_USED - 1){written}} & pending_data[E_USED-1:1]);
 
   // output register
   always_ff @(posedge clk) begin

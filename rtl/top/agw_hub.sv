@@ -32,7 +32,7 @@ module agw_hub
   output logic [TAG_BITS:0]                  rsp_tag,
   output logic                               rsp_hit,
   output logic [WAY_BITS-1:0]                rsp_way,
-  output logic [DATA_BITS-1:0]               rsp_data,
+  output logic [E_USED-1:1]                  rsp_data,
   output logic [1:0]                         rsp_ecc,
 
   // learn queue head
@@ -57,7 +57,7 @@ module agw_hub
   input  logic [BANKS-1:0][TAG_BITS:0]       result_tag,
   input  logic [BANKS-1:0]                   result_hit,
   input  logic [BANKS-1:0][WAY_BITS-1:0]     result_way,
-  input  logic [BANKS-1:0][DATA_BITS-1:0]    result_data,
+  input  logic [BANKS-1:0][E_USED-1:1]       result_data,
   input  logic [BANKS-1:0][1:0]              result_ecc
 );
 

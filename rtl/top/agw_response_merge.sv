@@ -14,7 +14,7 @@ module agw_response_merge
   input  logic [BANKS-1:0][TAG_BITS:0]      result_tag,
   input  logic [BANKS-1:0]                  result_hit,
   input  logic [BANKS-1:0][WAY_BITS-1:0]    result_way,
-  input  logic [BANKS-1:0][DATA_BITS-1:0]   result_data,
+  input  logic [BANKS-1:0][E_USED-1:1]      result_data,
   input  logic [BANKS-1:0][1:0]             result_ecc,
 
   output logic                              rsp_early_valid,
@@ -24,7 +24,7 @@ module agw_response_merge
   output logic [TAG_BITS:0]                 rsp_tag,
   output logic                              rsp_hit,
   output logic [WAY_BITS-1:0]               rsp_way,
-  output logic [DATA_BITS-1:0]              rsp_data,
+  output logic [E_USED-1:1]                 rsp_data,
   output logic [1:0]                        rsp_ecc
 );
 
@@ -42,7 +42,7 @@ module agw_response_merge
   logic [TAG_BITS:0]                      merged_tag;
   logic                                   merged_hit;
   logic [WAY_BITS-1:0]                    merged_way;
-  logic [DATA_BITS-1:0]                   merged_data;
+  logic [E_USED-1:1]                      merged_data;
   logic [1:0]                             merged_ecc;
   logic                                   response_clock;
 
@@ -95,7 +95,7 @@ module agw_response_merge
       merged_tag = merged_tag | ({(TAG_BITS + 1){merge_select[i]}} & result_tag[i]);
       merged_hit = merged_hit | (merge_select[i] & result_hit[i]);
       merged_way = merged_way | ({WAY_BITS{merge_select[i]}} & result_way[i]);
-      merged_data = merged_data | ({DATA_BITS{merge_select[i]}} & result_data[i]);
+      merged_data = merged_data | ({(E_USED - 1){merge_select[i]}} & result_data[i]);
       merged_ecc = merged_ecc | ({2{merge_select[i]}} & result_ecc[i]);
     end
   end

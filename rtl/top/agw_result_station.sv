@@ -10,7 +10,7 @@ module agw_result_station
   input  logic [TAG_BITS:0]      in_tag,
   input  logic                   in_hit,
   input  logic [WAY_BITS-1:0]    in_way,
-  input  logic [DATA_BITS-1:0]   in_data,
+  input  logic [E_USED-1:1]      in_data,
   input  logic [1:0]             in_ecc,
 
   output logic                   out_valid,
@@ -18,7 +18,7 @@ module agw_result_station
   output logic [TAG_BITS:0]      out_tag,
   output logic                   out_hit,
   output logic [WAY_BITS-1:0]    out_way,
-  output logic [DATA_BITS-1:0]   out_data,
+  output logic [E_USED-1:1]      out_data,
   output logic [1:0]             out_ecc
 );
 

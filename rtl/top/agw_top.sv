@@ -74,7 +74,7 @@ module agw_top
   logic [TAG_BITS:0]                 rsp_tag;
   logic                              rsp_hit;
   logic [WAY_BITS-1:0]               rsp_way;
-  logic [DATA_BITS-1:0]              rsp_data;
+  logic [E_USED-1:1]                 rsp_data;
   logic [1:0]                        rsp_ecc;
 
   // hub side of the bus stations
@@ -90,7 +90,7 @@ module agw_top
   logic [BANKS-1:0][TAG_BITS:0]      result_tag;
   logic [BANKS-1:0]                  result_hit;
   logic [BANKS-1:0][WAY_BITS-1:0]    result_way;
-  logic [BANKS-1:0][DATA_BITS-1:0]   result_data;
+  logic [BANKS-1:0][E_USED-1:1]      result_data;
   logic [BANKS-1:0][1:0]             result_ecc;
 
   // slice side of the bus stations
@@ -106,7 +106,7 @@ module agw_top
   logic [BANKS-1:0][TAG_BITS:0]      res_tag;
   logic [BANKS-1:0]                  res_hit;
   logic [BANKS-1:0][WAY_BITS-1:0]    res_way;
-  logic [BANKS-1:0][DATA_BITS-1:0]   res_data;
+  logic [BANKS-1:0][E_USED-1:1]      res_data;
   logic [BANKS-1:0][1:0]             res_ecc;
 
   // reset and frame
