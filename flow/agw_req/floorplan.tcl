@@ -48,22 +48,35 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# header buffer: a row along the north edge, west of the PRQ, each macro with a channel of its own on its pin
-# edge. The 512 data pins of a macro lie on 24 um of its edge at every M4 track, and over the macros only M5 and
-# M6 are free, so two macros facing one channel left it twice the wires that its vertical tracks could take.
+# header buffer: against the north edge at the west, each macro with a channel of its own on its pin edge.
+# The 512 data pins of a macro lie on 24 um of its edge at every M4 track, and over the macros only M5 and M6
+# are free, so two macros facing one channel left it twice the wires that its vertical tracks could take. The
+# macros stand in one row where the core is wide enough beside the PRQ, else in two rows of two.
 set header_channel 14.0
-set header_y [expr {$margin + $core_height - $header_height}]
-foreach inst $header index {0 1 2 3} {
-  set x [expr {$margin + $header_channel + $index * ($header_width + $header_channel)}]
-  place_macro -macro_name [$inst getName] -location [list $x $header_y] -orientation R0
+set east_strip 6.0
+set prq_channel 13.0
+set prq_span [expr {3 * ($prq_width + $prq_channel) + $east_strip}]
+set header_columns 4
+while {$header_columns > 1 && $header_columns * ($header_width + $header_channel) + 10 + $prq_span > $core_width} {
+  set header_columns [expr {$header_columns / 2}]
 }
-set header_east [expr {$margin + 4 * ($header_width + $header_channel)}]
+set header_rows [expr {4 / $header_columns}]
+if {$core_height < $header_rows * ($header_height + 2.0) + 10} {
+  error "request partition: a core of [format %.1f $core_height] um is too low for $header_rows rows of header macros"
+}
+foreach inst $header index {0 1 2 3} {
+  set column [expr {$index % $header_columns}]
+  set row [expr {$index / $header_columns}]
+  set x [expr {$margin + $header_channel + $column * ($header_width + $header_channel)}]
+  set y [expr {$margin + $core_height - ($row + 1) * $header_height - $row * 2.0}]
+  set y [expr {floor(($y - $margin) / $row_height) * $row_height + $margin}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+}
+set header_east [expr {$margin + $header_columns * ($header_width + $header_channel)}]
 
 # PRQ: on the south edge, toward the hub, east of the header buffer, each macro with a channel of its own on
 # its pin edge for the same reason
-set east_strip 6.0
-set prq_channel 13.0
-set prq_x [expr {$margin + $core_width - $east_strip - 3 * ($prq_width + $prq_channel)}]
+set prq_x [expr {$margin + $core_width - $prq_span}]
 if {$prq_x < $header_east + 10} {
   error "request partition: the PRQ and the header buffer overlap"
 }
