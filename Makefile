@@ -309,7 +309,7 @@ floorplan-check-selftest: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_floorpla
 	done
 
 # sign-off's function checks at every level; the partitions are tested where they stand, by the top's bench
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 $(BUILD)/signoff_ci/%.log: FORCE
 	mkdir -p $(@D)
@@ -321,7 +321,8 @@ function-ci: $(foreach level,$(LEVELS),$(BUILD)/signoff_ci/$(level).log)
 
 # the test command
 ci:
-	$(MAKE) -k -j4 function-ci four-state flow-ci early-ci floorplan-check floorplan-check-selftest equiv-ci
+	$(MAKE) -k -j4 function-ci four-state flow-ci early-ci floorplan-check floorplan-check-selftest equiv-ci \
+	  routed-check routed-check-selftest
 
 # ordering models, outside CI
 include model/model.mk
@@ -338,7 +339,8 @@ include checks/checks_timing.mk
 # the project's own checks of what the sign-off command does not measure
 .PHONY: own-checks
 own-checks:
-	$(MAKE) -k floorplan-check floorplan-check-selftest cell-shares cell-shares-selftest scan-shift scan-shift-selftest flat-timing flat-timing-selftest
+	$(MAKE) -k floorplan-check floorplan-check-selftest cell-shares cell-shares-selftest scan-shift scan-shift-selftest \
+	  flat-timing flat-timing-selftest routed-check routed-check-selftest
 
 # hand-off views of each level: GDS, netlist, parasitics and constraints, and for the partitions their LEF and
 # Liberty at each corner
