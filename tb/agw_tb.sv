@@ -168,6 +168,14 @@ module agw_tb;
     end
   end
 
+  // a two-state start leaves each level's reset register random for the first two edges, with
+  // the state it guards random too, so the design's assertions wait until the bench judges
+  initial $assertoff;
+
+  always @(posedge clk)
+    if (cycle == judge_from)
+      $asserton;
+
   // run selection
 
   initial begin
