@@ -219,11 +219,14 @@ def notch_of(design):
 
 
 def check_utilization(report, level, lef, floorplan):
+    # the core is what the rows and the macros span, since the slice has no rows in its channels
     rows = floorplan.rows
-    site_width = round(lef.site[0] * floorplan.units)
     site_height = round(lef.site[1] * floorplan.units)
-    core = (min(row[0] for row in rows), min(row[1] for row in rows),
-            max(row[0] + row[2] * row[3] for row in rows), max(row[1] + site_height for row in rows))
+    boxes = [(row[0], row[1], row[0] + row[2] * row[3], row[1] + site_height) for row in rows]
+    boxes += [placed_box(lef, floorplan, name) for name, (master, *_) in floorplan.components.items()
+              if is_block(lef, master)]
+    core = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(lef.size[master][0] * lef.size[master][1] * floorplan.units ** 2
                for master, *_ in floorplan.components.values() if master in lef.size)
@@ -266,26 +269,32 @@ def pin_side(lef, master, orientation):
 
 
 def check_orientation(report, level, lef, placed):
-    columns = {}
+    pairs = {}
+    boxes = {}
     for name, (master, _, x, y, orientation) in placed.components.items():
         match = re.search(r"g_group\[(\d)\].*g_way\[(\d)\].*g_half\[(\d)\]", clean(name))
         if match and master.startswith("fakeram"):
             group, way, half = (int(value) for value in match.groups())
-            columns.setdefault((group, way), {})[half] = (name, master, orientation)
+            pairs.setdefault((group, half, way // 2), {})[way % 2] = (name, master, orientation)
+            boxes.setdefault(half, []).append(placed_box(lef, placed, name))
     wrong = []
-    for (group, way), halves in sorted(columns.items()):
-        if set(halves) != {0, 1}:
-            wrong.append(f"group {group} way {way} lacks a half")
+    for (group, half, pair), sides in sorted(pairs.items()):
+        label = f"group {group} half {half} ways {2 * pair} and {2 * pair + 1}"
+        if set(sides) != {0, 1}:
+            wrong.append(f"{label} lack a macro")
             continue
-        low, high = halves[0], halves[1]
-        low_box, high_box = placed_box(lef, placed, low[0]), placed_box(lef, placed, high[0])
-        channel = placed.um(high_box[0] - low_box[2])
-        if pin_side(lef, low[1], low[2]) != "right" or pin_side(lef, high[1], high[2]) != "left":
-            wrong.append(f"group {group} way {way} halves face {pin_side(lef, low[1], low[2])} and {pin_side(lef, high[1], high[2])}")
+        west, east = sides[0], sides[1]
+        west_box, east_box = placed_box(lef, placed, west[0]), placed_box(lef, placed, east[0])
+        channel = placed.um(east_box[0] - west_box[2])
+        if pin_side(lef, west[1], west[2]) != "right" or pin_side(lef, east[1], east[2]) != "left":
+            wrong.append(f"{label} face {pin_side(lef, west[1], west[2])} and {pin_side(lef, east[1], east[2])}")
         elif channel < WAY_CHANNEL_MIN_UM:
-            wrong.append(f"group {group} way {way} channel of {channel:.1f} um")
-    report.check(level, "orientation", columns and not wrong,
-                 f"{len(columns)} way columns with both halves facing their channel" + (f": {'; '.join(wrong[:3])}" if wrong else ""))
+            wrong.append(f"{label} channel of {channel:.1f} um")
+    if boxes.get(0) and boxes.get(1) and max(box[2] for box in boxes[0]) > min(box[0] for box in boxes[1]):
+        wrong.append("a low half stands east of a high half")
+    report.check(level, "orientation", pairs and not wrong,
+                 f"{len(pairs)} macro pairs facing their channel, low halves west of high halves"
+                 + (f": {'; '.join(wrong[:3])}" if wrong else ""))
 
 
 def check_channels(report, level, lef, placed):

@@ -21,16 +21,17 @@ foreach inst [$block getInsts] {
 }
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 
-# core: two bands of macros, the spine and a north strip for the slot controller and the result port set the
-# height; the width then gives 62%. Six way columns don't fit a square (columns of 41 um against 33.4 um of
-# macros), so the slice widens with the ways and its channels stay near 16 um.
+# core: the channels are set first, near 11 um, and the height then gives 62%. What is left over the two
+# bands and the north strip goes to the spine, whose horizontal tracks carry the buses that cross the slice,
+# since over the macros only M5, which runs north to south, is free for routing.
 set utilization 0.62
 set site_width 0.054
 set row_height 0.270
-set spine 10.8
 set north_strip 21.6
-set core_height [expr {ceil((2 * $macro_height + $spine + $north_strip) / $row_height) * $row_height}]
-set core_width [expr {ceil(($cell_area + $macro_area) / $utilization / $core_height / $site_width) * $site_width}]
+set channel_target 10.8
+set core_width [expr {ceil($ways * (2 * $macro_width + $channel_target) / $site_width) * $site_width}]
+set core_height [expr {ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height) * $row_height}]
+set spine [expr {$core_height - 2 * $macro_height - $north_strip}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -41,31 +42,88 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# way columns side by side, group 0 in the upper band and group 1 in the lower one; in each band the low and
-# high halves face their column's channel, and the lower band is flipped too so that all read data pins lie
-# near the middle of the slice. A spine between the bands carries what crosses from column to column, since
-# over the macros only M5, which runs north to south, is left for routing.
+# the low halves of all ways fill the west half of the slice and the high halves the east half, so that
+# each half's write data, correction, key compare and result stay on its own side, and only syndromes and
+# partial matches cross the middle. Macros stand in pairs of ways 2k and 2k+1 facing a shared channel,
+# group 0 in the upper band and group 1 in the lower one, flipped so that all read data pins lie by the spine.
 set column_width [expr {floor($core_width / $ways / $site_width) * $site_width}]
-set high_half [expr {floor(($column_width - $macro_width) / $site_width) * $site_width}]
-set channel [expr {$high_half - $macro_width}]
+set east_macro [expr {floor(($column_width - $macro_width) / $site_width) * $site_width}]
+set channel [expr {$east_macro - $macro_width}]
 if {$channel < 10.0} {
-  error "slice: way channels of [format %.1f $channel] um are too narrow for the merge and compare logic"
+  error "slice: channels of [format %.1f $channel] um are too narrow for the merge and compare logic"
 }
-puts "slice: $ways way columns of [format %.2f $column_width] um, channels of [format %.2f $channel] um"
+puts "slice: $ways macro pairs of [format %.2f $column_width] um, channels of [format %.2f $channel] um,\
+  spine of [format %.2f $spine] um"
 
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp {group\\?\[(\d)\\?\].*way\\?\[(\d)\\?\].*half\\?\[(\d)\\?\]} $name -> group way half]} {
     error "slice: no group, way and half in the macro name $name"
   }
-  set x [expr {$margin + $way * $column_width + $half * $high_half}]
+  set pair [expr {$half * $ways / 2 + $way / 2}]
+  set side [expr {$way % 2}]
+  set x [expr {$margin + $pair * $column_width + $side * $east_macro}]
   set y [expr {$margin + (1 - $group) * ($macro_height + $spine)}]
-  set orientation [lindex {{MY R0} {R180 MX}} $group $half]
+  set orientation [lindex {{MY R0} {R180 MX}} $group $side]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
 # keep rows two microns off the macros, for pin access
 cut_rows -halo_width_x 2 -halo_width_y 2
+
+# no cells in the channels or in the spine between them: the read data of four macros comes down each channel
+# and the write data goes up it, on M3 and M5, and cells at a channel's mouth left those wires no room. The
+# rows there are cut away, so that no tap or cell stands in them.
+set gaps {}
+for {set pair 0} {$pair < $ways} {incr pair} {
+  lappend gaps [list [expr {round(($margin + $pair * $column_width + $macro_width) * $dbu)}] \
+    [expr {round(($margin + $pair * $column_width + $east_macro) * $dbu)}]]
+}
+set gap_top [expr {round(($margin + 2 * $macro_height + $spine) * $dbu)}]
+set site_dbu [expr {round($site_width * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $gap_top} {
+    continue
+  }
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach gap $gaps {
+    lassign $gap west east
+    set next {}
+    foreach piece $pieces {
+      lassign $piece left right
+      if {$east <= $left || $west >= $right} {
+        lappend next $piece
+        continue
+      }
+      if {$west > $left} {
+        lappend next [list $left [expr {$left + ($west - $left) / $site_dbu * $site_dbu}]]
+      }
+      if {$east < $right} {
+        lappend next [list [expr {$right - ($right - $east) / $site_dbu * $site_dbu}] $right]
+      }
+    }
+    set pieces $next
+  }
+  if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box xMax]]} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orientation [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  foreach piece $pieces index [lsearch -all $pieces *] {
+    lassign $piece left right
+    set sites [expr {($right - $left) / $site_dbu}]
+    if {$sites >= 10} {
+      odb::dbRow_create $block ${name}_$index $site $left $y $orientation HORIZONTAL $sites $site_dbu
+    }
+  }
+  incr cut
+}
+puts "slice: rows cut at the channels: $cut"
 
 source flow/save.tcl
