@@ -415,7 +415,7 @@ if {$source eq ""} {
   set source 0.0
 }
 
-# taps: the partitions' clock pins, at the first cell inside, and the top clusters' tap buffers
+# taps: the partitions' clock pins, at the first cell inside, and the ends of the top clusters' tap legs
 set taps {}
 foreach {instance module} $partitions {
   set first ""
@@ -450,13 +450,26 @@ foreach cell $tap_buffers {
   if {$feeds_partition} {
     continue
   }
-  set arrival [clock_arrival $output]
-  if {$arrival eq ""} {
-    judge tap_spread "tap [get_full_name $cell]" 0 "no clock arrival"
+
+  # a cluster's H-tree ends on its entry buffer's input, past the tap's leg, as a partition's ends on its pin
+  set ends {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
+    if {[string match htree_entry_* [get_name [get_property $pin instance]]]} {
+      lappend ends $pin
+    }
+  }
+  if {[llength $ends] != 1} {
+    judge tap_spread "tap [get_full_name $cell]" 0 "[llength $ends] entry buffers at the end of its leg vs 1"
     continue
   }
-  dict set taps [get_full_name $output] [expr {$arrival - $source}]
-  note [format "tap %s %.1f ps" [get_full_name $output] [expr {$arrival - $source}]]
+  set end [lindex $ends 0]
+  set arrival [clock_arrival $end]
+  if {$arrival eq ""} {
+    judge tap_spread "tap [get_full_name $end]" 0 "no clock arrival"
+    continue
+  }
+  dict set taps [get_full_name $end] [expr {$arrival - $source}]
+  note [format "tap %s %.1f ps" [get_full_name $end] [expr {$arrival - $source}]]
 }
 if {[dict size $taps] > 1} {
   set arrivals [dict values $taps]

@@ -44,10 +44,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The top's partitions are off the clock, and the data paths out of sight, while its register trees are built.
+# Otherwise the builder balances the clusters against the partitions' latest registers and spends skew on the
+# paths between them, which put some clusters after every partition register. The clusters are matched to the
+# partitions afterwards.
+set partition_pins {}
+if {$level eq "agw_top"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {agw_slice agw_req}} {
+      set term [$inst findITerm clk]
+      lappend partition_pins [list $term [$term getNet]]
+      unset_dont_touch [$term getNet]
+      $term disconnect
+    }
+  }
+}
+
 # register tree
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx16f_ASAP7_75t_L -max_skew 25 -max_slew 55 -apply_ndr none
+clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx16f_ASAP7_75t_L -max_skew 25 -max_slew 55 -apply_ndr none \
+  {*}[expr {$level eq "agw_top" ? "-no_timing" : ""}]
+foreach pair $partition_pins {
+  lassign $pair term net
+  $term connect $net
+  set_dont_touch $net
+}
 estimate
+if {$level eq "agw_top"} {
+  htree_match $corner $reports/cluster_match.txt
+}
 
 # The macros are clocked ahead of the registers, about 30 ps early. That gives their inputs the macros' own
 # hold time without a delay cell on each, and the read path the same time. A macro clock pin loads 25 fF and

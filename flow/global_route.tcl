@@ -1,6 +1,19 @@
 source flow/open.tcl
 
 set reports $level_dir/reports
+set level $::env(LEVEL)
+if {$level eq "agw_top"} {
+  source flow/agw_top/htree.tcl
+}
+
+# the top's H-tree takes its parasitics from its drawn wires after every estimate
+proc estimate {} {
+  estimate_parasitics -global_routing
+  if {$::level eq "agw_top"} {
+    htree_parasitics
+  }
+}
+
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.10
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
@@ -18,7 +31,7 @@ proc report_timing_at {name} {
 }
 
 # timing on the global routes, before and after repair
-estimate_parasitics -global_routing
+estimate
 report_timing_at global_route
 
 global_route -start_incremental
@@ -30,12 +43,17 @@ repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
-estimate_parasitics -global_routing
+estimate
 report_timing_at global_route_repaired
 
 # the kit has no antenna rules, so the check is kept for a kit that has them
 if {[check_antennas -report_file $reports/antenna_global_route.txt] > 0} {
   repair_antennas -jumper_only
+}
+
+# the tap report comes last, since it adds the typical scene to the session
+if {$level eq "agw_top"} {
+  htree_report $reports/htree_taps_global_route.txt -global_routing
 }
 
 source flow/save.tcl

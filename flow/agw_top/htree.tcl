@@ -1,7 +1,7 @@
 # LVT buffers for the tree
 set htree_tree_cell BUFx16f_ASAP7_75t_L
 set htree_corner_cell BUFx24_ASAP7_75t_L
-set htree_tap_cell BUFx24_ASAP7_75t_L
+set htree_tap_cell BUFx16f_ASAP7_75t_L
 
 # clusters by the prefix of their cells' names in the RTL's hierarchy; the learn queue and frame counter stand
 # in the hub
@@ -781,7 +781,9 @@ proc htree_build {} {
   }
 
   # Snapping runs to free tracks can lengthen a leg by a track or more at each turn, so a leg that comes out
-  # off its lengths is drawn again with its lengths short by the miss, up to three times.
+  # off its lengths is drawn again with its lengths short by the miss. A shortened leg that no longer fits,
+  # such as a hairpin left without its M7 step, ends the tries with the best so far; a tap's leg, of which only
+  # the whole length is matched, first tries once more with a step of its M6 moved to M7.
   set encoders [dict create]
   set junctions [dict create]
   foreach leg $legs {
@@ -790,9 +792,25 @@ proc htree_build {} {
     set goal_horizontal $horizontal
     set runs $htree_runs
     set best ""
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set traded 0
+    for {set attempt 0} {$attempt < 6} {incr attempt} {
       set htree_runs $runs
-      set pieces [htree_pieces {*}$ends $vertical $horizontal]
+      if {$attempt == 0} {
+        set pieces [htree_pieces {*}$ends $vertical $horizontal]
+      } elseif {[catch {htree_pieces {*}$ends $vertical $horizontal} pieces]} {
+        if {$traded || ![string match htree_tap_* [$net getName]]} {
+          break
+        }
+        set traded 1
+        set shift [htree_dbu $htree_step]
+        set goal_vertical [expr {$goal_vertical + $shift}]
+        set goal_horizontal [expr {$goal_horizontal - $shift}]
+        set vertical $goal_vertical
+        set horizontal $goal_horizontal
+        set fallback $best
+        set best ""
+        continue
+      }
       set points [htree_leg_points $start $pieces $end "[$net getName] $load"]
       set lengths [htree_leg_lengths $points]
       set miss_vertical [expr {[dict get $lengths M7] - $goal_vertical}]
@@ -806,6 +824,9 @@ proc htree_build {} {
       }
       set vertical [expr {$vertical - $miss_vertical}]
       set horizontal [expr {$horizontal - $miss_horizontal}]
+    }
+    if {$best eq ""} {
+      set best $fallback
     }
     lassign $best miss points lengths htree_runs
     if {![dict exists $encoders [$net getName]]} {
@@ -826,6 +847,39 @@ proc htree_build {} {
     $encoder end
   }
 
+  # The track on each side of every run on M6 and M7 is blocked, since the router keeps no more than the least
+  # space from wires drawn before it, even under a non-default rule. With signal wires on both sides, the
+  # long runs doubled their capacitance, and the taps came about 95 ps later at SS than at global route and
+  # spread over 32 ps.
+  set pitch 64
+  set blocked 0
+  dict for {name encoder} $encoders {
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [[$block findNet $name] getWire]
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      if {[$layer getName] eq "M6" && $x1 - $x0 > [htree_dbu 5.0]} {
+        foreach side {-1 1} {
+          odb::dbObstruction_create $block $layer $x0 [expr {$y0 + $side * $pitch}] $x1 [expr {$y1 + $side * $pitch}]
+          incr blocked
+        }
+      } elseif {[$layer getName] eq "M7" && $y1 - $y0 > [htree_dbu 5.0]} {
+        foreach side {-1 1} {
+          odb::dbObstruction_create $block $layer [expr {$x0 + $side * $pitch}] $y0 [expr {$x1 + $side * $pitch}] $y1
+          incr blocked
+        }
+      }
+    }
+  }
+
   # repair and later trees leave the tree as it is; the entry buffers' nets are left free for the clusters'
   # trees
   foreach node $nodes {
@@ -836,7 +890,7 @@ proc htree_build {} {
     }
   }
   set_dont_touch $clk
-  puts "htree: [llength $nodes] buffers, [llength $legs] legs"
+  puts "htree: [llength $nodes] buffers, [llength $legs] legs, $blocked blockages beside the runs"
   return [lmap node $nodes {lindex $node 0}]
 }
 
@@ -920,6 +974,181 @@ proc htree_arrival {scene pin} {
     error "htree: no clock arrival at $pin in scene $scene: $text"
   }
   return $late
+}
+
+# Insertion of a partition's own tree, earliest and latest register, from the clock tree paths of its view at
+# the scene's corner. The slew on its clock pin is the worst of the session's corners, so the scene should be
+# the slow one.
+proc htree_view_insertion {inst scene} {
+  set master [[$inst getMaster] getName]
+  set path ""
+  foreach lib [string map [list _ss.lib _$scene.lib] $::env(BLOCK_LIBS)] {
+    if {[file tail $lib] eq "${master}_$scene.lib"} {
+      set path $lib
+    }
+  }
+  if {$path eq ""} {
+    error "htree: no $scene view of $master among $::env(BLOCK_LIBS)"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set slew [get_property [get_pins [$inst getName]/clk] slew_max_rise]
+  set insertion {}
+  foreach type {min max} {
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\((\w+)\)\s*\{\s*values\s*\("([^"]+)"\)} $type]
+    if {![regexp $pattern $text -> template values]} {
+      error "htree: $path has no ${type}_clock_tree_path on its clock pin"
+    }
+    if {![regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\s*\("([^"]+)"\)} $template] $text -> index]} {
+      error "htree: $path has no template $template"
+    }
+    set slews [split $index ,]
+    set delays [split $values ,]
+    set value [lindex $delays end]
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+      if {$slew <= [lindex $slews $i] || $i == [llength $slews] - 1} {
+        lassign [lrange $slews [expr {$i - 1}] $i] s0 s1
+        lassign [lrange $delays [expr {$i - 1}] $i] d0 d1
+        set value [expr {$d0 + ($d1 - $d0) * (min(max($slew, $s0), $s1) - $s0) / ($s1 - $s0)}]
+        break
+      }
+    }
+    lappend insertion $value
+  }
+  return $insertion
+}
+
+# nominal arrival, midway between early and late, which with symmetric derates is the delay without them
+proc htree_nominal {scene pin} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "htree: no clock arrival at $pin in scene $scene: $text"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# register clock pins under a cluster's entry buffer, through its tree's buffers and clock gates
+proc htree_cluster_sinks {cluster} {
+  set pins {}
+  set nets [list [[[$::block findInst htree_entry_$cluster] findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        foreach candidate [$inst getITerms] {
+          if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+            lappend nets [$candidate getNet]
+          }
+        }
+      } else {
+        lappend pins [$inst getName]/[[$term getMTerm] getName]
+      }
+    }
+  }
+  return $pins
+}
+
+proc htree_cluster_span {scene cluster} {
+  set arrivals [lmap pin [htree_cluster_sinks $cluster] {htree_nominal $scene $pin}]
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# Each cluster's registers are centred on the span of the partitions' registers: tap arrival plus the
+# insertion of the partition's view, nominal, at the slow corner. A cluster that arrives early gets a chain of
+# LVT buffers behind its entry buffer, the first strong enough for the cluster's tree and the others small;
+# one that arrives late is left as it stands. The estimate proc of the calling stage times each round.
+proc htree_match {scene report} {
+  global block
+  set low ""
+  set high ""
+  set lines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {agw_slice agw_req}} {
+      continue
+    }
+    set tap [htree_nominal $scene [$inst getName]/clk]
+    lassign [htree_view_insertion $inst $scene] early late
+    set low [expr {$low eq "" ? $tap + $early : min($low, $tap + $early)}]
+    set high [expr {$high eq "" ? $tap + $late : max($high, $tap + $late)}]
+    lappend lines [format "%-12s %8.1f %8.1f %8.1f %8.1f %8.1f" [$inst getName] $tap $early $late [expr {$tap + $early}] [expr {$tap + $late}]]
+  }
+  set aim [expr {($low + $high) / 2}]
+
+  # a small buffer of the chain adds about 25 ps at the slow corner
+  set strong BUFx16f_ASAP7_75t_L
+  set small BUFx4_ASAP7_75t_L
+  set step 25.0
+  set clusters [dict keys $::htree_clusters]
+  set before [dict create]
+  foreach cluster $clusters {
+    dict set before $cluster [htree_cluster_span $scene $cluster]
+  }
+  set added [dict create]
+  set buffers {}
+  set spans $before
+  for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    foreach cluster $clusters {
+      lassign [dict get $spans $cluster] first last
+      set short [expr {$aim - ($first + $last) / 2}]
+      set count [expr {int(floor($short / $step + 0.5))}]
+      if {$count <= 0} {
+        continue
+      }
+      set entry [$block findInst htree_entry_$cluster]
+      lassign [htree_centre [$entry getBBox]] x y
+      set location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+      set net [[$entry findITerm Y] getNet]
+      for {set index 0} {$index < $count} {incr index} {
+        set chain [expr {[dict exists $added $cluster] ? [dict get $added $cluster] : 0}]
+        set cell [expr {$chain == 0 ? $strong : $small}]
+        set loads [lmap term [$net getITerms] {
+          expr {[$term isInputSignal] ? [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] : [continue]}
+        }]
+        set buffer [insert_buffer -load_pins $loads -buffer_cell $cell -location $location \
+          -buffer_name cluster_delay_$cluster -net_name cluster_delay_${cluster}_clk]
+        lappend buffers $buffer
+        dict incr added $cluster
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    estimate
+    foreach cluster $clusters {
+      dict set spans $cluster [htree_cluster_span $scene $cluster]
+    }
+  }
+
+  # repairs leave the chains as they are
+  foreach buffer $buffers {
+    set_dont_touch $buffer
+  }
+
+  set out [open $report w]
+  puts $out "Cluster trees against the partitions, nominal arrival in ps at $scene"
+  puts $out ""
+  puts $out [format "%-12s %8s %8s %8s %8s %8s" partition pin view_min view_max first last]
+  puts $out [join $lines \n]
+  puts $out [format "register span %.1f to %.1f ps, aim %.1f ps" $low $high $aim]
+  puts $out ""
+  puts $out [format "%-12s %8s %8s %8s %8s %8s %8s" cluster first last centre buffers off was]
+  foreach cluster $clusters {
+    lassign [dict get $spans $cluster] first last
+    lassign [dict get $before $cluster] was_first was_last
+    set count [expr {[dict exists $added $cluster] ? [dict get $added $cluster] : 0}]
+    puts $out [format "%-12s %8.1f %8.1f %8.1f %8d %8.1f %8.1f" $cluster $first $last [expr {($first + $last) / 2}] $count \
+      [expr {($first + $last) / 2 - $aim}] [expr {($was_first + $was_last) / 2 - $aim}]]
+  }
+  close $out
+  puts "htree: clusters matched to $aim ps, [tcl::mathop::+ 0 {*}[dict values $added]] delay buffers"
 }
 
 # The typical scene is added to a session that times the slow and fast corners, from libraries read for it
