@@ -59,12 +59,14 @@ agw_top_SCAN_EDGE = bottom
 agw_top_SCAN_PORTS = follow
 
 # slice and request partition are laid out side by side, and share the machine with other work
-$(BUILD)/agw_slice/%: THREADS = 7
-$(BUILD)/agw_req/%: THREADS = 7
+$(BUILD)/agw_slice/%: THREADS = 4
+$(BUILD)/agw_req/%: THREADS = 4
 $(BUILD)/agw_top/%: THREADS = 8
 
-# placement
+# placement; the slice's cells stand only in its spine and north strip, and spread wider there so that the
+# wires into the channels find room
 export PLACE_DENSITY ?= 0.75
+$(BUILD)/agw_slice/%: PLACE_DENSITY = 0.5
 
 # the top is built on the views of the routed partitions, and its GDS takes in theirs
 agw_top_BLOCK_GDS = $(BUILD)/agw_req/final.gds $(BUILD)/agw_slice/final.gds
@@ -132,10 +134,12 @@ stage_SETTINGS = $(kit_SETTINGS) LAYOUT_DONT_USE $(1)_TOP_LAYER
 9_detail_place_SETTINGS = $(stage_SETTINGS)
 10_cts_INPUTS = $(stage_INPUTS) flow/cts.tcl $(if $(filter agw_top,$(1)),flow/agw_top/htree.tcl)
 10_cts_SETTINGS = $(stage_SETTINGS) TT_LIBS
-11_global_route_INPUTS = $(stage_INPUTS) flow/global_route.tcl
+11_global_route_INPUTS = $(stage_INPUTS) flow/global_route.tcl $(if $(filter agw_top,$(1)),flow/agw_top/htree.tcl)
 11_global_route_SETTINGS = $(stage_SETTINGS)
 12_detail_route_INPUTS = $(stage_INPUTS) flow/detail_route.tcl
 12_detail_route_SETTINGS = $(stage_SETTINGS)
+13_route_eco_INPUTS = $(stage_INPUTS) flow/route_eco.tcl
+13_route_eco_SETTINGS = $(stage_SETTINGS)
 final_INPUTS = $(stage_INPUTS) flow/final.tcl
 final_SETTINGS = $(stage_SETTINGS)
 gds_INPUTS = flow/gds.py tools/flow.mk
@@ -192,8 +196,10 @@ $(BUILD)/%/9_detail_place.odb: $(BUILD)/%/8_repair.odb $(BUILD)/%/9_detail_place
 	$(call stage,flow/detail_place.tcl)
 
 # from the tree on, sessions time the slow and fast corners together, so that hold is repaired at both
-$(BUILD)/%/10_cts.odb $(BUILD)/%/11_global_route.odb $(BUILD)/%/12_detail_route.odb $(BUILD)/%/final.odb: private CORNERS = ss ff
-$(BUILD)/%/11_global_route.odb $(BUILD)/%/12_detail_route.odb $(BUILD)/%/final.odb: private CLOCK_TREE = built
+$(BUILD)/%/10_cts.odb $(BUILD)/%/11_global_route.odb $(BUILD)/%/12_detail_route.odb $(BUILD)/%/13_route_eco.odb \
+  $(BUILD)/%/final.odb: private CORNERS = ss ff
+$(BUILD)/%/11_global_route.odb $(BUILD)/%/12_detail_route.odb $(BUILD)/%/13_route_eco.odb $(BUILD)/%/final.odb: \
+  private CLOCK_TREE = built
 
 $(BUILD)/%/10_cts.odb: $(BUILD)/%/9_detail_place.odb $(BUILD)/%/10_cts.sha
 	$(call stage,flow/cts.tcl)
@@ -204,7 +210,11 @@ $(BUILD)/%/11_global_route.odb: $(BUILD)/%/10_cts.odb $(BUILD)/%/11_global_route
 $(BUILD)/%/12_detail_route.odb: $(BUILD)/%/11_global_route.odb $(BUILD)/%/12_detail_route.sha
 	$(call stage,flow/detail_route.tcl)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/12_detail_route.odb $(BUILD)/%/final.sha
+# the last router violations by a scripted ECO on the routed database
+$(BUILD)/%/13_route_eco.odb: $(BUILD)/%/12_detail_route.odb $(BUILD)/%/13_route_eco.sha
+	$(call stage,flow/route_eco.tcl)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/13_route_eco.odb $(BUILD)/%/final.sha
 	$(call stage,flow/final.tcl)
 
 # the router's database and DEF stream to GDS with the kit's cells merged; the SRAMs have no layout and stay

@@ -48,31 +48,36 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# header buffer: against the north edge at the west, each macro with a channel of its own on its pin edge.
+# header buffer: against the north edge, each macro with a channel of its own on its pin edge.
 # The 512 data pins of a macro lie on 24 um of its edge at every M4 track, and over the macros only M5 and M6
 # are free, so two macros facing one channel left it twice the wires that its vertical tracks could take. The
 # macros stand in one row where the core is wide enough beside the PRQ, else in two rows of two.
-set header_channel 14.0
-set east_strip 6.0
-set prq_channel 13.0
+set header_channel 12.0
+set east_strip 3.0
+set prq_channel 10.0
 set prq_span [expr {3 * ($prq_width + $prq_channel) + $east_strip}]
 set header_columns 4
 while {$header_columns > 1 && $header_columns * ($header_width + $header_channel) + 10 + $prq_span > $core_width} {
   set header_columns [expr {$header_columns / 2}]
 }
 set header_rows [expr {4 / $header_columns}]
+
+# the header buffer stands midway between the west edge and the PRQ: against the edge, its channels took the
+# wires of the trap and reply pins too, and the router left most of its violations there
+set header_span [expr {$header_columns * ($header_width + $header_channel)}]
+set header_west [expr {$margin + floor(($core_width - $prq_span - $header_span - 10) / 2 / $site_width) * $site_width}]
 if {$core_height < $header_rows * ($header_height + 2.0) + 10} {
   error "request partition: a core of [format %.1f $core_height] um is too low for $header_rows rows of header macros"
 }
 foreach inst $header index {0 1 2 3} {
   set column [expr {$index % $header_columns}]
   set row [expr {$index / $header_columns}]
-  set x [expr {$margin + $header_channel + $column * ($header_width + $header_channel)}]
+  set x [expr {$header_west + $header_channel + $column * ($header_width + $header_channel)}]
   set y [expr {$margin + $core_height - ($row + 1) * $header_height - $row * 2.0}]
   set y [expr {floor(($y - $margin) / $row_height) * $row_height + $margin}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }
-set header_east [expr {$margin + $header_columns * ($header_width + $header_channel)}]
+set header_east [expr {$header_west + $header_span}]
 
 # PRQ: on the south edge, toward the hub, east of the header buffer, each macro with a channel of its own on
 # its pin edge for the same reason

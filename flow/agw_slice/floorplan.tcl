@@ -27,8 +27,8 @@ set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 set utilization 0.62
 set site_width 0.054
 set row_height 0.270
-set north_strip 21.6
-set channel_target 10.8
+set north_strip 16.2
+set channel_target 13.26
 set core_width [expr {ceil($ways * (2 * $macro_width + $channel_target) / $site_width) * $site_width}]
 set core_height [expr {ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height) * $row_height}]
 set spine [expr {$core_height - 2 * $macro_height - $north_strip}]
@@ -46,8 +46,11 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # each half's write data, correction, key compare and result stay on its own side, and only syndromes and
 # partial matches cross the middle. Macros stand in pairs of ways 2k and 2k+1 facing a shared channel,
 # group 0 in the upper band and group 1 in the lower one, flipped so that all read data pins lie by the spine.
+# Neighbouring pairs stand half a micron apart, since the macros' supply pins on M4 reach their edges and two
+# abutting macros broke the M4 spacing rule along their whole height.
 set column_width [expr {floor($core_width / $ways / $site_width) * $site_width}]
-set east_macro [expr {floor(($column_width - $macro_width) / $site_width) * $site_width}]
+set pair_gap 0.54
+set east_macro [expr {floor(($column_width - $macro_width - $pair_gap) / $site_width) * $site_width}]
 set channel [expr {$east_macro - $macro_width}]
 if {$channel < 10.0} {
   error "slice: channels of [format %.1f $channel] um are too narrow for the merge and compare logic"
@@ -62,7 +65,7 @@ foreach inst $macros {
   }
   set pair [expr {$half * $ways / 2 + $way / 2}]
   set side [expr {$way % 2}]
-  set x [expr {$margin + $pair * $column_width + $side * $east_macro}]
+  set x [expr {$margin + $pair_gap / 2 + $pair * $column_width + $side * $east_macro}]
   set y [expr {$margin + (1 - $group) * ($macro_height + $spine)}]
   set orientation [lindex {{MY R0} {R180 MX}} $group $side]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
@@ -77,8 +80,8 @@ cut_rows -halo_width_x 2 -halo_width_y 2
 # rows there are cut away, so that no tap or cell stands in them.
 set gaps {}
 for {set pair 0} {$pair < $ways} {incr pair} {
-  lappend gaps [list [expr {round(($margin + $pair * $column_width + $macro_width) * $dbu)}] \
-    [expr {round(($margin + $pair * $column_width + $east_macro) * $dbu)}]]
+  set west [expr {$margin + $pair_gap / 2 + $pair * $column_width}]
+  lappend gaps [list [expr {round(($west + $macro_width) * $dbu)}] [expr {round(($west + $east_macro) * $dbu)}]]
 }
 set gap_top [expr {round(($margin + 2 * $macro_height + $spine) * $dbu)}]
 set site_dbu [expr {round($site_width * $dbu)}]
