@@ -201,38 +201,84 @@ ways and a die near 950 by 475 um. The first synthesis needed far fewer cells
 in the slice, so ``WAYS`` is six (see the run record of the first synthesis),
 and the outline follows from the synthesized cell area.
 
-A slice at six ways holds 24 macros (33,710 um2) and about 3,270 um2 of
-cells. Six way columns of two facing macros and a channel of at least 10 um
-need 43.4 um each, so the slice cannot be square at 62%. Its height is set
-by the two macro bands (2 x 84.0 um), a 10.8 um spine between them and a
-21.6 um strip along the north edge for the slot controller and result port:
-200.4 um, or 743 rows (200.6 um). At 62% the core is then (3,270 + 33,710) /
-0.62 / 200.6 = 297.3 um wide, which gives way columns of 49.5 um and
-channels of 16.1 um. With its margin the slice die is 299.5 by 202.8 um.
+A slice at six ways holds 24 macros (33,710 um2) and about 3,090 um2 of
+cells. Its width is set by the request partition, which shares the width of
+the upright square: a row of four header macros with 12 um channels, the
+PRQ's three macros with 10 um channels and a 3 um strip, and 10 um between
+them need 274.2 um of core, so the slice's core is 280.2 um wide, six pairs
+of 46.66 um. Each pair holds its two macros, a 12.66 um channel and a
+0.54 um gap to the next pair. At 62% the slice is then (3,090 + 33,710) /
+0.62 / 280.2 = 211.9 um high: two macro bands of 84.0 um, a 16.2 um north
+strip and a 27.7 um spine. With its margin the slice die is 282.4 by
+214.1 um.
 
-The request partition holds 10,440 um2 of macros and about 10,000 um2 of
-cells; at 64% and the width of the upright square it is 299.9 by 109.6 um.
+The request partition holds 10,440 um2 of macros and about 8,400 um2 of
+cells; at 64% and the width of the upright square it is 282.6 by 107.2 um.
 
-The top's width follows from the bar: W = 4 x 299.5 + 3 x 12 + 2 x 6 =
-1,247.6 um, and H = W/2 = 623.8 um. The upright square, W/4 wide, holds
-``u_req`` against its top and leaves the rest for the hub and the learn
-queue. These figures come from the placement run of commit fc24b30 and are
-fixed at RTL freeze.
+The top's width follows from the bar: W = 4 x 282.4 + 3 x 12 + 2 x 6 =
+1,177.5 um, which the top's 1.728 um grid rounds to 1,178.5 um, and
+H = W/2 = 589.3 um. The die's L covers five squares of 294.6 um, 434,000
+um2 (the bounding box less the notch, 0.75 W by 0.5 H). The upright square,
+W/4 wide, holds ``u_req`` against its top and leaves the rest for the hub
+and the learn queue. These figures come from the floorplan runs of commit
+3f62255, and the run record of the slice's and the request partition's
+routes gives the trials that led to them.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands at commit 3f62255, where it last changed in
+commit 15c3dcc. A later change needs a reason from a report, a review
+finding or a failing test, and its commit gives it. The outline that the
+planned utilizations give, from the floorplan runs of the slice and the
+request partition at that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - W
+     - 1,178.5 um
+   * - H
+     - 589.25 um
+   * - notch (upper right, 0.75 W by 0.5 H)
+     - 883.9 by 294.6 um
+   * - die area (the L)
+     - 434,019 um2
+   * - slice die
+     - 282.4 by 214.1 um
+   * - request partition die
+     - 282.6 by 107.2 um
 
 Slice
 ~~~~~
 
-Each slice places its way columns side by side. In a column the low-half and
-high-half macros face a shared channel, one of them mirrored so that both
-pin edges face it, with group 0 in the upper band and group 1 in the lower.
-The lower band is flipped as well, so that every read-data pin lies near the
-middle of the slice, and a 10.8 um spine between the bands lets wires cross
-between columns, since over the macros only M5 is free. The column's merge,
-ECC and compare logic sits in its channel and the spine. The slot controller
-and result port sit at the north edge, where the hub's pins are. The clock
-pin is on M5 in the spine at the middle, and the scan pins are on the south
-edge, each above the top's scan pin at the die edge. All four slices share
-one abstract, unmirrored.
+The low halves of all six ways fill the west half of the slice and the
+high halves its east half. In each half the macros stand in pairs (ways 0
+and 1, 2 and 3, 4 and 5), mirrored so that both pin edges face a shared
+channel, with group 0 in the upper band and group 1 in the lower. Pairs
+stand half a micron apart, because the macros' M4 supply pins reach their
+edges and abutting macros break the M4 spacing rule. The lower
+band is flipped as well, so that every read-data pin lies next to the spine
+between the bands. Each half's write data, ECC correction, key compare and
+result data therefore stay on its own side, and only the syndromes, partial
+matches and control cross the middle. Over the macros only M5 is free, so
+the spine's horizontal tracks carry what crosses from pair to pair. No rows
+stand in the channels or in the spine between them, because the read data
+of four macros comes down each channel and the write data goes up it, and
+cells at a channel's mouth left those wires no room. The merge, ECC and
+compare logic sits in the spine beside the channels. The slot controller
+and result port sit at the north edge, where the hub's pins are, and those
+pins spread over the whole edge, because gathered in its middle their
+wires overfilled M5 over the middle macros of the upper band. The clock
+pin is on M5 in the spine at the middle, and the scan pins are on the
+south edge, each above the top's scan pin at the die edge. All four slices
+share one abstract, unmirrored.
+
+The plan had each way's two halves face one channel, as a column. That
+arrangement crossed about 900 wires between neighbouring columns, and its
+first global route was 491,722 tracks over.
 
 .. figure:: images/agw_slice_placed.png
 
@@ -243,8 +289,8 @@ Request partition
 
 The four header buffer macros stand in a row along the north edge, west of
 the PRQ, and the three PRQ macros stand upright on the south edge, facing
-the hub. Each macro has a channel of its own on its pin edge (14 um for the
-header buffer, 13 um for the PRQ), because a macro's 512 or 256 data pins
+the hub. Each macro has a channel of its own on its pin edge (12 um for the
+header buffer, 10 um for the PRQ), because a macro's 512 or 256 data pins
 lie at every M4 track on a short stretch of its edge and leave through
 vertical tracks only, and two macros facing one channel had twice the wires
 its tracks could take. Trap, reply and scan pins are on the west edge, flood

@@ -170,6 +170,26 @@ reaches global and detailed routing.
      - 262,766 tracks
      - 620
      - 7,085
+   * - halves floorplan, route ECO, extracted wires
+     - 3f62255
+     - agw_slice
+     - final
+     - +8.5
+     - 0
+     - +8.1
+     - 416 tracks
+     - 213
+     - 5,595
+   * - header buffer in a row, extracted wires
+     - 3f62255
+     - agw_req
+     - final
+     - -215.5
+     - -3,452
+     - +5.4
+     -
+     - 22
+     -
 
 Records
 -------
@@ -182,3 +202,6 @@ Records
   M5, and the trials that located the cause.
 - ``first_full_pass.rst``: every level to GDS and a whole sign-off run at
   each, the request partition's macro row, and what keeps each level open.
+- ``slice_halves.rst``: the slice's low and high halves in the two halves of
+  the slice, its channels without rows, the width that the request
+  partition needs, and the route ECO.
