@@ -157,8 +157,8 @@ set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
 set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 set trunk [add_buffer $leaf_buffer macro_clock_trunk $x $y $drivers]
 
-# the tree's buffers, walked from the roots of the register trees; clock gates end the walk, so gated
-# branches offer no tap
+# the tree's buffers, walked from the roots of the register trees through the top's cluster delay chains;
+# clock gates end the walk, so gated branches offer no tap
 proc tree_taps {} {
   set taps {}
   set nets $::tree_roots
@@ -167,7 +167,8 @@ proc tree_taps {} {
     set nets [lrange $nets 1 end]
     foreach term [$net getITerms] {
       set inst [$term getInst]
-      if {![$term isInputSignal] || ![string match clkbuf* [$inst getName]]} {
+      set name [$inst getName]
+      if {![$term isInputSignal] || !([string match clkbuf* $name] || [string match cluster_delay_* $name])} {
         continue
       }
       set out [$inst findITerm Y]
@@ -175,6 +176,9 @@ proc tree_taps {} {
         continue
       }
       lappend nets [$out getNet]
+      if {![string match clkbuf* $name]} {
+        continue
+      }
       set arrival [clock_arrival [get_pins [$inst getName]/Y]]
       if {$arrival ne ""} {
         lappend taps [list [$out getNet] $arrival {*}[centre $out]]

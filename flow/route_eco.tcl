@@ -2,7 +2,8 @@ source flow/open.tcl
 
 set reports $level_dir/reports
 
-# nets in the router's last violations; the supplies and fixed shapes stay
+# nets in the router's last violations; the supplies, fixed shapes and the nets kept as drawn (the top's
+# H-tree) stay
 proc violating_nets {report} {
   set names {}
   if {![file exists $report]} {
@@ -78,7 +79,7 @@ if {$setup < -60} {
     incr changed
     foreach term [$inst getITerms] {
       set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
@@ -91,32 +92,63 @@ if {$setup < -60} {
 
 # Up to three rounds: the wires of every net in a violation are taken out and routed again, with the rest of
 # the layout in place. The router's own rounds end where its count stops falling, and a few knots at the
-# macros' pin edges then stay, which a fresh route of their nets opens.
+# macros' pin edges then stay, which a fresh route of their nets opens. A round can also end with more
+# violations than it began with, so each round's layout is kept, the rounds stop at the first that does not
+# gain, and the best layout leaves the stage.
+proc violation_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
 set report $reports/route_drc.rpt
 if {[file exists $reports/route_eco_timing_drc.rpt]} {
   set report $reports/route_eco_timing_drc.rpt
 }
-for {set round 1} {$round <= 3} {incr round} {
-  set names [violating_nets $report]
-  puts "route eco: round $round, [llength $names] nets in violations"
-  if {[llength $names] == 0} {
-    break
+set best_round 0
+set best_count [violation_count $report]
+check_antennas -report_file $reports/antenna_route_eco.txt
+proc keep_round {round report} {
+  upvar level_dir level_dir reports reports
+  if {[file exists $report]} {
+    file copy -force $report $reports/route_eco_drc_$round.rpt
+  } else {
+    close [open $reports/route_eco_drc_$round.rpt w]
   }
+  write_db $level_dir/route_eco_$round.odb
+  write_def $level_dir/route_eco_$round.def
+}
+keep_round 0 $report
+for {set round 1} {$round <= 3 && $best_count > 0} {incr round} {
+  set names [violating_nets $report]
+  puts "route eco: round $round, $best_count violations on [llength $names] nets"
   global_route -start_incremental -allow_congestion
   foreach name $names {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental -allow_congestion
-  set report $reports/route_eco_drc_$round.rpt
+  set report $reports/route_eco_drc_round.rpt
   detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) \
     -output_drc $report -droute_time_limit 1200 -verbose 1
+  set count [violation_count $report]
+  if {$count >= $best_count} {
+    puts "route eco: round $round left $count violations, no fewer than round $best_round"
+    break
+  }
+  set best_round $round
+  set best_count $count
+  keep_round $round $report
 }
-if {[file exists $report]} {
-  file copy -force $report $reports/route_eco_drc.rpt
-}
-check_antennas -report_file $reports/antenna_route_eco.txt
 
-source flow/save.tcl
+# the best round's layout and report leave the stage
+puts "route eco: the layout of round $best_round leaves the stage, with $best_count violations"
+file copy -force $reports/route_eco_drc_$best_round.rpt $reports/route_eco_drc.rpt
+file copy -force $level_dir/route_eco_$best_round.odb $level_dir/$stage.odb
+file copy -force $level_dir/route_eco_$best_round.def $level_dir/$stage.def

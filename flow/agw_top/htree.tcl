@@ -88,7 +88,7 @@ proc htree_strap_hit {layer x0 y0 x1 y1 gap} {
 
 # Track of a run: the free track nearest to the wanted coordinate, clear of straps and of the runs of other
 # legs on the same layer. M6 runs along x at a y track, M7 runs along y at an x track.
-proc htree_track {layer coordinate low high owner} {
+proc htree_track {layer coordinate low high owner {reach 2}} {
   global htree_runs
   set pitch 64
   set offset 16
@@ -106,7 +106,7 @@ proc htree_track {layer coordinate low high owner} {
       if {!$hit} {
         foreach run $htree_runs {
           lassign $run run_layer run_track run_low run_high run_owner
-          if {$run_layer eq $layer && $run_owner ne $owner && abs($run_track - $track) < 2 * $pitch
+          if {$run_layer eq $layer && $run_owner ne $owner && abs($run_track - $track) < $reach * $pitch
               && $low < $run_high + $gap && $high > $run_low - $gap} {
             set hit 1
             break
@@ -252,15 +252,25 @@ proc htree_leg_points {start pieces end owner} {
     lappend corners [list $x $y]
   }
 
+  # A last run on M6 to a slice's M5 pin takes the track nearest the pin, so that its via lands on the pin: the
+  # slice's view blocks M5 everywhere else, and a drop on M5 from a track 0.4 um off the pin made the router
+  # take the slices' tap wires out. Beside the pin the run keeps one free track from other runs, not two.
   set tracks {}
+  set index 0
   foreach piece $pieces from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
     lassign $from fx fy
     lassign $to tx ty
+    incr index
+    set reach 2
+    if {[lindex $piece 0] eq "h" && $index == [llength $pieces] && $end_layer eq "M5" && $approach == $y1} {
+      set fy $y1
+      set reach 1
+    }
     if {[lindex $piece 0] eq "v"} {
       set track [htree_track M7 $fx [expr {min($fy, $ty)}] [expr {max($fy, $ty)}] $owner]
       lappend htree_runs [list M7 $track [expr {min($fy, $ty)}] [expr {max($fy, $ty)}] $owner]
     } else {
-      set track [htree_track M6 $fy [expr {min($fx, $tx)}] [expr {max($fx, $tx)}] $owner]
+      set track [htree_track M6 $fy [expr {min($fx, $tx)}] [expr {max($fx, $tx)}] $owner $reach]
       lappend htree_runs [list M6 $track [expr {min($fx, $tx)}] [expr {max($fx, $tx)}] $owner]
     }
     lappend tracks $track
@@ -291,6 +301,9 @@ proc htree_leg_points {start pieces end owner} {
   }
   set last [lindex $tracks end]
   if {[lindex $pieces end 0] eq "h"} {
+    if {$end_layer eq "M5" && $approach == $y1 && abs($last - $y1) > [htree_dbu 0.2]} {
+      error "htree: the leg to the pin at [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] ends on M6 [expr {abs($last - $y1) / 1000.0}] um off it"
+    }
     lappend points [list M6 $x1 $last] [list M5 $x1 $last]
   } else {
     set jog [htree_track M6 $approach [expr {min($x1, $last)}] [expr {max($x1, $last)}] $owner]
