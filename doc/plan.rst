@@ -280,9 +280,9 @@ The plan had each way's two halves face one channel, as a column. That
 arrangement crossed about 900 wires between neighbouring columns, and its
 first global route was 491,722 tracks over.
 
-.. figure:: images/agw_slice_placed.png
+.. figure:: images/agw_slice_routed.png
 
-   The slice after detailed placement (CI flow run of commit 0fab276).
+   The slice after routing (the layout of commit 3f62255).
 
 Request partition
 ~~~~~~~~~~~~~~~~~
@@ -296,9 +296,9 @@ vertical tracks only, and two macros facing one channel had twice the wires
 its tracks could take. Trap, reply and scan pins are on the west edge, flood
 pins on the east edge, and the hub's ports on the south edge.
 
-.. figure:: images/agw_req_placed.png
+.. figure:: images/agw_req_routed.png
 
-   The request partition after detailed placement (CI flow run of commit 0fab276).
+   The request partition after routing (the layout of commit 3f62255).
 
 Top
 ~~~

@@ -11,25 +11,44 @@ and the top.
 
 ## Status
 
-The RTL of every level is written and passes all bench runs in Verilator
-and in the four-state simulator, and sign-off's lock, design, bench and
+The RTL of every level is written and frozen (see the plan's RTL freeze
+section for the outline: W 1,178.5 um, H 589.25 um, 434,019 um2). It passes
+every bench run in Verilator and in the four-state simulator, and sign-off's
+lock, design, bench, coverage (100% of lines and branches at every level) and
 mutant checks. Every level has been taken through routing to a GDS, the top
-on the views of the routed partitions. The sign-off command has run whole on
-the slice and the request partition, whose benches reach 100% of lines and
-branches; the top's whole run had not finished its layout checks when these
-figures were written. A scan shift bench of the project's own passes every
-chain of every level. The design is **not signed off**: no layout closes.
-The slice does not route on its M1 to M5 layers, the request partition is
-left with 10,701 router violations and -164 ps of setup slack, and the top,
-whose H-tree is not built yet, with 620 violations and -693 ps of setup and
--193 ps of hold slack. Every known miss is listed in
-[signoff/pending](signoff/pending), and runs/first_full_pass.rst gives the
-causes. The RTL is not frozen yet.
+on the views of the routed partitions with its scripted H-tree. The design
+is **not signed off**.
 
-The figures below come from the layouts of commit 543e464 (first pass to
-GDS, final stage timing on extracted wires), the bench runs of commit
-f3d88d8, and the cell share check on those layouts, as the run table in
-[runs/](runs/README.rst) gives them. Timing is at SS in `func`.
+- The slice routes on M1 to M5 since its low and high halves stand in the
+  two halves of the slice and its channels hold no cells. Its whole sign-off
+  run passes setup at every corner (+3.5 ps at SS), IR (0.26%), power, the
+  clock tree and gate-level runs; 213 router violations at one channel mouth
+  (71 LVS shorts, 20 DRC markers), 3.7 ps of hold at FF and one slew miss
+  are left.
+- The request partition's whole sign-off run passes DRC, IR (0.39%), power,
+  structure and gate-level runs; 23 router violations (13 LVS shorts),
+  -134.1 ps of setup at SS on its flood stage's output mux, and slew misses
+  are left.
+- The top of the same commit was left with 583 router violations, most at
+  flood ports that reached into the notch, and with its H-tree's four slice
+  taps unrouted; both are mended in the flow since, but that top has not
+  been routed again. Its setup is -188.9 ps and its hold -29.5 ps at the
+  flow's final stage. Its whole sign-off run was stopped by the machine's
+  memory limit, so no layout check of the top has a verdict.
+- Flat timing across all levels gives -216.8 ps of setup and -29.5 ps of
+  hold (FF), a tap spread of 25.6 ps, 841.9 ps of insertion and 227.0 ps
+  of skew at SS. The stations' registers stand outside their fences, and
+  kept inside them the top does not route, since one station stage cannot
+  reach the hub in a cycle.
+
+Every known miss is listed in [signoff/pending](signoff/pending), with the
+sign-off command's figure where it ran. The run records in
+[runs/](runs/README.rst) give the causes and the trials.
+
+The figures below come from the layouts of commit 3f62255 (the partitions'
+whole sign-off runs, the top's final stage on extracted wires, the flat
+timing check and the cell share check on those layouts), and the bench and
+coverage runs of the same commit. Timing is at SS in `func`.
 
 ![routed top](doc/images/agw_top_routed.png)
 
@@ -37,19 +56,19 @@ f3d88d8, and the cell share check on those layouts, as the run table in
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| clock | 0.833 ns at SS | WNS -80.6 ps slice, -164.4 ps request partition, -693.4 ps top | final stage, extracted wires; sign-off open |
+| clock | 0.833 ns at SS | slice +3.5 ps, request partition -134.1 ps (sign-off); top -188.9 ps at the flow's final stage | sign-off for the partitions, extracted wires for the top; open |
 | request interval | 2 cycles | 2.00 | bench `workload` |
 | update interval | 4 cycles | 4.00 | bench `workload` |
 | reply latency | 20 cycles | 19 (ARP, NA and configuration read) | bench `latency` |
-| cells | slice 110,000, request partition 100,000, top 60,000 (ceilings) | 20,045, 47,133, 15,507 at synthesis | synthesis |
-| scan chains | 400 flops | longest 302 slice, 378 request partition, 360 top | floorplan check |
+| cells | slice 110,000, request partition 100,000, top 60,000 (ceilings) | 19,001, 47,157, 15,299 at synthesis | sign-off size, synthesis for the top |
+| scan chains | 400 flops | longest 277 slice, 329 request partition, 352 top | floorplan check |
 | starting utilization | 62% slice, 64% request partition | 62.0%, 64.0% | floorplan check |
-| channels | 12 um | 11.94 um | floorplan check |
-| routing layers | slice M5, request partition M6, top M7 | slice does not route on M5; 10,701 and 620 router violations left in the request partition and the top | open |
-| static drop | 0.8% partition, 1.7% top | not measured on a routed layout | open |
-| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | not measured, H-tree not built | open |
-| hold buffers | under 7% of cell area | 6.49% slice, 8.65% request partition, 31.6% top | cell share check, open |
-| SLVT | at most 35% of cells | 31.9% slice, 9.2% request partition, 21.4% top | cell share check |
+| channels | 12 um | 11.97 um | floorplan check |
+| routing layers | slice M5, request partition M6, top M7 | all route on their layers; 213, 23 and 583 router violations left | routed check and sign-off, open |
+| static drop | 0.8% partition, 1.7% top | slice 0.26%, request partition 0.39%; top not judged | sign-off ir |
+| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 25.6 ps, 841.9 ps, 227.0 ps at SS (insertion passes at TT and FF) | flat timing check, open |
+| hold buffers | under 7% of cell area | 19.85% slice, 9.92% request partition, 25.80% top | cell share check, open |
+| SLVT | at most 35% of cells | 31.5% slice, 6.5% request partition, 10.5% top | cell share check |
 
 ## Building
 
@@ -60,13 +79,13 @@ OpenROAD with the ASAP7 platform under `$FLOW_HOME`, Verilator, and the
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): sign-off's lock, design, testbench and mutant checks at every level, the four-state runs, the flow through detailed placement at every level, sign-off's early constraint check on each placed level, equivalence of the placed netlists with the RTL, and the floorplan check |
+| `make ci` | the test command (run by `.ci/run`): sign-off's lock, design, testbench, coverage and mutant checks at every level, the four-state runs, the flow at every level through detailed routing and the route ECO, sign-off's early constraint check on each placed level, equivalence of the placed netlists with the RTL, the floorplan check, and the routed check, which fails on a router violation or a negative final slack that signoff/pending does not list |
 | `make place-slice`, `place-req`, `place-top` | synthesis and the layout stages of one level, through detailed placement |
 | `make four-state` | every bench run in the four-state simulator |
 | `make route-slice`, `route-req`, `route-top` | a level's clock tree, routing, fill and GDS, the top on the routed partitions' views |
 | `make handoff` | the hand-off views of every level in `build/handoff/`: GDS, netlist, SPEF, SDC, and the partitions' LEF and Liberty at SS, FF and TT |
 | `make signoff` | every level from its sources to GDS, the sign-off command at every level (partitions first), and `own-checks` |
-| `make own-checks` | the project's own checks of what sign-off does not measure: floorplan and scan plan, hold-buffer and SLVT shares, each with its fault self-test |
+| `make own-checks` | the project's own checks of what sign-off does not measure: floorplan and scan plan, hold-buffer and SLVT shares, scan shift, flat timing with the clock's tap spread, insertion and skew, and router violations and final slack, each with its fault self-test |
 | `make model` | the two Murphi models of the ordering rules, outside CI (needs the Debian package rumur) |
 
 ## Documents
