@@ -52,14 +52,13 @@ foreach name $learn {
   set x [expr {$x + 2 * $m7_pitch}]
 }
 
-# flood stream on the notch's vertical edge, beside the request partition's own flood pins; each pin lies
-# wholly inside the die, since one centred on the edge reached into the notch and shorted to its blockage
+# flood stream on the notch's vertical edge, beside the request partition's own flood pins
 set m6_pitch 0.064
 set flood [lsort -dictionary [ports {flood_*}]]
 set step [expr {floor(($req_top - $req_bottom - 4.0) / [llength $flood] / $m6_pitch) * $m6_pitch}]
 set y [expr {$req_bottom + 2.0}]
 foreach name $flood {
-  place_pin -pin_name $name -layer M6 -location [list [expr {$upright_width - 0.035}] $y] -pin_size {0.07 0.032}
+  place_pin -pin_name $name -layer M6 -location [list $upright_width $y]
   set y [expr {$y + $step}]
 }
 
