@@ -190,6 +190,16 @@ reaches global and detailed routing.
      -
      - 22
      -
+   * - on the views of commit 3f62255, extracted wires
+     - 3f62255
+     - agw_top
+     - final
+     - -188.9
+     - -42,068
+     - -29.5
+     -
+     - 583
+     - 5,874
 
 Records
 -------
@@ -205,3 +215,5 @@ Records
 - ``slice_halves.rst``: the slice's low and high halves in the two halves of
   the slice, its channels without rows, the width that the request
   partition needs, and the route ECO.
+- ``top_second_pass.rst``: the top on the routed partitions of commit
+  3f62255, the H-tree's slice taps, the flood ports and the station fences.

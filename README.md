@@ -29,12 +29,14 @@ is **not signed off**.
   structure and gate-level runs; 23 router violations (13 LVS shorts),
   -134.1 ps of setup at SS on its flood stage's output mux, and slew misses
   are left.
-- The top of the same commit was left with 583 router violations, most at
-  flood ports that reached into the notch, and with its H-tree's four slice
-  taps unrouted; both are mended in the flow since, but that top has not
-  been routed again. Its setup is -188.9 ps and its hold -29.5 ps at the
-  flow's final stage. Its whole sign-off run was stopped by the machine's
-  memory limit, so no layout check of the top has a verdict.
+- The top of the same commit was left with 583 router violations, 579 of
+  them where the flood ports' pins meet the notch's blockage at the die
+  edge, and with its H-tree's four slice taps unrouted. The taps are mended
+  in the flow since (commit 669808d), as a scratch route of the top showed,
+  but this top has not been routed again in the build. Its setup is
+  -188.9 ps and its hold -29.5 ps at the flow's final stage. Its whole
+  sign-off run was stopped by the machine's memory limit, so no layout
+  check of the top has a verdict.
 - Flat timing across all levels gives -216.8 ps of setup and -29.5 ps of
   hold (FF), a tap spread of 25.6 ps, 841.9 ps of insertion and 227.0 ps
   of skew at SS. The stations' registers stand outside their fences, and
