@@ -18,7 +18,7 @@ routes of the same top then tried the mends that its result called for.
      - 583
      - 579 M6 shorts at the flood ports, the four slice taps of the H-tree unrouted; final stage -188.9 ps setup, -29.5 ps hold
    * - flood ports inside the die
-     - -102.1
+     - -267.1
      - 4 when stopped
      - the four slice taps open; stopped during the router's rounds
    * - flops kept in their fence groups
