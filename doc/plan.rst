@@ -304,8 +304,19 @@ Top
 ~~~
 
 The top routes over the partitions on M6 and M7 and places its own cells only
-in the hub, in the channels and in a strip along the die edge. The bus
-stations sit in the channels between slices. The learn pins take about 33 um
+in the hub, in the channels and in a strip along the die edge. The slices
+are 214.1 um tall in squares of 294.6 um, which leaves a band of about 73 um
+between their north edges, where all their pins are, and the bar's upper
+edge. The bus stations stand in that band, placed by distance: each slice's
+crossbar register and command station split the way from the dispatch to
+the farther end of the slice's command pins into three equal hops, and its
+result station splits the way from the farther end of its result pins to
+the response merge into two. Fenced in the channels, as first planned, the
+stations were about 600 um from the hub in one cycle and the top did not
+route (296,298 violations, -428.0 ps at global route); in the band the
+top's setup after repair at global route had -5,825 ps of TNS, against
+-12,979 ps with the stations unfenced (the layouts of commit 3f62255's
+partitions). The learn pins take about 33 um
 of the bottom edge at every second M7 track, spread under slices 0 and 1
 about the channel between them, and the learn port registers sit at the
 bottom end of that channel.
@@ -334,7 +345,7 @@ Clock tree
 
 The top's clock is an H-tree scripted on M6 and M7 from the ``clk`` pin to
 one tap for each partition and one for each of the top's clusters (hub,
-learn port, reset, and the station clusters in each channel). Its trunk runs
+learn port, reset, and the station clusters in the band). Its trunk runs
 up the channel between slices 1 and 2 to the bar's mid-height and branches
 along M6 to the slice taps. A slice's clock pin is at the middle of the slice
 on M5, or at the middle of its north edge if the abstract cannot carry an

@@ -1,7 +1,8 @@
 source flow/open.tcl
 
 # every flop becomes its scan twin: DFFHQNxN to SDFHxN, same drive and Vt, same D, CLK and QN. The twin has
-# two more pins, which the database can't swap in place, so it is made anew under the flop's name.
+# two more pins, which the database can't swap in place, so it is made anew under the flop's name, in the
+# flop's fence group where it had one.
 set scan_en [$block findBTerm scan_en]
 set enable [$scan_en getNet]
 if {$enable eq "NULL"} {
@@ -29,6 +30,10 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan findITerm SE] connect $enable
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   odb::dbInst_destroy $inst
   $scan rename $flop
   dict incr swapped [$twin getName]

@@ -88,14 +88,61 @@ proc to_dbu {dbu values} {
   lmap value $values {expr {round($value * $dbu)}}
 }
 
+# Bus stations by distance. Each slice's command runs from the dispatch in the hub through its crossbar register
+# and its command station to the slice's command pins, and its result from the slice's result pins through its
+# result station to the response merge; each register stands where it splits its path into equal hops. They
+# lie in the band between the slices' north edges, where all slice pins are, and the bar's upper edge, in three
+# rows: result stations at the bottom, crossbar registers in the middle and command stations at the top.
 set slice_top [expr {$strip + $slice_height}]
-set station_height 60.0
-foreach station {0 1 2 3} gap {0 0 1 2} level {0 1 0 0} {
-  set left [expr {[lindex $slice_x $gap] + $slice_width}]
-  set right [lindex $slice_x [expr {$gap + 1}]]
-  set top [expr {$slice_top - $level * $station_height}]
-  set box [to_dbu $dbu [list $left [expr {$top - $station_height}] $right $top]]
-  fence $block station$station $box [members $block "^g_station\\\[$station\\\]\\."]
+set band_low [expr {$slice_top + 1.5}]
+set band_high [expr {$notch_y - $margin - 1.5}]
+set band_row [expr {($band_high - $band_low) / 3}]
+set band_middle [expr {$band_low + 1.5 * $band_row}]
+set fence_width 24.0
+# dispatch and response merge, near the inner corner of the L; pin spans of the slice abstract
+set dispatch [list [expr {$notch_x - 62.0}] [expr {$notch_y + 16.0}]]
+set merge [list [expr {$notch_x + 105.0}] $band_middle]
+proc pin_span {inst prefixes} {
+  set xs {}
+  foreach term [$inst getITerms] {
+    set name [[$term getMTerm] getName]
+    foreach prefix $prefixes {
+      if {[string match $prefix* $name]} {
+        foreach pin [[$term getMTerm] getMPins] {
+          foreach box [$pin getGeometry] {
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          }
+        }
+      }
+    }
+  }
+  lassign [$inst getLocation] x0
+  list [expr {($x0 + [tcl::mathfunc::min {*}$xs]) / double($::dbu)}] [expr {($x0 + [tcl::mathfunc::max {*}$xs]) / double($::dbu)}]
+}
+proc fence_at {name x low high members} {
+  global block dbu fence_width
+  set half [expr {$fence_width / 2}]
+  fence $block $name [to_dbu $dbu [list [expr {$x - $half}] $low [expr {$x + $half}] $high]] $members
+  puts [format "top: %s at x %.1f um" $name $x]
+}
+foreach inst $slices station {0 1 2 3} {
+  lassign [pin_span $inst {cmd_}] cmd_low cmd_high
+  lassign [pin_span $inst {res_}] res_low res_high
+  lassign $dispatch dx dy
+  lassign $merge mx my
+  # command: three hops from the dispatch to the farther end of the command pins
+  set far [expr {abs($cmd_high - $dx) > abs($cmd_low - $dx) ? $cmd_high : $cmd_low}]
+  set crossbar_x [expr {$dx + ($far - $dx) / 3.0}]
+  set command_x [expr {$dx + 2.0 * ($far - $dx) / 3.0}]
+  # result: two hops from the farther end of the result pins to the merge
+  set far [expr {abs($res_high - $mx) > abs($res_low - $mx) ? $res_high : $res_low}]
+  set result_x [expr {($far + $mx) / 2.0}]
+  fence_at crossbar$station $crossbar_x [expr {$band_low + $band_row}] [expr {$band_low + 2 * $band_row}] \
+    [members $block "^u_hub\\.u_dispatch\\.g_crossbar\\\[$station\\\]\\."]
+  fence_at command$station $command_x [expr {$band_low + 2 * $band_row}] $band_high \
+    [members $block "^g_station\\\[$station\\\]\\.u_command_station\\."]
+  fence_at result$station $result_x $band_low [expr {$band_low + $band_row}] \
+    [members $block "^g_station\\\[$station\\\]\\.u_result_station\\."]
 }
 
 set left [expr {[lindex $slice_x 0] + $slice_width}]

@@ -3,16 +3,16 @@ set htree_tree_cell BUFx16f_ASAP7_75t_L
 set htree_corner_cell BUFx24_ASAP7_75t_L
 set htree_tap_cell BUFx16f_ASAP7_75t_L
 
-# clusters by the prefix of their cells' names in the RTL's hierarchy; the learn queue and frame counter stand
-# in the hub
+# clusters by the prefix of their cells' names in the RTL's hierarchy, the last match ruling; the learn queue
+# and frame counter stand in the hub, and each slice's crossbar register in its station's cluster
 set htree_clusters {
   hub {u_hub. u_learn_queue. u_frame_counter.}
   learn_port {u_learn_port.}
   reset {u_reset.}
-  station0 {g_station[0].}
-  station1 {g_station[1].}
-  station2 {g_station[2].}
-  station3 {g_station[3].}
+  station0 {g_station[0]. u_hub.u_dispatch.g_crossbar[0].}
+  station1 {g_station[1]. u_hub.u_dispatch.g_crossbar[1].}
+  station2 {g_station[2]. u_hub.u_dispatch.g_crossbar[2].}
+  station3 {g_station[3]. u_hub.u_dispatch.g_crossbar[3].}
 }
 
 # the M7 step of every level-2 and level-3 leg, the M6 that each level-4 leg may spend to reach its tap, and
