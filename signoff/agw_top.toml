@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after the first global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["learn_data[219]", "learn_data[220]", "learn_data[221]", "learn_data[222]", "learn_data[223]", "learn_data[224]", "learn_data[225]", "learn_data[226]", "learn_data[227]", "learn_data[228]", "learn_data[229]", "learn_data[230]", "learn_data[231]", "learn_data[232]", "learn_data[233]", "learn_data[234]", "learn_data[235]", "learn_data[236]", "learn_data[237]", "learn_data[238]", "learn_data[239]", "learn_data[240]", "learn_data[241]", "learn_data[242]", "learn_data[243]", "learn_data[244]", "learn_data[245]", "learn_data[246]", "learn_data[247]", "learn_data[248]", "learn_data[249]", "learn_data[250]", "learn_data[251]", "learn_data[252]", "learn_data[253]", "learn_data[254]", "learn_data[255]"]
+reason = "a learn record's bits 255:219 are the entry's unused data bits and its check bits, which the slices' encoders compute themselves; the learn port registers bits 218:0 only"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
