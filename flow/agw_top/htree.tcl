@@ -864,8 +864,12 @@ proc htree_build {} {
   # space from wires drawn before it, even under a non-default rule. With signal wires on both sides, the
   # long runs doubled their capacitance, and the taps came about 95 ps later at SS than at global route and
   # spread over 32 ps.
+  # A side that runs beside a supply strap is left open: the strap already keeps signal wires off that
+  # track, and a blockage there stands closer to the strap than the layer's spacing.
   set pitch 64
   set blocked 0
+  set beside_strap 0
+  set strap_gap [htree_dbu 0.08]
   dict for {name encoder} $encoders {
     set iterator [odb::dbWireShapeItr]
     $iterator begin [[$block findNet $name] getWire]
@@ -879,16 +883,23 @@ proc htree_build {} {
       set y0 [$shape yMin]
       set x1 [$shape xMax]
       set y1 [$shape yMax]
+      set sides {}
       if {[$layer getName] eq "M6" && $x1 - $x0 > [htree_dbu 5.0]} {
         foreach side {-1 1} {
-          odb::dbObstruction_create $block $layer $x0 [expr {$y0 + $side * $pitch}] $x1 [expr {$y1 + $side * $pitch}]
-          incr blocked
+          lappend sides [list $x0 [expr {$y0 + $side * $pitch}] $x1 [expr {$y1 + $side * $pitch}]]
         }
       } elseif {[$layer getName] eq "M7" && $y1 - $y0 > [htree_dbu 5.0]} {
         foreach side {-1 1} {
-          odb::dbObstruction_create $block $layer [expr {$x0 + $side * $pitch}] $y0 [expr {$x1 + $side * $pitch}] $y1
-          incr blocked
+          lappend sides [list [expr {$x0 + $side * $pitch}] $y0 [expr {$x1 + $side * $pitch}] $y1]
         }
+      }
+      foreach box $sides {
+        if {[htree_strap_hit [$layer getName] {*}$box $strap_gap]} {
+          incr beside_strap
+          continue
+        }
+        odb::dbObstruction_create $block $layer {*}$box
+        incr blocked
       }
     }
   }
@@ -903,7 +914,8 @@ proc htree_build {} {
     }
   }
   set_dont_touch $clk
-  puts "htree: [llength $nodes] buffers, [llength $legs] legs, $blocked blockages beside the runs"
+  puts "htree: [llength $nodes] buffers, [llength $legs] legs, $blocked blockages beside the runs, $beside_strap sides beside\
+    a strap left open"
   return [lmap node $nodes {lindex $node 0}]
 }
 
