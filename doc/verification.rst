@@ -108,7 +108,7 @@ Outcomes that are free
    * - counter read
      - the value must lie between the events of every packet ahead of it plus those of the learn records known to be done, and all events of what had been taken when the response left
    * - order of outputs on the two streams
-     - the first beat of each immediate output must not be taken before the first beat of the output of the request ahead of it
+     - the first beat of each immediate output must not be taken before the first beat of the output of the request ahead of it, and its last beat not before that output's last beat (last beats taken in the same cycle pass in either order)
 
 In the random runs and the workload no race is left to chance. A learn record
 is never offered while a trap operation on its key is in flight, and an
@@ -192,11 +192,11 @@ Runs
      - readies low in reset, first transfers, table, PRQ and counters empty afterwards, the cut packet counted in ``bad_length``
      - R6, R7 (four-state run), R13
    * - ``+test=backpressure``
-     - stopped reply stream behind hits, stopped flood stream behind misses, stopped reply stream behind every kind of packet, behind two configuration reads and hits, behind reads alone, and behind two reads, hits, a third read and hits; a read waiting behind two others with a write of its key and lookups behind it; readies toggling every cycle in phase and in opposite phase, in fixed patterns of 3 and 16 cycles and at random, under hits, misses and deferred replies at full rate; ``flood_tready`` held low for exactly one cycle, for one or two, and for one to four right after each flood's first beat is taken, under misses and hits at full rate, with learn records, under reply stalls and under a fixed pattern, one or two misses ahead of one or two hits behind a stopped reply stream with the second flood beat held for zero to three cycles, then misses alone and misses followed by one to three hits with the second flood beat held for one to three cycles, each phase followed by 100 or 80 requests with both readies high; delete, two lookups, write and two lookups of each of 12 keys, twice, with both streams open one cycle in sixteen; random and long stalls on every port; configuration writes ahead of a full learn port, and bursts of three configuration writes, four lookups and a read back to back beside a full learn port; at the end, the stopped reply stream behind hits and the stopped flood stream behind misses once more
-     - tag capacity and the early fall behind a third read, tag capacity again after all the stalls, no beat lost or repeated, the second flood beat (bytes 64 to 127 and ``tlast``) after every hold, request interval at most 2 cycles after each hold phase, the floods ahead of the first hit leaving whole while the reply stream is stopped, no loss, output order, AXI4-Stream rules, every learned key read back
+     - stopped reply stream behind hits, stopped flood stream behind misses, stopped reply stream behind every kind of packet, behind two configuration reads and hits, behind reads alone, behind two reads, hits, a third read and hits, and behind hits each followed by a one-beat packet; a read waiting behind two others with a write of its key and lookups behind it; readies toggling every cycle in phase and in opposite phase, in fixed patterns of 3 and 16 cycles and at random, under hits, misses and deferred replies at full rate; ``flood_tready`` held low for exactly one cycle, for one or two, and for one to four right after each flood's first beat is taken, under misses and hits at full rate, with learn records, under reply stalls and under a fixed pattern, one or two misses ahead of one or two hits behind a stopped reply stream with the second flood beat held for zero to three cycles, then misses alone and misses followed by one to three hits with the second flood beat held for one to three cycles, each phase followed by 100 or 80 requests with both readies high; delete, two lookups, write and two lookups of each of 12 keys, twice, with both streams open one cycle in sixteen; random and long stalls on every port, with 20% of trap packets split by one to three idle cycles between their beats; configuration writes ahead of a full learn port, and bursts of three configuration writes, four lookups and a read back to back beside a full learn port; at the end, the stopped reply stream behind hits and the stopped flood stream behind misses once more
+     - tag capacity and the early fall behind a third read, no fewer requests waiting with one-beat packets among the hits than behind hits alone, tag capacity again after all the stalls, no beat lost or repeated, the second flood beat (bytes 64 to 127 and ``tlast``) after every hold, request interval at most 2 cycles after each hold phase, the floods ahead of the first hit leaving whole while the reply stream is stopped, no loss, output order, AXI4-Stream rules, every learned key read back
      - S1, Backpressure
    * - ``+test=config``
-     - write, read, delete, counter read of every counter, unknown opcodes, raw writes with one flipped bit at 49 chosen positions, each codeword position from 0 to 255 flipped once in every bank (the way turning with the position), each raw write followed directly by a read and a lookup of its key, raw writes with two flipped bits, a bucket of static entries, zero and valid raw codewords, raw writes to ways 6, 7, 8 and 255, a key written to way 3 and raw-written with one flipped bit to way 1 or way 5 followed directly by read, lookup, write, read, delete, read, lookup and delete, an uncorrectable codeword raw-written to a way followed directly by lookups and reads of both keys of its bucket
+     - write, read, delete, counter read of every counter, unknown opcodes, raw writes with one flipped bit at 49 chosen positions, each codeword position from 0 to 255 flipped once in every bank (the way turning with the position), each raw write followed directly by a read and a lookup of its key, raw writes with two flipped bits, a bucket of static entries, zero and valid raw codewords, raw writes to ways 6, 7, 8 and 255, a key written to way 3 and raw-written with one flipped bit to way 1 or way 5 followed directly by read, lookup, write, read, delete, read, lookup and delete, an uncorrectable codeword raw-written to a way followed directly by lookups and reads of both keys of its bucket; write, read, request, unknown opcode, raw write, counter read, delete, read and request with their two beats one, two and three cycles apart
      - status and way of each response, correction on every read without write-back, ``ecc_corrected``, ``ecc_uncorrectable``, ``update_dropped``, uncorrectable way reused, nothing written past the last way, the lowest way used for a key held twice
      - Configuration packets, Entries
    * - ``+test=prq``
@@ -212,7 +212,7 @@ Runs
      - evicting write seen by the lookup behind it, way chosen, both updates of one bucket installed, the entry held by the last executed, the write seen by the request and the read right behind it
      - R4, R5, S3
    * - ``+test=random +seed=1``, ``+seed=2``, ``+seed=3``
-     - 3,000 trap operations of every kind and learn records of every kind, among them bursts of two to five configuration writes followed by twelve lookups and reads back to back, with stall settings drawn from the seed (the hold of ``flood_tready`` after a flood's first beat among them), then the stopped flood stream behind misses and the stopped reply stream behind hits
+     - 3,000 trap operations of every kind and learn records of every kind, among them bursts of two to five configuration writes followed by twelve lookups and reads back to back, with stall settings drawn from the seed (the hold of ``flood_tready`` after a flood's first beat among them) and 10% of trap packets split between their beats, then the stopped flood stream behind misses and the stopped reply stream behind hits
      - everything above
      - all
 
@@ -397,9 +397,9 @@ slice reaches it. No other code is excluded. Constant functions, such as
 those that build the key hash's taps, are not counted by sign-off at any
 level.
 
-The mutation check of sign-off (``--only mutants``, default draw) gave the
-same verdict on every drawn mutant with and without the run of one-beat
-packets.
+The mutation check of sign-off (``--only mutants``, default draw), run on
+the RTL of commit f7f68a9 with the testbench of the commit that adds the
+split beats, the one-beat mix and the order of last beats:
 
 .. list-table::
    :header-rows: 1
@@ -409,10 +409,10 @@ packets.
      - Control mutants caught
    * - ``agw_top``
      - 30 of 30
-     - 18 of 20
+     - 19 of 20
    * - ``agw_req``
-     - 27 of 30
-     - 17 of 20
+     - 28 of 30
+     - 18 of 20
    * - ``agw_slice``
      - 29 of 30
      - 19 of 20
@@ -420,70 +420,59 @@ packets.
 Mutation check
 ~~~~~~~~~~~~~~
 
-The mutation check of sign-off (``--only mutants``, default draw) left three
-survivors on the testbench before the cases above were added, and two after
-them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Before
-     - After
-   * - ``agw_slice_decode``: bit 6 of the position constant inverted in one comparison with the syndrome, in bank 2
-     - survived
-     - caught by ``test=config``
-   * - ``agw_req_issue``: ``head_kind == OP_LOOKUP`` stuck at 0
-     - survived
-     - survived
-   * - ``agw_req_stage``: ``out_second`` of the flood stage stuck at 0 when a beat is popped
-     - survived
-     - survived
-
-The decoder fault is reached only by a flipped bit at one position in one
-bank, which the sweep over all 256 positions in every bank now covers. The
-49 chosen positions alone did not catch it.
-
-The other two survive the long runs of lookups among configuration
-operations and writes held at the hub, the holds of ``flood_tready`` after a
-flood's first beat, the rate checks after those holds, the tag checks after
-every stall and the floods that must leave whole while the reply stream is
-stopped. The mutant build of the testbench that sign-off made was run with
-and without each of them. With the lookup mutant every run printed the same
-lines and ended at the same time. The flood-stage mutant moves outputs in
-time: ``ordering`` and ``random +seed=2`` ran about a microsecond longer, and
-the random runs, whose learn records follow the room in the learn queue,
-drew other traffic, yet every check passed. What either mutant changes at
-the ports is not known, and both stand as weaknesses of the testbench.
-
-The partitions' own draws, run before these cases were added, met both bars
-and left these survivors, which still wait for better tests:
+Each survivor of the draws was applied by hand to a copy of the RTL and run
+through all eleven runs, with the design's assertions off as in the mutation
+check, and the outputs of every level were compared cycle by cycle with
+those of the unchanged RTL, data in idle cycles included. Three survivors
+now fail the testbench.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Mutant
-   * - ``agw_slice``
-     - ``agw_slice_merge``: the pending-valid term of the merge select stuck at 1
-   * - ``agw_slice``
-     - ``agw_slice_decode``: the correction compare of one position stuck at 0, and one syndrome bit inverted in it
-   * - ``agw_slice``
-     - ``agw_slice_update``: the clear of the pending valid bit stuck at 1
+     - Caught by
    * - ``agw_req``
      - ``agw_req_ingress``: the registered ``tlast`` stuck at 0 in the first-beat test
-   * - ``agw_req``
-     - ``agw_req_stage``: the flood stage's skid second-beat flag stuck at 1, and its load stuck at 1 in reset
+     - ``test=backpressure``: a one-beat packet behind each hit then takes a tag, and 64 requests wait behind the stopped reply stream where hits alone leave 65
    * - ``agw_req``
      - ``agw_req_parser``: the known-opcode flag inverted on its load
+     - ``test=config`` and the random runs: with its beats an odd number of cycles apart, a write is answered as an unknown opcode
+   * - ``agw_top``
+     - ``agw_req_stage``: ``out_second`` of the flood stage stuck at 0 when a beat is popped
+     - ``test=backpressure``, ``test=ordering`` and the random runs: the reply behind a flood whose second beat waits finishes first
+
+The other survivors change no port of their level in any input sequence
+that the specification allows, and no test can catch them there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why no port sees it
+   * - ``agw_req``
+     - ``agw_req_stage``: the flood stage's skid second-beat flag stuck at 1, and its load stuck at 1 in reset
+     - The flag is read only while a reply's second beat waits, which needs the reply's first beat to have left while the flood stage held no first beat, so nothing reads it while the mutant changes it
    * - ``agw_req``
      - ``agw_req_read_buffer``: its write pointer update inverted
+     - The pointer differs from the true one by the parity of cycles since reset, and read results come only from lookup slots 0 and 2, which share one parity, so every result is written to the right entry
    * - ``agw_req``
      - ``agw_clock_gate`` of one result file entry: the reset term of the enable stuck at 0
+     - The entry is read only once its done bit is set by the result that also writes it, so its content after reset never reaches an output
+   * - ``agw_slice``
+     - ``agw_slice_merge``: the pending-valid term of the merge select stuck at 1
+     - A pending codeword that has been written equals the macro's word, so the valid term only keeps the select safe
+   * - ``agw_slice``
+     - ``agw_slice_update``: the clear of the pending valid bit stuck at 1
+     - The same reason; the only change at the slice's ports is ``res_data`` while ``res_valid`` is low during a reset, which the specification leaves undefined
+   * - ``agw_top``
+     - ``agw_req_issue``: ``head_kind == OP_LOOKUP`` stuck at 0
+     - Lookups then leave the request partition on ``cfg_*`` instead of ``lkp_*``, and the hub's operation queue merges both by kind, so the same operations reach the same slots; the only other effect is on way and data registers that lookups never use
 
-The merge survivor cannot be seen at the ports by construction: a pending
-codeword that has been written equals the macro's word, so the valid term
-only keeps the select safe.
+With the design's assertions on, the issue and update mutants stop on the
+hub's and the slice's own assertions, which the mutation check does not
+count.
 
 Running
 -------

@@ -1025,18 +1025,30 @@ package agw_model_pkg;
       return "";
     endfunction
 
-    function string finish(bit flood, logic [511:0] beat, longint cycle, output int kind, output longint taken);
+    function bit immediate_output(expect_t e);
+      return e.flood || !e.user[61];
+    endfunction
+
+    // Immediate outputs also finish in request order across the two streams, judged on their last beats.
+    // Last beats taken in the same cycle pass in either order.
+    function string finish(bit flood, logic [511:0] beat, longint cycle, bit other_ends, output int kind,
+                           output longint taken);
       expect_t e;
+      expect_t other;
       kind = -1;
       taken = 0;
       if (!in_progress[flood])
         return "";
       e = progress[flood];
+      other = progress[!flood];
       in_progress[flood] = 0;
       kind = e.kind;
       taken = e.taken;
       if (e.user[61])
         kind = -1;
+      if (in_progress[!flood] && !other_ends && immediate_output(e) && immediate_output(other) && other.packet < e.packet)
+        return $sformatf("%s: the last beat of %s (request %0d) left at cycle %0d while the %s stream still held the last beat of %s (request %0d) (Order of outputs)",
+                         name, e.what, e.packet, cycle, flood ? "reply" : "flood", other.what, other.packet);
       return compare_half(e, beat, 1, e.user, 0);
     endfunction
 

@@ -57,6 +57,9 @@ package agw_scoreboard_pkg;
   // flood_tready low for 1 to this many cycles right after each flood's first beat, 0 for never
   int flood_split_stall = 0;
 
+  // trap_tvalid low for 1 to 3 cycles between the beats of a packet, in percent
+  int trap_split_percent = 0;
+
   // fixed ready patterns, bit n in cycle n of each period
   bit [15:0] reply_pattern = '0;
   bit [15:0] flood_pattern = '0;
@@ -198,7 +201,7 @@ package agw_scoreboard_pkg;
         longint t;
         bit flood_first = flood_start && m.immediate.size() > 0 && m.immediate[0].flood;
         if (reply_end) begin
-          text = m.finish(0, reply_beat, at, k, t);
+          text = m.finish(0, reply_beat, at, flood_end, k, t);
           if (message == "")
             message = text;
           if (i == 0) begin
@@ -207,7 +210,7 @@ package agw_scoreboard_pkg;
           end
         end
         if (flood_end) begin
-          text = m.finish(1, flood_beat, at, k, t);
+          text = m.finish(1, flood_beat, at, reply_end, k, t);
           if (message == "")
             message = text;
         end

@@ -173,7 +173,8 @@ package agw_stimulus_pkg;
 
     // sending
 
-    function int send_beats(packet_t p, bit [63:0] user, int beats, bit last_on_end, int gap);
+    // gap cycles before the first beat, split cycles before each later one
+    function int send_beats(packet_t p, bit [63:0] user, int beats, bit last_on_end, int gap, int split = 0);
       trap_beat_t beat;
       int packet = next_packet;
       next_packet++;
@@ -183,29 +184,29 @@ package agw_stimulus_pkg;
         beat.user = i == 0 ? user : noise;
         beat.last = last_on_end && i == beats - 1;
         beat.packet = packet;
-        beat.gap = i == 0 ? gap : 0;
+        beat.gap = i == 0 ? gap : split;
         trap_queue.push_back(beat);
       end
       return packet;
     endfunction
 
-    function int send(packet_t p, bit [63:0] user, int gap = 0);
-      return send_beats(p, user, 2, 1'b1, gap);
+    function int send(packet_t p, bit [63:0] user, int gap = 0, int split = 0);
+      return send_beats(p, user, 2, 1'b1, gap, split);
     endfunction
 
-    function int send_request(key_t key, bit check = 0, int gap = 0);
+    function int send_request(key_t key, bit check = 0, int gap = 0, int split = 0);
       packet_t p = request_for(key, check);
       bit [63:0] user = sideband_for(key);
-      return send(p, user, gap);
+      return send(p, user, gap, split);
     endfunction
 
     function int send_config(bit [7:0] opcode, key_t key, bit is_static = 0, bit [7:0] age = 8'd0,
-                                       int gap = 0);
+                                       int gap = 0, int split = 0);
       bit [47:0] mac = random_mac();
       bit [15:0] vtep = 16'(rng.next());
       packet_t p = config_for(opcode, key, is_static, mac, vtep, age);
       bit [63:0] user = config_sideband();
-      return send(p, user, gap);
+      return send(p, user, gap, split);
     endfunction
 
     function void send_learn(bit [255:0] record, int gap = 0);
@@ -447,6 +448,13 @@ package agw_stimulus_pkg;
         opcode = 8'(rng.range(6, 255));
       p = config_for(opcode, fresh_key(0), 0, 48'h0, 16'h0, 8'h0);
       void'(send(p, config_sideband()));
+    endfunction
+
+    function void one_beat();
+      key_t key = fresh_key(rng.chance(50));
+      packet_t p = request_for(key, 0);
+      bit [63:0] user = sideband_for(key);
+      void'(send_beats(p, user, 1, 1'b1, 0));
     endfunction
 
     function void malformed();

@@ -151,6 +151,7 @@ package agw_tests_pkg;
       flood_block = 0;
       long_stall_rate = 0;
       flood_split_stall = 0;
+      trap_split_percent = 0;
     endfunction
 
     // explicit checks of a configuration response, beside the model's
@@ -427,6 +428,9 @@ package agw_tests_pkg;
       check_after_reset(old, waiting_key);
     endtask
 
+    // requests waiting at the end of the last fill
+    int filled;
+
     // one output stream stopped, the trap stream full behind it, mixes listed in the run
     task stall_fill(agw_traffic traffic, int mix, bit stop_flood);
       int stalled = 0;
@@ -463,6 +467,10 @@ package agw_tests_pkg;
             else
               traffic.lookup_hit();
           4: traffic.config_read();
+          6: begin
+            traffic.lookup_hit();
+            traffic.one_beat();
+          end
           default:
             if (sent < 2 || sent == 22)
               traffic.config_read();
@@ -474,6 +482,7 @@ package agw_tests_pkg;
       tick(200);
       waiting = sb.waiting_outputs();
       reads = sb.reads_waiting();
+      filled = waiting;
       $display("%s stream stopped, mix %0d: %0d requests wait, %0d of them configuration reads", stream, mix,
                waiting, reads);
       if (!fell)
@@ -494,6 +503,7 @@ package agw_tests_pkg;
       agw_traffic traffic = new();
       key_t cycled[12];
       int peak;
+      int alone;
       bit fell;
       traffic.start();
       traffic.preload(300);
@@ -503,11 +513,18 @@ package agw_tests_pkg;
 
       // hits, misses, every kind, two reads then hits, reads alone, a third read among hits
       stall_fill(traffic, 0, 0);
+      alone = filled;
       stall_fill(traffic, 1, 1);
       stall_fill(traffic, 2, 0);
       stall_fill(traffic, 3, 0);
       stall_fill(traffic, 4, 0);
       stall_fill(traffic, 5, 0);
+
+      // hits with a one-beat packet behind each, which takes no tag
+      stall_fill(traffic, 6, 0);
+      if (filled < alone)
+        fail($sformatf("%0d requests wait behind the stopped reply stream with a one-beat packet behind every hit, %0d behind hits alone; a packet dropped for its length holds no tag (Backpressure; Requests)",
+                       filled, alone));
 
       // write behind a waiting third read
       for (int round = 0; round < 2; round++) begin
@@ -663,6 +680,7 @@ package agw_tests_pkg;
 
       // random and long stalls everywhere
       trap_gap_percent = 20;
+      trap_split_percent = 20;
       learn_gap_percent = 40;
       reply_stall_percent = 40;
       flood_stall_percent = 40;
@@ -763,6 +781,34 @@ package agw_tests_pkg;
       end
       sync();
       read_all_counters();
+
+      // beats one to three cycles apart
+      for (int split = 1; split <= 3; split++) begin
+        int packets[6];
+        k = key_alone(split % 2, split);
+        packets[0] = send_config(CFG_WRITE, k, 0, 8'(split), 0, split);
+        packets[1] = send_config(CFG_READ, k, 0, 8'd0, 0, split);
+        void'(send_request(k, 0, 0, split));
+        packets[2] = send(config_for(8'd9, k, 0, 48'h0, 16'h0, 8'h0), config_sideband(), 0, split);
+        packets[3] = send(raw_write(key_bank(k), key_bucket(k), WAYS - 1, '0), config_sideband(), 0, split);
+        void'(send(counter_read(C_CONFIG), config_sideband(), 0, split));
+        packets[4] = send_config(CFG_DELETE, k, 0, 8'd0, 0, split);
+        packets[5] = send_config(CFG_READ, k, 0, 8'd0, 0, split);
+        void'(send_request(k, 0, 0, split));
+        sync();
+        check_response(packets[0], ST_DONE, 0, $sformatf("write with its beats %0d cycles apart", split),
+                       "Configuration packets: write");
+        check_response(packets[1], ST_DONE, 0, $sformatf("read with its beats %0d cycles apart", split),
+                       "Configuration packets: read");
+        check_response(packets[2], ST_UNKNOWN, -1, $sformatf("unknown opcode with its beats %0d cycles apart", split),
+                       "Configuration packets: unknown opcode");
+        check_response(packets[3], ST_DONE, WAYS - 1, $sformatf("raw write with its beats %0d cycles apart", split),
+                       "Configuration packets: raw write");
+        check_response(packets[4], ST_DONE, 0, $sformatf("delete with its beats %0d cycles apart", split),
+                       "Configuration packets: delete");
+        check_response(packets[5], 8'h00, -1, $sformatf("read after the delete, beats %0d cycles apart", split),
+                       "Configuration packets: read of a deleted key");
+      end
 
       // unknown opcodes change nothing
       foreach (unknown[i])
@@ -1475,9 +1521,10 @@ package agw_tests_pkg;
       flood_stall_percent = rng.range(0, 40);
       long_stall_rate = rng.range(0, 4);
       flood_split_stall = rng.range(0, 3);
-      $display("random: stalls %0d%% trap, %0d%% learn, %0d%% reply, %0d%% flood, %0d long stalls a thousand cycles, flood second beat held up to %0d",
+      trap_split_percent = 10;
+      $display("random: stalls %0d%% trap, %0d%% learn, %0d%% reply, %0d%% flood, %0d long stalls a thousand cycles, flood second beat held up to %0d, %0d%% of trap packets split",
                trap_gap_percent, learn_gap_percent, reply_stall_percent, flood_stall_percent, long_stall_rate,
-               flood_split_stall);
+               flood_split_stall, trap_split_percent);
       for (int i = 0; i < operations; i++) begin
         while (trap_queue.size() >= 6)
           tick();

@@ -35,6 +35,8 @@ module agw_trap_source
       end
       second = !current.last && !second;
       trap_busy = 0;
+      if (second && trap_split_percent > 0 && stalls.chance(trap_split_percent))
+        gap = stalls.range(1, 3);
     end
   end
 
