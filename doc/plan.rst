@@ -321,6 +321,12 @@ of the bottom edge at every second M7 track, spread under slices 0 and 1
 about the channel between them, and the learn port registers sit at the
 bottom end of that channel.
 
+.. figure:: images/agw_top_routed.png
+
+   The top after routing, with the stations' fences in the band above the
+   slices (the layout of commit f7f68a9 on the partitions of commit
+   3f62255).
+
 Layers
 ~~~~~~
 

@@ -200,6 +200,26 @@ reaches global and detailed routing.
      -
      - 583
      - 5,874
+   * - on the views of commit 3f62255, H-tree reaching the slice pins, extracted wires, hold at SS and FF together
+     - 62b90ee
+     - agw_top
+     - final
+     - -112.1
+     - -17,962
+     - -32.9
+     - 4 tracks
+     - 579
+     - 5,674
+   * - stations fenced in the band above the slices, extracted wires, hold at SS and FF together
+     - f7f68a9
+     - agw_top
+     - final
+     - -98.6
+     - -5,588
+     - -4.8
+     - 9 tracks
+     - 579
+     - 4,932
 
 Records
 -------
@@ -217,3 +237,5 @@ Records
   partition needs, and the route ECO.
 - ``top_second_pass.rst``: the top on the routed partitions of commit
   3f62255, the H-tree's slice taps, the flood ports and the station fences.
+- ``top_third_pass.rst``: the bus stations fenced by distance in the band
+  above the slices, and the flat timing of that top.

@@ -15,9 +15,10 @@ The RTL of every level is written and frozen (see the plan's RTL freeze
 section for the outline: W 1,178.5 um, H 589.25 um, 434,019 um2). It passes
 every bench run in Verilator and in the four-state simulator, and sign-off's
 lock, design, bench, coverage (100% of lines and branches at every level) and
-mutant checks. Every level has been taken through routing to a GDS, the top
-on the views of the routed partitions with its scripted H-tree. The design
-is **not signed off**.
+mutant checks; the seven mutants that survive change no port of their level,
+as the verification document's mutation check section shows. Every level has
+been taken through routing to a GDS, the top on the views of the routed
+partitions with its scripted H-tree. The design is **not signed off**.
 
 - The slice routes on M1 to M5 since its low and high halves stand in the
   two halves of the slice and its channels hold no cells. Its whole sign-off
@@ -29,28 +30,34 @@ is **not signed off**.
   structure and gate-level runs; 23 router violations (13 LVS shorts),
   -134.1 ps of setup at SS on its flood stage's output mux, and slew misses
   are left.
-- The top of the same commit was left with 583 router violations, 579 of
-  them where the flood ports' pins meet the notch's blockage at the die
-  edge, and with its H-tree's four slice taps unrouted. The taps are mended
-  in the flow since (commit 669808d), as a scratch route of the top showed,
-  but this top has not been routed again in the build. Its setup is
-  -188.9 ps and its hold -29.5 ps at the flow's final stage. Its whole
-  sign-off run was stopped by the machine's memory limit, so no layout
-  check of the top has a verdict.
-- Flat timing across all levels gives -216.8 ps of setup and -29.5 ps of
-  hold (FF), a tap spread of 25.6 ps, 841.9 ps of insertion and 227.0 ps
-  of skew at SS. The stations' registers stand outside their fences, and
-  kept inside them the top does not route, since one station stage cannot
-  reach the hub in a cycle.
+- The top (commit f7f68a9, on the partitions of commit 3f62255) holds its
+  bus stations in fences in the band between the slices' north edges and
+  the bar's upper edge, placed by distance along the ways from the hub to
+  each slice's pins. At the flow's final stage its setup is -98.6 ps, set
+  by the request partition's flood outputs, and its hold -4.8 ps at FF;
+  579 router violations are left, all where the flood ports' M6 pins on the
+  notch's vertical edge meet the router's blockage of the notch.
+  Its whole sign-off run passed every function and logic check, the grid,
+  placement, LVS and crossings, but was stopped after 83 minutes: at 4
+  cores its DRC needs some 6.8 hours (1,393 windows at about 70 s each) and
+  its routing check about 10 minutes a 57 um strip, so the top has no
+  sign-off verdict. A run of its timing checks alone met setup at FF and TT
+  and shift at SS, with -1.7 ps of hold at FF in a hub path.
+- Flat timing across all levels of these layouts gives a tap spread of
+  10.6 ps and a skew of 102.0 ps at SS, which pass, 725.6 ps of insertion at
+  SS (it passes at TT and FF), -210.4 ps of setup at SS, all inside the
+  request partition but one path of the hub, and -4.8 ps of hold at FF at
+  one scan input of a station.
 
 Every known miss is listed in [signoff/pending](signoff/pending), with the
 sign-off command's figure where it ran. The run records in
 [runs/](runs/README.rst) give the causes and the trials.
 
-The figures below come from the layouts of commit 3f62255 (the partitions'
-whole sign-off runs, the top's final stage on extracted wires, the flat
-timing check and the cell share check on those layouts), and the bench and
-coverage runs of the same commit. Timing is at SS in `func`.
+The partitions' figures below come from their layouts of commit 3f62255 and
+their whole sign-off runs; the top's from its layout of commit f7f68a9 on
+those partitions (the flow's final stage on extracted wires, the flat timing
+check and the cell share check), and the bench and coverage runs from
+commit 3f62255. Timing is at SS in `func`.
 
 ![routed top](doc/images/agw_top_routed.png)
 
@@ -58,7 +65,7 @@ coverage runs of the same commit. Timing is at SS in `func`.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| clock | 0.833 ns at SS | slice +3.5 ps, request partition -134.1 ps (sign-off); top -188.9 ps at the flow's final stage | sign-off for the partitions, extracted wires for the top; open |
+| clock | 0.833 ns at SS | slice +3.5 ps, request partition -134.1 ps (sign-off); top -98.6 ps at the flow's final stage, -210.4 ps flat | sign-off for the partitions, extracted wires and flat timing for the top; open |
 | request interval | 2 cycles | 2.00 | bench `workload` |
 | update interval | 4 cycles | 4.00 | bench `workload` |
 | reply latency | 20 cycles | 19 (ARP, NA and configuration read) | bench `latency` |
@@ -66,11 +73,11 @@ coverage runs of the same commit. Timing is at SS in `func`.
 | scan chains | 400 flops | longest 277 slice, 329 request partition, 352 top | floorplan check |
 | starting utilization | 62% slice, 64% request partition | 62.0%, 64.0% | floorplan check |
 | channels | 12 um | 11.97 um | floorplan check |
-| routing layers | slice M5, request partition M6, top M7 | all route on their layers; 213, 23 and 583 router violations left | routed check and sign-off, open |
+| routing layers | slice M5, request partition M6, top M7 | all route on their layers; 213, 23 and 579 router violations left | routed check and sign-off, open |
 | static drop | 0.8% partition, 1.7% top | slice 0.26%, request partition 0.39%; top not judged | sign-off ir |
-| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 25.6 ps, 841.9 ps, 227.0 ps at SS (insertion passes at TT and FF) | flat timing check, open |
-| hold buffers | under 7% of cell area | 19.85% slice, 9.92% request partition, 25.80% top | cell share check, open |
-| SLVT | at most 35% of cells | 31.5% slice, 6.5% request partition, 10.5% top | cell share check |
+| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 10.6 ps, 725.6 ps, 102.0 ps at SS (insertion passes at TT and FF); latest H-tree tap 327.5 ps against 300 ps | flat timing check and the tree's tap report; insertion and latest tap open |
+| hold buffers | under 7% of cell area | 19.85% slice, 9.92% request partition, 9.23% top | cell share check, open |
+| SLVT | at most 35% of cells | 31.5% slice, 6.5% request partition, 6.9% top | cell share check |
 
 ## Building
 
