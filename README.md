@@ -41,8 +41,10 @@ partitions with its scripted H-tree. The design is **not signed off**.
   placement, LVS and crossings, but was stopped after 83 minutes: at 4
   cores its DRC needs some 6.8 hours (1,393 windows at about 70 s each) and
   its routing check about 10 minutes a 57 um strip, so the top has no
-  sign-off verdict. A run of its timing checks alone met setup at FF and TT
-  and shift at SS, with -1.7 ps of hold at FF in a hub path.
+  sign-off verdict. A run of its layout and timing checks alone gave -95.3 ps
+  of setup at SS (the request partition's flood_tready input, then two
+  paths of the hub at -68.6 and -58.1 ps) and -1.7 ps of hold at FF, met
+  setup at FF and TT and shift at SS, and passed power.
 - Flat timing across all levels of these layouts gives a tap spread of
   10.6 ps and a skew of 102.0 ps at SS, which pass, 725.6 ps of insertion at
   SS (it passes at TT and FF), -210.4 ps of setup at SS, all inside the
@@ -65,7 +67,7 @@ commit 3f62255. Timing is at SS in `func`.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| clock | 0.833 ns at SS | slice +3.5 ps, request partition -134.1 ps (sign-off); top -98.6 ps at the flow's final stage, -210.4 ps flat | sign-off for the partitions, extracted wires and flat timing for the top; open |
+| clock | 0.833 ns at SS | slice +3.5 ps, request partition -134.1 ps (sign-off); top -95.3 ps (sign-off's timing alone), -210.4 ps flat | sign-off, and flat timing across the levels; open |
 | request interval | 2 cycles | 2.00 | bench `workload` |
 | update interval | 4 cycles | 4.00 | bench `workload` |
 | reply latency | 20 cycles | 19 (ARP, NA and configuration read) | bench `latency` |
