@@ -51,21 +51,26 @@ proc cell_states {} {
 # Timing: the routed layout's extracted wires, then setup and hold repair, whose new and changed cells are
 # placed and their nets routed again. Routing left the slice a few ps short of setup or hold at SS, and the
 # flow's final stage reads within a few ps of the repair's own figures. A setup miss of more than 60 ps is
-# left to a better placement.
+# left to a better placement, but hold is still repaired: at the top the worst setup paths run through a
+# partition's view, which no repair at the top can reach.
 file delete -force $reports/route_eco_timing_drc.rpt
 extract_parasitics -for_timing
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "route eco: setup %.1f ps, hold %.1f ps on the extracted wires" $setup $hold]
+set repair_setup [expr {$setup < 0 && $setup >= -60}]
 if {$setup < -60} {
-  puts "route eco: setup too far off for an ECO, left as it is"
-} elseif {$setup < 0 || $hold < 0} {
+  puts "route eco: setup too far off for a setup repair"
+}
+if {$repair_setup || $hold < 0} {
   set before [cell_states]
   global_route -start_incremental -allow_congestion
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 15 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 8
+  if {$repair_setup} {
+    repair_timing -setup -setup_margin 8
+  }
   repair_timing -hold -hold_margin 5
   detailed_placement
   check_placement -verbose
