@@ -85,9 +85,13 @@ partition: its flood outputs (``u_req/flood_tdata[136]`` to the port,
 The only failing path of the top's own logic runs from the operation
 queue's ``update_valid`` to ``g_crossbar[3].crossbar_data[97]`` (-68.5 ps),
 where the last 300 um are four BUFx2 stages with 130 to 160 ps slews. The
-route ECO stage did not repair it, because it leaves a layout whose setup
-misses by more than 60 ps untouched, and the request partition's paths set
-that figure.
+route ECO stage did not repair it, because it left a layout whose setup
+missed by more than 60 ps untouched, and the request partition's paths set
+that figure. Since commit b954b74 the stage repairs hold whatever the setup
+miss; a scratch route of this top from its routed layout then met hold at
+the final stage (+5.3 ps against -4.8 ps), with setup unchanged (-98.6 ps,
+TNS -5,605 ps) and the same 579 router violations. The build was not routed
+again with it.
 
 Flat timing
 -----------
