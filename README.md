@@ -44,7 +44,9 @@ partitions with its scripted H-tree. The design is **not signed off**.
   sign-off verdict. A run of its layout and timing checks alone gave -95.3 ps
   of setup at SS (the request partition's flood_tready input, then two
   paths of the hub at -68.6 and -58.1 ps) and -1.7 ps of hold at FF, met
-  setup at FF and TT and shift at SS, and passed power.
+  setup at FF and TT and shift at SS, and passed power, parasitics,
+  electrical and corners; its IR, clock, constraint and routing checks had
+  not finished when it was stopped after 130 minutes.
 - Flat timing across all levels of these layouts gives a tap spread of
   10.6 ps and a skew of 102.0 ps at SS, which pass, 725.6 ps of insertion at
   SS (it passes at TT and FF), -210.4 ps of setup at SS, all inside the
