@@ -216,20 +216,32 @@ set taps [tree_taps]
 set branch 130.0
 set input [$trunk findITerm A]
 lassign [centre $trunk] x y
-for {set round 0} {$round < 3} {incr round} {
-  set net [pick_tap $taps $x $y [expr {$aim - $branch}]]
+proc connect_trunk {input net} {
   if {[$input getNet] ne $net} {
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
     $input connect $net
   }
+}
+# a round's new branch figure can pick a tap that misses by more than the last, so the best round's tap stays
+set best {}
+for {set round 0} {$round < 3} {incr round} {
+  set net [pick_tap $taps $x $y [expr {$aim - $branch}]]
+  connect_trunk $input $net
   estimate
   set ends [lmap term $macro_pins {clock_arrival [get_pins [[$term getInst] getName]/clk]}]
-  set branch [expr {[tcl::mathop::+ {*}$ends] / [llength $ends] - [clock_arrival [get_pins [$trunk getName]/A]]}]
+  set mean [expr {[tcl::mathop::+ {*}$ends] / [llength $ends]}]
+  set branch [expr {$mean - [clock_arrival [get_pins [$trunk getName]/A]]}]
   puts [format "macro clock: tap %s, macro arrivals %.1f to %.1f ps, aim %.1f ps" [$net getName] \
     [tcl::mathfunc::min {*}$ends] [tcl::mathfunc::max {*}$ends] $aim]
+  if {$best eq "" || abs($mean - $aim) < [lindex $best 1]} {
+    set best [list $net [expr {abs($mean - $aim)}]]
+  }
 }
+connect_trunk $input [lindex $best 0]
+estimate
+puts [format "macro clock: tap %s kept, its mean arrival %.1f ps off the aim" [[lindex $best 0] getName] [lindex $best 1]]
 
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

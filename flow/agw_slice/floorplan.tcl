@@ -84,11 +84,16 @@ for {set pair 0} {$pair < $ways} {incr pair} {
   lappend gaps [list [expr {round(($west + $macro_width) * $dbu)}] [expr {round(($west + $east_macro) * $dbu)}]]
 }
 set gap_top [expr {round(($margin + 2 * $macro_height + $spine) * $dbu)}]
+# The lower band's macros are turned so that their read data lies by the spine, which puts their clock pins
+# at the channels' south ends, far from any row: their clock buffers were legalized into the spine, 85 um
+# away, and these macros were clocked 90 ps after the upper band's, which cost about 2,000 hold buffers at
+# their write data. A pocket of rows stays at each channel's south end, a dead end that no bus runs through.
+set pocket_top [expr {round(($margin + 4.32) * $dbu)}]
 set site_dbu [expr {round($site_width * $dbu)}]
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $gap_top} {
+  if {[$box yMin] >= $gap_top || [$box yMax] <= $pocket_top} {
     continue
   }
   set pieces [list [list [$box xMin] [$box xMax]]]
