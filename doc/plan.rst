@@ -276,13 +276,19 @@ pin is on M5 in the spine at the middle, and the scan pins are on the
 south edge, each above the top's scan pin at the die edge. All four slices
 share one abstract, unmirrored.
 
+The lower band's macros are turned so that their read data lies by the
+spine, which puts their clock pins at the south ends of their channels. A
+pocket of rows 4.32 um tall stays at each of those channel ends for their
+clock buffers; without it the buffers stood in the spine, 85 um away, and
+the lower band was clocked 90 ps after the upper one.
+
 The plan had each way's two halves face one channel, as a column. That
 arrangement crossed about 900 wires between neighbouring columns, and its
 first global route was 491,722 tracks over.
 
 .. figure:: images/agw_slice_routed.png
 
-   The slice after routing (the layout of commit 3f62255).
+   The slice after routing (the layout of commit d84eca2).
 
 Request partition
 ~~~~~~~~~~~~~~~~~
@@ -298,7 +304,7 @@ pins on the east edge, and the hub's ports on the south edge.
 
 .. figure:: images/agw_req_routed.png
 
-   The request partition after routing (the layout of commit 3f62255).
+   The request partition after routing (the layout of commit d84eca2).
 
 Top
 ~~~
@@ -324,8 +330,7 @@ bottom end of that channel.
 .. figure:: images/agw_top_routed.png
 
    The top after routing, with the stations' fences in the band above the
-   slices (the layout of commit f7f68a9 on the partitions of commit
-   3f62255).
+   slices (the layout of commit d84eca2).
 
 Layers
 ~~~~~~

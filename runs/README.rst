@@ -220,6 +220,56 @@ reaches global and detailed routing.
      - 9 tracks
      - 579
      - 4,932
+   * - lower band's macro clocks in row pockets, routed-timing ECO, extracted wires, hold at SS and FF together
+     - d84eca2
+     - agw_slice
+     - final
+     - +18.2
+     - 0
+     - +7.8
+     - 1,297 tracks
+     - 0
+     - 4,993
+   * - the same flow, committed floorplan
+     - d84eca2
+     - agw_req
+     - final
+     - -215.5
+     - -3,452
+     - +5.4
+     - 573 tracks
+     - 22
+     - 12,126
+   * - the same flow, on those partitions
+     - d84eca2
+     - agw_top
+     - final
+     - -139.1
+     - -23,776
+     - +4.2
+     - 5 tracks
+     - 579
+     - 4,985
+   * - PRQ after the header buffer, 14.3 um east strip (scratch)
+     - e2cd2c0
+     - agw_req
+     - global route, repaired (trial)
+     - -514.9
+     - -68,950
+     - -0.5
+     -
+     -
+     -
+   * - as above, header read registers fenced below their macros (scratch)
+     - e2cd2c0
+     - agw_req
+     - global route, repaired (trial)
+     - -741.3
+     - -251,471
+     - -64.3
+     -
+     -
+     -
 
 Records
 -------
@@ -239,3 +289,6 @@ Records
   3f62255, the H-tree's slice taps, the flood ports and the station fences.
 - ``top_third_pass.rst``: the bus stations fenced by distance in the band
   above the slices, and the flat timing of that top.
+- ``slice_clock_pocket.rst``: the slice's lower-band macro clocks in row
+  pockets, the route ECO's repair on extracted wires, the request
+  partition's floorplan trials and the top's flood pins inside the die.
