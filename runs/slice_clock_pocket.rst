@@ -136,3 +136,21 @@ edge, instead of across it, the router marked two violations at each of
 the 579 pins (a short and an end-of-line spacing, both against the
 obstruction that the router draws outside the die) instead of one, so the
 pins stay across the edge.
+
+Whole sign-off runs of commit d84eca2
+-------------------------------------
+
+The slice's run ends SIGNOFF PASS and the request partition's SIGNOFF OPEN
+with every miss listed (``runs/signoff/``). The top's first run on this
+layout ran at 10 jobs beside the request partition's run and was ended
+after 54 minutes by the kernel's out-of-memory killer (its main process
+held 20 GB); the run that was kept ran alone at 8 jobs. Its DRC, on 1,393
+windows, found 92 M4.S.2 markers at slice x 171 um in all four slice
+instances, along the pin edge of the east macro of the slice's fourth macro
+pair, from y 12 to 198 um. The slice's own run checks 128 of its 638
+windows, none of them there, and passed; the markers are listed, and the
+cause is not found yet. The top's other misses are its setup at SS (-154.4
+ps, the reset register to a clock gate enable in the hub's operation queue,
+then the request partition's flood outputs), one hold miss at FF (-16.9 ps
+at a scan input of the reset block) and the learn port's port skew (49.7 ps
+against 41.65 ps).
