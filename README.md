@@ -20,48 +20,47 @@ as the verification document's mutation check section shows. Every level has
 been taken through routing to a GDS, the top on the views of the routed
 partitions with its scripted H-tree. The design is **not signed off**.
 
-- The slice routes on M1 to M5 since its low and high halves stand in the
-  two halves of the slice and its channels hold no cells. Its whole sign-off
-  run passes setup at every corner (+3.5 ps at SS), IR (0.26%), power, the
-  clock tree and gate-level runs; 213 router violations at one channel mouth
-  (71 LVS shorts, 20 DRC markers), 3.7 ps of hold at FF and one slew miss
-  are left.
-- The request partition's whole sign-off run passes DRC, IR (0.39%), power,
-  structure and gate-level runs; 23 router violations (13 LVS shorts),
-  -134.1 ps of setup at SS on its flood stage's output mux, and slew misses
-  are left.
-- The top (commit f7f68a9, on the partitions of commit 3f62255) holds its
-  bus stations in fences in the band between the slices' north edges and
-  the bar's upper edge, placed by distance along the ways from the hub to
-  each slice's pins. At the flow's final stage its setup is -98.6 ps, set
-  by the request partition's flood outputs, and its hold -4.8 ps at FF;
-  579 router violations are left, all where the flood ports' M6 pins on the
-  notch's vertical edge meet the router's blockage of the notch.
-  Its whole sign-off run passed every function and logic check, the grid,
-  placement, LVS and crossings, but was stopped after 83 minutes: at 4
-  cores its DRC needs some 6.8 hours (1,393 windows at about 70 s each) and
-  its routing check about 10 minutes a 57 um strip, so the top has no
-  sign-off verdict. A run of its layout and timing checks alone gave -95.3 ps
-  of setup at SS (the request partition's flood_tready input, then two
-  paths of the hub at -68.6 and -58.1 ps) and -1.7 ps of hold at FF, met
-  setup at FF and TT and shift at SS, and passed power, parasitics,
-  electrical and corners; its IR, clock, constraint and routing checks had
-  not finished when it was stopped after 130 minutes.
-- Flat timing across all levels of these layouts gives a tap spread of
-  10.6 ps and a skew of 102.0 ps at SS, which pass, 725.6 ps of insertion at
-  SS (it passes at TT and FF), -210.4 ps of setup at SS, all inside the
-  request partition but one path of the hub, and -4.8 ps of hold at FF at
-  one scan input of a station.
+- The slice is **signed off**: its whole sign-off run of commit d84eca2
+  ends SIGNOFF PASS (setup +8.6 ps at SS, hold +7.8 ps at FF, no router
+  violation, DRC and LVS clean, IR 0.22%). Its lower band's macro clocks
+  now have buffers beside their pins, in pockets of rows at the channels'
+  ends, and the route ECO repairs timing on extracted wires once the route
+  is clean (see [runs/slice_clock_pocket.rst](runs/slice_clock_pocket.rst)).
+- The request partition's whole sign-off run of commit d84eca2 passes DRC,
+  IR, power, structure and gate-level runs; 22 router violations (13 LVS
+  shorts), -134.1 ps of setup at SS on its flood stage's output mux, -27.4 ps
+  of hold in shift at one scan enable pin, clock slew at 8 flood registers
+  and slew misses are left. Three floorplans that moved the PRQ or fenced
+  the header buffer's read registers were tried and were worse at global
+  route.
+- The top's whole sign-off run of commit d84eca2 (on 8 cores, about 80
+  minutes; an earlier run of the same layout was ended by the machine
+  running out of memory while another level's run stood beside it) passes
+  lock, size, structure, design, equivalence, RTL, bench, coverage,
+  gate-level runs, mutants, crossings, LVS, grid, placement, macros, power,
+  parasitics, electrical, corners and the constraint audits. Open: setup
+  -154.4 ps at SS (the reset register to a clock gate's enable in the hub,
+  and the request partition's flood outputs and own paths), hold -16.9 ps
+  at FF at one scan input of the reset block, the learn port's port skew
+  (49.7 ps against 41.65 ps), 92 M4 spacing markers that its DRC finds
+  inside every slice instance along one bucket macro's pin edge, which the
+  slice's own run, on a sample of its DRC windows, did not cover, static
+  drop of 3.2% against 1.7% inside the request partition, and the 579
+  router violations where the flood ports' pins cross the notch's vertical
+  edge. Its routing check had not ended when this was written (after 100
+  minutes), so the top has no verdict yet.
+- Flat timing across all levels of commit d84eca2 gives a tap spread of
+  13.4 ps and a skew of 112.2 ps at SS, which pass, 711.8 ps of insertion at
+  SS (it passes at TT and FF), -210.4 ps of setup at SS inside the request
+  partition's header buffer, and -3.1 ps of hold at FF at one station.
 
 Every known miss is listed in [signoff/pending](signoff/pending), with the
 sign-off command's figure where it ran. The run records in
 [runs/](runs/README.rst) give the causes and the trials.
 
-The partitions' figures below come from their layouts of commit 3f62255 and
-their whole sign-off runs; the top's from its layout of commit f7f68a9 on
-those partitions (the flow's final stage on extracted wires, the flat timing
-check and the cell share check), and the bench and coverage runs from
-commit 3f62255. Timing is at SS in `func`.
+The figures below come from the layouts of commit d84eca2: the whole
+sign-off runs of each level, the flat timing check, the cell share check and
+the H-tree's tap report. Timing is at SS in `func`.
 
 ![routed top](doc/images/agw_top_routed.png)
 
@@ -69,7 +68,7 @@ commit 3f62255. Timing is at SS in `func`.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| clock | 0.833 ns at SS | slice +3.5 ps, request partition -134.1 ps (sign-off); top -95.3 ps (sign-off's timing alone), -210.4 ps flat | sign-off, and flat timing across the levels; open |
+| clock | 0.833 ns at SS | slice +8.6 ps, request partition -134.1 ps, top -154.4 ps (sign-off); -210.4 ps flat | sign-off, and flat timing across the levels; slice closed, others open |
 | request interval | 2 cycles | 2.00 | bench `workload` |
 | update interval | 4 cycles | 4.00 | bench `workload` |
 | reply latency | 20 cycles | 19 (ARP, NA and configuration read) | bench `latency` |
@@ -77,11 +76,11 @@ commit 3f62255. Timing is at SS in `func`.
 | scan chains | 400 flops | longest 277 slice, 329 request partition, 352 top | floorplan check |
 | starting utilization | 62% slice, 64% request partition | 62.0%, 64.0% | floorplan check |
 | channels | 12 um | 11.97 um | floorplan check |
-| routing layers | slice M5, request partition M6, top M7 | all route on their layers; 213, 23 and 579 router violations left | routed check and sign-off, open |
-| static drop | 0.8% partition, 1.7% top | slice 0.26%, request partition 0.39%; top not judged | sign-off ir |
-| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 10.6 ps, 725.6 ps, 102.0 ps at SS (insertion passes at TT and FF); latest H-tree tap 327.5 ps against 300 ps | flat timing check and the tree's tap report; insertion and latest tap open |
-| hold buffers | under 7% of cell area | 19.85% slice, 9.92% request partition, 9.23% top | cell share check, open |
-| SLVT | at most 35% of cells | 31.5% slice, 6.5% request partition, 6.9% top | cell share check |
+| routing layers | slice M5, request partition M6, top M7 | all route on their layers; 0, 22 and 579 router violations left | routed check and sign-off; slice closed, others open |
+| static drop | 0.8% partition, 1.7% top | slice 0.22%, request partition 0.39%; top 3.16% VDD and 3.21% VSS, open | sign-off ir |
+| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 13.4 ps, 711.8 ps, 112.2 ps at SS (insertion passes at TT and FF); latest H-tree tap 324.9 ps against 300 ps | flat timing check and the tree's tap report; insertion and latest tap open |
+| hold buffers | under 7% of cell area | 13.45% slice, 9.92% request partition, 9.78% top | cell share check, open |
+| SLVT | at most 35% of cells | 26.3% slice, 6.5% request partition, 5.6% top | cell share check |
 
 ## Building
 
