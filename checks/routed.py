@@ -57,7 +57,9 @@ def main():
             failures += 1
             continue
 
-        listed = f"{level}:routing" in keys
+        # markers of the flow's router that sign-off's routing check does not count stand under a key of
+        # the project's own
+        listed = f"{level}:routing" in keys or f"{level}_router_markers" in keys
         by_layer = " ".join(f"{layer} {number}" for layer, number in sorted(layers.items()))
         verdict = "PASS" if count == 0 else "OPEN" if listed else "FAIL"
         print(f"{verdict} {level} routing: {count} router violations{' (' + by_layer + ')' if count else ''}"

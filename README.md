@@ -33,22 +33,25 @@ partitions with its scripted H-tree. The design is **not signed off**.
   and slew misses are left. Three floorplans that moved the PRQ or fenced
   the header buffer's read registers were tried and were worse at global
   route.
-- The top's whole sign-off run of commit d84eca2 (on 8 cores, about 80
-  minutes; an earlier run of the same layout was ended by the machine
-  running out of memory while another level's run stood beside it) passes
-  lock, size, structure, design, equivalence, RTL, bench, coverage,
-  gate-level runs, mutants, crossings, LVS, grid, placement, macros, power,
-  parasitics, electrical, corners and the constraint audits. Open: setup
-  -154.4 ps at SS (the reset register to a clock gate's enable in the hub,
-  and the request partition's flood outputs and own paths), hold -16.9 ps
-  at FF at one scan input of the reset block, the learn port's port skew
-  (49.7 ps against 41.65 ps), 92 M4 spacing markers that its DRC finds
-  inside every slice instance along one bucket macro's pin edge, which the
-  slice's own run, on a sample of its DRC windows, did not cover, static
-  drop of 3.2% against 1.7% inside the request partition, and the 579
-  router violations where the flood ports' pins cross the notch's vertical
-  edge. Its routing check had not ended when this was written (after 100
-  minutes), so the top has no verdict yet.
+- The top's whole sign-off run of commit d84eca2 (on 8 cores, 123 minutes;
+  an earlier run of the same layout was ended by the machine running out
+  of memory while another level's run stood beside it) ends SIGNOFF FAIL.
+  It passes lock, size, structure, design, equivalence, RTL, bench,
+  coverage, gate-level runs, mutants, crossings, LVS, grid, placement,
+  macros, power, parasitics, electrical, corners, the constraint audits and
+  the routing check, which finds no marker and every pin inside the die.
+  Failed or open, each now listed: setup -154.4 ps at SS (the reset
+  register to a clock gate's enable in the hub, and the request
+  partition's flood outputs and own paths), hold -16.9 ps at FF at one scan
+  input of the reset block, the learn port's port skew (49.7 ps against
+  41.65 ps), 92 M4 spacing markers that its DRC finds inside every slice
+  instance along one bucket macro's pin edge, which the slice's own run, on
+  a sample of its DRC windows, did not cover, and static drop of 3.2%
+  against 1.7% inside the request partition. The flow's own router still
+  marks 579 shorts where the flood ports' pins cross the notch's vertical
+  edge into the obstruction it draws outside the die; sign-off does not
+  count them.
+
 - Flat timing across all levels of commit d84eca2 gives a tap spread of
   13.4 ps and a skew of 112.2 ps at SS, which pass, 711.8 ps of insertion at
   SS (it passes at TT and FF), -210.4 ps of setup at SS inside the request
@@ -76,7 +79,7 @@ the H-tree's tap report. Timing is at SS in `func`.
 | scan chains | 400 flops | longest 277 slice, 329 request partition, 352 top | floorplan check |
 | starting utilization | 62% slice, 64% request partition | 62.0%, 64.0% | floorplan check |
 | channels | 12 um | 11.97 um | floorplan check |
-| routing layers | slice M5, request partition M6, top M7 | all route on their layers; 0, 22 and 579 router violations left | routed check and sign-off; slice closed, others open |
+| routing layers | slice M5, request partition M6, top M7 | all route on their layers; sign-off's routing check passes the slice and the top and finds 23 markers in the request partition; the flow's router marks 579 at the top's flood pins | routed check and sign-off; request partition open |
 | static drop | 0.8% partition, 1.7% top | slice 0.22%, request partition 0.39%; top 3.16% VDD and 3.21% VSS, open | sign-off ir |
 | tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 13.4 ps, 711.8 ps, 112.2 ps at SS (insertion passes at TT and FF); latest H-tree tap 324.9 ps against 300 ps | flat timing check and the tree's tap report; insertion and latest tap open |
 | hold buffers | under 7% of cell area | 13.45% slice, 9.92% request partition, 9.78% top | cell share check, open |
