@@ -66,8 +66,8 @@ foreach net [$block getNets] {
     "[expr {$joined ? "grid joined" : $message}], $floating supply pins unconnected"
 }
 
-# slack at SS in func with placement parasitics and ideal clocks; a miss needs a row <level>:slack in the
-# pending list
+# slack at SS in func with placement parasitics and ideal clocks; a miss needs a row <level>:slack (sign-off's
+# slack open) or <level>_placed_slack (the placed figure alone, where the final stage meets) in the pending list
 estimate_parasitics -placement
 set setup [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
@@ -79,6 +79,9 @@ if {[file exists $::env(PENDING)]} {
     set key [lindex [split [string trim $line]] 0]
     set fields [split $key :]
     if {[llength $fields] >= 2 && [string match [lindex $fields 0] $::env(LEVEL)] && [lindex $fields 1] eq "slack"} {
+      set listed 1
+    }
+    if {$key eq "$::env(LEVEL)_placed_slack"} {
       set listed 1
     }
   }
