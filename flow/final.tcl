@@ -7,6 +7,18 @@ filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L
 global_connect
 check_placement -verbose
 
+# supply vias beside the SRAMs' pin edges go once the route is done, so that the router works on the grid as
+# pdngen drew it and the slice keeps its route
+set macro_edge_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock] && [$master getName] ni {agw_slice agw_req}} {
+      lappend macro_edge_cells [$master getName]
+    }
+  }
+}
+source flow/macro_edge_vias.tcl
+
 # the database and DEF go out before extraction, which drops the router's patches
 source flow/save.tcl
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $level_dir/final.v

@@ -20,6 +20,8 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x256} -halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+set macro_edge_cells {fakeram_256x128 fakeram7_64x256}
+source flow/macro_edge_vias.tcl
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     check_power_grid -net [$net getName]
