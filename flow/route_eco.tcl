@@ -106,7 +106,8 @@ set count [reroute_rounds $reports/route_drc.rpt first]
 
 file delete -force $reports/route_eco_timing_drc.rpt
 # Timing: the routed layout's extracted wires, then setup and hold repair on them. Where setup misses by no
-# more than 60 ps, the router's own routed-timing repair takes both: it repairs on extracted wires, routes
+# more than 100 ps (a slice routed once came to -75.7 ps, which three rounds took to -1.2 ps), the router's
+# own routed-timing repair takes both: it repairs on extracted wires, routes
 # and extracts again, and takes back a round that loses. On the slice it closed a miss of 6.8 ps that a single
 # repair and route had left. It aims 25 ps past zero: sign-off read the slice's setup 21 ps worse than this
 # session's extraction does (-15.7 ps against +5.6 ps at a margin of 5 ps). A larger setup miss is left to a better placement, but hold is still repaired by
@@ -117,7 +118,7 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "route eco: setup %.1f ps, hold %.1f ps on the extracted wires" $setup $hold]
 set route_args [list -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -droute_time_limit 1200]
-if {$setup < 0 && $setup >= -60 || $setup >= 0 && $hold < 0} {
+if {$setup < 0 && $setup >= -100 || $setup >= 0 && $hold < 0} {
   repair_routed_timing -rounds 3 -setup_margin 25 -hold_margin 5 -route_args $route_args
   drt::check_drc -output_file $reports/route_eco_timing_drc.rpt
   extract_parasitics -for_timing
@@ -151,7 +152,7 @@ if {$setup < 0 && $setup >= -60 || $setup >= 0 && $hold < 0} {
   global_route -end_incremental -allow_congestion
   puts "route eco: $changed cells new or changed by the repair"
   detailed_route {*}$route_args -output_drc $reports/route_eco_timing_drc.rpt -verbose 1
-} elseif {$setup < -60} {
+} elseif {$setup < -100} {
   puts "route eco: setup too far off for a setup repair"
 }
 
