@@ -3,10 +3,13 @@ set htree_tree_cell BUFx16f_ASAP7_75t_L
 set htree_corner_cell BUFx24_ASAP7_75t_L
 set htree_tap_cell BUFx16f_ASAP7_75t_L
 
-# clusters by the prefix of their cells' names in the RTL's hierarchy, the last match ruling; the learn queue
-# and frame counter stand in the hub, and each slice's crossbar register in its station's cluster
+# clusters by the prefix of their cells' names in the RTL's hierarchy, the longest match ruling; the learn queue
+# and frame counter stand in the hub, and each slice's crossbar register in its station's cluster. The reset
+# block's second stage for the hub and learn port is clocked with the hub: in the reset cluster, whose tree
+# reaches the stations all over the die, it launched 300 ps after the hub's clock gates, whose enables it
+# drives (the top's sign-off run of commit d84eca2: -154.4 ps)
 set htree_clusters {
-  hub {u_hub. u_learn_queue. u_frame_counter.}
+  hub {u_hub. u_learn_queue. u_frame_counter. u_reset.reset$}
   learn_port {u_learn_port.}
   reset {u_reset.}
   station0 {g_station[0]. u_hub.u_dispatch.g_crossbar[0].}
@@ -503,11 +506,14 @@ proc htree_build {} {
       continue
     }
     set name [htree_plain [$inst getName]]
+    # the longest prefix that matches names the cluster
     set owner ""
+    set matched 0
     dict for {cluster prefixes} $htree_clusters {
       foreach prefix $prefixes {
-        if {[string first $prefix $name] == 0} {
+        if {[string first $prefix $name] == 0 && [string length $prefix] > $matched} {
           set owner $cluster
+          set matched [string length $prefix]
         }
       }
     }
@@ -1084,12 +1090,82 @@ proc htree_cluster_span {scene cluster} {
   list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
 }
 
+# The learn port's registers are timed against the top's mean clock arrival (port skew), and the tree builder
+# leaves the branch behind its clock gate and the free branch apart: 29 ps between the gated leaves and 50 ps
+# more to the free ones (the top of commit d84eca2; 49.7 ps of port skew at sign-off). In the clusters named,
+# each leaf net whose registers arrive early gets small buffers ahead of its driver, one for each 20 ps short
+# of the latest leaf, in one round timed by the estimate proc of the calling stage. Three rounds chased a
+# latest leaf that every round made later, and put the clock gate, which the learn_valid port's enable
+# reaches with 45% of the period, 45 ps further ahead of the registers once the cluster was matched.
+proc htree_balance {scene clusters report} {
+  global block
+  set cell BUFx2_ASAP7_75t_L
+  set step 20.0
+  set buffers {}
+  set out [open $report w]
+  puts $out "Leaf nets of the balanced clusters, nominal arrival in ps at $scene"
+  foreach cluster $clusters {
+    for {set round 0} {$round < 1} {incr round} {
+      # register clock pins by the net that drives them
+      set leaves [dict create]
+      foreach pin [htree_cluster_sinks $cluster] {
+        set inst [$block findInst [file dirname $pin]]
+        set term [$inst findITerm [file tail $pin]]
+        dict lappend leaves [[$term getNet] getName] $pin
+      }
+      set means [dict create]
+      dict for {name pins} $leaves {
+        set arrivals [lmap pin $pins {htree_nominal $scene $pin}]
+        dict set means $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      }
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+      set added 0
+      dict for {name mean} $means {
+        set count [expr {int(floor(($latest - $mean) / $step + 0.5))}]
+        puts $out [format "%-12s round %d %-48s %3d pins %8.1f %3d buffers" $cluster $round $name \
+          [llength [dict get $leaves $name]] $mean $count]
+        if {$count <= 0} {
+          continue
+        }
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        set inst [$driver getInst]
+        # ahead of a leaf buffer, or else ahead of the registers themselves
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          set loads [list [get_pins [htree_plain [$inst getName]]/A]]
+        } else {
+          set loads [lmap pin [dict get $leaves $name] {get_pins [htree_plain $pin]}]
+        }
+        lassign [htree_centre [$inst getBBox]] x y
+        set location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+        for {set index 0} {$index < $count} {incr index} {
+          set buffer [insert_buffer -load_pins $loads -buffer_cell $cell -location $location \
+            -buffer_name leaf_delay_$cluster -net_name leaf_delay_${cluster}_clk]
+          lappend buffers $buffer
+          set loads [list [get_pins [get_full_name $buffer]/A]]
+          incr added
+        }
+      }
+      if {$added == 0} {
+        break
+      }
+      estimate
+    }
+  }
+  close $out
+  # repairs leave the delays as they are
+  foreach buffer $buffers {
+    set_dont_touch $buffer
+  }
+}
+
 # Each cluster's registers are centred on the span of the partitions' registers: tap arrival plus the
 # insertion of the partition's view, nominal, at the slow corner. A cluster that arrives early gets a chain of
 # LVT buffers behind its entry buffer, the first strong enough for the cluster's tree and the others small;
 # one that arrives late is left as it stands. The estimate proc of the calling stage times each round.
 proc htree_match {scene report} {
   global block
+  htree_balance $scene {learn_port} [file rootname $report]_balance.txt
   set low ""
   set high ""
   set lines {}

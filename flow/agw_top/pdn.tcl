@@ -19,8 +19,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # reaches from M6 by a via onto the pin
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+# M8 and M9 carry no signal, so their straps stand twice as dense as M7's pairs: at 21.6 um, the current
+# of the request partition ran 10 um along M8 to the M7 straps (3.2% static drop in the sign-off run of
+# commit d84eca2)
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
 # vias spaced apart from each other, as the deck's V6 and V8 spacing rules ask
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
