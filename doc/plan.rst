@@ -330,7 +330,7 @@ bottom end of that channel.
 .. figure:: images/agw_top_routed.png
 
    The top after routing, with the stations' fences in the band above the
-   slices (the layout of commit d84eca2).
+   slices (the layout of commit fc563fd).
 
 Layers
 ~~~~~~
@@ -384,7 +384,13 @@ corners. The tree uses LVT buffers.
      - 
 
 Each cluster's own tree is built to the partitions' insertion, so that
-stations and port registers arrive together. The SRAM clock pins are taken
+stations and port registers arrive together. The reset block's second stage,
+which drives the resets and clock gate enables of the hub and the learn
+port, is clocked with the hub's cluster, not with the reset cluster, whose
+tree reaches the stations across the die. The learn port's leaf nets are
+padded with small buffers to its latest leaf before the clusters are
+matched, since its registers are judged against the mean arrival of all the
+top's registers. The SRAM clock pins are taken
 one buffer ahead of the register tree, about 30 ps early. That meets the
 macros' 50 ps input hold at FF without a delay chain on each of their inputs,
 and gives the read path the same time.
@@ -395,7 +401,10 @@ Power
 The static drop budget of 2.5% per rail is split between the levels, because
 their drops add: 0.8% inside a partition and 1.7% in the top. The top's
 supply is fed from points on its M9 straps at the pitch of the leaf's bump
-array, not from every strap. SRAM power is taken as 1.5 mW per 256x128 and
+array, not from every strap. M8 and M9 carry no signal, and their straps
+stand at 10.8 um, twice as dense as at first. A supply via that a strap
+would drop onto an SRAM's first M4 rail beside its pin ends is taken out
+after routing, since its M4 would stand 36 nm from a pin's end. SRAM power is taken as 1.5 mW per 256x128 and
 1.8 mW per 64x256 at one access per cycle, scaled by the workload's access
 rate. These SRAM figures are estimates, and every power or drop figure that
 rests on them is marked as one.

@@ -270,6 +270,46 @@ reaches global and detailed routing.
      -
      -
      -
+   * - SRAM edge vias out at the pdn stage, route ECO window 100 ps (working tree on commit 68c2866, not taken)
+     - 68c2866
+     - agw_slice
+     - final
+     - -1.2
+     - -1
+     - +7.4
+     -
+     - 0
+     -
+   * - SRAM edge vias out after routing
+     - fc563fd
+     - agw_slice
+     - final
+     - +18.2
+     - 0
+     - +7.8
+     - 1,297 tracks
+     - 0
+     - 4,993
+   * - reset register on the hub tree, learn port leaves padded three rounds, M8 and M9 at 10.8 um (scratch build on the partitions of commit 3631ed2, not taken)
+     - b88ce33
+     - agw_top
+     - final
+     - -117.8
+     - -13,206
+     - +5.7
+     -
+     - 579
+     -
+   * - as above, one round of padding
+     - fc563fd
+     - agw_top
+     - final
+     - -109.7
+     - -15,703
+     - +4.9
+     - 9 tracks
+     - 579
+     - 4,985
 
 Records
 -------
@@ -292,3 +332,6 @@ Records
 - ``slice_clock_pocket.rst``: the slice's lower-band macro clocks in row
   pockets, the route ECO's repair on extracted wires, the request
   partition's floorplan trials and the top's flood pins inside the die.
+- ``edge_vias_top_clusters.rst``: the supply vias beside the SRAMs' pin
+  edges, the top's reset register and learn port clocks, and its M8 and M9
+  grid.
