@@ -109,3 +109,19 @@ inside the request partition's header buffer, as before; hold now passes at
 SS and FF in both modes (+4.9 ps at FF; it was -3.1 ps at one station);
 tap spread 10.2 ps, skew 106.5 ps, insertion 712.5 ps at SS (650 ps).
 The H-tree's tap report gives the latest tap at 330.0 ps at SS (300 ps).
+
+Top: sign-off
+-------------
+
+The top's whole sign-off run of commit fc563fd (8 cores, alone on the
+machine, 138 minutes) ends SIGNOFF OPEN: ir, slack and levels (the request
+partition's run is open) are open and listed, everything else passes. DRC
+passes on the same 1,393 windows that held the 92 M4.S.2 markers. Setup at
+SS is -87.5 ps (from -154.4 ps): the reset path is gone from the failing
+list, and the worst path now runs from the hub's operation queue to the
+crossbar registers of station 3; the flood outputs stay at -59.9 ps and the
+request partition's minimum period at 136.6 ps over. Hold passes (it was
+-16.9 ps at FF). Clocks pass, the learn port's port skew included. Static
+drop is 2.10% on VDD and 2.02% on VSS (from 3.16% and 3.21%), against
+1.7%, still at the request partition's pin midpoints. Excerpt in
+``runs/signoff/agw_top.txt``.

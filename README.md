@@ -20,48 +20,44 @@ as the verification document's mutation check section shows. Every level has
 been taken through routing to a GDS, the top on the views of the routed
 partitions with its scripted H-tree. The design is **not signed off**.
 
-- The slice is **signed off**: its whole sign-off run of commit d84eca2
+- The slice is **signed off**: its whole sign-off run of commit fc563fd
   ends SIGNOFF PASS (setup +8.6 ps at SS, hold +7.8 ps at FF, no router
   violation, DRC and LVS clean, IR 0.22%). Its lower band's macro clocks
-  now have buffers beside their pins, in pockets of rows at the channels'
-  ends, and the route ECO repairs timing on extracted wires once the route
-  is clean (see [runs/slice_clock_pocket.rst](runs/slice_clock_pocket.rst)).
-- The request partition's whole sign-off run of commit d84eca2 passes DRC,
-  IR, power, structure and gate-level runs; 22 router violations (13 LVS
-  shorts), -134.1 ps of setup at SS on its flood stage's output mux, -27.4 ps
-  of hold in shift at one scan enable pin, clock slew at 8 flood registers
-  and slew misses are left. Three floorplans that moved the PRQ or fenced
-  the header buffer's read registers were tried and were worse at global
-  route.
-- The top's whole sign-off run of commit d84eca2 (on 8 cores, 123 minutes;
-  an earlier run of the same layout was ended by the machine running out
-  of memory while another level's run stood beside it) ends SIGNOFF FAIL.
-  It passes lock, size, structure, design, equivalence, RTL, bench,
-  coverage, gate-level runs, mutants, crossings, LVS, grid, placement,
-  macros, power, parasitics, electrical, corners, the constraint audits and
-  the routing check, which finds no marker and every pin inside the die.
-  Failed or open, each now listed: setup -154.4 ps at SS (the reset
-  register to a clock gate's enable in the hub, and the request
-  partition's flood outputs and own paths), hold -16.9 ps at FF at one scan
-  input of the reset block, the learn port's port skew (49.7 ps against
-  41.65 ps), 92 M4 spacing markers that its DRC finds inside every slice
-  instance along one bucket macro's pin edge, which the slice's own run, on
-  a sample of its DRC windows, did not cover, and static drop of 3.2%
-  against 1.7% inside the request partition. The flow's own router still
-  marks 579 shorts where the flood ports' pins cross the notch's vertical
-  edge into the obstruction it draws outside the die; sign-off does not
-  count them.
+  have buffers beside their pins, in pockets of rows at the channels' ends,
+  the route ECO repairs timing on extracted wires once the route is clean,
+  and the supply vias that stood 36 nm from an SRAM's pin ends are taken
+  out after routing (see [runs/edge_vias_top_clusters.rst](runs/edge_vias_top_clusters.rst)).
+- The request partition's whole sign-off run of commit fc563fd (the layout
+  of commit d84eca2) passes DRC, IR, power, structure and gate-level runs;
+  23 router violations (13 LVS shorts), -134.1 ps of setup at SS on its
+  flood stage's output mux, -27.4 ps of hold in shift at one scan enable
+  pin, clock slew at 8 flood registers and slew misses are left.
+- The top's whole sign-off run of commit fc563fd (on 8 cores, alone) ends
+  SIGNOFF OPEN: every miss is listed (setup, static drop, and the request
+  partition's open run). Lock, structure, equivalence, benches, coverage,
+  mutants, gate-level runs, crossings, placement, grid, LVS, power, macros,
+  electrical, corners, the constraint audits, clocks and routing pass. Its DRC now passes: the 92 M4 spacing markers inside the
+  slice instances are gone. Setup at SS is -87.5 ps (from -154.4 ps; the
+  hub's operation queue to the crossbar registers of station 3), the flood
+  outputs -59.9 ps, and the request partition's own minimum period 136.6 ps
+  over; hold passes. The learn port's port skew now passes. Static drop is 2.10% on VDD and 2.02% on VSS
+  against 1.7% (from 3.2%), still inside the request partition, where the
+  analysis feeds each of the partition's 24 M6 supply pins at its midpoint.
+  The flow's own router still marks 579 shorts where the flood ports' pins
+  cross the notch's vertical edge into the obstruction it draws outside
+  the die; sign-off does not count them.
 
-- Flat timing across all levels of commit d84eca2 gives a tap spread of
-  13.4 ps and a skew of 112.2 ps at SS, which pass, 711.8 ps of insertion at
-  SS (it passes at TT and FF), -210.4 ps of setup at SS inside the request
-  partition's header buffer, and -3.1 ps of hold at FF at one station.
+- Flat timing across all levels of commit fc563fd gives a tap spread of
+  10.2 ps and a skew of 106.5 ps at SS, which pass, 712.5 ps of insertion
+  at SS (it passes at TT and FF), -210.4 ps of setup at SS inside the request
+  partition's header buffer, and hold that passes at SS and FF in both
+  modes.
 
 Every known miss is listed in [signoff/pending](signoff/pending), with the
 sign-off command's figure where it ran. The run records in
 [runs/](runs/README.rst) give the causes and the trials.
 
-The figures below come from the layouts of commit d84eca2: the whole
+The figures below come from the layouts of commit fc563fd: the whole
 sign-off runs of each level, the flat timing check, the cell share check and
 the H-tree's tap report. Timing is at SS in `func`.
 
@@ -71,7 +67,7 @@ the H-tree's tap report. Timing is at SS in `func`.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| clock | 0.833 ns at SS | slice +8.6 ps, request partition -134.1 ps, top -154.4 ps (sign-off); -210.4 ps flat | sign-off, and flat timing across the levels; slice closed, others open |
+| clock | 0.833 ns at SS | slice +8.6 ps, request partition -134.1 ps, top -87.5 ps (sign-off); -210.4 ps flat | sign-off, and flat timing across the levels; slice closed, others open |
 | request interval | 2 cycles | 2.00 | bench `workload` |
 | update interval | 4 cycles | 4.00 | bench `workload` |
 | reply latency | 20 cycles | 19 (ARP, NA and configuration read) | bench `latency` |
@@ -80,9 +76,9 @@ the H-tree's tap report. Timing is at SS in `func`.
 | starting utilization | 62% slice, 64% request partition | 62.0%, 64.0% | floorplan check |
 | channels | 12 um | 11.97 um | floorplan check |
 | routing layers | slice M5, request partition M6, top M7 | all route on their layers; sign-off's routing check passes the slice and the top and finds 23 markers in the request partition; the flow's router marks 579 at the top's flood pins | routed check and sign-off; request partition open |
-| static drop | 0.8% partition, 1.7% top | slice 0.22%, request partition 0.39%; top 3.16% VDD and 3.21% VSS, open | sign-off ir |
-| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 13.4 ps, 711.8 ps, 112.2 ps at SS (insertion passes at TT and FF); latest H-tree tap 324.9 ps against 300 ps | flat timing check and the tree's tap report; insertion and latest tap open |
-| hold buffers | under 7% of cell area | 13.45% slice, 9.92% request partition, 9.78% top | cell share check, open |
+| static drop | 0.8% partition, 1.7% top | slice 0.22%, request partition 0.39%; top 2.10% VDD and 2.02% VSS, open | sign-off ir |
+| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 10.2 ps, 712.5 ps, 106.5 ps at SS (insertion passes at TT and FF); latest H-tree tap 330.0 ps against 300 ps | flat timing check and the tree's tap report; insertion and latest tap open |
+| hold buffers | under 7% of cell area | 13.45% slice, 9.92% request partition, 10.31% top | cell share check, open |
 | SLVT | at most 35% of cells | 26.3% slice, 6.5% request partition, 5.6% top | cell share check |
 
 ## Building
