@@ -381,21 +381,12 @@ module agw_req_egress
   logic                 reply_pend;
   logic                 reply_item;
 
-  logic                 reply_pend_waits;
-
   assign reply_pend = pend_push && !pend_flood;
   assign reply_item = push_item && !to_flood;
   assign reply_push = reply_pend || reply_item || deferred_start || deferred_second;
 
-  // As in the flood stream below, a waiting second beat chooses the data by itself: while it waits, no item
-  // or deferred reply is pushed, so every push still takes the right beat.
-  assign reply_pend_waits = pend_valid && !pend_flood;
-
-  reply_beat_chosen_by_wait: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    reply_push |-> reply_pend_waits == reply_pend);
-
   always_comb begin
-    if (reply_pend_waits) begin
+    if (reply_pend) begin
       reply_push_data = pend_data;
       reply_push_user = pend_user;
     end
@@ -441,25 +432,14 @@ module agw_req_egress
   assign flood_pend = pend_push && pend_flood;
   assign flood_item = push_item && to_flood;
 
-  // The beat's data are chosen by the waiting second beat alone, not by whether it goes now: that decision
-  // waits on the other stage's state, which stands at the far edge of the partition. While a flood second
-  // beat waits, no item is pushed, so every push still takes the right beat; data loaded without a push are
-  // never valid.
-  logic                 flood_pend_waits;
-
-  assign flood_pend_waits = pend_valid && pend_flood;
-
-  flood_beat_chosen_by_wait: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (flood_pend || flood_item) |-> flood_pend_waits == flood_pend);
-
   agw_req_stage u_flood_stage (
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
     .push        (flood_pend || flood_item),
     .push_hint   (pend_valid || item_info),
-    .push_data   (flood_pend_waits ? pend_data : flood_first),
-    .push_user   (flood_pend_waits ? pend_user : flood_user),
+    .push_data   (flood_pend ? pend_data : flood_first),
+    .push_user   (flood_pend ? pend_user : flood_user),
     .push_last   (flood_pend),
     .push_first  (flood_item),
     .push_second (flood_pend),
