@@ -55,6 +55,10 @@ agw_slice_SCAN_EDGE = bottom
 agw_req_SCAN_EDGE = left
 agw_top_SCAN_EDGE = bottom
 
+# rounds of repair at global route, each on the routes of the one before: the request partition's global
+# routes overflow, and a second round crowded them further
+agw_req_REPAIR_ROUNDS = 1
+
 # the top's own scan ports move to the ends of their chains once these are stitched
 agw_top_SCAN_PORTS = follow
 
@@ -135,7 +139,7 @@ stage_SETTINGS = $(kit_SETTINGS) LAYOUT_DONT_USE $(1)_TOP_LAYER
 10_cts_INPUTS = $(stage_INPUTS) flow/cts.tcl $(if $(filter agw_top,$(1)),flow/agw_top/htree.tcl)
 10_cts_SETTINGS = $(stage_SETTINGS) TT_LIBS
 11_global_route_INPUTS = $(stage_INPUTS) flow/global_route.tcl $(if $(filter agw_top,$(1)),flow/agw_top/htree.tcl)
-11_global_route_SETTINGS = $(stage_SETTINGS)
+11_global_route_SETTINGS = $(stage_SETTINGS) $(1)_REPAIR_ROUNDS
 12_detail_route_INPUTS = $(stage_INPUTS) flow/detail_route.tcl
 12_detail_route_SETTINGS = $(stage_SETTINGS)
 13_route_eco_INPUTS = $(stage_INPUTS) flow/route_eco.tcl
@@ -159,7 +163,7 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.sha
 
 # layout, one session a stage; each stage leaves a database and a DEF
 level_env = LEVEL=$* LEVEL_DIR=$(BUILD)/$* STAGE_IN=$< TOP_LAYER=$($*_TOP_LAYER) \
-  SCAN_EDGE=$($*_SCAN_EDGE) SCAN_PORTS=$(or $($*_SCAN_PORTS),fixed) \
+  SCAN_EDGE=$($*_SCAN_EDGE) SCAN_PORTS=$(or $($*_SCAN_PORTS),fixed) REPAIR_ROUNDS=$(or $($*_REPAIR_ROUNDS),2) \
   BLOCK_LEFS="$($*_BLOCK_LEFS)" BLOCK_LIBS="$($*_BLOCK_LIBS)"
 stage = mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports && \
   $(level_env) STAGE=$(basename $(@F)) SDC=constraints/$*_func.sdc CORNERS="$(CORNERS)" CLOCK_TREE=$(CLOCK_TREE) \

@@ -49,17 +49,21 @@ estimate
 # repair had met on the routes before it: at the request partition 271 pins, up to 812 ps (a second repair in
 # the same session, before these routes, found only 26), and weak buffers on the flood outputs' new wires.
 # A second round repairs slew, setup and hold on the new routes; its hold repair takes only the ends that miss,
-# since with the first round's margin it padded 1,545 buffers onto ends that met hold by under 8 ps.
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 15 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 0
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
-estimate
+# since with the first round's margin it padded 1,545 buffers onto ends that met hold by under 8 ps. A level
+# whose global routes overflow takes one round only (REPAIR_ROUNDS): at the request partition, the second
+# round's routes left 793 gcell edges short of tracks, against 18, and detailed routing no longer converged.
+if {$::env(REPAIR_ROUNDS) > 1} {
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 15 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 0
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+  estimate
+}
 report_timing_at global_route_repaired
 
 # the kit has no antenna rules, so the check is kept for a kit that has them
