@@ -34,7 +34,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells agw_slice -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M5 M6}
 define_pdn_grid -name req -macro -cells agw_req -voltage_domains CORE
+# Over the request partition, the macro grid draws M7 straps of its own at half the core grid's pitch; pdngen
+# takes the core grid's M7 out over the instance and its halo. Each of the partition's M6 supply pins takes the
+# current of its whole width, and at a pitch of 10.8 um that current ran up to 5 um along the pin to the
+# nearest M7 strap (2.10% static drop in the sign-off run of commit fc563fd, against 1.7%).
+set req_inst [lindex [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "agw_req" ? $inst : [continue]}
+}] 0]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set req_x0 [expr {[[$req_inst getBBox] xMin] / double($dbu)}]
+set req_m7_offset [expr {fmod($core_x0 + 2.0 - $req_x0 + 5.4 * 100, 5.4)}]
+add_pdn_stripe -grid req -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset $req_m7_offset -starts_with POWER
 add_pdn_connect -grid req -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid req -layers {M7 M8}
 
 define_pdn_grid -name sram -macro -cells fakeram7_64x256 -halo 1.0 -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
