@@ -17,18 +17,18 @@ agw_req,wire_length_um,1.03016e+06
 agw_slice,bench_reply_latency_cycles,19
 agw_slice,bench_request_interval_cycles,2
 agw_slice,bench_update_interval_cycles,4
-agw_slice,cell_area_um2,4992.88
+agw_slice,cell_area_um2,5078.11
 agw_slice,core_area_um2,59389.7
 agw_slice,die_area_um2,60457.4
 agw_slice,excepted_endpoints,0
 agw_slice,exceptions,1
-agw_slice,hold_slack_ns,0.007762
+agw_slice,hold_slack_ns,0.007408
 agw_slice,period_ns,0.833
-agw_slice,power_mw,85.91
-agw_slice,setup_slack_ns,0.008625
+agw_slice,power_mw,85.8609
+agw_slice,setup_slack_ns,0.019182
 agw_slice,synth_cells,19001
 agw_slice,timed_endpoints,29261
-agw_slice,wire_length_um,798929
+agw_slice,wire_length_um,800793
 agw_top,bench_reply_latency_cycles,19
 agw_top,bench_request_interval_cycles,2
 agw_top,bench_update_interval_cycles,4
