@@ -251,6 +251,12 @@ request partition at that commit:
    * - request partition die
      - 282.6 by 107.2 um
 
+Commit 828f337 changed the request partition's egress, for the setup miss
+that its whole sign-off run of commit fc563fd reads from the reply stage to
+the flood stage (-134.1 ps), and commit 2f66809 took the change back, since
+the layout built on it did not route (run record "Repair rounds at global
+route, and the request partition's beat select"). The RTL stands as frozen.
+
 Slice
 ~~~~~
 
@@ -288,7 +294,8 @@ first global route was 491,722 tracks over.
 
 .. figure:: images/agw_slice_routed.png
 
-   The slice after routing (the layout of commit d84eca2).
+   The slice after routing (the layout of commit ed5556d, two rounds of
+   repair at global route; image from the build of commit caa8a63).
 
 Request partition
 ~~~~~~~~~~~~~~~~~
@@ -330,7 +337,7 @@ bottom end of that channel.
 .. figure:: images/agw_top_routed.png
 
    The top after routing, with the stations' fences in the band above the
-   slices (the layout of commit fc563fd).
+   slices (the layout of commit caa8a63).
 
 Layers
 ~~~~~~
@@ -402,7 +409,10 @@ The static drop budget of 2.5% per rail is split between the levels, because
 their drops add: 0.8% inside a partition and 1.7% in the top. The top's
 supply is fed from points on its M9 straps at the pitch of the leaf's bump
 array, not from every strap. M8 and M9 carry no signal, and their straps
-stand at 10.8 um, twice as dense as at first. A supply via that a strap
+stand at 10.8 um, twice as dense as at first. Over the request partition,
+whose M6 straps are its supply pins, the top's M7 straps stand at 5.4 um,
+half the pitch of the rest of the die, so that each pin meets an M7 strap of
+its net every 5.4 um. A supply via that a strap
 would drop onto an SRAM's first M4 rail beside its pin ends is taken out
 after routing, since its M4 would stand 36 nm from a pin's end. SRAM power is taken as 1.5 mW per 256x128 and
 1.8 mW per 64x256 at one access per cycle, scaled by the workload's access

@@ -310,6 +310,46 @@ reaches global and detailed routing.
      - 9 tracks
      - 579
      - 4,985
+   * - beat data chosen by the waiting beat (RTL, commit 828f337, reverted), one round of repair
+     - 828f337
+     - agw_req
+     - global route, repaired; detailed routing stopped at 5,523 violations
+     - -169.7
+     - -3,235
+     - +3.3
+     - 18 edges short
+     -
+     -
+   * - two rounds of repair at global route
+     - ed5556d
+     - agw_slice
+     - final
+     - +29.2
+     - 0
+     - +7.5
+     - 1,297 tracks
+     - 0
+     - 5,078
+   * - built again, one round of repair (the layout of commit d84eca2)
+     - caa8a63
+     - agw_req
+     - final
+     - -215.5
+     - -3,452
+     - +5.4
+     -
+     - 22
+     - 12,126
+   * - M7 at 5.4 um over the request partition, two rounds of repair
+     - caa8a63
+     - agw_top
+     - final
+     - -143.8
+     - -27,030
+     - +2.8
+     - 20 tracks
+     - 579
+     - 5,039
 
 Records
 -------
@@ -335,3 +375,6 @@ Records
 - ``edge_vias_top_clusters.rst``: the supply vias beside the SRAMs' pin
   edges, the top's reset register and learn port clocks, and its M8 and M9
   grid.
+- ``repair_rounds.rst``: a second round of repair at global route, the
+  request partition's beat select change that did not route and was
+  reverted, and the top's M7 straps over the request partition.

@@ -97,3 +97,23 @@ partition keeps 1). The slice after its route ECO reads setup +29.2 ps and
 hold +7.5 ps on extracted wires (+18.2 ps and +7.8 ps before), and its whole
 sign-off run on that layout ends SIGNOFF PASS with setup +19.2 ps at SS and
 hold +7.4 ps (+8.6 ps and +7.8 ps in the run of commit fc563fd).
+
+The top's M7 straps over the request partition
+----------------------------------------------
+
+The top's whole sign-off run of commit fc563fd read a static drop of 2.10%
+on VDD and 2.02% on VSS against 1.7%, worst inside the request partition,
+whose M6 straps are its supply pins: each pin takes the current of its whole
+width, and the top's M7 straps, at a pitch of 10.8 um, met each pin only
+every 10.8 um. The partition's macro grid at the top now draws M7 straps of
+its own at 5.4 um, joined to its M6 pins and to the M8 straps (commit
+caa8a63); pdngen takes the core grid's M7 out over the instance and its
+halo, so 52 straps of each net now cross the partition, where the core grid
+had 26. A first build with the macro grid's straps at 10.8 um only moved
+them, which showed that the core grid's straps are taken out there.
+
+In the top's whole sign-off run of commit caa8a63 the drop is 1.43% on VDD
+and 1.46% on VSS, within the limit. The run's ir check fails all the same,
+on its own rule that a pending row must still fail: the row for the top's
+drop was still listed when the run started. The row is now taken out of the
+pending list.

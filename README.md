@@ -20,44 +20,54 @@ as the verification document's mutation check section shows. Every level has
 been taken through routing to a GDS, the top on the views of the routed
 partitions with its scripted H-tree. The design is **not signed off**.
 
-- The slice is **signed off**: its whole sign-off run of commit fc563fd
-  ends SIGNOFF PASS (setup +8.6 ps at SS, hold +7.8 ps at FF, no router
-  violation, DRC and LVS clean, IR 0.22%). Its lower band's macro clocks
-  have buffers beside their pins, in pockets of rows at the channels' ends,
-  the route ECO repairs timing on extracted wires once the route is clean,
-  and the supply vias that stood 36 nm from an SRAM's pin ends are taken
-  out after routing (see [runs/edge_vias_top_clusters.rst](runs/edge_vias_top_clusters.rst)).
-- The request partition's whole sign-off run of commit fc563fd (the layout
-  of commit d84eca2) passes DRC, IR, power, structure and gate-level runs;
-  23 router violations (13 LVS shorts), -134.1 ps of setup at SS on its
-  flood stage's output mux, -27.4 ps of hold in shift at one scan enable
-  pin, clock slew at 8 flood registers and slew misses are left.
-- The top's whole sign-off run of commit fc563fd (on 8 cores, alone) ends
-  SIGNOFF OPEN: every miss is listed (setup, static drop, and the request
-  partition's open run). Lock, structure, equivalence, benches, coverage,
-  mutants, gate-level runs, crossings, placement, grid, LVS, power, macros,
-  electrical, corners, the constraint audits, clocks and routing pass. Its DRC now passes: the 92 M4 spacing markers inside the
-  slice instances are gone. Setup at SS is -87.5 ps (from -154.4 ps; the
-  hub's operation queue to the crossbar registers of station 3), the flood
-  outputs -59.9 ps, and the request partition's own minimum period 136.6 ps
-  over; hold passes. The learn port's port skew now passes. Static drop is 2.10% on VDD and 2.02% on VSS
-  against 1.7% (from 3.2%), still inside the request partition, where the
-  analysis feeds each of the partition's 24 M6 supply pins at its midpoint.
-  The flow's own router still marks 579 shorts where the flood ports' pins
-  cross the notch's vertical edge into the obstruction it draws outside
-  the die; sign-off does not count them.
+- The slice is **signed off**: its whole sign-off run of commit caa8a63
+  ends SIGNOFF PASS (setup +19.2 ps at SS, hold +7.4 ps at FF, no router
+  violation, DRC and LVS clean). Its flow now repairs a second round at
+  global route, on the routes of the first (see
+  [runs/repair_rounds.rst](runs/repair_rounds.rst)); its lower band's macro
+  clocks have buffers beside their pins, in pockets of rows at the channels'
+  ends, the route ECO repairs timing on extracted wires once the route is
+  clean, and the supply vias that stood 36 nm from an SRAM's pin ends are
+  taken out after routing.
+- The request partition's whole sign-off run of commit caa8a63 (the layout
+  of commit d84eca2, built again) passes DRC, IR, power, structure and
+  gate-level runs; 23 router violations (13 LVS shorts), -134.1 ps of setup
+  at SS on its flood stage's output mux, -27.4 ps of hold in shift at one
+  scan enable pin, clock slew at 8 flood registers and slew misses are left.
+  An RTL change that took the flood stage's mux select off the far edge
+  gained at global route, but its layout did not route, and it was reverted.
+- The top's whole sign-off run of commit caa8a63 (on 8 cores, alone) ends
+  SIGNOFF FAIL on two items of bookkeeping, and is not signed off. Its ir
+  check failed because the pending row for the top's static drop was still
+  listed: the drop now passes, 1.43% on VDD and 1.46% on VSS against 1.7%
+  (from 2.10%), since the top's M7 straps stand at half the pitch over the
+  request partition. The row is gone, and sign-off's ir check run alone
+  again on the same layout gives the result in
+  [runs/signoff/agw_top.txt](runs/signoff/agw_top.txt). Its levels check
+  failed because the slice's run had started while a reverted RTL change was
+  in the work tree; the slice's run was repeated. Lock, structure,
+  equivalence, benches, coverage, mutants, gate-level runs, crossings,
+  placement, grid, LVS, power, DRC, electrical, corners, the constraint
+  audits, clocks and routing pass. Slack is open: setup at SS is -94.2 ps
+  (the hub's operation queue to station 3's crossbar registers), the flood
+  outputs -50.2 ps, the request partition's own minimum period 136.6 ps
+  over, and hold at FF -3.4 ps at four slice result pins timed on the
+  slice's view (flat timing holds that port by +8.1 ps). The flow's own
+  router still marks 579 shorts where the flood ports' pins cross the
+  notch's vertical edge into the obstruction it draws outside the die;
+  sign-off does not count them.
 
-- Flat timing across all levels of commit fc563fd gives a tap spread of
-  10.2 ps and a skew of 106.5 ps at SS, which pass, 712.5 ps of insertion
+- Flat timing across all levels of commit caa8a63 gives a tap spread of
+  12.6 ps and a skew of 106.4 ps at SS, which pass, 713.0 ps of insertion
   at SS (it passes at TT and FF), -210.4 ps of setup at SS inside the request
-  partition's header buffer, and hold that passes at SS and FF in both
-  modes.
+  partition's header buffer, and hold that passes at SS and misses by under
+  0.05 ps at FF, at the top's scan_out[14] port.
 
 Every known miss is listed in [signoff/pending](signoff/pending), with the
 sign-off command's figure where it ran. The run records in
 [runs/](runs/README.rst) give the causes and the trials.
 
-The figures below come from the layouts of commit fc563fd: the whole
+The figures below come from the layouts of commit caa8a63: the whole
 sign-off runs of each level, the flat timing check, the cell share check and
 the H-tree's tap report. Timing is at SS in `func`.
 
@@ -67,7 +77,7 @@ the H-tree's tap report. Timing is at SS in `func`.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| clock | 0.833 ns at SS | slice +8.6 ps, request partition -134.1 ps, top -87.5 ps (sign-off); -210.4 ps flat | sign-off, and flat timing across the levels; slice closed, others open |
+| clock | 0.833 ns at SS | slice +19.2 ps, request partition -134.1 ps, top -94.2 ps (sign-off); -210.4 ps flat | sign-off, and flat timing across the levels; slice closed, others open |
 | request interval | 2 cycles | 2.00 | bench `workload` |
 | update interval | 4 cycles | 4.00 | bench `workload` |
 | reply latency | 20 cycles | 19 (ARP, NA and configuration read) | bench `latency` |
@@ -76,10 +86,10 @@ the H-tree's tap report. Timing is at SS in `func`.
 | starting utilization | 62% slice, 64% request partition | 62.0%, 64.0% | floorplan check |
 | channels | 12 um | 11.97 um | floorplan check |
 | routing layers | slice M5, request partition M6, top M7 | all route on their layers; sign-off's routing check passes the slice and the top and finds 23 markers in the request partition; the flow's router marks 579 at the top's flood pins | routed check and sign-off; request partition open |
-| static drop | 0.8% partition, 1.7% top | slice 0.22%, request partition 0.39%; top 2.10% VDD and 2.02% VSS, open | sign-off ir |
-| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 10.2 ps, 712.5 ps, 106.5 ps at SS (insertion passes at TT and FF); latest H-tree tap 330.0 ps against 300 ps | flat timing check and the tree's tap report; insertion and latest tap open |
-| hold buffers | under 7% of cell area | 13.45% slice, 9.92% request partition, 10.31% top | cell share check, open |
-| SLVT | at most 35% of cells | 26.3% slice, 6.5% request partition, 5.6% top | cell share check |
+| static drop | 0.8% partition, 1.7% top | slice 0.22%, request partition 0.39%; top 1.43% VDD and 1.46% VSS | sign-off ir |
+| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 12.6 ps, 713.0 ps, 106.4 ps at SS (insertion passes at TT and FF); latest H-tree tap 329.4 ps against 300 ps | flat timing check and the tree's tap report; insertion and latest tap open |
+| hold buffers | under 7% of cell area | 15.37% slice, 9.92% request partition, 10.49% top | cell share check, open |
+| SLVT | at most 35% of cells | 24.9% slice, 6.5% request partition, 5.9% top | cell share check |
 
 ## Building
 
