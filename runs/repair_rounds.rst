@@ -116,4 +116,8 @@ In the top's whole sign-off run of commit caa8a63 the drop is 1.43% on VDD
 and 1.46% on VSS, within the limit. The run's ir check fails all the same,
 on its own rule that a pending row must still fail: the row for the top's
 drop was still listed when the run started. The row is now taken out of the
-pending list.
+pending list. A run of the ir check alone on the same layout, meant to show
+the check with the row gone, had been started before the row was taken out
+and fails the same item; its drop items pass at 1.15% and 1.27%. Why it
+reads lower than the whole run was not found. A run with the row gone is
+still to be made.

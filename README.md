@@ -41,9 +41,12 @@ partitions with its scripted H-tree. The design is **not signed off**.
   check failed because the pending row for the top's static drop was still
   listed: the drop now passes, 1.43% on VDD and 1.46% on VSS against 1.7%
   (from 2.10%), since the top's M7 straps stand at half the pitch over the
-  request partition. The row is gone, and sign-off's ir check run alone
-  again on the same layout gives the result in
-  [runs/signoff/agw_top.txt](runs/signoff/agw_top.txt). Its levels check
+  request partition. The row is gone. A run of the ir check alone on the
+  same layout had also been started before the row was taken out, so it
+  fails the same pending item; its drop items pass at 1.15% and 1.27%, lower
+  than the whole run's for a reason not found
+  ([runs/signoff/agw_top.txt](runs/signoff/agw_top.txt)). A run of sign-off
+  on this layout with the row gone is still to be made. Its levels check
   failed because the slice's run had started while a reverted RTL change was
   in the work tree; the slice's run was repeated. Lock, structure,
   equivalence, benches, coverage, mutants, gate-level runs, crossings,
