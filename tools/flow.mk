@@ -8,6 +8,8 @@ SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=medium gatesyn tools/sy
 
 # layout: one session a stage, a script of OpenROAD commands, on the threads that the Makefile gives the level
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+# the layout tool's own commands, which the flow's scripts call through procedures
+export LAYOUT_HOOKS = tools/layout.tcl
 
 # pictures: laypnr draws none, and OpenROAD can't read its database, so OpenROAD draws the stage's DEF
 VIEW = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
