@@ -38,6 +38,8 @@ KIT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* IC
 SLOW_CELLS = FAx1_*
 export SYNTH_DONT_USE = $(KIT_DONT_USE) SDF*
 export LAYOUT_DONT_USE = $(KIT_DONT_USE) DFFHQN* SDFL*
+# hold repair alone may use the kit's delay cells, which KIT_DONT_USE bars with the other weak cells
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # rtl
 PACKAGE = rtl/common/agw_pkg.sv
@@ -116,8 +118,8 @@ kit_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS SS_LIBS FF_LIBS MACRO_LIBS
 synth_INPUTS = $($(1)_SOURCES) constraints/$(1)_func.sdc tools/synth.tcl tools/flow.mk
 synth_SETTINGS = $(kit_SETTINGS) SYNTH_DONT_USE $(1)_BLACKBOXES
 
-stage_INPUTS = flow/open.tcl flow/save.tcl constraints/$(1)_func.sdc tools/flow.mk
-stage_SETTINGS = $(kit_SETTINGS) LAYOUT_DONT_USE $(1)_TOP_LAYER
+stage_INPUTS = flow/open.tcl flow/save.tcl constraints/$(1)_func.sdc tools/flow.mk tools/layout.tcl
+stage_SETTINGS = $(kit_SETTINGS) LAYOUT_DONT_USE HOLD_CELLS $(1)_TOP_LAYER
 1_floorplan_INPUTS = $(stage_INPUTS) flow/$(1)/floorplan.tcl $(if $(filter agw_slice,$(1)),,flow/outline.tcl)
 1_floorplan_SETTINGS = $(stage_SETTINGS)
 2_pins_INPUTS = $(stage_INPUTS) flow/$(1)/pins.tcl $(if $(filter agw_top,$(1)),flow/outline.tcl)

@@ -254,7 +254,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+repair_hold -hold_margin 8
 detailed_placement
 check_placement -verbose
 estimate

@@ -39,7 +39,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+repair_hold -hold_margin 8
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
@@ -48,8 +48,8 @@ estimate
 # The routes of the repaired nets, and of the cells that legalizing moved, left slews over the limit that the
 # repair had met on the routes before it: at the request partition 271 pins, up to 812 ps (a second repair in
 # the same session, before these routes, found only 26), and weak buffers on the flood outputs' new wires.
-# A second round repairs slew, setup and hold on the new routes; its hold repair takes only the ends that miss,
-# since with the first round's margin it padded 1,545 buffers onto ends that met hold by under 8 ps. A level
+# A second round repairs slew, setup and hold on the new routes, with no hold margin: the first round's
+# margin holds already. (Every hold repair pads no end that meets its margin, through repair_hold.) A level
 # whose global routes overflow takes one round only (REPAIR_ROUNDS): at the request partition, the second
 # round's routes left 793 gcell edges short of tracks, against 18, and detailed routing no longer converged.
 if {$::env(REPAIR_ROUNDS) > 1} {
@@ -58,7 +58,7 @@ if {$::env(REPAIR_ROUNDS) > 1} {
   repair_design -slew_margin 15 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 0
+  repair_hold -hold_margin 0
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -53,6 +53,21 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $::env(LAYOUT_DONT_USE)
 
+# the layout tool's own commands, behind procedures of the flow
+source $::env(LAYOUT_HOOKS)
+
+# Hold repair may use the kit's delay cells (HOLD_CELLS: HB1xp67 to HB4xp67 at RVT), which the platform's list
+# bars with the other weak cells: at FF they give about 1.7 times a BUFx2's delay for its area.
+proc with_hold_cells {script} {
+  set cells [get_lib_cells [lmap name $::env(HOLD_CELLS) {string cat */ $name}]]
+  unset_dont_use $cells
+  uplevel 1 $script
+  set_dont_use $cells
+}
+proc repair_hold {args} {
+  with_hold_cells [list hook_repair_hold {*}$args]
+}
+
 # routing layers of the level, once the floorplan has made the tracks
 if {![string match *.v $::env(STAGE_IN)]} {
   set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)

@@ -74,7 +74,7 @@ proc reroute_rounds {report label} {
   for {set round 1} {$round <= 3 && $best_count > 0} {incr round} {
     set names [violating_nets $report]
     puts "route eco: $label round $round, $best_count violations on [llength $names] nets"
-    begin_trial
+    hook_trial_begin
     global_route -start_incremental -allow_congestion
     foreach name $names {
       set net [$block findNet $name]
@@ -88,11 +88,11 @@ proc reroute_rounds {report label} {
       -output_drc $report -droute_time_limit 1200 -verbose 1
     set count [violation_count $report]
     if {$count >= $best_count} {
-      end_trial -undo
+      hook_trial_end 0
       puts "route eco: $label round $round left $count violations and was taken back"
       break
     }
-    end_trial -keep
+    hook_trial_end 1
     set best_count $count
     file copy -force $report $reports/route_eco_drc.rpt
   }
@@ -119,7 +119,9 @@ set hold [sta::worst_slack -min]
 puts [format "route eco: setup %.1f ps, hold %.1f ps on the extracted wires" $setup $hold]
 set route_args [list -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -droute_time_limit 1200]
 if {$setup < 0 && $setup >= -100 || $setup >= 0 && $hold < 0} {
-  repair_routed_timing -rounds 3 -setup_margin 25 -hold_margin 5 -route_args $route_args
+  with_hold_cells {
+    hook_repair_routed 25 5 $route_args
+  }
   drt::check_drc -output_file $reports/route_eco_timing_drc.rpt
   extract_parasitics -for_timing
   puts [format "route eco: setup %.1f ps, hold %.1f ps after the routed-timing repair" \
@@ -131,7 +133,7 @@ if {$setup < 0 && $setup >= -100 || $setup >= 0 && $hold < 0} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 15 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -hold -hold_margin 5
+  repair_hold -hold_margin 5
   detailed_placement
   check_placement -verbose
   set changed 0
