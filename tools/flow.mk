@@ -11,5 +11,8 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 # the layout tool's own commands, which the flow's scripts call through procedures
 export LAYOUT_HOOKS = tools/layout.tcl
 
+# parasitics as sign-off extracts them, by OpenROAD's extractor on the stage's DEF
+EXTRACT = openroad -threads 4 -no_splash -exit
+
 # pictures: laypnr draws none, and OpenROAD can't read its database, so OpenROAD draws the stage's DEF
 VIEW = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
