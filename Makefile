@@ -145,7 +145,11 @@ stage_SETTINGS = $(kit_SETTINGS) LAYOUT_DONT_USE HOLD_CELLS $(1)_TOP_LAYER
 12_detail_route_INPUTS = $(stage_INPUTS) flow/detail_route.tcl
 12_detail_route_SETTINGS = $(stage_SETTINGS)
 13_route_eco_INPUTS = $(stage_INPUTS) flow/route_eco.tcl
-13_route_eco_SETTINGS = $(stage_SETTINGS)
+13_route_eco_SETTINGS = $(stage_SETTINGS) $(1)_ROUTE_SETUP_MARGIN
+extract_INPUTS = flow/extract.tcl tools/flow.mk
+extract_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS
+14_vt_eco_INPUTS = $(stage_INPUTS) flow/vt_eco.tcl
+14_vt_eco_SETTINGS = $(stage_SETTINGS) $(1)_VT_ECO_MARGIN VT_ECO_HOLD_ROOM
 final_INPUTS = $(stage_INPUTS) flow/final.tcl flow/macro_edge_vias.tcl
 final_SETTINGS = $(stage_SETTINGS)
 gds_INPUTS = flow/gds.py tools/flow.mk
@@ -166,6 +170,8 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.sha
 # layout, one session a stage; each stage leaves a database and a DEF
 level_env = LEVEL=$* LEVEL_DIR=$(BUILD)/$* STAGE_IN=$< TOP_LAYER=$($*_TOP_LAYER) \
   SCAN_EDGE=$($*_SCAN_EDGE) SCAN_PORTS=$(or $($*_SCAN_PORTS),fixed) REPAIR_ROUNDS=$(or $($*_REPAIR_ROUNDS),2) \
+  ROUTE_SETUP_MARGIN=$(or $($*_ROUTE_SETUP_MARGIN),25) VT_ECO_MARGIN=$($*_VT_ECO_MARGIN) \
+  STAGE_SPEF=$(BUILD)/$*/13_route_eco.spef \
   BLOCK_LEFS="$($*_BLOCK_LEFS)" BLOCK_LIBS="$($*_BLOCK_LIBS)"
 stage = mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports && \
   $(level_env) STAGE=$(basename $(@F)) SDC=constraints/$*_func.sdc CORNERS="$(CORNERS)" CLOCK_TREE=$(CLOCK_TREE) \
@@ -203,9 +209,9 @@ $(BUILD)/%/9_detail_place.odb: $(BUILD)/%/8_repair.odb $(BUILD)/%/9_detail_place
 
 # from the tree on, sessions time the slow and fast corners together, so that hold is repaired at both
 $(BUILD)/%/10_cts.odb $(BUILD)/%/11_global_route.odb $(BUILD)/%/12_detail_route.odb $(BUILD)/%/13_route_eco.odb \
-  $(BUILD)/%/final.odb: private CORNERS = ss ff
-$(BUILD)/%/11_global_route.odb $(BUILD)/%/12_detail_route.odb $(BUILD)/%/13_route_eco.odb $(BUILD)/%/final.odb: \
-  private CLOCK_TREE = built
+  $(BUILD)/%/14_vt_eco.odb $(BUILD)/%/final.odb: private CORNERS = ss ff
+$(BUILD)/%/11_global_route.odb $(BUILD)/%/12_detail_route.odb $(BUILD)/%/13_route_eco.odb $(BUILD)/%/14_vt_eco.odb \
+  $(BUILD)/%/final.odb: private CLOCK_TREE = built
 
 $(BUILD)/%/10_cts.odb: $(BUILD)/%/9_detail_place.odb $(BUILD)/%/10_cts.sha
 	$(call stage,flow/cts.tcl)
@@ -220,7 +226,21 @@ $(BUILD)/%/12_detail_route.odb: $(BUILD)/%/11_global_route.odb $(BUILD)/%/12_det
 $(BUILD)/%/13_route_eco.odb: $(BUILD)/%/12_detail_route.odb $(BUILD)/%/13_route_eco.sha
 	$(call stage,flow/route_eco.tcl)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/13_route_eco.odb $(BUILD)/%/final.sha
+# The levels of VT_ECO_LEVELS take their last setup misses on sign-off's kind of parasitics, by a threshold
+# voltage ECO on the routed database that moves no cell and no wire: the route ECO's extraction reads the
+# slice's setup about 25 ps better than sign-off does.
+VT_ECO_LEVELS = agw_slice
+agw_slice_VT_ECO_MARGIN = 10
+export VT_ECO_HOLD_ROOM = 15
+
+$(BUILD)/%/13_route_eco.spef: $(BUILD)/%/13_route_eco.odb $(BUILD)/%/extract.sha
+	STAGE_DEF=$(BUILD)/$*/13_route_eco.def SPEF_OUT=$@ BLOCK_LEFS="$($*_BLOCK_LEFS)" \
+	$(EXTRACT) flow/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/13_route_eco_extract.log
+
+$(BUILD)/%/14_vt_eco.odb: $(BUILD)/%/13_route_eco.odb $(BUILD)/%/13_route_eco.spef $(BUILD)/%/14_vt_eco.sha
+	$(call stage,flow/vt_eco.tcl)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/$$(if $$(filter $$*,$$(VT_ECO_LEVELS)),14_vt_eco,13_route_eco).odb $(BUILD)/%/final.sha
 	$(call stage,flow/final.tcl)
 
 # the router's database and DEF stream to GDS with the kit's cells merged; the SRAMs have no layout and stay

@@ -109,8 +109,9 @@ file delete -force $reports/route_eco_timing_drc.rpt
 # more than 100 ps (a slice routed once came to -75.7 ps, which three rounds took to -1.2 ps), the router's
 # own routed-timing repair takes both: it repairs on extracted wires, routes
 # and extracts again, and takes back a round that loses. On the slice it closed a miss of 6.8 ps that a single
-# repair and route had left. It aims 25 ps past zero: sign-off read the slice's setup 21 ps worse than this
-# session's extraction does (-15.7 ps against +5.6 ps at a margin of 5 ps). A larger setup miss is left to a better placement, but hold is still repaired by
+# repair and route had left. It aims ROUTE_SETUP_MARGIN past zero (25 ps unless the level sets another): sign-off
+# read the slice's setup 21 ps worse than this session's extraction does (-15.7 ps against +5.6 ps at a margin
+# of 5 ps). A larger setup miss is left to a better placement, but hold is still repaired by
 # one round of repair and route: at the top the worst setup paths run through a partition's view, which no
 # repair at the top can reach.
 extract_parasitics -for_timing
@@ -120,7 +121,7 @@ puts [format "route eco: setup %.1f ps, hold %.1f ps on the extracted wires" $se
 set route_args [list -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -droute_time_limit 1200]
 if {$setup < 0 && $setup >= -100 || $setup >= 0 && $hold < 0} {
   with_hold_cells {
-    hook_repair_routed 25 5 $route_args
+    hook_repair_routed $::env(ROUTE_SETUP_MARGIN) 5 $route_args
   }
   drt::check_drc -output_file $reports/route_eco_timing_drc.rpt
   extract_parasitics -for_timing
