@@ -402,6 +402,21 @@ one buffer ahead of the register tree, about 30 ps early. That meets the
 macros' 50 ps input hold at FF without a delay chain on each of their inputs,
 and gives the read path the same time.
 
+Hold is repaired after the tree (8 ps margin), at global route (8 ps, and 0
+in a second round) and on the routed wires (5 ps). Each repair may use the
+kit's RVT delay cells (HB1xp67 to HB4xp67), which give about 1.7 times a
+BUFx2's delay for their area at FF, and pads no end that already meets its
+margin: that padding had been most of the hold buffers (about 5,300 of the
+slice's 9,600). The shares are now 5.32% in the slice, 5.14% in the request
+partition and 2.61% in the top (runs/hold_padding.rst).
+
+The slice's last setup misses are taken by a threshold-voltage ECO on the
+routed database (stage ``14_vt_eco``): the layout is extracted with
+OpenROAD's extractor and the kit's rules file, as sign-off extracts it, and
+the logic cells of paths under 10 ps become their SLVT twins, which moves no
+cell and no wire. The route ECO's own extraction reads the slice's setup
+about 25 ps better than those parasitics.
+
 Power
 -----
 

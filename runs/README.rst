@@ -350,6 +350,36 @@ reaches global and detailed routing.
      - 20 tracks
      - 579
      - 5,039
+   * - no hold padding, delay cells for hold, threshold-voltage ECO
+     - bd925b5
+     - agw_slice
+     - final
+     - +26.2
+     - 0
+     - +5.7
+     -
+     - 0
+     - 4,553
+   * - no hold padding, delay cells for hold
+     - bd925b5
+     - agw_req
+     - final
+     - -154.3
+     - -20,672
+     - +3.0
+     -
+     - 0
+     - 11,422
+   * - on the partitions of commit bd925b5
+     - bd925b5
+     - agw_top
+     - final
+     - -166.9
+     - -37,863
+     - +2.5
+     -
+     - 579
+     - 4,603
 
 Records
 -------
@@ -378,3 +408,6 @@ Records
 - ``repair_rounds.rst``: a second round of repair at global route, the
   request partition's beat select change that did not route and was
   reverted, and the top's M7 straps over the request partition.
+- ``hold_padding.rst``: hold repair without padding and with the kit's delay
+  cells, a request partition floorplan that did not route, and the slice's
+  threshold-voltage ECO on parasitics extracted as sign-off extracts them.

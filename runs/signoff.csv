@@ -2,33 +2,33 @@ name,figure,value
 agw_req,bench_reply_latency_cycles,19
 agw_req,bench_request_interval_cycles,2
 agw_req,bench_update_interval_cycles,4
-agw_req,cell_area_um2,12126.2
+agw_req,cell_area_um2,11421.9
 agw_req,core_area_um2,29452.7
 agw_req,die_area_um2,30290
 agw_req,excepted_endpoints,0
 agw_req,exceptions,1
-agw_req,hold_slack_ns,-0.027358
+agw_req,hold_slack_ns,-0.032149
 agw_req,period_ns,0.833
-agw_req,power_mw,55.8613
-agw_req,setup_slack_ns,-0.134125
+agw_req,power_mw,53.8135
+agw_req,setup_slack_ns,-0.151612
 agw_req,synth_cells,47159
 agw_req,timed_endpoints,105477
-agw_req,wire_length_um,1.03016e+06
+agw_req,wire_length_um,1.00001e+06
 agw_slice,bench_reply_latency_cycles,19
 agw_slice,bench_request_interval_cycles,2
 agw_slice,bench_update_interval_cycles,4
-agw_slice,cell_area_um2,5078.11
+agw_slice,cell_area_um2,4552.55
 agw_slice,core_area_um2,59389.7
 agw_slice,die_area_um2,60457.4
 agw_slice,excepted_endpoints,0
 agw_slice,exceptions,1
-agw_slice,hold_slack_ns,0.007408
+agw_slice,hold_slack_ns,0.000104
 agw_slice,period_ns,0.833
-agw_slice,power_mw,85.8609
-agw_slice,setup_slack_ns,0.019182
+agw_slice,power_mw,85.7303
+agw_slice,setup_slack_ns,0.003471
 agw_slice,synth_cells,19001
 agw_slice,timed_endpoints,29261
-agw_slice,wire_length_um,800793
+agw_slice,wire_length_um,789601
 agw_top,bench_reply_latency_cycles,19
 agw_top,bench_request_interval_cycles,2
 agw_top,bench_update_interval_cycles,4

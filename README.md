@@ -20,59 +20,48 @@ as the verification document's mutation check section shows. Every level has
 been taken through routing to a GDS, the top on the views of the routed
 partitions with its scripted H-tree. The design is **not signed off**.
 
-- The slice is **signed off**: its whole sign-off run of commit caa8a63
-  ends SIGNOFF PASS (setup +19.2 ps at SS, hold +7.4 ps at FF, no router
-  violation, DRC and LVS clean). Its flow now repairs a second round at
-  global route, on the routes of the first (see
-  [runs/repair_rounds.rst](runs/repair_rounds.rst)); its lower band's macro
-  clocks have buffers beside their pins, in pockets of rows at the channels'
-  ends, the route ECO repairs timing on extracted wires once the route is
-  clean, and the supply vias that stood 36 nm from an SRAM's pin ends are
-  taken out after routing.
-- The request partition's whole sign-off run of commit caa8a63 (the layout
-  of commit d84eca2, built again) passes DRC, IR, power, structure and
-  gate-level runs; 23 router violations (13 LVS shorts), -134.1 ps of setup
-  at SS on its flood stage's output mux, -27.4 ps of hold in shift at one
-  scan enable pin, clock slew at 8 flood registers and slew misses are left.
-  An RTL change that took the flood stage's mux select off the far edge
-  gained at global route, but its layout did not route, and it was reverted.
-- The top's whole sign-off run of commit caa8a63 (on 8 cores, alone) ends
-  SIGNOFF FAIL on two items of bookkeeping, and is not signed off. Its ir
-  check failed because the pending row for the top's static drop was still
-  listed: the drop now passes, 1.43% on VDD and 1.46% on VSS against 1.7%
-  (from 2.10%), since the top's M7 straps stand at half the pitch over the
-  request partition. The row is gone. A run of the ir check alone on the
-  same layout had also been started before the row was taken out, so it
-  fails the same pending item; its drop items pass at 1.15% and 1.27%, lower
-  than the whole run's for a reason not found
-  ([runs/signoff/agw_top.txt](runs/signoff/agw_top.txt)). A run of sign-off
-  on this layout with the row gone is still to be made. Its levels check
-  failed because the slice's run had started while a reverted RTL change was
-  in the work tree; the slice's run was repeated. Lock, structure,
-  equivalence, benches, coverage, mutants, gate-level runs, crossings,
-  placement, grid, LVS, power, DRC, electrical, corners, the constraint
-  audits, clocks and routing pass. Slack is open: setup at SS is -94.2 ps
-  (the hub's operation queue to station 3's crossbar registers), the flood
-  outputs -50.2 ps, the request partition's own minimum period 136.6 ps
-  over, and hold at FF -3.4 ps at four slice result pins timed on the
-  slice's view (flat timing holds that port by +8.1 ps). The flow's own
+- The slice is **signed off**: its whole sign-off run of commit bd925b5
+  ends SIGNOFF PASS (setup +3.5 ps at SS, hold +0.1 ps at FF, no router
+  violation, DRC and LVS clean). Its hold repair now pads no end that meets
+  its margin and may use the kit's delay cells, which took its hold buffers
+  from 15.37% to 5.32% of cell area; a threshold-voltage ECO on the routed
+  database, timed on parasitics extracted as sign-off extracts them, took
+  its last setup miss of 1.2 ps (see
+  [runs/hold_padding.rst](runs/hold_padding.rst)).
+- The request partition's whole sign-off run of commit bd925b5 ends
+  SIGNOFF OPEN for the first time: routing, LVS (no short), clocks, DRC,
+  IR, power and every other check pass. With fewer hold buffers (5.14% of
+  cell area, from 9.92%) its router ends with no violation. Open: setup
+  -151.6 ps at SS on its flood stage's output mux, -66.7 ps at the flood
+  outputs, -32.1 ps of hold in shift at one scan enable pin, and 162 pins
+  over the slew limit.
+- The top of commit bd925b5 is routed on these partitions' views and
+  streamed to GDS (hold buffers 2.61% of cell area; the flow's final report
+  reads setup -166.9 ps and hold +2.5 ps), but **its whole sign-off run has
+  not been made**: a top run takes about 140 minutes on 8 cores, and the
+  session ended before it could start. The last whole run of the top, on
+  the layout of commit caa8a63, ended SIGNOFF FAIL on two bookkeeping items
+  (a pending row for the static drop, which then passed at 1.43% and 1.46%,
+  and a stale slice run), with slack open at -94.2 ps
+  ([runs/signoff/agw_top.txt](runs/signoff/agw_top.txt)). The flow's own
   router still marks 579 shorts where the flood ports' pins cross the
   notch's vertical edge into the obstruction it draws outside the die;
-  sign-off does not count them.
+  sign-off did not count them on that layout.
 
-- Flat timing across all levels of commit caa8a63 gives a tap spread of
-  12.6 ps and a skew of 106.4 ps at SS, which pass, 713.0 ps of insertion
-  at SS (it passes at TT and FF), -210.4 ps of setup at SS inside the request
-  partition's header buffer, and hold that passes at SS and misses by under
-  0.05 ps at FF, at the top's scan_out[14] port.
+- Flat timing across all levels of commit bd925b5 gives a tap spread of
+  11.9 ps and a skew of 98.7 ps at SS, which pass, 703.2 ps of insertion at
+  SS (it passes at TT and FF), -154.3 ps of setup at SS inside the request
+  partition's egress, and hold that passes at SS (+6.1 ps) and at FF
+  (+2.5 ps) at every partition port and station.
 
 Every known miss is listed in [signoff/pending](signoff/pending), with the
 sign-off command's figure where it ran. The run records in
 [runs/](runs/README.rst) give the causes and the trials.
 
-The figures below come from the layouts of commit caa8a63: the whole
-sign-off runs of each level, the flat timing check, the cell share check and
-the H-tree's tap report. Timing is at SS in `func`.
+The figures below come from the layouts of commit bd925b5: the whole
+sign-off runs of the slice and the request partition, the flat timing
+check, the cell share check and the H-tree's tap report; the top's sign-off
+figures are from its run of commit caa8a63. Timing is at SS in `func`.
 
 ![routed top](doc/images/agw_top_routed.png)
 
@@ -80,7 +69,7 @@ the H-tree's tap report. Timing is at SS in `func`.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| clock | 0.833 ns at SS | slice +19.2 ps, request partition -134.1 ps, top -94.2 ps (sign-off); -210.4 ps flat | sign-off, and flat timing across the levels; slice closed, others open |
+| clock | 0.833 ns at SS | slice +3.5 ps, request partition -151.6 ps (sign-off, commit bd925b5), top -94.2 ps (sign-off, commit caa8a63); -154.3 ps flat | sign-off, and flat timing across the levels; slice closed, others open |
 | request interval | 2 cycles | 2.00 | bench `workload` |
 | update interval | 4 cycles | 4.00 | bench `workload` |
 | reply latency | 20 cycles | 19 (ARP, NA and configuration read) | bench `latency` |
@@ -88,11 +77,11 @@ the H-tree's tap report. Timing is at SS in `func`.
 | scan chains | 400 flops | longest 277 slice, 329 request partition, 352 top | floorplan check |
 | starting utilization | 62% slice, 64% request partition | 62.0%, 64.0% | floorplan check |
 | channels | 12 um | 11.97 um | floorplan check |
-| routing layers | slice M5, request partition M6, top M7 | all route on their layers; sign-off's routing check passes the slice and the top and finds 23 markers in the request partition; the flow's router marks 579 at the top's flood pins | routed check and sign-off; request partition open |
-| static drop | 0.8% partition, 1.7% top | slice 0.22%, request partition 0.39%; top 1.43% VDD and 1.46% VSS | sign-off ir |
-| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 12.6 ps, 713.0 ps, 106.4 ps at SS (insertion passes at TT and FF); latest H-tree tap 329.4 ps against 300 ps | flat timing check and the tree's tap report; insertion and latest tap open |
-| hold buffers | under 7% of cell area | 15.37% slice, 9.92% request partition, 10.49% top | cell share check, open |
-| SLVT | at most 35% of cells | 24.9% slice, 6.5% request partition, 5.9% top | cell share check |
+| routing layers | slice M5, request partition M6, top M7 | all route on their layers; sign-off's routing check passes the slice and the request partition (commit bd925b5) and the top (commit caa8a63); the flow's router marks 579 at the top's flood pins | routed check and sign-off |
+| static drop | 0.8% partition, 1.7% top | slice 0.25%, request partition 0.36% (commit bd925b5); top 1.43% VDD and 1.46% VSS (commit caa8a63) | sign-off ir |
+| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 11.9 ps, 703.2 ps, 98.7 ps at SS (insertion passes at TT and FF); latest H-tree tap 329.3 ps against 300 ps | flat timing check and the tree's tap report; insertion and latest tap open |
+| hold buffers | under 7% of cell area | 5.32% slice, 5.14% request partition, 2.61% top | cell share check |
+| SLVT | at most 35% of cells | 28.5% slice, 3.5% request partition, 7.5% top | cell share check |
 
 ## Building
 
