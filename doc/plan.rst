@@ -410,6 +410,17 @@ margin: that padding had been most of the hold buffers (about 5,300 of the
 slice's 9,600). The shares are now 5.32% in the slice, 5.14% in the request
 partition and 2.61% in the top (runs/hold_padding.rst).
 
+In ``func`` the scan enable is held at 0, so none of these repairs times its
+paths to the scan flops' SE pins, which only ``shift`` times. The route ECO
+therefore times hold once more with the enable free, against the same input
+delays as in ``shift``, and where that misses it repairs hold alone and
+routes the touched nets again. At the request partition one SE pin beside
+the enable's port buffer missed by 34 ps; four hold buffers took it to
++5.6 ps. A slew repair in that round is not made: on the request
+partition's routed layout it added 172 buffers and left the router with 653
+violations over the PRQ's macros. The slice and the top met hold with the
+enable free (+5.7 ps and +1.1 ps) and are unchanged by it.
+
 The slice's last setup misses are taken by a threshold-voltage ECO on the
 routed database (stage ``14_vt_eco``): the layout is extracted with
 OpenROAD's extractor and the kit's rules file, as sign-off extracts it, and

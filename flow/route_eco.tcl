@@ -114,27 +114,21 @@ file delete -force $reports/route_eco_timing_drc.rpt
 # of 5 ps). A larger setup miss is left to a better placement, but hold is still repaired by
 # one round of repair and route: at the top the worst setup paths run through a partition's view, which no
 # repair at the top can reach.
-extract_parasitics -for_timing
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-puts [format "route eco: setup %.1f ps, hold %.1f ps on the extracted wires" $setup $hold]
-set route_args [list -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -droute_time_limit 1200]
-if {$setup < 0 && $setup >= -100 || $setup >= 0 && $hold < 0} {
-  with_hold_cells {
-    hook_repair_routed $::env(ROUTE_SETUP_MARGIN) 5 $route_args
-  }
-  drt::check_drc -output_file $reports/route_eco_timing_drc.rpt
-  extract_parasitics -for_timing
-  puts [format "route eco: setup %.1f ps, hold %.1f ps after the routed-timing repair" \
-    [sta::worst_slack -max] [sta::worst_slack -min]]
-} elseif {$hold < 0} {
-  puts "route eco: setup too far off for a setup repair"
+# One round of hold repair on the routed layout: the repaired and moved cells' nets are routed again. With
+# scan_free, the scan enable is left free for the repair, so that its paths to the scan flops' SE pins, which
+# only shift mode times, are repaired too; that round repairs hold alone, since a slew repair on the request
+# partition's routed layout (172 buffers) left the router with 653 violations over the PRQ's macros.
+proc repair_hold_routed {scan_free} {
+  global block reports
   set before [cell_states]
   global_route -start_incremental -allow_congestion
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 15 -cap_margin 10
-  set_case_analysis 0 [get_ports scan_en]
+  if {!$scan_free} {
+    repair_design -slew_margin 15 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+  }
   repair_hold -hold_margin 5
+  set_case_analysis 0 [get_ports scan_en]
   detailed_placement
   check_placement -verbose
   set changed 0
@@ -154,9 +148,43 @@ if {$setup < 0 && $setup >= -100 || $setup >= 0 && $hold < 0} {
   }
   global_route -end_incremental -allow_congestion
   puts "route eco: $changed cells new or changed by the repair"
-  detailed_route {*}$route_args -output_drc $reports/route_eco_timing_drc.rpt -verbose 1
+  detailed_route {*}$::route_args -output_drc $reports/route_eco_timing_drc.rpt -verbose 1
+}
+
+extract_parasitics -for_timing
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "route eco: setup %.1f ps, hold %.1f ps on the extracted wires" $setup $hold]
+set route_args [list -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -droute_time_limit 1200]
+if {$setup < 0 && $setup >= -100 || $setup >= 0 && $hold < 0} {
+  with_hold_cells {
+    hook_repair_routed $::env(ROUTE_SETUP_MARGIN) 5 $route_args
+  }
+  drt::check_drc -output_file $reports/route_eco_timing_drc.rpt
+  extract_parasitics -for_timing
+  puts [format "route eco: setup %.1f ps, hold %.1f ps after the routed-timing repair" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+} elseif {$hold < 0} {
+  puts "route eco: setup too far off for a setup repair"
+  repair_hold_routed 0
 } elseif {$setup < -100} {
   puts "route eco: setup too far off for a setup repair"
+}
+
+# Shift: func holds the scan enable at 0, so the repairs above never time its paths to the SE pins. Its hold
+# is timed here with the enable free, as shift mode times it (the same input delays), and repaired where it
+# misses.
+extract_parasitics -for_timing
+unset_case_analysis [get_ports scan_en]
+set shift_hold [sta::worst_slack -min]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "route eco: hold %.1f ps with the scan enable free" $shift_hold]
+if {$shift_hold < 0} {
+  repair_hold_routed 1
+  extract_parasitics -for_timing
+  unset_case_analysis [get_ports scan_en]
+  puts [format "route eco: hold %.1f ps with the scan enable free, after its repair" [sta::worst_slack -min]]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 if {[file exists $reports/route_eco_timing_drc.rpt]} {
