@@ -380,6 +380,56 @@ reaches global and detailed routing.
      -
      - 579
      - 4,603
+   * - scan enable's hold in the route ECO
+     - f377843
+     - agw_req
+     - final
+     - -154.3
+     - -20,672
+     - +5.6
+     -
+     - 0
+     - 11,422
+   * - on the partitions of commit f377843
+     - f377843
+     - agw_top
+     - final
+     - -132.3
+     - -14,906
+     - +1.1
+     -
+     - 579
+     - 4,592
+   * - hold repair first at global route (scratch, not taken)
+     - e57684d
+     - agw_req
+     - final
+     - -258.0
+     - -21,300
+     - +2.6
+     -
+     - 2,927
+     - -
+   * - global route's setup repair without buffer removal (scratch, not taken)
+     - e57684d
+     - agw_req
+     - global route, repaired
+     - -303.1
+     - -37,411
+     - +6.3
+     -
+     -
+     - -
+   * - a slew and hold round after global route's repair (scratch, stopped)
+     - f377843
+     - agw_req
+     - route ECO, extracted wires
+     - -333.4
+     -
+     - -13.3
+     -
+     - 145
+     - -
 
 Records
 -------
@@ -411,3 +461,6 @@ Records
 - ``hold_padding.rst``: hold repair without padding and with the kit's delay
   cells, a request partition floorplan that did not route, and the slice's
   threshold-voltage ECO on parasitics extracted as sign-off extracts them.
+- ``scan_enable_hold.rst``: hold on the scan enable's paths, which only
+  shift mode times, repaired in the route ECO; the request partition's
+  trials at global route; the whole sign-off runs of commit f377843.

@@ -15,8 +15,8 @@ area). Its hold repairs at the tree stage and at global route found 2,030,
 buffers. On the tree stage's layout of a trial, the first global-route repair
 was run again with its table printed: after four passes every end met the
 4 ps margin, and the repair went on to insert 3,733 buffers in all, since the
-layout tool's hold repair also pads ends that meet the margin narrowly
-(RSZ-9495). With that padding left out, the same repair inserted 82.
+layout tool's hold repair also pads ends that meet the margin narrowly.
+With that padding left out, the same repair inserted 82.
 
 Slice trials, from detailed placement (SS and FF together; slack from the
 flow's final report):

@@ -2,18 +2,18 @@ name,figure,value
 agw_req,bench_reply_latency_cycles,19
 agw_req,bench_request_interval_cycles,2
 agw_req,bench_update_interval_cycles,4
-agw_req,cell_area_um2,11421.9
+agw_req,cell_area_um2,11422.1
 agw_req,core_area_um2,29452.7
 agw_req,die_area_um2,30290
 agw_req,excepted_endpoints,0
 agw_req,exceptions,1
-agw_req,hold_slack_ns,-0.032149
+agw_req,hold_slack_ns,0.002019
 agw_req,period_ns,0.833
-agw_req,power_mw,53.8135
-agw_req,setup_slack_ns,-0.151612
+agw_req,power_mw,53.814
+agw_req,setup_slack_ns,-0.151626
 agw_req,synth_cells,47159
 agw_req,timed_endpoints,105477
-agw_req,wire_length_um,1.00001e+06
+agw_req,wire_length_um,1.00004e+06
 agw_slice,bench_reply_latency_cycles,19
 agw_slice,bench_request_interval_cycles,2
 agw_slice,bench_update_interval_cycles,4
