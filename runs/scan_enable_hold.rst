@@ -121,11 +121,38 @@ All three runs were made from the project's checkout, with the lock check
 comparing the targets (PASS).
 
 - Slice, whole run (of the same layout, rebuilt): SIGNOFF PASS, setup
-  +3.5 ps at SS, hold +0.1 ps at FF.
+  +3.5 ps at SS, hold +0.1 ps at FF. It was run twice: the top's levels
+  check judges the GDS file that a slice run judged, and the first run's
+  file had since been replaced by a copy from a scratch build, equal but
+  for its header date (see below).
 - Request partition, whole run: SIGNOFF OPEN. Hold now passes in both modes
   (+2.0 ps). Open: setup -151.6 ps at SS (385 ends), the flood outputs at
   -63.3 ps (21 ends, from 25), and 162 pins over the slew limit.
-- Top: see the top's excerpt in ``runs/signoff/agw_top.txt``.
+- Top, whole run: SIGNOFF FAIL on two items. The clocks check found port
+  skew of 52.3 ps at SS (44.8 ps at TT) against 41.65 ps: 4 of 241 port
+  registers, the worst ``u_hub.u_dispatch.g_crossbar[2].crossbar_data[14]``
+  at 741.1 ps against a mean of 688.8 ps; no pending row listed it, and one
+  does now. The levels check found no slice run that had judged the slice's
+  GDS as it stood, so the power and drop checks counted the slices by their
+  Liberty alone (70.8 mW; drop 1.11% on VDD and 1.23% on VSS). Slack is
+  open: setup -118.4 ps at SS (292 ends; the hub's operation queue's
+  ``update_valid`` into station 3's crossbar), -104.3 ps at the flood
+  outputs through the request partition's view (75 ends), the request
+  partition's own minimum period 88.0 ps over, and hold -35.2 ps at FF
+  (124 ends) and -13.9 ps at TT (5 ends), the learn queue's
+  ``head_record[40]`` into ``u_reset.station_reset[0]``'s scan input.
+  There sign-off reads 114.0 ps of skew between the two clusters at FF and
+  the flow's final timing 80.6 ps. Below its entry buffer the reset
+  cluster's tree reads 32.5 ps slower in sign-off's parasitics than in the
+  flow's, against 4.4 ps on the learn queue's side; most of it is the step
+  through the first tree buffer (92 ps against 68 ps), behind the net from
+  the cluster's last delay buffer to its three tree buffers (58.4 fF in
+  sign-off's parasitics, 51.7 fF in the flow's). The flow's hold repair
+  therefore saw +1.7 ps on that path.
+  Routing, LVS, DRC, electrical and every other check pass. A run of the
+  clocks, levels, power and drop checks alone, in a folder of its own, was
+  started once the new pending row and the slice's second run were in
+  place.
 - Flat timing of these layouts: setup -154.3 ps at SS (TNS -28,630.8 ps);
   hold +6.1 ps at SS and +1.7 ps at FF; tap spread 12.7 ps and skew
   109.0 ps at SS pass; insertion 703.7 ps at SS against 650 ps.

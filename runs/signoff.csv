@@ -32,15 +32,15 @@ agw_slice,wire_length_um,789601
 agw_top,bench_reply_latency_cycles,19
 agw_top,bench_request_interval_cycles,2
 agw_top,bench_update_interval_cycles,4
-agw_top,cell_area_um2,5039.39
+agw_top,cell_area_um2,4591.87
 agw_top,core_area_um2,690486
 agw_top,die_area_um2,694426
 agw_top,excepted_endpoints,0
 agw_top,exceptions,1
-agw_top,hold_slack_ns,-0.003392
+agw_top,hold_slack_ns,-0.03524
 agw_top,period_ns,0.833
-agw_top,power_mw,417.046
-agw_top,setup_slack_ns,-0.094154
+agw_top,power_mw,70.7518
+agw_top,setup_slack_ns,-0.118347
 agw_top,synth_cells,15293
 agw_top,timed_endpoints,43396
-agw_top,wire_length_um,1.53776e+06
+agw_top,wire_length_um,1.52421e+06

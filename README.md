@@ -20,48 +20,60 @@ as the verification document's mutation check section shows. Every level has
 been taken through routing to a GDS, the top on the views of the routed
 partitions with its scripted H-tree. The design is **not signed off**.
 
-- The slice is **signed off**: its whole sign-off run of commit bd925b5
+- The slice is **signed off**: its whole sign-off run of commit f377843
   ends SIGNOFF PASS (setup +3.5 ps at SS, hold +0.1 ps at FF, no router
-  violation, DRC and LVS clean). Its hold repair now pads no end that meets
-  its margin and may use the kit's delay cells, which took its hold buffers
-  from 15.37% to 5.32% of cell area; a threshold-voltage ECO on the routed
-  database, timed on parasitics extracted as sign-off extracts them, took
-  its last setup miss of 1.2 ps (see
-  [runs/hold_padding.rst](runs/hold_padding.rst)).
-- The request partition's whole sign-off run of commit bd925b5 ends
-  SIGNOFF OPEN for the first time: routing, LVS (no short), clocks, DRC,
-  IR, power and every other check pass. With fewer hold buffers (5.14% of
-  cell area, from 9.92%) its router ends with no violation. Open: setup
-  -151.6 ps at SS on its flood stage's output mux, -66.7 ps at the flood
-  outputs, -32.1 ps of hold in shift at one scan enable pin, and 162 pins
-  over the slew limit.
-- The top of commit bd925b5 is routed on these partitions' views and
-  streamed to GDS (hold buffers 2.61% of cell area; the flow's final report
-  reads setup -166.9 ps and hold +2.5 ps), but **its whole sign-off run has
-  not been made**: a top run takes about 140 minutes on 8 cores, and the
-  session ended before it could start. The last whole run of the top, on
-  the layout of commit caa8a63, ended SIGNOFF FAIL on two bookkeeping items
-  (a pending row for the static drop, which then passed at 1.43% and 1.46%,
-  and a stale slice run), with slack open at -94.2 ps
-  ([runs/signoff/agw_top.txt](runs/signoff/agw_top.txt)). The flow's own
-  router still marks 579 shorts where the flood ports' pins cross the
-  notch's vertical edge into the obstruction it draws outside the die;
-  sign-off did not count them on that layout.
+  violation, DRC and LVS clean). Its layout is that of commit bd925b5:
+  hold repair that pads no end meeting its margin and may use the kit's
+  delay cells (hold buffers 5.32% of cell area, from 15.37%), and a
+  threshold-voltage ECO on parasitics extracted as sign-off extracts them
+  ([runs/hold_padding.rst](runs/hold_padding.rst)).
+- The request partition's whole sign-off run of commit f377843 ends
+  SIGNOFF OPEN: routing, LVS, clocks, DRC, IR, power and every other check
+  pass, and hold now passes in both modes (+2.0 ps): the route ECO times
+  the scan enable's paths as shift mode does and repairs them, which closed
+  a 32.1 ps shift hold miss with four buffers
+  ([runs/scan_enable_hold.rst](runs/scan_enable_hold.rst)). Open: setup
+  -151.6 ps at SS on its flood stage's output mux, -63.3 ps at the flood
+  outputs, and 162 pins over the slew limit, on nets that cross the PRQ's
+  macros. Four trials of its repair at global route did not help and are
+  recorded there.
+- The top of commit f377843, laid out on these partitions' views, had its
+  whole sign-off run: it ends **SIGNOFF FAIL** on two items
+  ([runs/signoff/agw_top.txt](runs/signoff/agw_top.txt)). Its clocks check
+  found port skew of 52.3 ps at SS against 41.65 ps (4 of 241 port
+  registers, a hub crossbar register clocked late), which no pending row
+  listed; the row is now in place. Its levels check found no slice run that
+  had judged the slice's GDS, since that file had been written anew (same
+  layout, new header date) after the slice's run; the slice was run again
+  on it. With the slices left out of its power, that run read 70.8 mW and a
+  static drop of 1.11% on VDD and 1.23% on VSS. A run of the clocks, levels,
+  power and drop checks alone, with the new row and the slice's new run in
+  place, was started after it; its result is not in this commit.
+  Slack is open: setup -118.4 ps at SS (the hub's operation queue into a
+  station's crossbar), -104.3 ps at the flood outputs through the request
+  partition's view, the request partition's own minimum period 88.0 ps
+  over, and hold -35.2 ps at FF (124 ends) into the reset block's scan
+  input, where sign-off's parasitics read 33 ps more skew between the learn
+  queue and the reset cluster than the flow's own timing does. Routing,
+  LVS, DRC, electrical and every other check pass. The H-tree's latest tap
+  stands at 329.4 ps against 300 ps, and its legs now differ by 2.1 um
+  against its own matching rule of 2.0 um. The flow's own router still marks 579 shorts
+  where the flood ports' pins cross the notch's edge; sign-off's routing
+  check passes.
 
-- Flat timing across all levels of commit bd925b5 gives a tap spread of
-  11.9 ps and a skew of 98.7 ps at SS, which pass, 703.2 ps of insertion at
+- Flat timing across all levels of commit f377843 gives a tap spread of
+  12.7 ps and a skew of 109.0 ps at SS, which pass, 703.7 ps of insertion at
   SS (it passes at TT and FF), -154.3 ps of setup at SS inside the request
   partition's egress, and hold that passes at SS (+6.1 ps) and at FF
-  (+2.5 ps) at every partition port and station.
+  (+1.7 ps) at every partition port and station.
 
 Every known miss is listed in [signoff/pending](signoff/pending), with the
 sign-off command's figure where it ran. The run records in
 [runs/](runs/README.rst) give the causes and the trials.
 
-The figures below come from the layouts of commit bd925b5: the whole
-sign-off runs of the slice and the request partition, the flat timing
-check, the cell share check and the H-tree's tap report; the top's sign-off
-figures are from its run of commit caa8a63. Timing is at SS in `func`.
+The figures below come from the layouts of commit f377843: the whole
+sign-off runs of all three levels, the flat timing check, the cell share
+check and the H-tree's tap report. Timing is at SS in `func`.
 
 ![routed top](doc/images/agw_top_routed.png)
 
@@ -69,7 +81,7 @@ figures are from its run of commit caa8a63. Timing is at SS in `func`.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| clock | 0.833 ns at SS | slice +3.5 ps, request partition -151.6 ps (sign-off, commit bd925b5), top -94.2 ps (sign-off, commit caa8a63); -154.3 ps flat | sign-off, and flat timing across the levels; slice closed, others open |
+| clock | 0.833 ns at SS | slice +3.5 ps, request partition -151.6 ps, top -118.4 ps (sign-off, commit f377843); -154.3 ps flat | sign-off, and flat timing across the levels; slice closed, others open |
 | request interval | 2 cycles | 2.00 | bench `workload` |
 | update interval | 4 cycles | 4.00 | bench `workload` |
 | reply latency | 20 cycles | 19 (ARP, NA and configuration read) | bench `latency` |
@@ -77,11 +89,11 @@ figures are from its run of commit caa8a63. Timing is at SS in `func`.
 | scan chains | 400 flops | longest 277 slice, 329 request partition, 352 top | floorplan check |
 | starting utilization | 62% slice, 64% request partition | 62.0%, 64.0% | floorplan check |
 | channels | 12 um | 11.97 um | floorplan check |
-| routing layers | slice M5, request partition M6, top M7 | all route on their layers; sign-off's routing check passes the slice and the request partition (commit bd925b5) and the top (commit caa8a63); the flow's router marks 579 at the top's flood pins | routed check and sign-off |
-| static drop | 0.8% partition, 1.7% top | slice 0.25%, request partition 0.36% (commit bd925b5); top 1.43% VDD and 1.46% VSS (commit caa8a63) | sign-off ir |
-| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 11.9 ps, 703.2 ps, 98.7 ps at SS (insertion passes at TT and FF); latest H-tree tap 329.3 ps against 300 ps | flat timing check and the tree's tap report; insertion and latest tap open |
-| hold buffers | under 7% of cell area | 5.32% slice, 5.14% request partition, 2.61% top | cell share check |
-| SLVT | at most 35% of cells | 28.5% slice, 3.5% request partition, 7.5% top | cell share check |
+| routing layers | slice M5, request partition M6, top M7 | all route on their layers; sign-off's routing check passes at every level (commit f377843); the flow's router marks 579 at the top's flood pins | routed check and sign-off |
+| static drop | 0.8% partition, 1.7% top | slice 0.25%, request partition 0.36% (commit f377843); top 1.11% VDD and 1.23% VSS with the slices' own power left out (commit f377843), 1.43% and 1.46% with it (commit caa8a63) | sign-off ir |
+| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 12.7 ps, 703.7 ps, 109.0 ps at SS (insertion passes at TT and FF); latest H-tree tap 329.4 ps against 300 ps | flat timing check and the tree's tap report; insertion and latest tap open |
+| hold buffers | under 7% of cell area | 5.32% slice, 5.14% request partition, 2.50% top | cell share check |
+| SLVT | at most 35% of cells | 28.5% slice, 3.5% request partition, 7.4% top | cell share check |
 
 ## Building
 
