@@ -150,9 +150,10 @@ comparing the targets (PASS).
   sign-off's parasitics, 51.7 fF in the flow's). The flow's hold repair
   therefore saw +1.7 ps on that path.
   Routing, LVS, DRC, electrical and every other check pass. A run of the
-  clocks, levels, power and drop checks alone, in a folder of its own, was
-  started once the new pending row and the slice's second run were in
-  place.
+  clocks, levels, power and drop checks alone, in a folder of its own,
+  once the new pending row and the slice's second run were in place, ends
+  SIGNOFF PARTIAL: clocks and levels open (listed), power 413.7 mW and a
+  static drop of 1.43% on VDD and 1.46% on VSS, which pass.
 - Flat timing of these layouts: setup -154.3 ps at SS (TNS -28,630.8 ps);
   hold +6.1 ps at SS and +1.7 ps at FF; tap spread 12.7 ps and skew
   109.0 ps at SS pass; insertion 703.7 ps at SS against 650 ps.

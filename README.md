@@ -48,7 +48,9 @@ partitions with its scripted H-tree. The design is **not signed off**.
   on it. With the slices left out of its power, that run read 70.8 mW and a
   static drop of 1.11% on VDD and 1.23% on VSS. A run of the clocks, levels,
   power and drop checks alone, with the new row and the slice's new run in
-  place, was started after it; its result is not in this commit.
+  place, ends SIGNOFF PARTIAL with clocks and levels open (both listed),
+  power 413.7 mW and a static drop of 1.43% on VDD and 1.46% on VSS, which
+  pass. No whole run of this top has yet ended OPEN.
   Slack is open: setup -118.4 ps at SS (the hub's operation queue into a
   station's crossbar), -104.3 ps at the flood outputs through the request
   partition's view, the request partition's own minimum period 88.0 ps
@@ -90,7 +92,7 @@ check and the H-tree's tap report. Timing is at SS in `func`.
 | starting utilization | 62% slice, 64% request partition | 62.0%, 64.0% | floorplan check |
 | channels | 12 um | 11.97 um | floorplan check |
 | routing layers | slice M5, request partition M6, top M7 | all route on their layers; sign-off's routing check passes at every level (commit f377843); the flow's router marks 579 at the top's flood pins | routed check and sign-off |
-| static drop | 0.8% partition, 1.7% top | slice 0.25%, request partition 0.36% (commit f377843); top 1.11% VDD and 1.23% VSS with the slices' own power left out (commit f377843), 1.43% and 1.46% with it (commit caa8a63) | sign-off ir |
+| static drop | 0.8% partition, 1.7% top | slice 0.25%, request partition 0.36%, top 1.43% VDD and 1.46% VSS (commit f377843; the top's from a run of the power and drop checks alone) | sign-off ir |
 | tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 12.7 ps, 703.7 ps, 109.0 ps at SS (insertion passes at TT and FF); latest H-tree tap 329.4 ps against 300 ps | flat timing check and the tree's tap report; insertion and latest tap open |
 | hold buffers | under 7% of cell area | 5.32% slice, 5.14% request partition, 2.50% top | cell share check |
 | SLVT | at most 35% of cells | 28.5% slice, 3.5% request partition, 7.4% top | cell share check |
