@@ -105,7 +105,8 @@ A packet on the trap stream must be exactly two beats long. A packet that
 ends after one beat, or has no ``tlast`` on its second beat, is dropped and
 counted in ``bad_length``. With a longer packet, the first two beats form a
 dropped packet and the following beats are taken as the start of the next
-one, so the stream is framed again by ``tlast``.
+one, so the stream is framed again by ``tlast``. A packet not of two beats
+counts only in ``bad_length``, whatever its sideband, and gets no response.
 
 A two-beat packet without the configuration flag is a request if it is one of
 the following, and is otherwise dropped and counted in ``bad_header``.
@@ -221,6 +222,8 @@ Neighbor Advertisement (86 bytes):
    * - 63:62
      - zero
 
+``reply_tuser`` and ``flood_tuser`` are the same on both beats of an output.
+
 Pending-resolve queue
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -235,9 +238,10 @@ writes a valid entry, not a raw codeword) and slot ``index`` of that key holds
 a waiting request for the same key, a deferred reply is built from the slot
 and the installed entry's MAC, and the slot is freed. The deferred reply has
 bit 61 of ``reply_tuser`` set and is otherwise the reply that a hit would
-have given. Deferred replies wait in a queue of four. When the queue is full
-the reply is dropped and counted in ``deferred_dropped``. The request was
-flooded already, so the requester's retry will hit.
+have given. Deferred replies wait in a queue of four, besides the one being
+sent. When the queue is full the reply is dropped and counted in
+``deferred_dropped``. The request is flooded, so the requester's retry will
+hit.
 
 A slot is owned by the newest miss written to it. A notification that reads
 the slot for an older request never frees a newer one: if a miss for another
@@ -271,9 +275,9 @@ first bytes are:
    * - 1
      - sequence number, returned in the response
    * - 2
-     - flags: bit 0 static, bit 1 IPv6
+     - flags: bit 0 static, bit 1 IPv6, bits 7:2 ignored
    * - 3
-     - counter index (counter read) or way (raw write)
+     - counter index in bits 3:0, bits 7:4 ignored (counter read), or way (raw write)
    * - 4-5
      - VRF
    * - 6-21
@@ -291,9 +295,9 @@ first bytes are:
    * - 64-95
      - codeword (raw write); byte 64 holds bits 255:248 and byte 95 bits 7:0
 
-Every configuration packet of two beats gets exactly one response, on the
-reply stream, in its turn among the replies (see Order of outputs). The
-response is a 64-byte frame in two beats:
+Every configuration packet gets exactly one response, on the reply stream,
+in its turn among the replies (see Order of outputs). The response is a
+64-byte frame in two beats:
 
 .. list-table::
    :header-rows: 1
@@ -307,13 +311,15 @@ response is a 64-byte frame in two beats:
    * - 2
      - status (below)
    * - 3
-     - way found or written
+     - way found or written. Byte 3 is zero when no way was found or written, and for counter reads and unknown opcodes.
    * - 4-30
      - for a read that hits, the entry's VRF, address, MAC, VTEP index and age, in the request layout; otherwise zero
    * - 31
      - for a read that hits: bit 0 static, bit 1 IPv6; otherwise zero
    * - 32-35
      - counter value (counter read), otherwise zero
+   * - 36-63
+     - zero
 
 Status bits: bit 0 done (the read or delete found its key, the write
 installed its entry, the raw write and counter read completed), bit 1 a
@@ -334,16 +340,17 @@ The operations:
   is not found.
 * Read returns the entry that holds the key.
 * Counter read returns a counter (see Counters). Its value includes every
-  event of the packets ahead of it on the trap stream.
+  event of the packets ahead of it on the trap stream and of its own packet,
+  which counts in ``packets`` and ``config_packets``.
 * Raw write writes the 256-bit codeword unchanged into the given way of the
   given bank and bucket, so that single and double errors can be tested. It
-  frees no PRQ slot. A way number of ``WAYS`` or more writes nothing and
-  leaves status bit 0 clear.
+  frees no PRQ slot. A way number of ``WAYS`` or more reads and writes
+  nothing. Its status is 0 and it counts no ECC event.
 
-The ECC status bits of a write, delete or raw write describe the bucket as it
-was read, before the update. Should raw writes leave one key in two ways of a
-bucket, the lowest of those ways is the one that lookups, reads, writes and
-deletes use.
+The ECC status bits of a write, delete or raw write to a way below ``WAYS``
+describe the bucket as it was read, before the update. Should raw writes
+leave one key in two ways of a bucket, the lowest of those ways is the one
+that lookups, reads, writes and deletes use.
 
 A matching entry is replaced by any write, whether the old or the new entry is
 static. Static only protects an entry from replacement by another key.
@@ -466,10 +473,10 @@ cleared by reset and wrap.
      - writes dropped because the bucket was full of static entries
    * - 12
      - ``ecc_corrected``
-     - lookups, reads and updates that corrected a codeword
+     - lookups, reads and updates, raw writes included, that corrected a codeword
    * - 13
      - ``ecc_uncorrectable``
-     - lookups, reads and updates that met an uncorrectable codeword
+     - lookups, reads and updates, raw writes included, that met an uncorrectable codeword
    * - 14
      - ``deletes``
      - entries deleted by learn records and configuration deletes
@@ -488,6 +495,16 @@ order, the grant order, which keeps these rules.
   and configuration packet ahead of it on the trap stream and before every
   one behind it. It may pass learn records that arrived earlier.
 * A lookup or read sees every update executed before it.
+
+A learn record is executed at most 7 cycles after it is taken, plus four
+cycles for each learn record ahead of it and for each configuration update
+executed meanwhile. A request, or a configuration packet that reads or updates
+the table, is granted at most 11 cycles after its last beat is taken, plus
+four cycles for each configuration update ahead of it that has not been
+granted when that beat is taken, except while two configuration reads wait.
+In an idle design, a request sees a learn record if its first beat is taken
+at least 0, 1 or 2 cycles after the record, for a record taken in frame 1, 0
+or 3 respectively (see Bank slice). No learn record is taken in frame 2.
 
 Where requests meet on one address or resource, the outcome is as follows.
 
@@ -510,17 +527,19 @@ Where requests meet on one address or resource, the outcome is as follows.
      - the oldest entry that is not static is replaced, or the write is dropped if every entry is static
    * - learn record and configuration write of one key
      - the one executed last holds the entry; their order is free unless the learn record arrived after the configuration packet's response
-   * - deferred reply and immediate replies
-     - a deferred reply takes a free reply slot; its order among immediate replies is free
+   * - deferred reply and immediate outputs
+     - a deferred reply takes a free reply slot, and its order among immediate replies and floods, the flood of its own request included, is free
 
 Order of outputs
 ~~~~~~~~~~~~~~~~
 
 Immediate replies, configuration responses and floods leave in the order of
-their requests on the trap stream, across both output streams. A request
-whose stream is stalled therefore holds back the requests behind it on the
-other stream too. Deferred replies are sent on the reply stream between them,
-in the order they were queued.
+their requests on the trap stream, across both output streams. The first beat
+of each output leaves no earlier than the first beat of the output ahead of
+it, and its last beat no earlier than that output's last beat. A request whose
+stream is stalled before its first beat therefore holds back the requests
+behind it on the other stream too. Deferred replies are sent on the reply
+stream between them, in the order they were queued.
 
 Backpressure
 ~~~~~~~~~~~~
@@ -531,11 +550,17 @@ when all 64 tags are in use. A configuration read keeps its entry inside the
 design until its response is sent, and at most two configuration reads can
 wait so. While two wait, a third configuration read and every packet behind
 it wait at the point where operations are sent to the hub, so
-``trap_tready`` can then fall before all 64 tags are in use. ``learn_ready`` falls when 61 of the 64
-entries of the learn queue are in use. It is also low in one cycle of every
-four, which leaves the learn queue's single-port SRAM a read cycle, so the
-learn port takes at most three records in four cycles. Backpressure never drops a request, a reply or a learn record.
-Only the deferred reply queue drops, as described above.
+``trap_tready`` can then fall before all 64 tags are in use.
+
+``learn_ready`` falls when 61 of the 64 entries of the learn queue are in
+use, not counting the two records read ahead for the hub. With the records
+already on their way, up to 65 records can wait to be executed. It is also
+low in one cycle of every four, which leaves the learn queue's single-port
+SRAM a read cycle, so the learn port takes at most three records in four
+cycles.
+
+Backpressure never drops a request, a reply or a learn record. Only the
+deferred reply queue drops, as described above.
 
 Reset
 ~~~~~

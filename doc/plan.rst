@@ -2,7 +2,7 @@ Otorohanga-AGW plan
 ===================
 
 Otorohanga-AGW is the anycast gateway ARP and ND proxy of the EVPN leaf. It
-holds a host-route table of 8,192 entries in four bank slices, answers a
+holds a host-route table of 12,288 entries in four bank slices, answers a
 trapped ARP request or Neighbor Solicitation whose target is in the table,
 floods one that misses to the traffic manager, and answers it later from the
 pending-resolve queue (PRQ) once the route is learned. One instance serves
