@@ -77,6 +77,7 @@
       "+test=latency",
       "+test=reset",
       "+test=backpressure",
+      "+test=rate",
       "+test=config",
       "+test=prq",
       "+test=malformed",

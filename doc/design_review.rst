@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed before design work began, by reviewers who had only
 the requirements and the plan and worked concrete cases through it. A second
-review of the plan added the cases S1 to S3. Each finding below was fixed in
-the plan or the specification as stated, and the last column names the
+review of the plan added the cases S1 to S3. T1 is a fault found in the RTL
+after its freeze, and the change of the request partition's header reads that
+mends it was reviewed the same way, which added T2 to T6. Each finding below
+was fixed in the plan or the specification as stated, except T6, which stands
+as the specification describes it, and the last column names the
 testbench run (``+test=NAME``), model or report that shows it handled.
 
 .. list-table::
@@ -19,7 +22,7 @@ testbench run (``+test=NAME``), model or report that shows it handled.
    * - R1
      - A hit reached ``u_req`` at edge 15 but the single-port header buffer could take the tag only at 16, so the last beat left at 18 or 19, reads collided with writes at full rate, and the NA checksum did not fit after the read.
      - serious
-     - The hub announces each result's tag two cycles early, the header is written in one cycle so that reads and writes alternate, and the checksum's partial sum is formed at parse time.
+     - The header is written in one cycle and read ahead for the head of the ring, so that at full rate writes and reads alternate, and the checksum's partial sum is formed at parse time.
      - ``latency``, ``workload``
    * - R2
      - With every request missing at one per two cycles and a learn every four, the PRQ needed six accesses in four cycles on single-port macros, with no backpressure from the slices.
@@ -111,3 +114,33 @@ testbench run (``+test=NAME``), model or report that shows it handled.
      - minor
      - Age is stored as given by the learn record or configuration write and never changed by the design, the larger value is older, and the lowest way wins a tie.
      - ``ordering`` (replacement by age)
+   * - T1
+     - After a stall of two cycles on either output stream, with requests still arriving back to back, every owed output needed a second header read, which the single-port buffer granted only in a cycle free of both the read at the announced result and the ingress write. At full input rate no such cycle came, so requests were taken one in 5.2 cycles for as long as the stream lasted.
+     - serious
+     - The header is read once, for the head of the ring, and the tag behind it is read while the head can leave. The PRQ takes a miss from that read in the cycle after its flood's first beat enters the output registers, so misses enter in request order, and the announced tag is gone.
+     - ``rate``, ``backpressure``
+   * - T2
+     - The plan's read register was not defined. Read as the macros' held outputs, the next write corrupts every header; read as a register loaded after the head's second beat, each output takes three cycles.
+     - serious
+     - The plan states a 1,024-bit read register, and that the tag behind the head is read in the cycle in which the head's first beat goes, so its data is taken the next cycle and the next head leaves two cycles after the last.
+     - ``rate`` (2.000 cycles after every stall)
+   * - T3
+     - The plan and the specification gave different cycles for a miss entering the PRQ, and with the flood stream stalled they differ by the length of the stall.
+     - minor
+     - One definition in both: the cycle after the flood's first beat enters the flood stream's output registers.
+     - ``prq``, ``backpressure``
+   * - T4
+     - The outcome table compared an install's execution with a miss's entry, but a configuration write right behind a miss executes before the miss enters and its result arrives after, so it answers the miss against the table's word.
+     - minor
+     - Both rows compare the cycle in which the install's result reaches the request partition with the entry, and a notification that meets an entering miss waits a cycle.
+     - ``prq``, ``random``
+   * - T5
+     - The messages model wrote a miss at its result, so it never reached a miss that has its result but has not entered the PRQ.
+     - minor
+     - The model enters a miss as its flood leaves, and a flood takes two cycles of its stream.
+     - ``make model``
+   * - T6
+     - A miss whose key is installed while it waits to leave behind owed outputs gets no deferred reply, where it got one before, and no counter shows it.
+     - minor
+     - None in the RTL. A buffer of install notifications matched against the PRQ indexes of owed misses would restore the reply, at about 1,300 flops and 64 index comparators, and was not built. The specification states the case, and the requester's retry hits.
+     - ``prq`` and ``random`` allow it only while the miss waits to leave

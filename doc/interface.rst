@@ -228,7 +228,9 @@ Pending-resolve queue
 ~~~~~~~~~~~~~~~~~~~~~
 
 The PRQ has 256 slots. A request that misses (other than address-conflict
-detection) is written into slot ``index`` of its key (see Hashing). If the
+detection) is written into slot ``index`` of its key (see Hashing) when it
+leaves, in the cycle after its flood's first beat enters the flood stream's
+output registers, so misses enter the PRQ in the order of their requests. If the
 slot already holds a waiting request, that request is lost and
 ``prq_evicted`` counts it. A slot holds the requester's sideband bits 49:0,
 its MAC and IP addresses, the target and the kind of request.
@@ -248,8 +250,8 @@ the slot for an older request never frees a newer one: if a miss for another
 key is written to the slot while the notification's read is in progress, the
 deferred reply for the older request is still sent and the newer request
 keeps the slot. ``prq_evicted`` counts only requests that are lost, so the
-older request in that case, which gets its reply, is not counted. A notification that arrives while a miss's slot write is
-still pending is matched against that pending write.
+older request in that case, which gets its reply, is not counted. A notification that arrives while the slot write of a miss that has
+entered the PRQ is still pending is matched against that pending write.
 
 Learn records
 ~~~~~~~~~~~~~
@@ -518,9 +520,9 @@ Where requests meet on one address or resource, the outcome is as follows.
    * - two updates to one bucket, back to back
      - the second sees the first, so both keys are installed if there is room
    * - a miss and an install of the same key
-     - if the install executes first the request hits; otherwise it is flooded and gets a deferred reply when the install executes
+     - if the install executes first the request hits. Otherwise the request is flooded, and it gets a deferred reply if the install's result reaches the request partition in or after the cycle in which the miss enters the PRQ. An install whose result arrives earlier, while the request waits to leave behind owed outputs, sends it no deferred reply, and its retry hits
    * - two keys on one PRQ slot
-     - the newer miss owns the slot and the older is evicted and counted; an install for the older key that was executed before the newer miss still sends its deferred reply
+     - the miss that enters last owns the slot and the other is evicted and counted; an install for the older key whose result reached the request partition before the newer miss entered still sends its deferred reply
    * - configuration write, then a lookup behind it on the trap stream
      - the lookup sees the write
    * - write into a full bucket
@@ -559,8 +561,10 @@ low in one cycle of every four, which leaves the learn queue's single-port
 SRAM a read cycle, so the learn port takes at most three records in four
 cycles.
 
-Backpressure never drops a request, a reply or a learn record. Only the
-deferred reply queue drops, as described above.
+Backpressure never drops a request, a reply or a learn record. Deferred
+replies are the only loss: the deferred reply queue drops when full, as
+described above, and a miss whose key is installed while it waits to leave
+behind owed outputs gets none (see Order and outcomes).
 
 Reset
 ~~~~~
@@ -657,10 +661,10 @@ to the hub.
      - in
      - 1
      - no new lookup or configuration update may be sent
-   * - ``rsp_early_valid``, ``rsp_early_tag``
+   * - ``rsp_early_valid``
      - in
-     - 1, 6
-     - tag of a lookup or read result that arrives two cycles later
+     - 1
+     - a lookup or read result arrives two cycles later
    * - ``rsp_valid``, ``rsp_kind``, ``rsp_tag``
      - in
      - 1, 3, 7
@@ -678,8 +682,8 @@ operations that can be on their way when it raises ``lkp_hold``. Results
 arrive in grant order, at most one per cycle. Every operation and every learn
 record gets exactly one result, whether it hit, missed or was dropped; the
 result of a learn record has tag 0.
-``rsp_early_valid`` is high with a tag exactly two cycles before the
-``rsp_valid`` of every lookup or read result.
+``rsp_early_valid`` is high exactly two cycles before the ``rsp_valid`` of
+every lookup or read result.
 
 Bank slice
 ~~~~~~~~~~

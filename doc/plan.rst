@@ -165,19 +165,35 @@ Edges count from the register that takes the first request beat.
    * - 7 to 12
      - slice
    * - 13, 14
-     - bus station and hub response merge; the hub announces the tag at 12
-   * - 14
-     - header buffer address taken, from the announced tag
+     - bus station and hub response merge
    * - 15
-     - ``u_req`` input, header read data
+     - ``u_req`` input, with the header already read for the head of the ring
    * - 16, 17
      - reply beats at the ``u_req`` output, MAC and checksum folded in at 16
 
 The last reply beat is in its output register at edge 17, or 18 with the
-slot wait, against the limit of 20. The header buffer is written and read in
-alternate cycles, and a write may wait one cycle in the beat registers. Every
-slice is the same number of cycles from the hub in each direction, with its
-stations placed by distance.
+slot wait, against the limit of 20. Every slice is the same number of cycles
+from the hub in each direction, with its stations placed by distance.
+
+The header buffer is read once for each request, for the head of the ring of
+tags, into a 1,024-bit read register. The head's header is read as soon as it
+is written. While the register holds it and the head can leave, the tag
+behind the head is read as well, and that data is taken into the register in
+the next cycle only if the head's first beat went to its output stage in the
+cycle of the read, so each header follows the last by two cycles. Reads are
+decided from registers alone, never from a ready input. A read waits for a
+write that was held a cycle, and a new write may wait one cycle in the beat
+registers behind a read. At full input rate the write and the read of each
+request fill the buffer's one access a cycle, so outputs that are owed after
+a stall leave at the streams' rate while requests keep arriving. A miss
+enters the PRQ from the read register and the tag files, in the cycle after
+its flood's first beat enters the flood stream's output registers, and an
+install notification that meets it there waits a cycle. A miss therefore
+gets no deferred reply from an install whose result reaches the request
+partition while the miss still waits to leave behind owed outputs, and
+nothing counts that case. The requester's retry hits. The hub's signal two
+cycles ahead of each lookup or read result only keeps a deferred reply off
+the reply stream when an immediate reply may need it.
 
 Floorplan
 ---------
@@ -574,5 +590,5 @@ the testbench checks them at the ports.
 Each counterexample of the models became a directed case in the testbench
 (see the verification document). The messages model takes the slice as an
 executor with a two-cycle result path, so the PRQ's own cycle timing in the
-RTL (descriptor written in the cycle after the miss, compare two cycles after
+RTL (descriptor written in the cycle after the miss enters, compare two cycles after
 the notification) is checked by the testbench and not by the model.

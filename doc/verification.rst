@@ -70,8 +70,9 @@ fed the transactions exactly as they are taken at the ports: each trap beat
 with its sideband and ``tlast``, and each learn record. It frames the trap
 stream by ``tlast``, applies each packet and learn record in one execution
 order, and appends the outputs that the packet causes to its list of
-expected immediate outputs. Installs that meet a waiting request add a
-deferred reply to a second list. Codewords are written with the Hamming code
+expected immediate outputs. A miss enters its PRQ slot only when the first
+beat of its flood is taken, and an install that meets a waiting request adds
+a deferred reply to a second list. Codewords are written with the Hamming code
 of the Entries section and decoded on every read, so single and double
 errors behave as the design's.
 
@@ -84,6 +85,19 @@ record until its place in the trap stream comes. Every output is checked
 against every hypothesis, and a hypothesis that cannot explain it is dropped.
 A run fails only when none is left. Hypotheses that end in the same state are
 merged at each quiet point.
+
+When an install executes is not seen at the ports. An install applied while
+misses of its slot still wait for their floods to leave can fall before the
+first of those entries or right after any of them, so the model keeps every
+order of installs and entries that is still possible for each PRQ slot. An
+order holds the request in the slot, the deferred replies it gives and the
+evictions it counts. A deferred reply that only some orders give is matched
+like any other and drops the orders without it, and one passed by a later
+reply of the same source drops the orders that give it. What every order of a
+slot agrees on is counted at once, and a counter read must lie within the
+range that the open orders leave. At a quiet point the orders whose replies
+were all sent are kept. The orders of one slot never multiply those of
+another, so a race on a slot does not fork the hypotheses.
 
 Outcomes that are free
 ----------------------
@@ -102,7 +116,9 @@ Outcomes that are free
    * - deferred reply dropped
      - allowed only when at least four deferred replies left after the install was taken, because four must have waited in the queue. ``deferred_dropped`` must equal the number never sent.
    * - learn record and request offered together
-     - both orders are explained, so a request of the learned key either hits, or is flooded and gets exactly one deferred reply. A miss of another key on the slot of a waiting key either leaves the waiting request its deferred reply, or evicts it and counts it in ``prq_evicted``, never both and never neither.
+     - both orders are explained, so a request of the learned key either hits, or is flooded and gets at most one deferred reply. A miss of another key on the slot of a waiting key either leaves the waiting request its deferred reply, or evicts it and counts it in ``prq_evicted``, never both and never neither.
+   * - a miss and an install of its key taken before the first beat of the miss's flood
+     - the install may come before the entry, and the request is flooded with no deferred reply, or after it, and the request gets one. An install of the key of a waiting request may answer it before a newer miss on its slot enters, or find the newer miss there, so the waiting request gets its reply or is counted in ``prq_evicted``.
    * - ``trap_tready`` with configuration reads waiting
      - may fall before all 64 tags are in use only while at least three configuration reads wait for their responses
    * - counter read
@@ -116,8 +132,16 @@ install is never offered while a lookup on its slot is in flight. An install
 of a key that waits in the PRQ keeps new lookups off its slot until it is
 known to be done, which is once a read of ``learn_records`` shows it. Learn
 records install only into buckets with a free way, and in the random runs
-only into even buckets, where configuration writes never go. Races are run on
+only into even buckets, where configuration writes never go. A configuration
+write of a waiting key can still be taken before the flood of its request has
+left, and the orders of the slot then accept either outcome. Races are run on
 purpose in the directed runs, under hypotheses.
+
+The rate run installs keys of waiting requests without reading
+``learn_records``. The install of such a key is offered once the flood of its
+request has left, and no new miss is sent to its slot until a deferred reply
+shows that the install was executed. Deferred replies leave in the order of
+their installs, so the n-th deferred reply seen proves the first n installs.
 
 Checks
 ------
@@ -132,6 +156,8 @@ Checks
    * - each flood: both beats unchanged, ``flood_tuser`` equal to the request's sideband
      - Requests
    * - each deferred reply: the reply a hit would have given, with bit 61 set, for a request that was waiting when its key was installed
+     - Pending-resolve queue
+   * - no deferred reply for a request before the output ahead of it has been taken and the flood stream's register is free, since the request enters its slot only as its flood leaves
      - Pending-resolve queue
    * - immediate outputs in request order across both streams
      - Order of outputs
@@ -151,8 +177,10 @@ Checks
      - Backpressure
    * - request interval at most 2 cycles, update interval at most 4, reply latency at most 20
      - Performance
-   * - request interval at most 2 cycles with both readies high, measured from a drained design after each phase of flood stalls
-     - Performance
+   * - request interval at most 2 cycles with both readies high over 1,000 requests back to back after each phase of flood stalls, counted while the outputs of the phase are still owed
+     - Performance, Backpressure
+   * - request interval at most 2 cycles with both readies high over 1,000 requests back to back with no stall, after ``flood_tready`` or ``reply_tready`` was low for 1, 2 or 100 cycles, and after 1,500 cycles of mixed traffic, counted while the outputs are still owed, and the update interval at most 4 cycles beside the requests
+     - Performance, Backpressure
    * - with one output stream stopped, ``trap_tready`` falls, with at most 66 requests taken, and with fewer than 64 only while three or more configuration reads wait
      - Backpressure
    * - a configuration read waiting behind two others is not passed by the write of its key behind it
@@ -163,6 +191,15 @@ Checks
      - Entries
    * - the outcome of each race of a learn record and a request, by counts of hits, floods, deferred replies and ``prq_evicted``
      - Pending-resolve queue, Order and outcomes
+
+A rate is judged by the mean interval between the first beats of 1,001
+requests taken back to back, that is over 1,000 intervals. It passes when the
+mean rounds to the specification's figure at two decimals (at most 2.005 cycles
+a request, so at most 5 cycles lost over the 1,000 requests, and at most 4.005
+cycles a learn record). Counting starts at the first request taken after the
+stall or the mixed traffic, so the wait for a free tag before it is not
+counted. The testbench keeps at least one packet queued behind the one offered
+and reports a stream that runs dry as its own fault.
 
 A watchdog ends every run with ``BENCH FAIL`` after 200,000 cycles. Every
 wait for outputs, learn records or a rising ready has its own bound, and a
@@ -192,9 +229,13 @@ Runs
      - readies low in reset, first transfers, table, PRQ and counters empty afterwards, the cut packet counted in ``bad_length``
      - R6, R7 (four-state run), R13
    * - ``+test=backpressure``
-     - stopped reply stream behind hits, stopped flood stream behind misses, stopped reply stream behind every kind of packet, behind two configuration reads and hits, behind reads alone, behind two reads, hits, a third read and hits, and behind hits each followed by a one-beat packet; a read waiting behind two others with a write of its key and lookups behind it; readies toggling every cycle in phase and in opposite phase, in fixed patterns of 3 and 16 cycles and at random, under hits, misses and deferred replies at full rate; ``flood_tready`` held low for exactly one cycle, for one or two, and for one to four right after each flood's first beat is taken, under misses and hits at full rate, with learn records, under reply stalls and under a fixed pattern, one or two misses ahead of one or two hits behind a stopped reply stream with the second flood beat held for zero to three cycles, then misses alone and misses followed by one to three hits with the second flood beat held for one to three cycles, each phase followed by 100 or 80 requests with both readies high; delete, two lookups, write and two lookups of each of 12 keys, twice, with both streams open one cycle in sixteen; random and long stalls on every port, with 20% of trap packets split by one to three idle cycles between their beats; configuration writes ahead of a full learn port, and bursts of three configuration writes, four lookups and a read back to back beside a full learn port; at the end, the stopped reply stream behind hits and the stopped flood stream behind misses once more
-     - tag capacity and the early fall behind a third read, no fewer requests waiting with one-beat packets among the hits than behind hits alone, tag capacity again after all the stalls, no beat lost or repeated, the second flood beat (bytes 64 to 127 and ``tlast``) after every hold, request interval at most 2 cycles after each hold phase, the floods ahead of the first hit leaving whole while the reply stream is stopped, no loss, output order, AXI4-Stream rules, every learned key read back
+     - stopped reply stream behind hits, stopped flood stream behind misses, stopped reply stream behind every kind of packet, behind two configuration reads and hits, behind reads alone, behind two reads, hits, a third read and hits, and behind hits each followed by a one-beat packet; a read waiting behind two others with a write of its key and lookups behind it; readies toggling every cycle in phase and in opposite phase, in fixed patterns of 3 and 16 cycles and at random, under hits, misses and deferred replies at full rate; ``flood_tready`` held low for exactly one cycle, for one or two, and for one to four right after each flood's first beat is taken, under misses and hits at full rate, with learn records, under reply stalls and under a fixed pattern, one or two misses ahead of one or two hits behind a stopped reply stream with the second flood beat held for zero to three cycles, then misses alone and misses followed by one to three hits with the second flood beat held for one to three cycles, each phase followed by 1,000 requests back to back with both readies high and no drain in between; delete, two lookups, write and two lookups of each of 12 keys, twice, with both streams open one cycle in sixteen; random and long stalls on every port, with 20% of trap packets split by one to three idle cycles between their beats; configuration writes ahead of a full learn port, and bursts of three configuration writes, four lookups and a read back to back beside a full learn port; at the end, the stopped reply stream behind hits and the stopped flood stream behind misses once more
+     - tag capacity and the early fall behind a third read, no fewer requests waiting with one-beat packets among the hits than behind hits alone, tag capacity again after all the stalls, no beat lost or repeated, the second flood beat (bytes 64 to 127 and ``tlast``) after every hold, request interval at most 2 cycles after each hold phase while its outputs are still owed (``FIGURE request_interval_after_stalls_cycles``, the largest), the floods ahead of the first hit leaving whole while the reply stream is stopped, no loss, output order, AXI4-Stream rules, every learned key read back
      - S1, Backpressure
+   * - ``+test=rate``
+     - 256 keys learned, then ARP requests of new keys (misses) and ARP and NS requests of the learned keys (hits) back to back, first beats in even cycles. After 100 requests taken, ``flood_tready`` is low behind the misses for 0, 1, 2 or 100 cycles, or ``reply_tready`` behind the hits for 1, 2 or 100 cycles, and high after that. The same with a 2-cycle flood stall while the learn port is offered a record in every cycle, installing the keys of every second miss once its flood has left, so that deferred replies go out between the floods. Last, 1,500 cycles of every kind of packet and learn record with both readies high, then hits and misses alone.
+     - ``FIGURE request_interval_<case>_cycles`` for each case and ``FIGURE update_interval_flood_short_learning_cycles``, each over 1,000 requests with the outputs still owed, and the number owed at the start and end of the count; all outputs and counters
+     - throughput, Backpressure
    * - ``+test=config``
      - write, read, delete, counter read of every counter, unknown opcodes, raw writes with one flipped bit at 49 chosen positions, each codeword position from 0 to 255 flipped once in every bank (the way turning with the position), each raw write followed directly by a read and a lookup of its key, raw writes with two flipped bits, a bucket of static entries, zero and valid raw codewords, raw writes to ways 6, 7, 8 and 255, a key written to way 3 and raw-written with one flipped bit to way 1 or way 5 followed directly by read, lookup, write, read, delete, read, lookup and delete, an uncorrectable codeword raw-written to a way followed directly by lookups and reads of both keys of its bucket; write, read, request, unknown opcode, raw write, counter read, delete, read and request with their two beats one, two and three cycles apart
      - status and way of each response, correction on every read without write-back, ``ecc_corrected``, ``ecc_uncorrectable``, ``update_dropped``, uncorrectable way reused, nothing written past the last way, the lowest way used for a key held twice
@@ -216,13 +257,17 @@ Runs
      - everything above
      - all
 
-In Verilator, on the current RTL with ``WAYS`` = 6, ``malformed`` takes 2.1
-to 3.2 s and every other run under 2 s. The eleven runs took 9.7 s together,
-one after another, while the mutation check loaded the machine.
-``malformed`` runs for about 66,000 cycles, nearly all of them one-beat
-packets. ``backpressure`` runs for about 38,000
-cycles, ``config`` for about 14,000, ``workload`` for about 13,000, ``prq``
-and ``ordering`` for about 12,000 and each random run for 19,000 to 23,000. The four-state simulator takes 0.4 to 1.9 s a run, ``malformed`` being the longest.
+In Verilator, on the current RTL with ``WAYS`` = 6, ``backpressure`` takes
+3.3 s, ``malformed`` 1.8 s, ``rate`` 1.7 s and every other run under 0.7 s.
+The twelve runs took 10.7 s together, one after another, on a machine shared
+with layout runs. ``backpressure`` runs for about 85,000 cycles on the
+current RTL, of which the nine counts of 1,000 requests after the flood
+stalls take about 47,000 at its present rate. ``malformed`` runs for about
+66,000 cycles, nearly all of them one-beat packets, ``rate`` for about
+44,000, ``config`` for about 14,000, ``workload`` for about 13,000, ``prq``
+and ``ordering`` for about 12,000 and each random run for 19,000 to 23,000.
+The four-state simulator takes 2.3 s for ``backpressure`` and 1.8 s for
+``rate``, and the twelve runs took 13 s together.
 
 Readings of the specification
 -----------------------------
@@ -235,36 +280,26 @@ the reading below.
 
    * - Detail
      - Reading
-   * - order of outputs across the two streams
-     - judged on the first beat of each output. First beats in the same cycle on both streams are accepted in either order.
-   * - ``reply_tuser`` and ``flood_tuser`` on the second beat
-     - not judged, as the request sideband is not on the way in
    * - ICMPv6 checksum whose one's-complement sum is all ones
      - 0x0000 and 0xFFFF are both accepted
-   * - byte 3 of a response when nothing was found or written, and of counter reads and unknown opcodes
-     - not judged
-   * - status bits 1 and 2 of a raw write
-     - judged, since the ECC status bits of a raw write describe the bucket as it was read before the update. For a way past the last, which writes nothing, either value is accepted.
-   * - whether a raw write counts in ``ecc_corrected`` or ``ecc_uncorrectable``
-     - either, since the counters name lookups, reads and updates, and a raw write corrects nothing
-   * - ECC counters
-     - once per operation that read a bucket holding such a codeword in any way, for lookups, reads, writes and deletes, found or not
-   * - a counter read's own packet
-     - may or may not be included in ``packets`` and ``config_packets``
+   * - a request every two cycles, sustained
+     - held whatever outputs are owed when the stream starts, after a stall of any length. Only the latency of the Performance section is limited to a design with nothing else in flight.
    * - tags under backpressure
      - ``trap_tready`` stays high until all 64 tags hold waiting requests, unless three or more configuration reads wait. One more packet may sit in the beat registers, so up to 66 outputs may be owed.
    * - a configuration read that waits
      - from the cycle it is taken until the first beat of its response. How many packets are taken behind a third read before ``trap_tready`` falls is not specified and not judged.
-   * - a request and a learn record offered together
-     - the grant order between them is free, as no rule of Order and outcomes orders a request after a learn record that arrived earlier
    * - ``reply_tvalid`` and ``flood_tvalid`` in reset
      - low from the same edge as the readies
    * - a learn record counted in ``learn_records``
      - executed, so a later trap packet sees it and a later counter read includes its other events
    * - a queued deferred reply on an idle reply stream
      - leaves within 2,000 cycles
-   * - configuration packets not of two beats
-     - not sent, since it is not specified whether they count in ``config_packets``
+   * - when a miss enters its PRQ slot
+     - at the edge at which the first beat of its flood is taken, since the first offer of a beat does not reach the model. An install applied at that edge or later comes after the entry, and one applied earlier may come on either side. While that beat waits on ``flood_tready``, an install is accepted on either side although the entry may already have happened.
+   * - ``prq_evicted`` read while misses wait to leave
+     - includes the evictions of every miss ahead of the read, and may include those of misses behind it, whose floods could have been loaded while the response waited
+   * - a deferred reply that only some orders of its slot give, passed by a later reply of the same source
+     - taken as never given, not as dropped from a full queue
 
 Results on the current RTL
 --------------------------
@@ -291,7 +326,11 @@ Results on the current RTL
    * - ``test=backpressure``
      - pass
      - pass
-     - 65 requests wait behind a stopped stream of hits, of misses, and of two reads then hits, also after all the stalls; 26 behind every kind (four reads waiting), 6 behind reads alone; 2.00 cycles a request after every phase of flood stalls
+     - 65 requests wait behind a stopped stream of hits, of misses, and of two reads then hits, also after all the stalls; 26 behind every kind (four reads waiting), 6 behind reads alone; 2.000 cycles a request after each of the nine phases of flood stalls, with 25 to 54 outputs owed
+   * - ``test=rate``
+     - pass
+     - pass
+     - see the table below
    * - ``test=config``
      - pass
      - pass
@@ -314,17 +353,58 @@ Results on the current RTL
      -
 
 Both simulators print the same lines in every run. The random run also
-passes with seeds 4 to 40 in Verilator.
+passes with seeds 4 to 30 in the four-state simulator.
 
-No fault is open. A raw write with way 8 in byte 3 now writes nothing and
-leaves status bit 0 clear, and the four-state runs end without an assertion
-failure.
+Every case of ``test=rate`` counts 1,000 intervals with the outputs still
+owed, and the mean must be at most 2.005 cycles.
 
-While the design works off the outputs owed after a phase of flood stalls,
-it takes 5.1 to 5.5 cycles a request over the next 60 requests with both
-readies high, and 2.00 once they are out. The Performance section is read
-as a rate from a design with nothing owed, so only the second figure is
-judged.
+.. list-table::
+   :header-rows: 1
+
+   * - Case of ``test=rate``
+     - Cycles a request
+     - Outputs owed at the start and end of the count
+     - Verdict
+   * - ``misses``, no stall
+     - 2.000
+     - 8, 8
+     - pass
+   * - ``flood_one``, ``flood_tready`` low for 1 cycle behind misses
+     - 2.000
+     - 9, 9
+     - pass
+   * - ``reply_one``, ``reply_tready`` low for 1 cycle behind hits
+     - 2.000
+     - 9, 9
+     - pass
+   * - ``flood_short``, ``flood_tready`` low for 2 cycles behind misses
+     - 2.000
+     - 9, 9
+     - pass
+   * - ``reply_short``, ``reply_tready`` low for 2 cycles behind hits
+     - 2.000
+     - 9, 9
+     - pass
+   * - ``flood_long``, ``flood_tready`` low for 100 cycles behind misses
+     - 2.000
+     - 58, 58
+     - pass
+   * - ``reply_long``, ``reply_tready`` low for 100 cycles behind hits
+     - 2.000
+     - 58, 58
+     - pass
+   * - ``flood_short_learning``, as ``flood_short`` with installs of the missed keys (475 deferred replies)
+     - 2.000, and 3.990 cycles a learn record over 501 records
+     - 9, 9
+     - pass
+   * - ``after_mixed``, hits and misses after 1,500 cycles of mixed traffic
+     - 2.002
+     - 8, 9
+     - pass
+
+A raw write with way 8
+in byte 3 writes nothing and leaves status bit 0 clear, and the four-state
+runs end without an assertion failure.
 
 The two faults reported before on this RTL are closed. ``prq_evicted`` no
 longer counts a waiting request whose key is installed while a miss of
@@ -341,10 +421,15 @@ A learn record and a request of its key 0 to 2 cycles behind it gave 5
 floods with deferred replies and 7 hits over 12 cases, and every later
 offset hit.
 
-The checks were seen to fail on bad inputs. A copy of the model was changed
-(NA checksum, ARP opcode, deferred bit), and a copy of the design was wrapped
-so that ``reply_tvalid`` drops once while its beat waits, a flood beat has one
-bit flipped, ``trap_tready`` or ``learn_ready`` stays high in reset, and
+The checks were seen to fail on bad inputs. The rate checks failed on the
+RTL before the header reads were changed (5.04 to 5.20 cycles a request in
+``test=rate``, 5.200 and 5.500 in ``test=backpressure``). A copy of the
+testbench that offers a learn record only every fifth cycle failed the
+update interval check at 5.333 cycles, and one that stops offering requests
+in the middle of a count failed with the stream reported dry. A copy of the
+model was changed (NA checksum, ARP opcode, deferred bit), and a copy of the
+design was wrapped so that ``reply_tvalid`` drops once while its beat waits, a
+flood beat has one bit flipped, ``trap_tready`` or ``learn_ready`` stays high in reset, and
 ``reply_tlast`` is unknown while ``reply_tvalid`` is low. A copy of the
 testbench that hides the design's ``trap_tready`` once 30 requests wait with
 fewer than three configuration reads failed the tag check behind hits,
@@ -356,6 +441,19 @@ of the testbench (a key assumed alone in its bucket) while they were written.
 A copy of the design whose counters never add the carry into their upper 16
 bits failed ``test=malformed``: ``bad_length`` read 1 where the model and the
 explicit check expected 65,537. Gate-level runs were not run here.
+
+The PRQ orders were seen to fail on a design that writes a miss into its slot
+when its lookup returns, as the RTL did before the header reads were
+changed: its ``test=backpressure``, ``test=random +seed=1`` and ``+seed=3``
+fail, reporting deferred replies that left before the flood of their request
+could leave. A wrapper that swallows every
+fourth deferred reply failed ``test=prq``, ``test=backpressure`` and
+``test=random +seed=1`` on the replies required by every order, and one that
+reads ``prq_evicted`` one high failed all three on the counter. A copy of the
+model that never places an install after a pending entry failed ``test=prq``,
+``test=ordering`` and ``test=random +seed=1`` and ``+seed=3`` on unexplained
+deferred replies, and one that always does failed ``test=backpressure`` and
+the same two random runs.
 
 Coverage
 ~~~~~~~~

@@ -2,7 +2,9 @@
 -- learn queue, and one deferred reply. The slice executes each operation at its
 -- grant and returns the result two cycles later, instead of the eleven cycles of
 -- the plan. Parsing, the header buffer and the sideband file take no cycles, and
--- a reply or flood packet leaves in one transfer instead of two beats. Entries
+-- a reply or flood packet leaves in one transfer instead of two beats, though a
+-- flood still takes two cycles of its stream. A miss enters the PRQ in the cycle
+-- its flood leaves, one cycle earlier than in the plan. Entries
 -- carry no data, configuration reads are left out because they take the lookup
 -- path, and counters are not kept. A learn record arrives in the same cycle as a
 -- trap request only when that request is a lookup.
@@ -72,7 +74,6 @@ type
     key : Key;
     hit : boolean;
     installs : boolean;
-    installed_since : boolean;
   end;
 
   Descriptor : record
@@ -119,6 +120,7 @@ var
   trap_gap : boolean;
   replies : TagQueue;
   floods : TagQueue;
+  flood_second : boolean;
 
   -- boundary registers
   link_valid : boolean;
@@ -229,28 +231,9 @@ begin
 
   if request = REQ_LOOKUP then
     m.hit := present[k];
-    m.installed_since := false;
   else
     m.installs := request = REQ_WRITE;
     present[k] := request = REQ_WRITE;
-  endif;
-
-  -- ghost: misses of this key now wait for an install that followed them
-  if request = REQ_WRITE then
-    for i : MissId do
-      if !isundefined(misses[i].key) then
-        if misses[i].key = k then
-          misses[i].installed := true;
-        endif;
-      endif;
-    endfor;
-    for s : 0..RESULT_DELAY-1 do
-      if results[s].kind = RSP_LOOKUP then
-        if results[s].key = k & !results[s].hit then
-          results[s].installed_since := true;
-        endif;
-      endif;
-    endfor;
   endif;
 
   assert results[0].kind = RSP_NONE "two grants in one cycle";
@@ -269,6 +252,7 @@ var m : Message;
     match : boolean;
     cancel : boolean;
     id : MissId;
+    miss_key : Key;
     found : boolean;
     hub_free : 0..HUB_SLOTS;
     learn_free : 0..LEARN_SLOTS;
@@ -284,7 +268,18 @@ begin
   undefine results[0];
   results[0].kind := RSP_NONE;
 
+  -- flood stream, a packet in two cycles; its miss enters the PRQ as it leaves
   miss_now := false;
+  if flood_second then
+    flood_second := false;
+  elsif input.flood_ready & floods.count > 0 then
+    flood_second := true;
+    miss_now := true;
+    miss_key := tags[floods.entry[0]].key;
+    free_tag(floods.entry[0]);
+    pop_tag(floods);
+  endif;
+
   read_now := false;
   if m.kind = RSP_LOOKUP then
     t := m.tag;
@@ -298,7 +293,6 @@ begin
     else
       tags[t].state := TAG_FLOOD;
       push_tag(floods, t);
-      miss_now := true;
     endif;
   elsif m.kind = RSP_CONFIG then
     t := m.tag;
@@ -307,6 +301,40 @@ begin
     endif;
     tags[t].state := TAG_REPLY;
     push_tag(replies, t);
+  endif;
+
+  -- miss: valid and signature now, descriptor write queued
+  if miss_now then
+    found := false;
+    for i : MissId do
+      if !found & !referenced(i) then
+        found := true;
+        id := i;
+      endif;
+    endfor;
+    assert found "no free miss identifier";
+    cover "miss evicts a valid slot" slot_valid;
+    misses[id].key := miss_key;
+    misses[id].installed := false;
+    misses[id].answered := false;
+    owner := id;
+    slot_valid := true;
+    slot_signature := miss_key;
+    assert writes.count < WRITE_SLOTS "descriptor write queue overflow";
+    writes.entry[writes.count].key := miss_key;
+    writes.entry[writes.count].id := id;
+    writes.count := writes.count + 1;
+  endif;
+
+  -- ghost: misses in the PRQ now wait for an install that followed them
+  if (m.kind = RSP_CONFIG | m.kind = RSP_LEARN) & m.installs then
+    for i : MissId do
+      if !isundefined(misses[i].key) then
+        if misses[i].key = m.key then
+          misses[i].installed := true;
+        endif;
+      endif;
+    endfor;
   endif;
 
   -- slot read of an install notification, only while the slot holds a miss of its key
@@ -362,29 +390,6 @@ begin
     slot_read.cycle := slot_read.cycle + 1;
   endif;
 
-  -- miss: valid and signature now, descriptor write queued
-  if miss_now then
-    found := false;
-    for i : MissId do
-      if !found & !referenced(i) then
-        found := true;
-        id := i;
-      endif;
-    endfor;
-    assert found "no free miss identifier";
-    cover "miss evicts a valid slot" slot_valid;
-    misses[id].key := m.key;
-    misses[id].installed := m.installed_since;
-    misses[id].answered := false;
-    owner := id;
-    slot_valid := true;
-    slot_signature := m.key;
-    assert writes.count < WRITE_SLOTS "descriptor write queue overflow";
-    writes.entry[writes.count].key := m.key;
-    writes.entry[writes.count].id := id;
-    writes.count := writes.count + 1;
-  endif;
-
   -- PRQ macro: a slot read has the port, else the oldest descriptor write
   if read_now then
     slot_read.active := true;
@@ -417,11 +422,6 @@ begin
     endif;
   endif;
 
-  -- flood stream
-  if input.flood_ready & floods.count > 0 then
-    free_tag(floods.entry[0]);
-    pop_tag(floods);
-  endif;
 
   -- grant in the slot of this cycle
   if hub.count > 0 then
@@ -564,7 +564,7 @@ end;
 function drained() : boolean;
 begin
   return (forall u : Tag do tags[u].state = TAG_FREE endforall)
-    & learns.count = 0 & !learn_port_valid & !slot_read.active
+    & learns.count = 0 & !learn_port_valid & !slot_read.active & !flood_second
     & writes.count = 0 & deferred = 0
     & (forall s : 0..RESULT_DELAY-1 do results[s].kind = RSP_NONE endforall);
 end;
@@ -582,6 +582,7 @@ begin
   replies.count := 0;
   undefine floods;
   floods.count := 0;
+  flood_second := false;
   trap_gap := false;
 
   link_valid := false;

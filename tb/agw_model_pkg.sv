@@ -390,8 +390,32 @@ package agw_model_pkg;
     longint queued_after;
     bit matched;
     bit dropped;
+    bit enters;
+    int slot;
+    bit ruled_out;
     string what;
   } expect_t;
+
+  // a request that missed, on its way out or waiting in its PRQ slot
+  typedef struct {
+    bit valid;
+    key_t key;
+    packet_t request;
+    bit [63:0] sideband;
+    bit ipv6;
+    int packet;
+    int slot;
+  } waiter_t;
+
+  // one order in which the installs on a slot and the entries of the misses leaving for it may have met
+  typedef struct {
+    waiter_t holder;
+    int claimed[$];
+    int floor;
+    longint placed;
+    int evicted;
+    int replies[$];
+  } slot_order_t;
 
   typedef struct {
     packet_t data;
@@ -424,11 +448,14 @@ package agw_model_pkg;
     byte state[BANKS][BUCKETS][WAYS];
     entry_t data[BANKS][BUCKETS][WAYS];
 
+    // the PRQ: every order still possible for each slot, and the misses whose floods have not left
+    slot_order_t orders[PRQ_SLOTS][$];
+    waiter_t leaving[$];
+    longint now;
+
+    // the request waiting in each slot, as the first order has it
     bit prq_valid[PRQ_SLOTS];
     key_t prq_key[PRQ_SLOTS];
-    packet_t prq_request[PRQ_SLOTS];
-    bit [63:0] prq_sideband[PRQ_SLOTS];
-    bit prq_ipv6[PRQ_SLOTS];
 
     counters_t trap_count;
     counters_t learn_count;
@@ -439,6 +466,8 @@ package agw_model_pkg;
     expect_t deferred[$];
     expect_t progress[2];
     bit in_progress[2];
+    longint last_start;
+    longint last_flood_end;
     int dropped_total;
 
     bit have_first;
@@ -474,8 +503,18 @@ package agw_model_pkg;
             state[b][u][w] = CW_CLEAN;
             data[b][u][w] = '0;
           end
-      for (int s = 0; s < PRQ_SLOTS; s++)
+      for (int s = 0; s < PRQ_SLOTS; s++) begin
+        slot_order_t empty;
+        empty.holder.valid = 0;
+        empty.floor = -1;
+        empty.placed = -1;
+        empty.evicted = 0;
+        orders[s].delete();
+        orders[s].push_back(empty);
         prq_valid[s] = 0;
+      end
+      leaving.delete();
+      now = 0;
       trap_count = '0;
       learn_count = '0;
       slack = '0;
@@ -485,6 +524,8 @@ package agw_model_pkg;
       deferred.delete();
       in_progress[0] = 0;
       in_progress[1] = 0;
+      last_start = -1;
+      last_flood_end = -1;
       dropped_total = 0;
       have_first = 0;
       trap_waiting.delete();
@@ -599,19 +640,211 @@ package agw_model_pkg;
       install(key, from_learn, taken);
     endfunction
 
+    // PRQ
+
+    // A miss enters its slot only when its flood leaves, and the install may execute on either side of
+    // the entries still ahead of it, so each order of the slot grows one branch for every gap the
+    // install can fall into: before the first miss still leaving, or right after the entry of one.
     function void install(key_t key, bit from_learn, longint taken);
       int slot = key_slot(key);
+      bit [47:0] mac = data[key_bank(key)][key_bucket(key)][find_way(key)][E_MAC +: 48];
+      waiter_t ahead[$];
+      slot_order_t grown[$];
+      int made[int];
+      foreach (leaving[i])
+        if (leaving[i].slot == slot)
+          ahead.push_back(leaving[i]);
+      for (int o = 0; o < orders[slot].size(); o++) begin
+        slot_order_t order = orders[slot][o];
+        if (order.floor < 0) begin
+          slot_order_t next = order;
+          if (next.holder.valid && next.holder.key == key) begin
+            next.replies.push_back(answer(next.holder, mac, from_learn, taken, made));
+            next.holder.valid = 0;
+          end
+          if (ahead.size() > 0)
+            next.placed = now;
+          grown.push_back(next);
+        end
+        foreach (ahead[i])
+          if (ahead[i].packet >= order.floor) begin
+            slot_order_t next = order;
+            next.floor = ahead[i].packet;
+            if (ahead[i].key == key && !claimed(order, ahead[i].packet)) begin
+              next.claimed.push_back(ahead[i].packet);
+              next.replies.push_back(answer(ahead[i], mac, from_learn, taken, made));
+            end
+            grown.push_back(next);
+          end
+      end
+      orders[slot] = grown;
+      fold(slot);
+    endfunction
+
+    function bit claimed(slot_order_t order, int packet);
+      foreach (order.claimed[i])
+        if (order.claimed[i] == packet)
+          return 1;
+      return 0;
+    endfunction
+
+    // the deferred reply of the current install to one request, shared by the orders that give it
+    function int answer(waiter_t w, bit [47:0] mac, bit from_learn, longint taken, ref int made[int]);
       expect_t e;
-      if (!prq_valid[slot] || prq_key[slot] != key)
-        return;
-      e = reply_expect(prq_request[slot], prq_sideband[slot], prq_ipv6[slot],
-                       data[key_bank(key)][key_bucket(key)][find_way(key)][E_MAC +: 48], 1'b1);
+      if (made.exists(w.packet))
+        return made[w.packet];
+      e = reply_expect(w.request, w.sideband, w.ipv6, mac, 1'b1);
       e.from_learn = from_learn;
       e.queued_after = taken;
-      e.what = {"deferred reply for ", key_text(key)};
+      e.slot = w.slot;
+      e.packet = w.packet;
+      e.what = $sformatf("deferred reply for %s (request %0d)", key_text(w.key), w.packet);
       deferred.push_back(e);
-      prq_valid[slot] = 0;
-      count(from_learn, C_DEFERRED);
+      made[w.packet] = deferred.size() - 1;
+      return deferred.size() - 1;
+    endfunction
+
+    // a miss enters its slot in the cycle after its flood's first beat enters the output registers
+    function string enter(int packet, longint at);
+      waiter_t w;
+      int found = -1;
+      slot_order_t kept[$];
+      foreach (leaving[i])
+        if (found < 0 && leaving[i].packet == packet)
+          found = i;
+      if (found < 0)
+        return "";
+      w = leaving[found];
+      leaving.delete(found);
+      for (int o = 0; o < orders[w.slot].size(); o++) begin
+        slot_order_t order = orders[w.slot][o];
+        // an install applied in this cycle or later was taken too late to come before the entry
+        if (order.placed >= at)
+          continue;
+        if (order.holder.valid)
+          order.evicted++;
+        order.holder = w;
+        foreach (order.claimed[i])
+          if (order.claimed[i] == w.packet) begin
+            order.holder.valid = 0;
+            order.claimed.delete(i);
+            break;
+          end
+        if (order.floor == w.packet)
+          order.floor = -1;
+        order.placed = -1;
+        kept.push_back(order);
+      end
+      if (kept.size() == 0)
+        return $sformatf("%s: request %0d for %s entered its PRQ slot at cycle %0d, which no order of the installs on that slot allows (Pending-resolve queue)",
+                         name, w.packet, key_text(w.key), at);
+      orders[w.slot] = kept;
+      fold(w.slot);
+      return "";
+    endfunction
+
+    function bit same_order(slot_order_t a, slot_order_t b);
+      if (a.holder.valid != b.holder.valid || (a.holder.valid && a.holder.packet != b.holder.packet))
+        return 0;
+      if (a.floor != b.floor || a.placed != b.placed || a.evicted != b.evicted)
+        return 0;
+      if (a.claimed.size() != b.claimed.size() || a.replies.size() != b.replies.size())
+        return 0;
+      for (int i = 0; i < a.claimed.size(); i++)
+        if (a.claimed[i] != b.claimed[i])
+          return 0;
+      for (int i = 0; i < a.replies.size(); i++)
+        if (a.replies[i] != b.replies[i])
+          return 0;
+      return 1;
+    endfunction
+
+    function bit gives(slot_order_t order, int index);
+      foreach (order.replies[i])
+        if (order.replies[i] == index)
+          return 1;
+      return 0;
+    endfunction
+
+    // Twin orders are merged. What every order of a slot gives is certain and moves into the counters, and
+    // a deferred reply that no order gives any more is ruled out.
+    function void fold(int slot);
+      slot_order_t kept[$];
+      int least;
+      for (int o = 0; o < orders[slot].size(); o++) begin
+        bit twin = 0;
+        foreach (kept[k])
+          if (!twin && same_order(kept[k], orders[slot][o]))
+            twin = 1;
+        if (!twin)
+          kept.push_back(orders[slot][o]);
+      end
+
+      least = kept[0].evicted;
+      foreach (kept[k])
+        if (kept[k].evicted < least)
+          least = kept[k].evicted;
+      trap_count[C_PRQ_EVICTED] = trap_count[C_PRQ_EVICTED] + 32'(least);
+      foreach (kept[k])
+        kept[k].evicted -= least;
+
+      for (int d = 0; d < deferred.size(); d++)
+        if (deferred[d].slot == slot && !deferred[d].ruled_out) begin
+          int holding = 0;
+          foreach (kept[k])
+            if (gives(kept[k], d))
+              holding++;
+          if (holding == 0)
+            deferred[d].ruled_out = 1;
+          else if (holding == kept.size()) begin
+            deferred[d].slot = -1;
+            count(deferred[d].from_learn, C_DEFERRED);
+            foreach (kept[k])
+              for (int i = 0; i < kept[k].replies.size(); i++)
+                if (kept[k].replies[i] == d) begin
+                  kept[k].replies.delete(i);
+                  break;
+                end
+          end
+        end
+      orders[slot] = kept;
+
+      prq_valid[slot] = orders[slot][0].holder.valid;
+      prq_key[slot] = orders[slot][0].holder.key;
+    endfunction
+
+    // keep the orders of a slot that give, or do not give, one deferred reply
+    function bit keep_orders(int index, bit given);
+      int slot = deferred[index].slot;
+      slot_order_t kept[$];
+      for (int o = 0; o < orders[slot].size(); o++)
+        if (gives(orders[slot][o], index) == given)
+          kept.push_back(orders[slot][o]);
+      if (kept.size() == 0)
+        return 0;
+      orders[slot] = kept;
+      fold(slot);
+      return 1;
+    endfunction
+
+    // what the orders of the open slots may add to a counter
+    function void open_range(int index, output longint low, output longint high);
+      low = 0;
+      high = 0;
+      for (int s = 0; s < PRQ_SLOTS; s++)
+        if (orders[s].size() > 1) begin
+          int least = 1 << 30;
+          int most = 0;
+          for (int o = 0; o < orders[s].size(); o++) begin
+            int value = index == C_PRQ_EVICTED ? orders[s][o].evicted : orders[s][o].replies.size();
+            if (value < least)
+              least = value;
+            if (value > most)
+              most = value;
+          end
+          low += least;
+          high += most;
+        end
     endfunction
 
     function expect_t blank_expect();
@@ -632,6 +865,9 @@ package agw_model_pkg;
       e.queued_after = 0;
       e.matched = 0;
       e.dropped = 0;
+      e.enters = 0;
+      e.slot = -1;
+      e.ruled_out = 0;
       e.what = "";
       return e;
     endfunction
@@ -687,14 +923,16 @@ package agw_model_pkg;
                   key_text(key)};
         count(0, C_FLOODS);
         if (!check) begin
-          int slot = key_slot(key);
-          if (prq_valid[slot])
-            count(0, C_PRQ_EVICTED);
-          prq_valid[slot] = 1;
-          prq_key[slot] = key;
-          prq_request[slot] = q;
-          prq_sideband[slot] = op.user;
-          prq_ipv6[slot] = ipv6;
+          waiter_t w;
+          w.valid = 1;
+          w.key = key;
+          w.request = q;
+          w.sideband = op.user;
+          w.ipv6 = ipv6;
+          w.packet = op.packet;
+          w.slot = key_slot(key);
+          leaving.push_back(w);
+          e.enters = 1;
         end
       end
       e.packet = op.packet;
@@ -722,7 +960,7 @@ package agw_model_pkg;
         CFG_WRITE: begin
           entry_t entry = make_entry(flags[0], key, 48'(get_field(q, 22, 6)), 16'(get_field(q, 28, 2)),
                                      get_byte(q, 30));
-          update(1'b0, key, entry, 1'b0, op.taken, status, way);
+          update(1'b0, key, entry, 1'b0, op.stamp / 2, status, way);
         end
         CFG_DELETE:
           update(1'b1, key, '0, 1'b0, op.taken, status, way);
@@ -794,15 +1032,39 @@ package agw_model_pkg;
       return longint'(trap_count[index]) + longint'(learn_count[index]) + longint'(slack[index]);
     endfunction
 
+    // misses still leaving whose entry would evict a request
+    function int may_evict();
+      int count = 0;
+      foreach (leaving[i]) begin
+        bit held = 0;
+        for (int o = 0; o < orders[leaving[i].slot].size(); o++)
+          if (orders[leaving[i].slot][o].holder.valid)
+            held = 1;
+        for (int j = 0; j < i; j++)
+          if (leaving[j].slot == leaving[i].slot)
+            held = 1;
+        count += held;
+      end
+      return count;
+    endfunction
+
     function string check_counter(expect_t e, longint value);
       longint low = e.counter_low;
       longint high = counter_high(e.counter);
-      if (e.counter == C_DEFERRED) begin
+      longint open_low;
+      longint open_high;
+      open_range(e.counter, open_low, open_high);
+      if (e.counter == C_PRQ_EVICTED) begin
+        // Every miss ahead of the read has entered its slot by now. One behind it may have entered
+        // before the counter was read, if its flood was loaded while the response waited.
+        low = longint'(trap_count[C_PRQ_EVICTED]) + open_low;
+        high = longint'(trap_count[C_PRQ_EVICTED]) + open_high + may_evict();
+      end else if (e.counter == C_DEFERRED) begin
         low = e.counter_sent;
-        high = counter_high(C_DEFERRED);
+        high = counter_high(C_DEFERRED) + open_high;
       end else if (e.counter == C_DEFERRED_DROPPED) begin
         low = 0;
-        high = counter_high(C_DEFERRED) - e.counter_sent;
+        high = counter_high(C_DEFERRED) + open_high - e.counter_sent;
       end
       if (value >= low && value <= high)
         return "";
@@ -816,6 +1078,7 @@ package agw_model_pkg;
     // port events, applied in one execution order
 
     function void accept_beat(logic [511:0] beat, logic [63:0] user, logic last, int packet, longint cycle);
+      now = cycle;
       if (!have_first) begin
         first.data = '0;
         first.data[511:0] = beat;
@@ -841,6 +1104,7 @@ package agw_model_pkg;
 
     function void accept_learn(bit [255:0] record, longint cycle);
       learn_op_t op;
+      now = cycle;
       op.data = record;
       op.index = learn_index;
       op.taken = cycle;
@@ -955,6 +1219,7 @@ package agw_model_pkg;
     function string start(bit flood, logic [511:0] beat, logic [63:0] user, longint cycle, output int packet);
       expect_t e;
       string message;
+      string entry;
       packet = -1;
       read_counter = -1;
       if (!flood && user[61] === 1'b1)
@@ -963,15 +1228,19 @@ package agw_model_pkg;
         return $sformatf("%s: unexpected %s packet at cycle %0d, tuser %h, first bytes %h (Order of outputs)",
                          name, flood ? "flood" : "reply", cycle, user, beat[127:0]);
       e = immediate.pop_front();
+      last_start = cycle;
       packet = e.packet;
       progress[flood] = e;
       in_progress[flood] = 1;
+      entry = e.enters ? enter(e.packet, cycle) : "";
       if (e.flood != flood)
         return $sformatf("%s: %s packet at cycle %0d, but the next output in request order is %s on the %s stream (Order of outputs)",
                          name, flood ? "flood" : "reply", cycle, e.what, e.flood ? "flood" : "reply");
       message = compare_half(e, beat, 0, user, 1);
       if (message != "")
         return message;
+      if (entry != "")
+        return entry;
       if (e.counter >= 0) begin
         logic [31:0] value = {beat[263:256], beat[271:264], beat[279:272], beat[287:280]};
         if ($isunknown(value))
@@ -983,24 +1252,55 @@ package agw_model_pkg;
       return "";
     endfunction
 
+    function bit waiting_reply(int index);
+      return !deferred[index].matched && !deferred[index].dropped && !deferred[index].ruled_out;
+    endfunction
+
+    // A miss's flood cannot be loaded before the output ahead of it was taken and the flood stream's
+    // register is free, so before that edge has passed the miss is not in its slot.
+    function bit may_have_left(int packet, longint cycle);
+      bit still = 0;
+      foreach (leaving[i])
+        if (leaving[i].packet == packet)
+          still = 1;
+      if (!still)
+        return 1;
+      return immediate.size() > 0 && immediate[0].packet == packet && !in_progress[1] && last_start < cycle &&
+             last_flood_end < cycle;
+    endfunction
+
+    // Deferred replies of one source leave in the order of their installs. One that an order of its slot
+    // gives but that was passed can only have been dropped, so those orders are given up first, and
+    // only a reply that every order gives goes to the drop rule.
     function string start_deferred(logic [511:0] beat, logic [63:0] user, longint cycle);
       int found = -1;
+      int early = -1;
       foreach (deferred[i])
-        if (!deferred[i].matched && !deferred[i].dropped && found < 0 && user === deferred[i].user &&
-            compare_half(deferred[i], beat, 0, user, 1) == "")
-          found = i;
+        if (waiting_reply(i) && found < 0 && user === deferred[i].user &&
+            compare_half(deferred[i], beat, 0, user, 1) == "") begin
+          if (may_have_left(deferred[i].packet, cycle))
+            found = i;
+          else
+            early = i;
+        end
+      if (found < 0 && early >= 0)
+        return $sformatf("%s: %s left at cycle %0d, before the flood of its request could leave, so the request was not yet in its PRQ slot (Pending-resolve queue)",
+                         name, deferred[early].what, cycle);
       if (found < 0) begin
         string text = $sformatf("%s: deferred reply at cycle %0d matches no waiting request whose key was installed, tuser %h, bytes 0-41 %h (Pending-resolve queue)",
                                 name, cycle, user, beat[335:0]);
         foreach (deferred[i])
-          if (!deferred[i].matched && !deferred[i].dropped) begin
+          if (waiting_reply(i)) begin
             text = {text, "; nearest: ", compare_half(deferred[i], beat, 0, user, 1)};
             break;
           end
         return text;
       end
+      if (deferred[found].slot >= 0)
+        void'(keep_orders(found, 1));
       for (int i = 0; i < found; i++)
-        if (!deferred[i].matched && !deferred[i].dropped && deferred[i].from_learn == deferred[found].from_learn) begin
+        if (waiting_reply(i) && deferred[i].from_learn == deferred[found].from_learn &&
+            !(deferred[i].slot >= 0 && keep_orders(i, 0))) begin
           string message = drop(i);
           if (message != "")
             return message;
@@ -1042,6 +1342,8 @@ package agw_model_pkg;
       e = progress[flood];
       other = progress[!flood];
       in_progress[flood] = 0;
+      if (flood)
+        last_flood_end = cycle;
       kind = e.kind;
       taken = e.taken;
       if (e.user[61])
@@ -1052,11 +1354,31 @@ package agw_model_pkg;
       return compare_half(e, beat, 1, e.user, 0);
     endfunction
 
-    // every deferred reply not seen by now was dropped
+    // Every deferred reply not seen by now was dropped. Of the orders of a slot, those that give every
+    // reply they own are kept, else the one that leaves the fewest unsent.
     function string settle_deferred(longint dropped_counter);
       string message = "";
+      for (int s = 0; s < PRQ_SLOTS; s++)
+        if (orders[s].size() > 1) begin
+          slot_order_t kept[$];
+          int fewest = 1 << 30;
+          for (int o = 0; o < orders[s].size(); o++) begin
+            int unsent = 0;
+            foreach (orders[s][o].replies[i])
+              if (waiting_reply(orders[s][o].replies[i]))
+                unsent++;
+            if (unsent < fewest) begin
+              fewest = unsent;
+              kept.delete();
+            end
+            if (unsent == fewest && (fewest == 0 || kept.size() == 0))
+              kept.push_back(orders[s][o]);
+          end
+          orders[s] = kept;
+          fold(s);
+        end
       foreach (deferred[i])
-        if (!deferred[i].matched && !deferred[i].dropped) begin
+        if (!deferred[i].matched && !deferred[i].dropped && !deferred[i].ruled_out) begin
           string text = drop(i);
           if (message == "")
             message = text;
@@ -1066,6 +1388,9 @@ package agw_model_pkg;
                             name, dropped_total, dropped_counter);
       dropped_total = int'(dropped_counter);
       deferred.delete();
+      for (int s = 0; s < PRQ_SLOTS; s++)
+        for (int o = 0; o < orders[s].size(); o++)
+          orders[s][o].replies.delete();
       return message;
     endfunction
 
@@ -1079,9 +1404,15 @@ package agw_model_pkg;
         return 0;
       if (learn_applied != other.learn_applied || immediate.size() != other.immediate.size())
         return 0;
-      for (int s = 0; s < PRQ_SLOTS; s++)
-        if (prq_valid[s] != other.prq_valid[s] || (prq_valid[s] && prq_key[s] != other.prq_key[s]))
+      if (leaving.size() != other.leaving.size())
+        return 0;
+      for (int s = 0; s < PRQ_SLOTS; s++) begin
+        if (orders[s].size() != other.orders[s].size())
           return 0;
+        for (int o = 0; o < orders[s].size(); o++)
+          if (!same_order(orders[s][o], other.orders[s][o]))
+            return 0;
+      end
       for (int b = 0; b < BANKS; b++)
         for (int u = 0; u < BUCKETS; u++)
           for (int w = 0; w < WAYS; w++)

@@ -7,6 +7,15 @@ package agw_tests_pkg;
   import agw_scoreboard_pkg::*;
   import agw_stimulus_pkg::*;
 
+  // what the rate checks offer on the trap stream and on the learn port
+  typedef enum {STREAM_OFF, STREAM_MISSES, STREAM_HITS, STREAM_REQUESTS, STREAM_MIXED, STREAM_WANTED} stream_t;
+  typedef enum {LEARN_OFF, LEARN_MIXED, LEARN_INSTALLS} learn_feed_t;
+
+  // a mean interval passes while it rounds to the specification's figure at two decimals
+  localparam real REQUEST_INTERVAL_LIMIT = 2.005;
+  localparam real UPDATE_INTERVAL_LIMIT = 4.005;
+  localparam int RATE_INTERVALS = 1000;
+
   class agw_tests extends agw_stimulus;
 
     // waits, reads and quiet points
@@ -192,27 +201,180 @@ package agw_tests_pkg;
                        response[31:24], status, way, rule));
     endfunction
 
-    // requests at full rate with both readies high and nothing in flight, measured over all but the first and
-    // last twenty
-    task expect_full_rate(agw_traffic traffic, int count, string after);
-      real measured;
-      drain();
-      trap_first_beats.delete();
-      for (int i = 0; i < count; i++) begin
-        while (trap_queue.size() >= 6)
-          tick();
-        if (i == 20)
-          record_activity = 1;
-        if (i == count - 20)
-          record_activity = 0;
-        traffic.request_mixed();
+    // streams for the rate checks
+
+    stream_t stream = STREAM_OFF;
+    learn_feed_t learn_feed = LEARN_OFF;
+    agw_traffic stream_traffic;
+    key_t hit_keys[$];
+    int hit_next = 0;
+    int seen_packet = -1;
+    int seen_learns = 0;
+    int window_from = -1;
+    longint window_requests[$];
+    longint window_learns[$];
+    real worst_after_stalls = 0.0;
+
+    // misses whose keys the learn port installs once their floods have left
+    int slot_hold[PRQ_SLOTS];
+    key_t wanted_keys[$];
+    int wanted_packets[$];
+    int install_slots[$];
+    int installs_confirmed;
+    int deferred_base;
+    int retired_index = 0;
+    int retired_upto = -1;
+    int misses_sent;
+
+    // A later miss on the slot of a wanted key could be granted before or after the install, so the slot
+    // is held until a deferred reply shows that the install has been executed. Deferred replies leave in
+    // the order of their installs, so the n-th one seen proves the first n installs.
+    function void offer_wanted_miss();
+      key_t key = fresh_key(0);
+      int packet;
+      for (int tries = 0; tries < 64 && slot_hold[key_slot(key)] > 0; tries++)
+        key = fresh_key(0);
+      if (slot_hold[key_slot(key)] > 0)
+        return;
+      packet = send_request(key);
+      misses_sent++;
+      if (misses_sent % 2 == 0) begin
+        slot_hold[key_slot(key)]++;
+        wanted_keys.push_back(key);
+        wanted_packets.push_back(packet);
       end
-      measured = interval(trap_first_beats);
+    endfunction
+
+    // an install of the oldest wanted key whose flood has left, else of a key nobody asks for
+    function void offer_install();
+      while (retired_index < sb.retired.size()) begin
+        if (sb.retired[retired_index] > retired_upto)
+          retired_upto = sb.retired[retired_index];
+        retired_index++;
+      end
+      if (wanted_keys.size() > 0 && wanted_packets[0] <= retired_upto) begin
+        key_t key = wanted_keys.pop_front();
+        void'(wanted_packets.pop_front());
+        install_slots.push_back(key_slot(key));
+        learn_key(key);
+      end else
+        learn_key(fresh_key(rng.chance(50)));
+    endfunction
+
+    function void confirm_installs();
+      while (installs_confirmed < install_slots.size() && sb.seen.deferred_seen - deferred_base > installs_confirmed) begin
+        slot_hold[install_slots[installs_confirmed]]--;
+        installs_confirmed++;
+      end
+    endfunction
+
+    function void stream_offer();
+      case (stream)
+        STREAM_MISSES: void'(send_request(fresh_key(0)));
+        STREAM_HITS: begin
+          void'(send_request(hit_keys[hit_next]));
+          hit_next = (hit_next + 1) % hit_keys.size();
+        end
+        STREAM_REQUESTS: stream_traffic.request_mixed();
+        STREAM_MIXED: stream_traffic.trap_mixed();
+        STREAM_WANTED: offer_wanted_miss();
+        default: ;
+      endcase
+    endfunction
+
+    // cycles with the trap stream offered back to back, noting the first beats and learn records taken
+    task stream_step(int cycles = 1);
+      repeat (cycles) begin
+        for (int tries = 0; tries < 64 && trap_queue.size() < 6; tries++)
+          stream_offer();
+        if (stream != STREAM_OFF && trap_queue.size() < 2)
+          fail("bench: the request stream ran dry");
+        if (learn_feed == LEARN_MIXED && learn_queue.size() == 0)
+          stream_traffic.learn_mixed();
+        if (learn_feed == LEARN_INSTALLS)
+          while (learn_queue.size() < 2)
+            offer_install();
+        tick();
+        if (last_taken_packet > seen_packet) begin
+          seen_packet = last_taken_packet;
+          if (window_from >= 0 && seen_packet >= window_from)
+            window_requests.push_back(cycle);
+        end
+        if (sb.seen.learn_accepted > seen_learns) begin
+          seen_learns = sb.seen.learn_accepted;
+          if (window_requests.size() > 0)
+            window_learns.push_back(cycle);
+        end
+        confirm_installs();
+      end
+    endtask
+
+    task stream_start(stream_t kind, learn_feed_t feed);
+      stream = kind;
+      learn_feed = feed;
+      seen_packet = last_taken_packet;
+      seen_learns = sb.seen.learn_accepted;
+      window_from = -1;
+      foreach (slot_hold[s])
+        slot_hold[s] = 0;
+      wanted_keys.delete();
+      wanted_packets.delete();
+      install_slots.delete();
+      installs_confirmed = 0;
+      deferred_base = sb.seen.deferred_seen;
+      misses_sent = 0;
+    endtask
+
+    // Counts intervals between the first beats of packets from from_packet on, with the stream kept full,
+    // then stops the stream. The counting starts at the first of these beats taken, so the wait for a free
+    // tag after a long stall is not counted.
+    task measure_stream(int from_packet, int intervals, output real requests, output real updates,
+                        output int owed_before, output int owed_after);
+      int limit = intervals * 12;
+      window_from = from_packet;
+      window_requests.delete();
+      window_learns.delete();
+      owed_before = sb.waiting_outputs();
+      while (window_requests.size() <= intervals && limit > 0) begin
+        stream_step();
+        limit--;
+      end
+      owed_after = sb.waiting_outputs();
+      if (limit == 0)
+        fail($sformatf("only %0d requests taken in %0d cycles with both readies high (Performance)",
+                       window_requests.size(), intervals * 12));
+      if (window_requests.size() > 0)
+        while (window_learns.size() > 0 && window_learns[window_learns.size() - 1] > window_requests[window_requests.size() - 1])
+          void'(window_learns.pop_back());
+      requests = interval(window_requests);
+      updates = interval(window_learns);
+      stream = STREAM_OFF;
+      learn_feed = LEARN_OFF;
+      window_from = -1;
+    endtask
+
+    function void judge_requests(real requests, string after);
+      if (requests > REQUEST_INTERVAL_LIMIT)
+        fail($sformatf("request interval %0.3f cycles over %0d requests with both readies high after %s, more than 2 (Performance)",
+                       requests, RATE_INTERVALS, after));
+    endfunction
+
+    // after a stall phase: requests back to back with both readies high, counted from the first taken
+    // while the outputs left by the phase are still owed
+    task expect_full_rate(agw_traffic traffic, string after);
+      real requests;
+      real updates;
+      int owed_before;
+      int owed_after;
+      stream_traffic = traffic;
+      stream_start(STREAM_REQUESTS, LEARN_OFF);
+      measure_stream(last_taken_packet + 1, RATE_INTERVALS, requests, updates, owed_before, owed_after);
+      $display("%0.3f cycles a request with both readies high after %s, %0d outputs owed at the start, %0d at the end",
+               requests, after, owed_before, owed_after);
+      if (requests > worst_after_stalls)
+        worst_after_stalls = requests;
+      judge_requests(requests, after);
       drain();
-      $display("%0.2f cycles a request with both readies high after %s", measured, after);
-      if (measured > 2.0)
-        fail($sformatf("request interval %0.2f cycles with both readies high after %s, more than 2 (Performance)",
-                       measured, after));
     endtask
 
     function void clear_patterns();
@@ -597,7 +759,7 @@ package agw_tests_pkg;
         end
         clear_patterns();
         clear_stalls();
-        expect_full_rate(traffic, 100, "flood stalls after the first beat");
+        expect_full_rate(traffic, "flood stalls after the first beat");
         sync();
         traffic.refresh();
       end
@@ -638,7 +800,7 @@ package agw_tests_pkg;
               traffic.lookup_hit();
         end
         clear_stalls();
-        expect_full_rate(traffic, 80, "floods alone with stalls after the first beat");
+        expect_full_rate(traffic, "floods alone with stalls after the first beat");
         sync();
         traffic.refresh();
       end
@@ -741,6 +903,100 @@ package agw_tests_pkg;
       foreach (traffic.present[i])
         if (traffic.is_present(traffic.present[i]))
           void'(send_config(CFG_READ, traffic.keys[traffic.present[i]]));
+      sync();
+      read_all_counters();
+      $display("FIGURE request_interval_after_stalls_cycles %0.3f", worst_after_stalls);
+    endtask
+
+    // one stream, an output stream stopped for some cycles once 100 requests are taken, then the rate while
+    // the outputs are still owed
+    task rate_case(string name, stream_t kind, learn_feed_t feed, bit stop_flood, int stall);
+      real requests;
+      real updates;
+      int owed_before;
+      int owed_after;
+      int first;
+      string after = stall == 0 ? "no stall" : $sformatf("%s_tready low for %0d cycles", stop_flood ? "flood" : "reply", stall);
+
+      // first beats offered for even cycles
+      if (cycle % 2 == 0)
+        tick();
+      stream_start(kind, feed);
+      first = next_packet;
+      while (last_taken_packet < first + 100)
+        stream_step();
+
+      if (stall > 0) begin
+        if (stop_flood)
+          flood_block = 1;
+        else
+          reply_block = 1;
+        stream_step(stall);
+        clear_stalls();
+      end
+
+      measure_stream(last_taken_packet + 1, RATE_INTERVALS, requests, updates, owed_before, owed_after);
+      $display("rate %s: %0.3f cycles a request after %s, %0d outputs owed at the start, %0d at the end",
+               name, requests, after, owed_before, owed_after);
+      $display("FIGURE request_interval_%s_cycles %0.3f", name, requests);
+      judge_requests(requests, after);
+      if (feed == LEARN_INSTALLS) begin
+        $display("rate %s: %0.3f cycles a learn record over %0d records, %0d deferred replies", name, updates,
+                 window_learns.size(), sb.seen.deferred_seen - deferred_base);
+        $display("FIGURE update_interval_%s_cycles %0.3f", name, updates);
+        if (window_learns.size() < RATE_INTERVALS / 4)
+          fail($sformatf("bench: only %0d learn records taken beside %0d requests", window_learns.size(), RATE_INTERVALS));
+        if (updates > UPDATE_INTERVAL_LIMIT)
+          fail($sformatf("update interval %0.3f cycles beside requests at full rate after %s, more than 4 (Performance)",
+                         updates, after));
+      end
+      drain();
+      sync();
+    endtask
+
+    task run_rate();
+      agw_traffic traffic = new();
+      real requests;
+      real updates;
+      int owed_before;
+      int owed_after;
+      longint mixed_end;
+
+      for (int i = 0; i < 256; i++) begin
+        hit_keys.push_back(fresh_key(i % 2));
+        learn_key(hit_keys[i]);
+      end
+      sync();
+
+      // short and long stops of each stream, and deferred replies racing the floods
+      rate_case("misses", STREAM_MISSES, LEARN_OFF, 1, 0);
+      rate_case("flood_one", STREAM_MISSES, LEARN_OFF, 1, 1);
+      rate_case("reply_one", STREAM_HITS, LEARN_OFF, 0, 1);
+      rate_case("flood_short", STREAM_MISSES, LEARN_OFF, 1, 2);
+      rate_case("reply_short", STREAM_HITS, LEARN_OFF, 0, 2);
+      rate_case("flood_long", STREAM_MISSES, LEARN_OFF, 1, 100);
+      rate_case("reply_long", STREAM_HITS, LEARN_OFF, 0, 100);
+      rate_case("flood_short_learning", STREAM_WANTED, LEARN_INSTALLS, 1, 2);
+
+      // every kind of packet and learn record with both readies high, then requests alone
+      traffic.start();
+      traffic.preload(200);
+      drain();
+      sync();
+      traffic.refresh();
+      stream_traffic = traffic;
+      stream_start(STREAM_MIXED, LEARN_MIXED);
+      mixed_end = cycle + 1500;
+      while (cycle < mixed_end)
+        stream_step();
+      stream = STREAM_REQUESTS;
+      learn_feed = LEARN_OFF;
+      measure_stream(next_packet, RATE_INTERVALS, requests, updates, owed_before, owed_after);
+      $display("rate after_mixed: %0.3f cycles a request after 1500 cycles of mixed traffic, %0d outputs owed at the start, %0d at the end",
+               requests, owed_before, owed_after);
+      $display("FIGURE request_interval_after_mixed_cycles %0.3f", requests);
+      judge_requests(requests, "1500 cycles of mixed traffic");
+      drain();
       sync();
       read_all_counters();
     endtask
@@ -1180,12 +1436,12 @@ package agw_tests_pkg;
           hits = sb.replies_seen - replies_before;
           floods = sb.floods_seen - floods_before;
           deferred = sb.seen.deferred_seen - deferred_before;
-          if (!(hits == 1 && floods == 0 && deferred == 0) && !(hits == 0 && floods == 1 && deferred == 1))
-            fail($sformatf("learn record and a request of its key %0d cycles behind: %0d hits, %0d floods, %0d deferred replies; expected a hit, or a flood and one deferred reply (Order and outcomes: a miss and an install of the same key)",
+          if (!(hits == 1 && floods == 0 && deferred == 0) && !(hits == 0 && floods == 1 && deferred <= 1))
+            fail($sformatf("learn record and a request of its key %0d cycles behind: %0d hits, %0d floods, %0d deferred replies; expected a hit, or a flood and at most one deferred reply (Order and outcomes: a miss and an install of the same key)",
                            offset, hits, floods, deferred));
-          outcomes = {outcomes, hits > 0 ? "h" : "d"};
+          outcomes = {outcomes, hits > 0 ? "h" : deferred > 0 ? "d" : "f"};
         end
-      $display("prq: learn and a request of its key behind it, offsets 0 to 7 at four phases: %s (h hit, d deferred)",
+      $display("prq: learn and a request of its key behind it, offsets 0 to 7 at four phases: %s (h hit, d deferred, f flood alone)",
                outcomes);
 
       // the deferred queue overflows while the reply stream is stopped
@@ -1568,6 +1824,7 @@ package agw_tests_pkg;
         "latency": run_latency();
         "reset": run_reset();
         "backpressure": run_backpressure();
+        "rate": run_rate();
         "config": run_config();
         "prq": run_prq();
         "malformed": run_malformed();

@@ -49,7 +49,6 @@ module agw_req
 
   // results and update notifications from the hub
   input  logic                   rsp_early_valid,
-  input  logic [TAG_BITS-1:0]    rsp_early_tag,
   input  logic                   rsp_valid,
   input  logic [2:0]             rsp_kind,
   input  logic [TAG_BITS:0]      rsp_tag,
@@ -89,6 +88,7 @@ module agw_req
   logic                   allocate;
 
   logic                   write_request;
+  logic                   write_held;
   logic [TAG_BITS-1:0]    write_tag;
   logic [1023:0]          write_data;
   logic                   write_grant;
@@ -121,6 +121,7 @@ module agw_req
     .first_user    (first_user),
     .alloc_tag     (alloc_tag),
     .write_request (write_request),
+    .write_held    (write_held),
     .write_tag     (write_tag),
     .write_data    (write_data),
     .write_grant   (write_grant)
@@ -209,11 +210,7 @@ module agw_req
   );
 
   // results
-  logic                   early_valid;
-  logic [TAG_BITS-1:0]    early_tag;
   logic                   fetch_valid;
-  logic [TAG_BITS-1:0]    fetch_tag;
-  logic [TAGS-1:0]        fetch_select;
   logic                   result_valid;
   logic [2:0]             result_kind;
   logic [TAG_BITS:0]      result_tag;
@@ -226,7 +223,6 @@ module agw_req
     .clk             (clk),
     .reset           (reset),
     .rsp_early_valid (rsp_early_valid),
-    .rsp_early_tag   (rsp_early_tag),
     .rsp_valid       (rsp_valid),
     .rsp_kind        (rsp_kind),
     .rsp_tag         (rsp_tag),
@@ -234,11 +230,7 @@ module agw_req
     .rsp_way         (rsp_way),
     .rsp_data        (rsp_data),
     .rsp_ecc         (rsp_ecc),
-    .early_valid     (early_valid),
-    .early_tag       (early_tag),
     .fetch_valid     (fetch_valid),
-    .fetch_tag       (fetch_tag),
-    .fetch_select    (fetch_select),
     .result_valid    (result_valid),
     .result_kind     (result_kind),
     .result_tag      (result_tag),
@@ -249,34 +241,29 @@ module agw_req
   );
 
   // header buffer
-  logic                   refetch_request;
-  logic                   reading;
-  logic                   consume;
-  logic                   header_valid;
-  logic [TAG_BITS-1:0]    header_tag;
+  logic                   head_ready;
+  logic                   header_ok;
   logic [1023:0]          header;
 
   agw_req_header u_header (
-    .clk             (clk),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .early_valid     (early_valid),
-    .early_tag       (early_tag),
-    .write_request   (write_request),
-    .write_tag       (write_tag),
-    .write_data      (write_data),
-    .write_grant     (write_grant),
-    .refetch_request (refetch_request),
-    .refetch_tag     (head_tag),
-    .reading         (reading),
-    .consume         (consume),
-    .header_valid    (header_valid),
-    .header_tag      (header_tag),
-    .header          (header)
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .write_request (write_request),
+    .write_held    (write_held),
+    .write_tag     (write_tag),
+    .write_data    (write_data),
+    .write_grant   (write_grant),
+    .head_tag      (head_tag),
+    .tags_used     (tags_used),
+    .head_ready    (head_ready),
+    .release_head  (release_head),
+    .header_ok     (header_ok),
+    .header        (header)
   );
 
   // pending-resolve queue and deferred replies
-  logic                   landed_acd;
+  logic                   landed_miss;
   logic                   landed_ns;
   logic [49:0]            landed_sideband;
   logic [47:0]            landed_mac;
@@ -304,10 +291,9 @@ module agw_req
     .scan_en            (scan_en),
     .result_valid       (result_valid),
     .result_kind        (result_kind),
-    .result_trap        (result_tag[TAG_BITS]),
     .result_hit         (result_hit),
     .result_data        (result_data[E_MAC+47:KEY_LSB]),
-    .landed_acd         (landed_acd),
+    .landed_miss        (landed_miss),
     .landed_ns          (landed_ns),
     .landed_sideband    (landed_sideband),
     .landed_mac         (landed_mac),
@@ -384,8 +370,6 @@ module agw_req
     .file_sideband      (file_sideband),
     .file_note          (file_note),
     .fetch_valid        (fetch_valid),
-    .fetch_tag          (fetch_tag),
-    .fetch_select       (fetch_select),
     .result_valid       (result_valid),
     .result_kind        (result_kind),
     .result_tag         (result_tag),
@@ -393,13 +377,10 @@ module agw_req
     .result_way         (result_way),
     .result_data        (result_data),
     .result_ecc         (result_ecc),
-    .header_valid       (header_valid),
-    .header_tag         (header_tag),
+    .header_ok          (header_ok),
     .header             (header),
-    .reading            (reading),
-    .refetch_request    (refetch_request),
-    .consume            (consume),
-    .landed_acd         (landed_acd),
+    .head_ready         (head_ready),
+    .landed_miss        (landed_miss),
     .landed_ns          (landed_ns),
     .landed_sideband    (landed_sideband),
     .landed_mac         (landed_mac),

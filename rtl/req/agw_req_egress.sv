@@ -18,8 +18,6 @@ module agw_req_egress
 
   // results
   input  logic                  fetch_valid,
-  input  logic [TAG_BITS-1:0]   fetch_tag,
-  input  logic [TAGS-1:0]       fetch_select,
   input  logic                  result_valid,
   input  logic [2:0]            result_kind,
   input  logic [TAG_BITS:0]     result_tag,
@@ -29,15 +27,13 @@ module agw_req_egress
   input  logic [1:0]            result_ecc,
 
   // header buffer
-  input  logic                  header_valid,
-  input  logic [TAG_BITS-1:0]   header_tag,
+  input  logic                  header_ok,
   input  logic [1023:0]         header,
-  input  logic                  reading,
-  output logic                  refetch_request,
-  output logic                  consume,
+  output logic                  head_ready,
 
-  // the request whose header and tag files were read last, for the prq
-  output logic                  landed_acd,
+  // The request that left in the last cycle, for the prq: a miss, with the fields of its
+  // header and tag files, which stay in their registers for that cycle.
+  output logic                  landed_miss,
   output logic                  landed_ns,
   output logic [49:0]           landed_sideband,
   output logic [47:0]           landed_mac,
@@ -115,39 +111,28 @@ module agw_req_egress
     .read_data   (file_result)
   );
 
-  // tag files are read for the announced tag, else for the head
+  // tag files are read for the head
   logic [TAG_BITS-1:0]  file_tag;
   logic                 info_head;
-  logic                 info_valid;
-  logic [TAG_BITS-1:0]  info_tag;
   logic [63:0]          info_sideband;
   logic [18:0]          info_note;
   logic                 info_done;
   logic                 info_hit;
   logic [47:0]          info_word;
 
-  assign file_tag = fetch_valid ? fetch_tag : head_tag;
-  assign file_select = fetch_valid ? fetch_select : head_select;
+  assign file_tag = head_tag;
+  assign file_select = head_select;
   assign file_result_bypass = result_valid && result_tag == {1'b1, file_tag};
 
-  // whether the registers will hold the head item, decided ahead so that the
-  // egress decision starts from a register
+  // the registers hold the head item unless it left in the cycle that read them
   always_ff @(posedge clk) begin
-    if (reset) begin
-      info_valid <= 1'b0;
+    if (reset)
       info_head <= 1'b0;
-    end
-    else begin
-      info_valid <= fetch_valid || tags_used != '0;
-      if (fetch_valid)
-        info_head <= release_head ? fetch_tag == head_tag + 1'b1 : fetch_tag == head_tag;
-      else
-        info_head <= !release_head && tags_used != '0;
-    end
+    else
+      info_head <= !release_head && tags_used != '0;
   end
 
   always_ff @(posedge clk) begin
-    info_tag <= file_tag;
     info_sideband <= file_sideband;
     info_note <= file_note;
     info_done <= |(done & file_select) || file_result_bypass;
@@ -166,7 +151,6 @@ module agw_req_egress
   logic                 request;
   logic [7:0]           opcode;
   logic                 counter_read;
-  logic                 header_ok;
   logic                 to_flood;
   logic                 ready;
 
@@ -179,7 +163,6 @@ module agw_req_egress
   assign request = !item_type[1];
   assign opcode = item_word[15:8];
   assign counter_read = opcode == 8'd4;
-  assign header_ok = header_valid && header_tag == head_tag;
   assign to_flood = request && (!hit || item_acd);
 
   // A counter read waits for the prq pipeline, so that it counts the evictions and
@@ -197,10 +180,9 @@ module agw_req_egress
     end
   end
 
-  // header fields of the landed request, also the descriptor of an immediate reply
+  // header fields of the head request, also the descriptor of an immediate reply
   logic [127:0]         landed_target;
 
-  assign landed_acd = item_acd;
   assign landed_ns = item_type[0];
   assign landed_sideband = info_sideband[49:0];
   assign landed_partial = item_word;
@@ -236,6 +218,9 @@ module agw_req_egress
   // first and last beats both leave in request order.
   assign push_item = ready && !pend_valid && (to_flood ? !flood_skid && !reply_has_first : !reply_skid && !deferred_busy && !flood_has_first);
   assign pend_push = pend_valid && (pend_flood ? !flood_skid && !reply_has_second : !reply_skid && !flood_has_second);
+
+  // the next header is read while the head could leave
+  assign head_ready = item_info && (result_ok || item_type == TYPE_LOCAL) && !pend_valid;
 
   // A deferred reply takes the reply stream only while no immediate reply can need it
   // in the next two cycles: no announced result, and no head item that goes there.
@@ -453,10 +438,16 @@ module agw_req_egress
     .tlast       (flood_tlast)
   );
 
-  // ring, header buffer and counters
+  // ring, prq and counters
   assign release_head = push_item;
-  assign consume = push_item && header_ok;
-  assign refetch_request = item_info && request && result_ok && !header_ok && !reading;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      landed_miss <= 1'b0;
+    else
+      landed_miss <= push_item && to_flood && !item_acd;
+  end
+
   assign arp_reply = push_item && request && !to_flood && item_type == TYPE_ARP;
   assign advert_reply = push_item && request && !to_flood && item_type[0];
   assign flooded = push_item && to_flood;
@@ -467,8 +458,7 @@ module agw_req_egress
   deferred_never_splits_a_reply: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(deferred_busy && pend_valid && !pend_flood));
 
-  result_lands_with_header: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (result_valid && result_tag[TAG_BITS] && (result_kind == OP_LOOKUP || result_kind == OP_READ))
-    |-> info_valid && info_tag == result_tag[TAG_BITS-1:0] && header_valid && header_tag == result_tag[TAG_BITS-1:0]);
+  request_leaves_with_header: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (push_item && request) |-> header_ok);
 
 endmodule

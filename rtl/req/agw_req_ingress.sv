@@ -27,6 +27,7 @@ module agw_req_ingress
   // header write
   input  logic [TAG_BITS-1:0] alloc_tag,
   output logic                write_request,
+  output logic                write_held,
   output logic [TAG_BITS-1:0] write_tag,
   output logic [1023:0]       write_data,
   input  logic                write_grant
@@ -42,7 +43,6 @@ module agw_req_ingress
   logic                first_clock;
 
   logic                defer;
-  logic                held;
   logic [TAG_BITS-1:0] held_tag;
   logic [511:0]        held_data;
   logic                held_clock;
@@ -113,9 +113,9 @@ module agw_req_ingress
 
   always_ff @(posedge clk) begin
     if (reset)
-      held <= 1'b0;
+      write_held <= 1'b0;
     else
-      held <= defer;
+      write_held <= defer;
   end
 
   agw_clock_gate u_held_gate (
@@ -131,9 +131,9 @@ module agw_req_ingress
     held_tag <= alloc_tag;
   end
 
-  assign write_request = held || complete;
-  assign write_tag = held ? held_tag : alloc_tag;
-  assign write_data = {held ? held_data : beat_data, first_data};
+  assign write_request = write_held || complete;
+  assign write_tag = write_held ? held_tag : alloc_tag;
+  assign write_data = {write_held ? held_data : beat_data, first_data};
 
   // slice sweep after reset
   always_ff @(posedge clk) begin
@@ -159,9 +159,9 @@ module agw_req_ingress
   end
 
   held_write_goes: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    held |-> write_grant);
+    write_held |-> write_grant);
 
   held_write_alone: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    held |-> !complete);
+    write_held |-> !complete);
 
 endmodule

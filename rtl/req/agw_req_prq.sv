@@ -8,12 +8,11 @@ module agw_req_prq
   // results in grant order
   input  logic                    result_valid,
   input  logic [2:0]              result_kind,
-  input  logic                    result_trap,
   input  logic                    result_hit,
   input  logic [E_MAC+47:KEY_LSB] result_data,
 
-  // request whose header landed with its result
-  input  logic                    landed_acd,
+  // missed request that left the egress in the last cycle
+  input  logic                    landed_miss,
   input  logic                    landed_ns,
   input  logic [49:0]             landed_sideband,
   input  logic [47:0]             landed_mac,
@@ -44,6 +43,7 @@ module agw_req_prq
 
   // stage 0: hash of the missed or installed key
   logic                          miss;
+  logic                          install;
   logic                          notify;
   logic [KEY_BITS-1:0]           key;
   logic [KEY_BITS-1:0]           arp_key;
@@ -53,13 +53,53 @@ module agw_req_prq
   logic [31:0]                   install_crc;
   logic [PRQ_BITS-1:0]           slot;
 
-  assign miss = result_valid && result_kind == OP_LOOKUP && result_trap && !result_hit && !landed_acd;
-  assign notify = result_valid && result_kind == OP_WRITE && result_hit;
+  // A miss goes first, and an install notification that meets it waits a cycle with its
+  // slot. Misses leave the egress at most one in two cycles and updates come one a
+  // frame, so the waiting notification always goes in the next cycle.
+  logic                          waiting;
+  logic [PRQ_BITS-1:0]           waiting_slot;
+  logic [KEY_BITS-1:0]           waiting_key;
+  logic [47:0]                   waiting_mac;
+  logic                          waiting_clock;
+
+  assign miss = landed_miss;
+  assign install = result_valid && result_kind == OP_WRITE && result_hit;
+  assign notify = !miss && (waiting || install);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      waiting <= 1'b0;
+    else
+      waiting <= miss && install;
+  end
+
+  agw_clock_gate u_waiting_gate (
+    .clk       (clk),
+    .enable    (miss && install),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (waiting_clock)
+  );
+
+  always_ff @(posedge waiting_clock) begin
+    waiting_slot <= install_crc[18:11];
+    waiting_key <= result_data[KEY_LSB +: KEY_BITS];
+    waiting_mac <= result_data[E_MAC +: 48];
+  end
+
   // Each candidate key is hashed on its own and the slot is chosen after, so that the
   // wide selects of the request fields stay off the hash.
   assign arp_key = {96'd0, landed_arp_target, landed_sideband[49:34], 1'b0};
   assign ns_key = {landed_ns_target, landed_sideband[49:34], 1'b1};
-  assign key = result_kind == OP_WRITE ? result_data[KEY_LSB +: KEY_BITS] : (landed_ns ? ns_key : arp_key);
+
+  always_comb begin
+    if (!notify)
+      key = landed_ns ? ns_key : arp_key;
+    else if (waiting)
+      key = waiting_key;
+    else
+      key = result_data[KEY_LSB +: KEY_BITS];
+  end
 
   agw_key_hash u_arp_hash (
     .key (arp_key),
@@ -77,7 +117,9 @@ module agw_req_prq
   );
 
   always_comb begin
-    if (result_kind == OP_WRITE)
+    if (waiting)
+      slot = waiting_slot;
+    else if (notify)
       slot = install_crc[18:11];
     else if (landed_ns)
       slot = ns_crc[18:11];
@@ -112,7 +154,7 @@ module agw_req_prq
 
   agw_clock_gate u_p1_gate (
     .clk       (clk),
-    .enable    (result_valid),
+    .enable    (miss || notify),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (p1_clock)
@@ -123,7 +165,12 @@ module agw_req_prq
     p1_select <= SLOTS'(1) << slot;
     p1_key <= key;
     p1_sideband <= landed_sideband[33:0];
-    p1_mac <= result_kind == OP_WRITE ? result_data[E_MAC +: 48] : landed_mac;
+    if (!notify)
+      p1_mac <= landed_mac;
+    else if (waiting)
+      p1_mac <= waiting_mac;
+    else
+      p1_mac <= result_data[E_MAC +: 48];
     p1_ip <= landed_ip;
     p1_partial <= landed_partial;
   end
@@ -218,10 +265,13 @@ module agw_req_prq
     end
   end
 
-  assign busy = p1_miss || p1_notify || p1_late || p2_valid || p2_late;
+  assign busy = waiting || p1_miss || p1_notify || p1_late || p2_valid || p2_late;
 
   // updates reach the hub at most one a frame, so two notifications never overlap here
   notifications_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     p1_notify |-> !p2_valid);
+
+  waiting_goes: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    waiting |-> !miss && !install);
 
 endmodule

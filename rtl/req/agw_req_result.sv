@@ -5,7 +5,6 @@ module agw_req_result
   input  logic                   reset,
 
   input  logic                   rsp_early_valid,
-  input  logic [TAG_BITS-1:0]    rsp_early_tag,
   input  logic                   rsp_valid,
   input  logic [2:0]             rsp_kind,
   input  logic [TAG_BITS:0]      rsp_tag,
@@ -14,12 +13,8 @@ module agw_req_result
   input  logic [E_USED-1:1]      rsp_data,
   input  logic [1:0]             rsp_ecc,
 
-  // announced tag: the header read starts from it, the tag files are read a cycle later
-  output logic                   early_valid,
-  output logic [TAG_BITS-1:0]    early_tag,
+  // a lookup or read result follows fetch_valid by one cycle
   output logic                   fetch_valid,
-  output logic [TAG_BITS-1:0]    fetch_tag,
-  output logic [TAGS-1:0]        fetch_select,
 
   output logic                   result_valid,
   output logic [2:0]             result_kind,
@@ -29,6 +24,8 @@ module agw_req_result
   output logic [E_USED-1:1]      result_data,
   output logic [1:0]             result_ecc
 );
+
+  logic                          early_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -44,9 +41,6 @@ module agw_req_result
   end
 
   always_ff @(posedge clk) begin
-    early_tag <= rsp_early_tag;
-    fetch_tag <= early_tag;
-    fetch_select <= TAGS'(1) << early_tag;
     result_kind <= rsp_kind;
     result_tag <= rsp_tag;
     result_hit <= rsp_hit;
@@ -55,7 +49,6 @@ module agw_req_result
     result_ecc <= rsp_ecc;
   end
 
-  // the header buffer has room for one announced read in two cycles
   announced_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(early_valid && fetch_valid));
 

@@ -24,7 +24,6 @@ module agw_dispatch
 
   output logic [BANKS-1:0]                   grant,
   output logic                               grant_early,
-  output logic [TAG_BITS-1:0]                grant_tag,
 
   output logic [BANKS-1:0]                   command_valid,
   output logic [BANKS-1:0][2:0]              command_kind,
@@ -73,7 +72,6 @@ module agw_dispatch
   end
 
   assign grant_early = head_lookup && lookup_slot;
-  assign grant_tag = operation_tag;
 
   // command bus, tag zero for learn records
   assign bus_kind = select_learn ? (learn_record[E_VALID] ? OP_WRITE : OP_DELETE) : operation_kind;

@@ -26,7 +26,6 @@ module agw_hub
 
   // results to the request partition
   output logic                               rsp_early_valid,
-  output logic [TAG_BITS-1:0]                rsp_early_tag,
   output logic                               rsp_valid,
   output logic [2:0]                         rsp_kind,
   output logic [TAG_BITS:0]                  rsp_tag,
@@ -73,7 +72,6 @@ module agw_hub
 
   logic [BANKS-1:0]       grant;
   logic                   grant_early;
-  logic [TAG_BITS-1:0]    grant_tag;
 
   agw_operation_queue u_operation_queue (
     .clk         (clk),
@@ -126,7 +124,6 @@ module agw_hub
     .learn_take       (learn_take),
     .grant            (grant),
     .grant_early      (grant_early),
-    .grant_tag        (grant_tag),
     .command_valid    (command_valid),
     .command_kind     (command_kind),
     .command_tag      (command_tag),
@@ -142,7 +139,6 @@ module agw_hub
     .scan_en         (scan_en),
     .grant           (grant),
     .grant_early     (grant_early),
-    .grant_tag       (grant_tag),
     .result_valid    (result_valid),
     .result_kind     (result_kind),
     .result_tag      (result_tag),
@@ -151,7 +147,6 @@ module agw_hub
     .result_data     (result_data),
     .result_ecc      (result_ecc),
     .rsp_early_valid (rsp_early_valid),
-    .rsp_early_tag   (rsp_early_tag),
     .rsp_valid       (rsp_valid),
     .rsp_kind        (rsp_kind),
     .rsp_tag         (rsp_tag),

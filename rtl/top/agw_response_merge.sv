@@ -7,7 +7,6 @@ module agw_response_merge
 
   input  logic [BANKS-1:0]                  grant,
   input  logic                              grant_early,
-  input  logic [TAG_BITS-1:0]               grant_tag,
 
   input  logic [BANKS-1:0]                  result_valid,
   input  logic [BANKS-1:0][2:0]             result_kind,
@@ -18,7 +17,6 @@ module agw_response_merge
   input  logic [BANKS-1:0][1:0]             result_ecc,
 
   output logic                              rsp_early_valid,
-  output logic [TAG_BITS-1:0]               rsp_early_tag,
   output logic                              rsp_valid,
   output logic [2:0]                        rsp_kind,
   output logic [TAG_BITS:0]                 rsp_tag,
@@ -33,7 +31,6 @@ module agw_response_merge
 
   logic [RECORD_STAGES-1:0][BANKS-1:0]    record_bank;
   logic [RECORD_STAGES-1:0]               record_early;
-  logic [RECORD_STAGES-1:0][TAG_BITS-1:0] record_tag;
   logic [BANKS-1:0]                       announced_bank;
   logic [BANKS-1:0]                       merge_select;
 
@@ -58,11 +55,7 @@ module agw_response_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    record_tag <= {record_tag[RECORD_STAGES-2:0], grant_tag};
-  end
-
-  // early tag, at the edge of the slice output register
+  // announcement, at the edge of the slice output register
   always_ff @(posedge clk) begin
     if (reset) begin
       rsp_early_valid <= 1'b0;
@@ -74,10 +67,6 @@ module agw_response_merge
       announced_bank <= record_bank[RECORD_STAGES-1];
       merge_select <= announced_bank;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    rsp_early_tag <= record_tag[RECORD_STAGES-1];
   end
 
   // merge, selected by the record so that the wide select starts at a local register
@@ -131,8 +120,8 @@ module agw_response_merge
   result_matches_grant: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     result_valid == merge_select);
 
-  early_tag_matches: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (rsp_early_valid && !reset) |=> merged_valid && merged_tag == {1'b1, $past(rsp_early_tag)}
+  announcement_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (rsp_early_valid && !reset) |=> merged_valid && merged_tag[TAG_BITS]
                         && (merged_kind == OP_LOOKUP || merged_kind == OP_READ));
 
   lookup_result_announced: assert property (@(posedge clk) disable iff (reset !== 1'b0)

@@ -68,7 +68,6 @@ module agw_top
   logic [WAY_BITS-1:0]               cfg_way;
   logic [CODE_BITS-1:0]              cfg_data;
   logic                              rsp_early_valid;
-  logic [TAG_BITS-1:0]               rsp_early_tag;
   logic                              rsp_valid;
   logic [2:0]                        rsp_kind;
   logic [TAG_BITS:0]                 rsp_tag;
@@ -196,7 +195,6 @@ module agw_top
     .cfg_way         (cfg_way),
     .cfg_data        (cfg_data),
     .rsp_early_valid (rsp_early_valid),
-    .rsp_early_tag   (rsp_early_tag),
     .rsp_valid       (rsp_valid),
     .rsp_kind        (rsp_kind),
     .rsp_tag         (rsp_tag),
@@ -228,7 +226,6 @@ module agw_top
     .cfg_way         (cfg_way),
     .cfg_data        (cfg_data),
     .rsp_early_valid (rsp_early_valid),
-    .rsp_early_tag   (rsp_early_tag),
     .rsp_valid       (rsp_valid),
     .rsp_kind        (rsp_kind),
     .rsp_tag         (rsp_tag),
