@@ -80,7 +80,7 @@ agw_top_BLOCK_LEFS = $(BUILD)/agw_req/abstract/agw_req.lef $(BUILD)/agw_slice/ab
 agw_top_BLOCK_LIBS = $(BUILD)/agw_req/abstract/agw_req_ss.lib $(BUILD)/agw_slice/abstract/agw_slice_ss.lib
 
 .PHONY: synth-slice synth-req synth-top place-slice place-req place-top abstract-slice abstract-req place clean
-.PHONY: route-slice route-req route-top handoff signoff
+.PHONY: route-slice route-req route-top abstract-top signoff-rc handoff signoff
 .PHONY: flow-ci early-ci floorplan-check floorplan-check-selftest
 
 synth-slice: $(BUILD)/agw_slice/synth/netlist.v
@@ -97,6 +97,7 @@ route-top: $(BUILD)/agw_top/final.gds $(BUILD)/agw_top/final.png
 
 abstract-slice: $(BUILD)/agw_slice/abstract/agw_slice.lef
 abstract-req: $(BUILD)/agw_req/abstract/agw_req.lef
+abstract-top: $(BUILD)/agw_top/abstract/agw_top.lef
 
 # content stamps
 # A stage is redone when the content of its inputs changes, not their dates, so that a build folder kept
@@ -148,6 +149,8 @@ stage_SETTINGS = $(kit_SETTINGS) LAYOUT_DONT_USE HOLD_CELLS $(1)_TOP_LAYER
 13_route_eco_SETTINGS = $(stage_SETTINGS) $(1)_ROUTE_SETUP_MARGIN
 extract_INPUTS = flow/extract.tcl tools/flow.mk
 extract_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS
+signoff_rc_INPUTS = $(extract_INPUTS)
+signoff_rc_SETTINGS = $(extract_SETTINGS) RC_CORNERS $(1)_BLOCK_LEFS
 14_vt_eco_INPUTS = $(stage_INPUTS) flow/vt_eco.tcl
 14_vt_eco_SETTINGS = $(stage_SETTINGS) $(1)_VT_ECO_MARGIN VT_ECO_HOLD_ROOM
 final_INPUTS = $(stage_INPUTS) flow/final.tcl flow/macro_edge_vias.tcl
@@ -243,6 +246,19 @@ $(BUILD)/%/14_vt_eco.odb: $(BUILD)/%/13_route_eco.odb $(BUILD)/%/13_route_eco.sp
 $(BUILD)/%/final.odb: $(BUILD)/%/$$(if $$(filter $$*,$$(VT_ECO_LEVELS)),14_vt_eco,13_route_eco).odb $(BUILD)/%/final.sha
 	$(call stage,flow/final.tcl)
 
+# Parasitics of the final layout as sign-off extracts them, one file for each corner that flat timing reads.
+# The kit has one set of extraction rules, which sign-off takes at every corner, so the layout is extracted
+# once and the other corners' files link to the slow one's.
+RC_CORNERS = ss ff tt
+
+$(foreach corner,$(RC_CORNERS),$(BUILD)/%/signoff_rc/$(corner).spef): $(BUILD)/%/final.odb $(BUILD)/%/signoff_rc.sha
+	mkdir -p $(@D)
+	STAGE_DEF=$(BUILD)/$*/final.def SPEF_OUT=$(@D)/ss.spef BLOCK_LEFS="$($*_BLOCK_LEFS)" \
+	$(EXTRACT) flow/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/signoff_rc.log
+	cd $(@D) && for corner in $(filter-out ss,$(RC_CORNERS)); do ln -sf ss.spef $$corner.spef; done
+
+signoff-rc: $(foreach level,$(LEVELS),$(foreach corner,$(RC_CORNERS),$(BUILD)/$(level)/signoff_rc/$(corner).spef))
+
 # the router's database and DEF stream to GDS with the kit's cells merged; the SRAMs have no layout and stay
 # black boxes
 SC_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -266,15 +282,17 @@ $(BUILD)/%/final.png: $(BUILD)/%/final.odb $(BUILD)/%/image.sha
 	STAGE_DEF=$(BUILD)/$*/final.def BLOCK_LEFS="$($*_BLOCK_LEFS)" \
 	$(VIEW) flow/image.tcl 2>&1 | tee $(BUILD)/$*/logs/final_image.log
 
-# views of a placed partition for the top, one corner a session, from an SDC without the port drivers and
-# without the derates, which the top applies itself; the typical view serves the sign-off checks that time
-# at TT
+# views of a level, one corner a session, from an SDC without the port drivers and without the derates, which
+# the level above applies itself; the typical view serves the sign-off checks that time at TT. A session with
+# several corners would give the fast view the slow corner's delays. The top's sessions load the partitions'
+# views of their corner, so that its arcs through them are whole.
 abstract = mkdir -p $(@D) && \
   grep -v -e set_driving_cell -e set_timing_derate constraints/$(1)_func.sdc > $(@D)/model.sdc && \
   for corner in ss ff tt; do \
     LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE_IN=$< TOP_LAYER=$($(1)_TOP_LAYER) STAGE=abstract CORNER=$$corner SDC=$(@D)/model.sdc \
     CLOCK_TREE=$(if $(filter %/final.odb,$<),built) \
-    BLOCK_LEFS= BLOCK_LIBS= $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(@D)/$$corner.log || exit 1; \
+    BLOCK_LEFS= BLOCK_LIBS="$(subst _ss.lib,_$$corner.lib,$($(1)_BLOCK_LIBS))" \
+    $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(@D)/$$corner.log || exit 1; \
   done
 
 # the partitions' views come from their routed layouts
@@ -284,8 +302,13 @@ $(BUILD)/agw_slice/abstract/agw_slice.lef: $(BUILD)/agw_slice/final.odb $(BUILD)
 $(BUILD)/agw_req/abstract/agw_req.lef: $(BUILD)/agw_req/final.odb $(BUILD)/agw_req/abstract.sha
 	$(call abstract,agw_req)
 
+$(BUILD)/agw_top/abstract/agw_top.lef: $(BUILD)/agw_top/final.odb $(BUILD)/agw_top/abstract.sha \
+  $(foreach corner,ss ff tt,$(subst _ss.lib,_$(corner).lib,$(agw_top_BLOCK_LIBS)))
+	$(call abstract,agw_top)
+
 $(foreach corner,ss ff tt,$(BUILD)/agw_slice/abstract/agw_slice_$(corner).lib): $(BUILD)/agw_slice/abstract/agw_slice.lef ;
 $(foreach corner,ss ff tt,$(BUILD)/agw_req/abstract/agw_req_$(corner).lib): $(BUILD)/agw_req/abstract/agw_req.lef ;
+$(foreach corner,ss ff tt,$(BUILD)/agw_top/abstract/agw_top_$(corner).lib): $(BUILD)/agw_top/abstract/agw_top.lef ;
 
 # placed checks for CI: legal placement and macros, every instance placed, every supply joined, and no
 # negative slack at SS in func unless signoff/pending lists the level's slack
@@ -372,17 +395,20 @@ include tools/scan.mk
 include checks/checks.mk
 include checks/checks_timing.mk
 
-# the project's own checks of what the sign-off command does not measure
+# the project's own checks of what the sign-off command does not measure; flat timing reads the parasitics that
+# signoff-rc extracts, so these are made first
 .PHONY: own-checks
 own-checks:
+	status=0; \
+	$(MAKE) -k signoff-rc || status=1; \
 	$(MAKE) -k floorplan-check floorplan-check-selftest cell-shares cell-shares-selftest scan-shift scan-shift-selftest \
-	  flat-timing flat-timing-selftest routed-check routed-check-selftest
+	  flat-timing flat-timing-selftest routed-check routed-check-selftest || status=1; \
+	exit $$status
 
-# hand-off views of each level: GDS, netlist, parasitics and constraints, and for the partitions their LEF and
-# Liberty at each corner
+# hand-off views of each level: GDS, netlist, parasitics, constraints, LEF and Liberty at each corner
 handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef \
   constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
-  $(if $(filter $(1),$(PARTITIONS)),$(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,ss ff tt,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib))
+  $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,ss ff tt,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
 
 $(BUILD)/handoff/%/files.txt: $$(call handoff_files,$$*)
 	rm -rf $(@D) && mkdir -p $(@D)

@@ -32,23 +32,27 @@ cell-shares-selftest: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_detail_place
 	done; \
 	echo "cell-shares-selftest: $$count faults judged as expected"
 
-# router violations and final slack of each routed level, each a miss unless signoff/pending lists it
+# router violations and final slack of each routed level, each a miss unless a row of signoff/pending lists its
+# figures (see the check's --help)
 .PHONY: routed-check routed-check-selftest
 
 routed-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	$(PYTHON) checks/routed.py --build $(BUILD) --pending $(PENDING) 2>&1 | tee $(BUILD)/routed_check.txt; \
 	exit $${PIPESTATUS[0]}
 
-# a clean copy must pass, and each copy with one fault must fail with the expected line
+# made-up clean and listed levels must pass, and each copy with one fault must fail with the expected line
 routed-check-selftest:
 	$(PYTHON) checks/routed_faults.py --out $(BUILD)/routed_selftest
-	@for fault in $(BUILD)/routed_selftest/*/; do \
+	@count=0; \
+	for fault in $(BUILD)/routed_selftest/*/; do \
 	  name=$$(basename $$fault); expected=$$(cat $$fault/expected); \
 	  $(PYTHON) checks/routed.py --build $$fault --pending $$fault/pending --levels agw_slice > $$fault/check.txt 2>&1; \
 	  status=$$?; \
-	  case $$expected in PASS*) wanted=0 ;; *) wanted=1 ;; esac; \
+	  case $$expected in PASS*|OPEN*) wanted=0 ;; *) wanted=1 ;; esac; \
 	  if [ $$status != $$wanted ] || ! grep -q "^$$expected" $$fault/check.txt; then \
 	    echo "$$name: exit $$status without '$$expected'"; cat $$fault/check.txt; exit 1; \
 	  fi; \
 	  echo "$$name: exit $$status, $$(grep -m1 "^$$expected" $$fault/check.txt)"; \
-	done
+	  count=$$((count + 1)); \
+	done; \
+	echo "routed-check-selftest: $$count cases judged as expected"

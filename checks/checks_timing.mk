@@ -10,20 +10,21 @@ FLAT_TIMEOUT ?= 3600
 # corner, mode and items of each session; the typical corner is timed for the clock alone
 FLAT_SESSIONS ?= ss:func:all ss:shift:all ff:func:all ff:shift:all tt:func:clock
 
+# parasitics as sign-off extracts them (make signoff-rc); % in a path stands for the session's corner
 FLAT_TOP_NETLIST ?= $(BUILD)/agw_top/final.v
-FLAT_TOP_SPEF ?= $(BUILD)/agw_top/final.spef
+FLAT_TOP_SPEF ?= $(BUILD)/agw_top/signoff_rc/%.spef
 FLAT_REQ_NETLIST ?= $(BUILD)/agw_req/final.v
-FLAT_REQ_SPEF ?= $(BUILD)/agw_req/final.spef
+FLAT_REQ_SPEF ?= $(BUILD)/agw_req/signoff_rc/%.spef
 FLAT_SLICE_NETLIST ?= $(BUILD)/agw_slice/final.v
-FLAT_SLICE_SPEF ?= $(BUILD)/agw_slice/final.spef
+FLAT_SLICE_SPEF ?= $(BUILD)/agw_slice/signoff_rc/%.spef
 
 flat-timing flat-timing-selftest: THREADS = $(FLAT_THREADS)
 
 # one session: corner, mode, items, output folder, then any input that differs from the routed levels
-flat_inputs = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-  FLAT_REQ_NETLIST=$(FLAT_REQ_NETLIST) FLAT_REQ_SPEF=$(FLAT_REQ_SPEF) \
-  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF)
-flat_session = env $(flat_inputs) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_ITEMS=$(3) FLAT_DIR=$(4) \
+flat_inputs = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$(1),$(FLAT_TOP_SPEF)) \
+  FLAT_REQ_NETLIST=$(FLAT_REQ_NETLIST) FLAT_REQ_SPEF=$(subst %,$(1),$(FLAT_REQ_SPEF)) \
+  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(subst %,$(1),$(FLAT_SLICE_SPEF))
+flat_session = env $(call flat_inputs,$(1)) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_ITEMS=$(3) FLAT_DIR=$(4) \
   FLAT_SDC=constraints/agw_top_$(2).sdc PENDING=$(PENDING) $(5) timeout $(FLAT_TIMEOUT) $(LAYOUT) checks/flat_timing.tcl
 
 # a session passes only with exit 0 and its own result line; a crash or a time-out leaves neither
@@ -46,14 +47,15 @@ flat-timing:
 	exit $$failed
 
 # the check must fail on each faulty copy of the inputs, and on the scaled net with a verdict that the good
-# inputs did not give; an empty pending list keeps a listed miss from showing as OPEN in both
+# inputs did not give; an empty pending list keeps a listed miss from showing as OPEN in both. The port hold
+# fault brings a list of its own that names setup alone.
 FLAT_SELFTEST_DIR ?= $(FLAT_DIR)/selftest
 flat_selftest_session = $(call flat_session,ss,func,all,$(1),PENDING=$(FLAT_SELFTEST_DIR)/no_pending $(2))
 
 flat-timing-selftest:
 	rm -rf $(FLAT_SELFTEST_DIR)
-	$(PYTHON) checks/flat_timing_faults.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
-	  --req-spef $(FLAT_REQ_SPEF) --out $(FLAT_SELFTEST_DIR)
+	$(PYTHON) checks/flat_timing_faults.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(subst %,ss,$(FLAT_TOP_SPEF)) \
+	  --req-spef $(subst %,ss,$(FLAT_REQ_SPEF)) --sdc constraints/agw_top_func.sdc --out $(FLAT_SELFTEST_DIR)
 	touch $(FLAT_SELFTEST_DIR)/no_pending
 	@$(call flat_selftest_session,$(FLAT_SELFTEST_DIR)/good) > $(FLAT_SELFTEST_DIR)/good.log 2>&1; \
 	grep -q '^result' $(FLAT_SELFTEST_DIR)/good/ss_func.txt || { echo "good inputs: no result line"; exit 1; }; \

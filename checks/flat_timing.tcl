@@ -26,7 +26,7 @@ if {[info exists ::env(PENDING)] && [file readable $::env(PENDING)]} {
   close $file
 }
 
-# verdicts; an empty key marks an input fault, which no pending entry excuses
+# verdicts; an empty key marks a fault of the inputs or of the clock network's make-up, which no pending row excuses
 set counts [dict create PASS 0 FAIL 0 OPEN 0]
 proc judge {key item passed text} {
   global report counts pending session
@@ -266,20 +266,20 @@ foreach line [split $text \n] {
 judge "" "input parasitics" [expr {$loaded == 0 && $partial == 0 && $warnings == 0}] \
   "$loaded loaded drivers without parasitics, $partial in part, $warnings warnings at the first timing vs 0"
 
-# setup and hold over the whole chip
+# setup and hold over the whole chip, each under a pending key of its own, as are the port and station items
 if {$items eq "all"} {
-  foreach {side check} {max setup min hold} {
+  foreach {side check key} {max setup flat_setup min hold flat_hold} {
     set wns [sta::worst_slack -$side]
     set tns [sta::total_negative_slack -$side]
     if {![timed $wns]} {
-      judge flat_timing "$check WNS" 0 "no timed path"
+      judge "" "$check WNS" 0 "no timed path"
       continue
     }
     if {$check eq "setup" && $corner ne "ss"} {
       note "setup WNS [ps $wns], TNS [ps $tns], not judged: setup is signed off at ss alone"
     } else {
-      judge flat_timing "$check WNS" [expr {$wns >= 0}] "[ps $wns] vs [ps 0]"
-      judge flat_timing "$check TNS" [expr {$tns >= 0}] "[ps $tns] vs [ps 0]"
+      judge $key "$check WNS" [expr {$wns >= 0}] "[ps $wns] vs [ps 0]"
+      judge $key "$check TNS" [expr {$tns >= 0}] "[ps $tns] vs [ps 0]"
     }
     report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
       -digits 1 > ${prefix}_$check.txt
@@ -345,10 +345,10 @@ if {$items eq "all"} {
       if {$worst eq "" && ![llength $untimed]} {
         note "hold port $instance/$group: no hold path, $size"
       } elseif {$worst eq ""} {
-        judge flat_timing "hold port $instance/$group" 0 "no hold path vs [ps 0] ($size)"
+        judge flat_port_hold "hold port $instance/$group" 0 "no hold path vs [ps 0] ($size)"
       } else {
         lassign $worst name slack
-        judge flat_timing "hold port $instance/$group" [expr {$slack >= 0 && ![llength $untimed]}] \
+        judge flat_port_hold "hold port $instance/$group" [expr {$slack >= 0 && ![llength $untimed]}] \
           "[ps $slack] vs [ps 0] ($size, worst $name)"
       }
     }
@@ -386,9 +386,9 @@ if {$items eq "all"} {
         }
       }
       if {$worst eq ""} {
-        judge flat_timing "hold station $station $side" 0 "no hold path vs [ps 0] ($registers registers)"
+        judge flat_station_hold "hold station $station $side" 0 "no hold path vs [ps 0] ($registers registers)"
       } else {
-        judge flat_timing "hold station $station $side" [expr {[lindex $worst 1] >= 0}] \
+        judge flat_station_hold "hold station $station $side" [expr {[lindex $worst 1] >= 0}] \
           "[ps [lindex $worst 1]] vs [ps 0] ($registers registers, worst [lindex $worst 0])"
       }
     }
@@ -429,7 +429,7 @@ foreach {instance module} $partitions {
     }
   }
   if {$first eq ""} {
-    judge tap_spread "tap $instance/clk" 0 "no clock arrival inside $instance"
+    judge "" "tap $instance/clk" 0 "no clock arrival inside $instance"
     continue
   }
   dict set taps $instance/clk [expr {[lindex $first 1] - $source}]
@@ -437,7 +437,7 @@ foreach {instance module} $partitions {
 }
 set tap_buffers [get_cells -quiet htree_tap_*]
 if {![llength $tap_buffers]} {
-  judge tap_spread "H-tree taps" 0 "the H-tree taps are missing: no htree_tap_* buffer in the top vs one a cluster"
+  judge "" "H-tree taps" 0 "the H-tree taps are missing: no htree_tap_* buffer in the top vs one a cluster"
 }
 foreach cell $tap_buffers {
   set output [get_pins -of_objects $cell -filter "direction == output"]
@@ -459,13 +459,13 @@ foreach cell $tap_buffers {
     }
   }
   if {[llength $ends] != 1} {
-    judge tap_spread "tap [get_full_name $cell]" 0 "[llength $ends] entry buffers at the end of its leg vs 1"
+    judge "" "tap [get_full_name $cell]" 0 "[llength $ends] entry buffers at the end of its leg vs 1"
     continue
   }
   set end [lindex $ends 0]
   set arrival [clock_arrival $end]
   if {$arrival eq ""} {
-    judge tap_spread "tap [get_full_name $end]" 0 "no clock arrival"
+    judge "" "tap [get_full_name $end]" 0 "no clock arrival"
     continue
   }
   dict set taps [get_full_name $end] [expr {$arrival - $source}]
@@ -477,7 +477,7 @@ if {[dict size $taps] > 1} {
   judge tap_spread "tap spread" [expr {$spread <= $tap_spread_limit}] \
     "[ps $spread] vs [ps $tap_spread_limit] ([dict size $taps] taps)"
 } else {
-  judge tap_spread "tap spread" 0 "[dict size $taps] taps measured, too few for a spread"
+  judge "" "tap spread" 0 "[dict size $taps] taps measured, too few for a spread"
 }
 
 # insertion and skew over every register of the chip; SRAMs and clock gates are no registers

@@ -4,9 +4,10 @@ import re
 from pathlib import Path
 
 CAPACITANCE_FACTOR = 100.0
+HOLD_PORT = "u_slice1/cmd_valid"
 
 
-def fault(out, name, expected, variable, file_name, content):
+def fault(out, name, expected, variable, file_name, content, pending=None):
     folder = out / "faults" / name
     folder.mkdir(parents=True)
     path = folder / file_name
@@ -14,7 +15,11 @@ def fault(out, name, expected, variable, file_name, content):
         path.write_bytes(content)
     else:
         path.write_text(content)
-    (folder / "inputs").write_text(f"{variable}={path.resolve()}\n")
+    inputs = f"{variable}={path.resolve()}\n"
+    if pending is not None:
+        (folder / "pending").write_text(pending)
+        inputs += f"PENDING={(folder / 'pending').resolve()}\n"
+    (folder / "inputs").write_text(inputs)
     (folder / "expected").write_text(expected + "\n")
 
 
@@ -73,19 +78,29 @@ def scaled_net(out, netlist, spef):
     print(f"scaled_net: capacitance of {net} times {CAPACITANCE_FACTOR:g}")
 
 
+# a hold requirement longer than the period on one slice port, with only the setup row listed: the port's hold
+# must fail, not pass as open under the setup row
+def port_hold(out, sdc):
+    text = sdc.read_text() + f"\nset_min_delay 1000 -through [get_pins {HOLD_PORT}]\n"
+    fault(out, "port_hold", f"FAIL ss func hold port {HOLD_PORT}:", "FLAT_SDC", sdc.name, text,
+          pending="flat_setup  made up: setup is listed, hold at the ports is not\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-netlist", type=Path, required=True)
     parser.add_argument("--top-spef", type=Path, required=True)
     parser.add_argument("--req-spef", type=Path, required=True)
+    parser.add_argument("--sdc", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
-    for path in (args.top_netlist, args.top_spef, args.req_spef):
+    for path in (args.top_netlist, args.top_spef, args.req_spef, args.sdc):
         if not path.is_file():
             raise SystemExit(f"{path}: missing")
     missing_partition(args.out, args.top_netlist)
     broken_spef(args.out, args.req_spef)
     scaled_net(args.out, args.top_netlist, args.top_spef)
+    port_hold(args.out, args.sdc)
 
 
 if __name__ == "__main__":

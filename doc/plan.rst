@@ -535,6 +535,81 @@ directly. At the top they have 833 - 375 - 25 = 433 ps and 833 - 292 - 25 =
      - 62%, 64%, 12 um, as above, 400
      - the project's own script
 
+Checks across the levels
+------------------------
+
+Sign-off judges each level alone, with the partitions seen at the top
+through their views. The flat timing check (``checks/flat_timing.tcl``)
+times the top with the routed netlists of the request partition and the four
+slices linked in, at SS and FF in ``func`` and ``shift`` and at TT for the
+clock alone. It reads parasitics extracted from every level's final layout as
+sign-off extracts them, by OpenROAD's extractor with the kit's rules file and
+the platform's via resistances (``make signoff-rc``, one SPEF for each
+corner). The layout tool's own extraction reads the slice's setup about 25 ps
+better, so its ``final.spef`` is not used there. ASAP7 has one set of
+extraction rules, so the three corners' files are the same extraction.
+
+Each kind of miss has its own key in ``signoff/pending``, and a row excuses
+only the items that its key names. A fault of the inputs (a missing
+partition, parasitics that do not read cleanly, no timed path at all) or of the
+clock network's make-up (a missing H-tree tap, a tap without a clock
+arrival, a register without one) has no key and always fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Check
+     - Items
+   * - ``flat_setup``
+     - flat timing
+     - setup WNS and TNS at SS
+   * - ``flat_hold``
+     - flat timing
+     - hold WNS and TNS over the whole chip
+   * - ``flat_port_hold``
+     - flat timing
+     - hold at each port group of each partition instance
+   * - ``flat_station_hold``
+     - flat timing
+     - hold into and out of each bus station
+   * - ``tap_spread``
+     - flat timing
+     - spread of the H-tree's tap arrivals
+   * - ``clock_insertion``
+     - flat timing
+     - latest register clock arrival
+   * - ``clock_skew``
+     - flat timing
+     - skew over all registers
+   * - ``<level>_router_markers``
+     - routed check
+     - router violations at the flow's final stage
+   * - ``<level>_final_slack``
+     - routed check
+     - setup and hold at the flow's final stage
+
+A row of the routed check states what it excuses in ``key=value`` words at
+the start of its reason: ``markers=COUNT layer=LAYER`` (several layers
+separated by commas) for router violations, and ``setup=SLACKps``,
+``hold=SLACKps`` or both for the final slack. More violations than the
+count, a violation on a layer not named, or a slack below the figure fails,
+and so does a side of the slack that the row leaves out. A row that does not
+parse fails the level. Sign-off's own rows (``<level>:routing``,
+``<level>:slack``) excuse nothing in the project's checks.
+
+Hand-off
+--------
+
+``make handoff`` gathers every level's GDS, netlist, SPEF, SDCs, LEF and
+Liberty at SS, TT and FF in ``build/handoff/``. Each Liberty view is written
+from the routed layout in a session of its own corner, because a session
+that loads several corners gives the fast view the slow corner's delays.
+Its SDC is the level's own without ``set_driving_cell`` and
+``set_timing_derate``, since the level above sets drivers and derates itself.
+The top's sessions load the partitions' views of the same corner, so that
+its arcs through the request partition and the slices are whole.
+
 Ordering models
 ---------------
 

@@ -70,8 +70,12 @@ partitions with its scripted H-tree. The design is **not signed off**.
   (+1.7 ps) at every partition port and station.
 
 Every known miss is listed in [signoff/pending](signoff/pending), with the
-sign-off command's figure where it ran. The run records in
-[runs/](runs/README.rst) give the causes and the trials.
+sign-off command's figure where it ran. Rows whose key has no colon belong
+to the project's own checks, and a row excuses only the items its key names
+(the keys are listed in the plan's Checks across the levels section). The
+routed check also reads the figures at the start of its rows, such as
+`markers=579 layer=M6` or `setup=-154.3ps`, and fails a miss beyond them.
+The run records in [runs/](runs/README.rst) give the causes and the trials.
 
 The figures below come from the layouts of commit f377843: the whole
 sign-off runs of all three levels, the flat timing check, the cell share
@@ -106,13 +110,14 @@ OpenROAD with the ASAP7 platform under `$FLOW_HOME`, Verilator, and the
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): sign-off's lock, design, testbench, coverage and mutant checks at every level, the four-state runs, the flow at every level through detailed routing and the route ECO, sign-off's early constraint check on each placed level, equivalence of the placed netlists with the RTL, the floorplan check, and the routed check, which fails on a router violation or a negative final slack that signoff/pending does not list |
+| `make ci` | the test command (run by `.ci/run`): sign-off's lock, design, testbench, coverage and mutant checks at every level, the four-state runs, the flow at every level through detailed routing and the route ECO, sign-off's early constraint check on each placed level, equivalence of the placed netlists with the RTL, the floorplan check, and the routed check, which fails on router violations or a negative final slack beyond the figures of their rows in signoff/pending |
 | `make place-slice`, `place-req`, `place-top` | synthesis and the layout stages of one level, through detailed placement |
 | `make four-state` | every bench run in the four-state simulator |
 | `make route-slice`, `route-req`, `route-top` | a level's clock tree, routing, fill and GDS, the top on the routed partitions' views |
-| `make handoff` | the hand-off views of every level in `build/handoff/`: GDS, netlist, SPEF, SDC, and the partitions' LEF and Liberty at SS, FF and TT |
+| `make handoff` | the hand-off views of every level in `build/handoff/`: GDS, netlist, SPEF, SDC, LEF, and Liberty at SS, FF and TT (the top's timed through the partitions' views) |
+| `make signoff-rc` | each level's final layout extracted as sign-off extracts it, in `build/<level>/signoff_rc/<corner>.spef` |
 | `make signoff` | every level from its sources to GDS, the sign-off command at every level (partitions first), and `own-checks` |
-| `make own-checks` | the project's own checks of what sign-off does not measure: floorplan and scan plan, hold-buffer and SLVT shares, scan shift, flat timing with the clock's tap spread, insertion and skew, and router violations and final slack, each with its fault self-test |
+| `make own-checks` | `signoff-rc`, then the project's own checks of what sign-off does not measure: floorplan and scan plan, hold-buffer and SLVT shares, scan shift, flat timing on sign-off's kind of parasitics with the clock's tap spread, insertion and skew, and router violations and final slack, each with its fault self-test |
 | `make model` | the two Murphi models of the ordering rules, outside CI (needs the Debian package rumur) |
 
 ## Documents
