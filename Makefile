@@ -153,6 +153,8 @@ signoff_rc_INPUTS = $(extract_INPUTS)
 signoff_rc_SETTINGS = $(extract_SETTINGS) RC_CORNERS $(1)_BLOCK_LEFS
 14_vt_eco_INPUTS = $(stage_INPUTS) flow/vt_eco.tcl
 14_vt_eco_SETTINGS = $(stage_SETTINGS) $(1)_VT_ECO_MARGIN VT_ECO_HOLD_ROOM
+14_hold_eco_INPUTS = $(stage_INPUTS) flow/hold_eco.tcl
+14_hold_eco_SETTINGS = $(stage_SETTINGS) $(1)_HOLD_ECO_MARGIN
 final_INPUTS = $(stage_INPUTS) flow/final.tcl flow/macro_edge_vias.tcl
 final_SETTINGS = $(stage_SETTINGS)
 gds_INPUTS = flow/gds.py tools/flow.mk
@@ -174,6 +176,7 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.sha
 level_env = LEVEL=$* LEVEL_DIR=$(BUILD)/$* STAGE_IN=$< TOP_LAYER=$($*_TOP_LAYER) \
   SCAN_EDGE=$($*_SCAN_EDGE) SCAN_PORTS=$(or $($*_SCAN_PORTS),fixed) REPAIR_ROUNDS=$(or $($*_REPAIR_ROUNDS),2) \
   ROUTE_SETUP_MARGIN=$(or $($*_ROUTE_SETUP_MARGIN),25) VT_ECO_MARGIN=$($*_VT_ECO_MARGIN) \
+  HOLD_ECO_MARGIN=$($*_HOLD_ECO_MARGIN) \
   STAGE_SPEF=$(BUILD)/$*/13_route_eco.spef \
   BLOCK_LEFS="$($*_BLOCK_LEFS)" BLOCK_LIBS="$($*_BLOCK_LIBS)"
 stage = mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports && \
@@ -212,9 +215,9 @@ $(BUILD)/%/9_detail_place.odb: $(BUILD)/%/8_repair.odb $(BUILD)/%/9_detail_place
 
 # from the tree on, sessions time the slow and fast corners together, so that hold is repaired at both
 $(BUILD)/%/10_cts.odb $(BUILD)/%/11_global_route.odb $(BUILD)/%/12_detail_route.odb $(BUILD)/%/13_route_eco.odb \
-  $(BUILD)/%/14_vt_eco.odb $(BUILD)/%/final.odb: private CORNERS = ss ff
+  $(BUILD)/%/14_vt_eco.odb $(BUILD)/%/14_hold_eco.odb $(BUILD)/%/final.odb: private CORNERS = ss ff
 $(BUILD)/%/11_global_route.odb $(BUILD)/%/12_detail_route.odb $(BUILD)/%/13_route_eco.odb $(BUILD)/%/14_vt_eco.odb \
-  $(BUILD)/%/final.odb: private CLOCK_TREE = built
+  $(BUILD)/%/14_hold_eco.odb $(BUILD)/%/final.odb: private CLOCK_TREE = built
 
 $(BUILD)/%/10_cts.odb: $(BUILD)/%/9_detail_place.odb $(BUILD)/%/10_cts.sha
 	$(call stage,flow/cts.tcl)
@@ -243,7 +246,17 @@ $(BUILD)/%/13_route_eco.spef: $(BUILD)/%/13_route_eco.odb $(BUILD)/%/extract.sha
 $(BUILD)/%/14_vt_eco.odb: $(BUILD)/%/13_route_eco.odb $(BUILD)/%/13_route_eco.spef $(BUILD)/%/14_vt_eco.sha
 	$(call stage,flow/vt_eco.tcl)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/$$(if $$(filter $$*,$$(VT_ECO_LEVELS)),14_vt_eco,13_route_eco).odb $(BUILD)/%/final.sha
+# The levels of HOLD_ECO_LEVELS repair hold on sign-off's kind of parasitics, which at the top clock the reset
+# cluster 33 ps later against the learn queue than the route ECO's extraction does.
+HOLD_ECO_LEVELS = agw_top
+agw_top_HOLD_ECO_MARGIN = 10
+
+$(BUILD)/%/14_hold_eco.odb: $(BUILD)/%/13_route_eco.odb $(BUILD)/%/13_route_eco.spef $(BUILD)/%/14_hold_eco.sha
+	$(call stage,flow/hold_eco.tcl)
+
+last_eco = $(if $(filter $(1),$(VT_ECO_LEVELS)),14_vt_eco,$(if $(filter $(1),$(HOLD_ECO_LEVELS)),14_hold_eco,13_route_eco))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/$$(call last_eco,$$*).odb $(BUILD)/%/final.sha
 	$(call stage,flow/final.tcl)
 
 # Parasitics of the final layout as sign-off extracts them, one file for each corner that flat timing reads.

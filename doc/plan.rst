@@ -444,6 +444,15 @@ the logic cells of paths under 10 ps become their SLVT twins, which moves no
 cell and no wire. The route ECO's own extraction reads the slice's setup
 about 25 ps better than those parasitics.
 
+The top repairs hold once more on those parasitics (stage ``14_hold_eco``),
+with the scan enable free so that ``func`` and ``shift`` paths are timed
+together, to a margin of 10 ps, and routes the nets of the new and moved
+cells again. Sign-off's parasitics clock the reset cluster 33 ps later
+against the learn queue than the route ECO's extraction does. On the top of
+commit f377843, in a trial, the stage took hold from -35.4 ps to +10.1 ps
+with 327 cells new or changed, and left the router with only the 579
+markers at the flood pins that it had before.
+
 Power
 -----
 
@@ -631,12 +640,12 @@ requires to fail.
      - 3.7 million
      - more than one bucket, the reset sweep, codewords beyond three kinds, the output register
    * - messages, three tags with learn traffic
-     - lookups see exactly the updates granted before them, order, PRQ slot ownership, the cancel bit, the match against a pending descriptor write, ``lkp_hold`` room, draining within 32 cycles
-     - 4.3 million
+     - lookups see exactly the updates granted before them, order, PRQ slot ownership with misses entering as their floods leave, the cancel bit, the match against a pending descriptor write, ``lkp_hold`` room, draining within 32 cycles
+     - 7.1 million
      - the table's data, configuration reads, counters, the four-slice merge, two-beat streams
    * - messages, four tags
      - as above, without learn traffic
-     - 2.3 million
+     - 4.0 million
      - as above
 
 The models settled these points, which the specification and the RTL follow.
