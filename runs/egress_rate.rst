@@ -1,0 +1,62 @@
+The request rate with outputs owed
+==================================
+
+Commit 0055b53. With requests arriving back to back, a stall of two cycles
+or more on either output stream left the request partition taking one
+request in 5.2 cycles for as long as the stream lasted, with about 60
+outputs owed. The bench's check of the rate after each stall phase drained
+the design before it counted, so it had never failed.
+
+Cause
+-----
+
+The egress sent the head of the tag ring, but the tag files were read for the
+tag that the hub announced two cycles ahead of its result, and the header
+buffer read that tag's header for the PRQ. Once the head lagged behind the
+announced result, the registers held another request, so each output waited
+for a cycle in which the tag files were read for the head, and then for its
+header to be read again. The single-port buffer granted that read only in a
+cycle with neither an announced read nor an ingress write, and at full input
+rate those two took every cycle. In the slow state the head waited for its
+header in about 107 of every 200 cycles.
+
+At full input rate the four macros give one access a cycle, and each request
+needs one write. A second read of every owed request's header cannot fit, so
+the header is now read once, for the head of the ring, and the PRQ takes a
+miss from that read when its flood's first beat is sent. The announced tag is
+gone. The cost is in the specification's Order and outcomes: an install whose
+result arrives while its miss waits to leave behind owed outputs sends no
+deferred reply.
+
+Figures
+-------
+
+``test=rate`` counts 1,000 intervals with the outputs still owed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Before (cycles a request)
+     - After
+   * - no stall, or one cycle of either stream
+     - 2.000
+     - 2.000
+   * - ``flood_tready`` or ``reply_tready`` low for 2 cycles
+     - 5.043 (55 requests at full rate, then 5.217)
+     - 2.000
+   * - either stream low for 100 cycles, 58 outputs owed
+     - 5.195
+     - 2.000
+   * - misses after a 2-cycle stall, learn records at full rate
+     - 5.043, learn port 3.996
+     - 2.000, learn port 3.990
+   * - after 1,500 cycles of mixed traffic
+     - 5.059
+     - 2.002
+   * - ``test=backpressure``, after each of nine stall phases
+     - 5.200, and 5.500 under a fixed ready pattern
+     - 2.000
+
+Reply latency stays at 19 cycles. The twelve bench runs pass in both
+simulators, and random seeds 4 to 30 in the four-state simulator.
