@@ -457,18 +457,42 @@ Power
 -----
 
 The static drop budget of 2.5% per rail is split between the levels, because
-their drops add: 0.8% inside a partition and 1.7% in the top. The top's
-supply is fed from points on its M9 straps at the pitch of the leaf's bump
-array, not from every strap. M8 and M9 carry no signal, and their straps
-stand at 10.8 um, twice as dense as at first. Over the request partition,
-whose M6 straps are its supply pins, the top's M7 straps stand at 5.4 um,
-half the pitch of the rest of the die, so that each pin meets an M7 strap of
-its net every 5.4 um. A supply via that a strap
-would drop onto an SRAM's first M4 rail beside its pin ends is taken out
-after routing, since its M4 would stand 36 nm from a pin's end. SRAM power is taken as 1.5 mW per 256x128 and
-1.8 mW per 64x256 at one access per cycle, scaled by the workload's access
-rate. These SRAM figures are estimates, and every power or drop figure that
-rests on them is marked as one.
+their drops add: 0.8% inside a partition and 1.7% in the top.
+
+The top's supply comes from the leaf's flip-chip bumps, which form an area
+array with VDD and VSS alternating in a checkerboard.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump array
+     - Value
+   * - pitch
+     - 130 um in x and y
+   * - pad
+     - 16 by 16 um on M9
+   * - first site
+     - VDD, at (65, 65) um, half a pitch in from the die's lower-left corner
+   * - sites used
+     - 11 VDD and 11 VSS
+
+A site is used where its whole pad lies over the die. That leaves two rows
+of nine along the bar and two rows of two in the upright square. The notch
+has none, and the fifth row would cross the die's top edge. At each site the
+top's supply pins are drawn on the M9 straps of the site's net under the
+pad, so drop analysis feeds the grid there and not along every strap.
+
+M8 and M9 carry no signal, and their straps stand at 10.8 um, twice as dense
+as at first. Over the request partition, whose M6 straps are its supply
+pins, the top's M7 straps stand at 5.4 um, half the pitch of the rest of the
+die, so that each pin meets an M7 strap of its net every 5.4 um. A supply
+via that a strap would drop onto an SRAM's first M4 rail beside its pin ends
+is taken out after routing, since its M4 would stand 36 nm from a pin's end.
+
+SRAM power is taken as 1.5 mW per 256x128 and 1.8 mW per 64x256 at one
+access per cycle, scaled by the workload's access rate. These SRAM figures
+are estimates, and every power or drop figure that rests on them is marked
+as one.
 
 Scan
 ----

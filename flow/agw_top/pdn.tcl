@@ -5,9 +5,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# the top's own rows: rails on M1 and M2, carried up by M5 straps between the partitions; the M9 straps
-# are the supply pins, where the bumps land
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# the top's own rows: rails on M1 and M2, carried up by M5 straps between the partitions
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
@@ -52,6 +51,100 @@ define_pdn_grid -name sram -macro -cells fakeram7_64x256 -halo 1.0 -voltage_doma
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# Supply pins at the bump sites only: a flip-chip area array with VDD and VSS in a checkerboard, its first
+# site half a pitch in from the die's lower left corner. Each site is drawn as pins on the M9 straps of its
+# net under the pad, so that drop analysis feeds the grid where the bumps land and not along every strap.
+set bump_pitch 130.0
+set bump_pad 16.0
+
+# bump sites whose whole pad lies over the die, none in the notch
+set die_points [lmap point [[$block getDieAreaPolygon] getPoints] {
+  lmap value $point {expr {$value / double($dbu)}}
+}]
+proc inside_die {x y} {
+  global die_points
+  set inside 0
+  foreach first [lrange $die_points 0 end-1] second [lrange $die_points 1 end] {
+    lassign $first x0 y0
+    lassign $second x1 y1
+    if {($y0 > $y) != ($y1 > $y) && $x < $x0 + ($y - $y0) * ($x1 - $x0) / ($y1 - $y0)} {
+      set inside [expr {!$inside}]
+    }
+  }
+  return $inside
+}
+set die_box [$block getDieArea]
+set die_x0 [expr {[$die_box xMin] / double($dbu)}]
+set die_y0 [expr {[$die_box yMin] / double($dbu)}]
+set die_x1 [expr {[$die_box xMax] / double($dbu)}]
+set die_y1 [expr {[$die_box yMax] / double($dbu)}]
+set half [expr {$bump_pad / 2}]
+set sites {}
+for {set column 0} {$die_x0 + ($column + 0.5) * $bump_pitch < $die_x1} {incr column} {
+  for {set row 0} {$die_y0 + ($row + 0.5) * $bump_pitch < $die_y1} {incr row} {
+    set x [expr {$die_x0 + ($column + 0.5) * $bump_pitch}]
+    set y [expr {$die_y0 + ($row + 0.5) * $bump_pitch}]
+    set pad [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    lassign $pad x0 y0 x1 y1
+    if {[inside_die $x0 $y0] && [inside_die $x1 $y0] && [inside_die $x0 $y1] && [inside_die $x1 $y1]} {
+      lappend sites [list [expr {($column + $row) % 2 ? "VSS" : "VDD"}] $pad]
+    }
+  }
+}
+
+# pin shapes where the pad covers a strap of its net
+set m9 [[ord::get_db_tech] findLayer M9]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    set term [odb::dbBTerm_create $net $name]
+  }
+  $term setSigType [$net getSigType]
+  $term setIoType INOUT
+  $term setSpecial
+
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  set site_count 0
+  set shape_count 0
+  foreach site $sites {
+    lassign $site site_net pad
+    if {$site_net ne $name} {
+      continue
+    }
+    lassign [lmap value $pad {expr {round($value * $dbu)}}] px0 py0 px1 py1
+    set shapes 0
+    foreach strap $straps {
+      lassign $strap sx0 sy0 sx1 sy1
+      set x0 [expr {max($sx0, $px0)}]
+      set y0 [expr {max($sy0, $py0)}]
+      set x1 [expr {min($sx1, $px1)}]
+      set y1 [expr {min($sy1, $py1)}]
+      if {$x0 < $x1 && $y0 < $y1} {
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin $m9 $x0 $y0 $x1 $y1
+        $pin setPlacementStatus FIRM
+        incr shapes
+      }
+    }
+    if {$shapes == 0} {
+      error "bumps: no M9 strap of $name under the pad at [lmap value $pad {format %.1f $value}] um"
+    }
+    incr site_count
+    incr shape_count $shapes
+  }
+  puts "bumps: $name at $site_count sites, $shape_count pin shapes on M9"
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     check_power_grid -net [$net getName]
