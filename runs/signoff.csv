@@ -15,8 +15,19 @@ agw_req,synth_cells,47159
 agw_req,timed_endpoints,105477
 agw_req,wire_length_um,1.00004e+06
 agw_slice,bench_reply_latency_cycles,19
+agw_slice,bench_request_interval_after_mixed_cycles,2.002
+agw_slice,bench_request_interval_after_stalls_cycles,2
 agw_slice,bench_request_interval_cycles,2
+agw_slice,bench_request_interval_flood_long_cycles,2
+agw_slice,bench_request_interval_flood_one_cycles,2
+agw_slice,bench_request_interval_flood_short_cycles,2
+agw_slice,bench_request_interval_flood_short_learning_cycles,2
+agw_slice,bench_request_interval_misses_cycles,2
+agw_slice,bench_request_interval_reply_long_cycles,2
+agw_slice,bench_request_interval_reply_one_cycles,2
+agw_slice,bench_request_interval_reply_short_cycles,2
 agw_slice,bench_update_interval_cycles,4
+agw_slice,bench_update_interval_flood_short_learning_cycles,3.99
 agw_slice,cell_area_um2,4552.55
 agw_slice,core_area_um2,59389.7
 agw_slice,die_area_um2,60457.4
@@ -24,7 +35,7 @@ agw_slice,excepted_endpoints,0
 agw_slice,exceptions,1
 agw_slice,hold_slack_ns,0.000104
 agw_slice,period_ns,0.833
-agw_slice,power_mw,85.7303
+agw_slice,power_mw,121.73
 agw_slice,setup_slack_ns,0.003471
 agw_slice,synth_cells,19001
 agw_slice,timed_endpoints,29261
