@@ -3,7 +3,7 @@ MODEL_OUT := build/model
 RUMUR := rumur
 MODEL_CC := cc
 MODEL_CFLAGS := -O2 -mcx16
-MODEL_THREADS := 4
+MODEL_THREADS := 8
 MODEL_TIME_LIMIT := 600
 
 # runs that must pass
