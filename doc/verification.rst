@@ -572,6 +572,23 @@ With the design's assertions on, the issue and update mutants stop on the
 hub's and the slice's own assertions, which the mutation check does not
 count.
 
+The request partition's run of the changed header reads (commit 0055b53,
+the mutation check alone) drew two new survivors. They were reasoned from
+the RTL and not yet applied by hand as the ones above were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why no port is expected to see it
+   * - ``agw_req``
+     - ``agw_req_result``: ``fetch_valid`` stuck at 0
+     - The signal only keeps a deferred reply off the reply stream when an immediate reply may need it within two cycles. Stuck at 0, a deferred reply can hold an immediate reply back by up to two cycles, which the specification allows: the latency bound holds without contention, and a deferred reply's order among immediate replies is free
+   * - ``agw_req``
+     - ``agw_req_ingress``: the reset value of ``write_held`` inverted
+     - In reset the buffer writes the held registers' data at the held tag once, and the read it holds back falls in reset. A tag's row is written by its packet before any read of it, so the stray write never reaches an output
+
 Running
 -------
 

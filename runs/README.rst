@@ -400,6 +400,36 @@ reaches global and detailed routing.
      -
      - 579
      - 4,592
+   * - hold ECO on sign-off's kind of parasitics (scratch, on the top of commit f377843)
+     - 5eb6ec5
+     - agw_top
+     - hold ECO, sign-off's parasitics
+     - -141.3
+     -
+     - +10.1
+     -
+     - 579
+     - -
+   * - one header read per request, its first layout
+     - 311d184
+     - agw_req
+     - final
+     - -52.9
+     - -99
+     - +4.8
+     -
+     - 163
+     - 11,546
+   * - on the partitions of commit 311d184, supply pins at the bumps, hold ECO
+     - 311d184
+     - agw_top
+     - final
+     - -55.5
+     - -6,039
+     - +8.5
+     -
+     - 579
+     - 4,572
    * - hold repair first at global route (scratch, not taken)
      - e57684d
      - agw_req
@@ -464,3 +494,6 @@ Records
 - ``scan_enable_hold.rst``: hold on the scan enable's paths, which only
   shift mode times, repaired in the route ECO; the request partition's
   trials at global route; the whole sign-off runs of commit f377843.
+- ``egress_rate.rst``: the request rate with outputs owed, the header read
+  once for the head of the ring, and the first layout and sign-off of that
+  RTL.

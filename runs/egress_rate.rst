@@ -60,3 +60,61 @@ Figures
 
 Reply latency stays at 19 cycles. The twelve bench runs pass in both
 simulators, and random seeds 4 to 30 in the four-state simulator.
+
+Layout and sign-off
+-------------------
+
+The request partition was laid out anew on the changed RTL (commit 311d184,
+the same floorplan and scripts), and the top on its views. The partition's
+timing is far better. Its routing is worse, in one place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request partition
+     - Commit f377843
+     - Commit 311d184
+   * - setup after the repair at global route (ps)
+     - -303.1 (repair taken back)
+     - -92.4 (repair kept, 6,721 cells resized, +0.9% area)
+   * - global route overflow after repair
+     - 722 gcell edges
+     - 870 gcell edges
+   * - detailed route
+     - 0 markers in 6.5 minutes
+     - 217 markers after 35 minutes
+   * - route ECO
+     - 0
+     - 169 after its rounds, 163 in the final check
+   * - flow's final setup / hold (ps)
+     - -154.3 / +5.6
+     - -52.9 / +4.8
+   * - sign-off setup at SS (ps)
+     - -151.6 (385 endpoints)
+     - -12.5 (2 endpoints)
+   * - sign-off flood outputs
+     - -63.3 ps (21 endpoints)
+     - pass
+   * - sign-off slew pins over the limit at SS
+     - 162
+     - 111
+   * - sign-off routing, LVS, DRC
+     - pass
+     - 186 rule markers and 70 shorts, 51 shorted nets in LVS, 4 M4.S.2 markers
+
+Nearly all the markers lie in the 20 um channel between the partition's west
+edge and header macro 0, whose 256 read-data and 256 write-data pins face
+that edge. The nets in them are the macro's read data into the header read
+register, which stands some 140 um to the east, and the ingress beat
+registers beside the trap pins. The same nets routed clean in the earlier
+layout. What differs there is the repair at global route, which the
+earlier layout took back and this one kept; whether that alone crowded the
+channel was not settled in this round. The routing, LVS and DRC misses are listed. The next
+layout should face the header macros' pins toward the egress or widen that
+channel.
+
+The top of commit 311d184 is built on these views, with its supply pins at
+the bump sites and the new hold ECO, which took its worst hold on
+sign-off's kind of parasitics from -8.5 to +10.0 ps (252 cells). The flow's
+final timing reads setup -55.5 ps and hold +8.5 ps, against -132.3 and +1.1
+ps for the top of commit f377843.
