@@ -117,4 +117,9 @@ The top of commit 311d184 is built on these views, with its supply pins at
 the bump sites and the new hold ECO, which took its worst hold on
 sign-off's kind of parasitics from -8.5 to +10.0 ps (252 cells). The flow's
 final timing reads setup -55.5 ps and hold +8.5 ps, against -132.3 and +1.1
-ps for the top of commit f377843.
+ps for the top of commit f377843. In sign-off the top's hold passes (+1.5
+ps, it was -35.2 ps at FF), its flood outputs pass (they missed by 104.3
+ps) and its setup is -60.4 ps (-118.4 ps). Its static drop is 13.97% on
+VDD with the supply fed only at the 22 bump sites, against 2.03% when every
+M9 strap was fed; that miss belongs to the grid and the bump array, not to
+this change.

@@ -52,17 +52,28 @@ agw_slice,synth_cells,19001
 agw_slice,timed_endpoints,29261
 agw_slice,wire_length_um,789601
 agw_top,bench_reply_latency_cycles,19
+agw_top,bench_request_interval_after_mixed_cycles,2.002
+agw_top,bench_request_interval_after_stalls_cycles,2
 agw_top,bench_request_interval_cycles,2
+agw_top,bench_request_interval_flood_long_cycles,2
+agw_top,bench_request_interval_flood_one_cycles,2
+agw_top,bench_request_interval_flood_short_cycles,2
+agw_top,bench_request_interval_flood_short_learning_cycles,2
+agw_top,bench_request_interval_misses_cycles,2
+agw_top,bench_request_interval_reply_long_cycles,2
+agw_top,bench_request_interval_reply_one_cycles,2
+agw_top,bench_request_interval_reply_short_cycles,2
 agw_top,bench_update_interval_cycles,4
-agw_top,cell_area_um2,4591.87
+agw_top,bench_update_interval_flood_short_learning_cycles,3.99
+agw_top,cell_area_um2,4571.81
 agw_top,core_area_um2,690486
 agw_top,die_area_um2,694426
 agw_top,excepted_endpoints,0
 agw_top,exceptions,1
-agw_top,hold_slack_ns,-0.03524
+agw_top,hold_slack_ns,0.001474
 agw_top,period_ns,0.833
-agw_top,power_mw,70.7518
-agw_top,setup_slack_ns,-0.118347
-agw_top,synth_cells,15293
-agw_top,timed_endpoints,43396
-agw_top,wire_length_um,1.52421e+06
+agw_top,power_mw,571.124
+agw_top,setup_slack_ns,-0.060402
+agw_top,synth_cells,15157
+agw_top,timed_endpoints,43144
+agw_top,wire_length_um,1.51532e+06

@@ -11,75 +11,83 @@ and the top.
 
 ## Status
 
-The RTL of every level is written and frozen (see the plan's RTL freeze
-section for the outline: W 1,178.5 um, H 589.25 um, 434,019 um2). It passes
-every bench run in Verilator and in the four-state simulator, and sign-off's
-lock, design, bench, coverage (100% of lines and branches at every level) and
-mutant checks; the seven mutants that survive change no port of their level,
-as the verification document's mutation check section shows. Every level has
-been taken through routing to a GDS, the top on the views of the routed
-partitions with its scripted H-tree. The design is **not signed off**.
+The RTL of every level is written. After its freeze, a fault of the request
+partition was mended (commit 0055b53): once outputs were owed after a stall
+of either output stream, requests were taken one in 5.2 cycles for as long
+as the stream lasted. The header is now read once for each request, for the
+head of the ring of tags, and the pending-resolve queue takes a miss from
+that read when its flood leaves, so a miss whose key is installed while it
+waits behind owed outputs gets no deferred reply (the interface
+specification's Order and outcomes section, the design review's T1 to T6,
+[runs/egress_rate.rst](runs/egress_rate.rst)). The bench's new run `rate`
+holds the request interval at 2.000 cycles with outputs owed after every
+stall. The RTL passes every bench run in Verilator and in the four-state
+simulator, and sign-off's lock, design, bench, coverage and mutant checks
+at every level. Every level has been taken through routing to a GDS, the
+top on the views of the routed partitions with its scripted H-tree. The
+design is **not signed off**.
 
-- The slice is **signed off**: its whole sign-off run of commit f377843
-  ends SIGNOFF PASS (setup +3.5 ps at SS, hold +0.1 ps at FF, no router
-  violation, DRC and LVS clean). Its layout is that of commit bd925b5:
-  hold repair that pads no end meeting its margin and may use the kit's
-  delay cells (hold buffers 5.32% of cell area, from 15.37%), and a
-  threshold-voltage ECO on parasitics extracted as sign-off extracts them
-  ([runs/hold_padding.rst](runs/hold_padding.rst)).
-- The request partition's whole sign-off run of commit f377843 ends
-  SIGNOFF OPEN: routing, LVS, clocks, DRC, IR, power and every other check
-  pass, and hold now passes in both modes (+2.0 ps): the route ECO times
-  the scan enable's paths as shift mode does and repairs them, which closed
-  a 32.1 ps shift hold miss with four buffers
-  ([runs/scan_enable_hold.rst](runs/scan_enable_hold.rst)). Open: setup
-  -151.6 ps at SS on its flood stage's output mux, -63.3 ps at the flood
-  outputs, and 162 pins over the slew limit, on nets that cross the PRQ's
-  macros. Four trials of its repair at global route did not help and are
-  recorded there.
-- The top of commit f377843, laid out on these partitions' views, had its
-  whole sign-off run: it ends **SIGNOFF FAIL** on two items
-  ([runs/signoff/agw_top.txt](runs/signoff/agw_top.txt)). Its clocks check
-  found port skew of 52.3 ps at SS against 41.65 ps (4 of 241 port
-  registers, a hub crossbar register clocked late), which no pending row
-  listed; the row is now in place. Its levels check found no slice run that
-  had judged the slice's GDS, since that file had been written anew (same
-  layout, new header date) after the slice's run; the slice was run again
-  on it. With the slices left out of its power, that run read 70.8 mW and a
-  static drop of 1.11% on VDD and 1.23% on VSS. A run of the clocks, levels,
-  power and drop checks alone, with the new row and the slice's new run in
-  place, ends SIGNOFF PARTIAL with clocks and levels open (both listed),
-  power 413.7 mW and a static drop of 1.43% on VDD and 1.46% on VSS, which
-  pass. No whole run of this top has yet ended OPEN.
-  Slack is open: setup -118.4 ps at SS (the hub's operation queue into a
-  station's crossbar), -104.3 ps at the flood outputs through the request
-  partition's view, the request partition's own minimum period 88.0 ps
-  over, and hold -35.2 ps at FF (124 ends) into the reset block's scan
-  input, where sign-off's parasitics read 33 ps more skew between the learn
-  queue and the reset cluster than the flow's own timing does. Routing,
-  LVS, DRC, electrical and every other check pass. The H-tree's latest tap
-  stands at 329.4 ps against 300 ps, and its legs now differ by 2.1 um
-  against its own matching rule of 2.0 um. The flow's own router still marks 579 shorts
-  where the flood ports' pins cross the notch's edge; sign-off's routing
-  check passes.
-
-- Flat timing across all levels of commit f377843 gives a tap spread of
-  12.7 ps and a skew of 109.0 ps at SS, which pass, 703.7 ps of insertion at
-  SS (it passes at TT and FF), -154.3 ps of setup at SS inside the request
-  partition's egress, and hold that passes at SS (+6.1 ps) and at FF
-  (+1.7 ps) at every partition port and station.
+- The slice is **signed off**: its whole sign-off run of commit 311d184
+  ends SIGNOFF PASS (setup +3.5 ps at SS, hold +0.1 ps at FF, power
+  121.7 mW and static drop 0.25% with the SRAM power counted, both
+  estimates). Its layout is that of commit bd925b5.
+- The request partition was laid out anew on the changed RTL. Its whole
+  sign-off run of commit 311d184 ends SIGNOFF FAIL on routing, LVS and
+  DRC, whose rows were added to the pending list after the run had started;
+  a follow-up run of those checks and of slack and electrical, with the rows
+  in place, ends SIGNOFF PARTIAL with all five open
+  ([runs/signoff/agw_req.txt](runs/signoff/agw_req.txt)). Setup is now
+  -12.5 ps at SS on two endpoints (it was -151.6 ps on 385), the flood
+  outputs and hold pass, and 111 pins are over the slew limit at SS (162
+  before). Its routing is worse than before: the flow's router leaves 163
+  markers, 142 of them in the 20 um channel between the west edge and
+  header macro 0, whose 512 data pins face that edge, and sign-off finds
+  186 rule markers and 70 shorts there (51 shorted nets in LVS, 4 M4.S.2
+  markers in DRC). All are listed, and the layout is not fit to hand off
+  until that channel routes.
+- The top of commit 311d184 is laid out on these partitions' views, with
+  its supply pins at the leaf's bump sites (130 um pitch, 11 VDD and 11 VSS)
+  and a new hold ECO on parasitics extracted as sign-off extracts them,
+  which took its worst hold on those parasitics from -8.5 to +10.0 ps. Its
+  whole sign-off run ends **SIGNOFF FAIL**
+  ([runs/signoff/agw_top.txt](runs/signoff/agw_top.txt)) on three items:
+  its DRC check finds two M4.S.2 markers that are the request partition's
+  own, its drop is 13.97% on VDD and 13.59% on VSS against 1.7% with the
+  supply fed only at the bump sites, and its levels check finds the request
+  partition's whole run FAIL. The first two rows were added after the run
+  had started, and no follow-up run of the top was made. Hold now passes in
+  both modes (+1.5 ps), the flood outputs pass, and routing, LVS and every
+  other check pass. Setup is -60.4 ps at SS (121 endpoints, the hub's
+  operation queue into a station's crossbar, it was -118.4 ps), port skew
+  43.6 ps against 41.65 ps (one station register), and the H-tree's latest
+  tap 335.0 ps against 300 ps, all open. Power is 571.1 mW with the SRAM
+  power counted (an estimate). At 130 um a pad meets one or two M9 straps,
+  so each site's current runs along thin M9, and the request partition's
+  upper half lies 75 um or more from the nearest row of sites: the grid or
+  the bump array must change before the drop can close. The flow's own
+  router still marks 579 shorts where the flood ports' pins cross the
+  notch's edge; sign-off's routing check passes.
+- Flat timing across all levels of commit 311d184 now reads parasitics
+  extracted as sign-off extracts them. It gives setup -76.7 ps at SS (the
+  request partition's flood stage to the top's flood outputs), hold -51.8 ps
+  at FF at the request partition's trap ports from the top's inputs (-19.7
+  ps at SS on `reply_tready`), a tap spread of 23.7 ps, a skew of 127.4 ps
+  and an insertion of 786.3 ps at SS, all open. Skew and insertion pass at
+  TT and FF.
 
 Every known miss is listed in [signoff/pending](signoff/pending), with the
 sign-off command's figure where it ran. Rows whose key has no colon belong
 to the project's own checks, and a row excuses only the items its key names
 (the keys are listed in the plan's Checks across the levels section). The
 routed check also reads the figures at the start of its rows, such as
-`markers=579 layer=M6` or `setup=-154.3ps`, and fails a miss beyond them.
+`markers=579 layer=M6` or `setup=-55.5ps`, and fails a miss beyond them.
 The run records in [runs/](runs/README.rst) give the causes and the trials.
 
-The figures below come from the layouts of commit f377843: the whole
+The figures below come from the layouts of commit 311d184: the whole
 sign-off runs of all three levels, the flat timing check, the cell share
-check and the H-tree's tap report. Timing is at SS in `func`.
+check and the H-tree's tap report. Timing is at SS in `func`. Power and
+static drop rest on the specification's SRAM power figures and are
+estimates.
 
 ![routed top](doc/images/agw_top_routed.png)
 
@@ -87,19 +95,21 @@ check and the H-tree's tap report. Timing is at SS in `func`.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| clock | 0.833 ns at SS | slice +3.5 ps, request partition -151.6 ps, top -118.4 ps (sign-off, commit f377843); -154.3 ps flat | sign-off, and flat timing across the levels; slice closed, others open |
-| request interval | 2 cycles | 2.00 | bench `workload` |
-| update interval | 4 cycles | 4.00 | bench `workload` |
+| clock | 0.833 ns at SS | slice +3.5 ps, request partition -12.5 ps, top -60.4 ps (sign-off, commit 311d184); -76.7 ps flat | sign-off, and flat timing across the levels; slice closed, others open |
+| request interval | 2 cycles | 2.000 with outputs owed after stalls of 1, 2 and 100 cycles of either stream and with learn records at full rate, 2.002 after 1,500 cycles of mixed traffic, each over 1,000 intervals | bench `rate` |
+| update interval | 4 cycles | 4.00, and 3.99 beside requests at full rate | bench `workload` and `rate` |
 | reply latency | 20 cycles | 19 (ARP, NA and configuration read) | bench `latency` |
-| cells | slice 110,000, request partition 100,000, top 60,000 (ceilings) | 19,001, 47,157, 15,299 at synthesis | sign-off size, synthesis for the top |
-| scan chains | 400 flops | longest 277 slice, 329 request partition, 352 top | floorplan check |
-| starting utilization | 62% slice, 64% request partition | 62.0%, 64.0% | floorplan check |
+| cells | slice 110,000, request partition 100,000, top 60,000 (ceilings) | 19,001, 47,517, 15,157 | sign-off size, synthesis for the top |
+| die area (goal) | slice 60,500 um2, request partition 31,500 um2, top 694,500 um2 | 60,457, 30,443, 694,430 um2 | sign-off goals |
+| scan chains | 400 flops | longest 277 slice, 331 request partition, 350 top | floorplan check, scan shift |
+| starting utilization | 62% slice, 64% request partition | 62.0%, 63.8% | floorplan check |
 | channels | 12 um | 11.97 um | floorplan check |
-| routing layers | slice M5, request partition M6, top M7 | all route on their layers; sign-off's routing check passes at every level (commit f377843); the flow's router marks 579 at the top's flood pins | routed check and sign-off |
-| static drop | 0.8% partition, 1.7% top | slice 0.25%, request partition 0.36%, top 1.43% VDD and 1.46% VSS (commit f377843; the top's from a run of the power and drop checks alone) | sign-off ir |
-| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 12.7 ps, 703.7 ps, 109.0 ps at SS (insertion passes at TT and FF); latest H-tree tap 329.4 ps against 300 ps | flat timing check and the tree's tap report; insertion and latest tap open |
-| hold buffers | under 7% of cell area | 5.32% slice, 5.14% request partition, 2.50% top | cell share check |
-| SLVT | at most 35% of cells | 28.5% slice, 3.5% request partition, 7.4% top | cell share check |
+| routing layers | slice M5, request partition M6, top M7 | all route on their layers; the request partition leaves 163 router markers and 51 shorts (open), the top's flow router 579 at its flood pins; sign-off's routing check passes at the slice and the top | routed check and sign-off |
+| static drop | 0.8% partition, 1.7% top | slice 0.25%, request partition 0.25%, top 13.97% VDD and 13.59% VSS (open), with the SRAM power counted (estimates), the top fed at its bump sites | sign-off ir |
+| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 23.7 ps, 786.3 ps, 127.4 ps at SS flat on sign-off's kind of parasitics (insertion and skew pass at TT and FF); latest H-tree tap 335.0 ps against 300 ps | flat timing check and the tree's tap report; all open at SS |
+| hold at partition ports and stations | met at SS and FF | ports -51.8 ps at FF and -19.7 ps at SS (the request partition's trap and ready ports); stations pass | flat timing check; open |
+| hold buffers | under 7% of cell area | 5.32% slice, 4.41% request partition, 2.59% top | cell share check |
+| SLVT | at most 35% of cells | 28.5% slice, 8.0% request partition, 11.6% top | cell share check |
 
 ## Building
 
