@@ -629,7 +629,10 @@ separated by commas) for router violations, and ``setup=SLACKps``,
 count, a violation on a layer not named, or a slack below the figure fails,
 and so does a side of the slack that the row leaves out. A row that does not
 parse fails the level. Sign-off's own rows (``<level>:routing``,
-``<level>:slack``) excuse nothing in the project's checks.
+``<level>:slack``) excuse nothing in the routed check. The placed check
+(``checks/placed.tcl``) still takes a ``<level>:slack`` row as excusing any
+placed slack of its level, the weakness that the routed check had, and is
+not yet restored.
 
 Hand-off
 --------
