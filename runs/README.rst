@@ -497,3 +497,5 @@ Records
 - ``egress_rate.rst``: the request rate with outputs owed, the header read
   once for the head of the ring, and the first layout and sign-off of that
   RTL.
+- ``top_bump_feed.rst``: the top fed from its bump sites, and trials of wider
+  M8 and M9 straps in a scratch build (best 6.93%, not taken).
