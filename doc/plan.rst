@@ -322,8 +322,19 @@ the hub. Each macro has a channel of its own on its pin edge (12 um for the
 header buffer, 10 um for the PRQ), because a macro's 512 or 256 data pins
 lie at every M4 track on a short stretch of its edge and leave through
 vertical tracks only, and two macros facing one channel had twice the wires
-its tracks could take. Trap, reply and scan pins are on the west edge, flood
-pins on the east edge, and the hub's ports on the south edge.
+its tracks could take. The header macros are mirrored, so that their pins
+face east toward the logic that writes and reads them, and each channel lies
+between a macro and the back of the next. Facing west, macro 0 shared its
+channel with the wires of the trap pins, and the router left nearly all its
+violations there. The header row starts 13.2 um from the core's west edge,
+which leaves that strip to the trap pins' wires, and ends 3 um before the
+PRQ's first channel. Trap, reply and scan pins are on the west edge, flood
+pins on the east edge, and the hub's ports on the south edge. The flood pins
+are on M6 alone, at every second track, so that their wires pass over the
+PRQ macros, which cover the east edge's lower 85 um up to M4. With pins on
+M4 as well, the wires of those below the macros' top ran down the 3 um
+strip east of the PRQ, and the global routes overflowed there and around
+the flood stage.
 
 .. figure:: images/agw_req_routed.png
 

@@ -62,27 +62,34 @@ while {$header_columns > 1 && $header_columns * ($header_width + $header_channel
 }
 set header_rows [expr {4 / $header_columns}]
 
-# the header buffer stands midway between the west edge and the PRQ: against the edge, its channels took the
-# wires of the trap and reply pins too, and the router left most of its violations there
+# The macros are mirrored so that their pins face east, toward the logic that reads and writes them, and
+# each channel lies between a macro and the back of the next. The trap pins enter the west edge beside the
+# header buffer: facing west, macro 0 shared its channel with them, and the router left nearly all its
+# violations there. The west strip takes what the core leaves beside the PRQ, less 3 um before the PRQ's
+# own channel.
 set header_span [expr {$header_columns * ($header_width + $header_channel)}]
-set header_west [expr {$margin + floor(($core_width - $prq_span - $header_span - 10) / 2 / $site_width) * $site_width}]
+set prq_gap 3.0
+set header_west [expr {$margin + floor(($core_width - $prq_span - $header_span - $prq_gap) / $site_width) * $site_width}]
+if {$header_west - $margin < 10.0} {
+  error "request partition: a west strip of [format %.1f [expr {$header_west - $margin}]] um is too narrow for the trap pins' wires"
+}
 if {$core_height < $header_rows * ($header_height + 2.0) + 10} {
   error "request partition: a core of [format %.1f $core_height] um is too low for $header_rows rows of header macros"
 }
 foreach inst $header index {0 1 2 3} {
   set column [expr {$index % $header_columns}]
   set row [expr {$index / $header_columns}]
-  set x [expr {$header_west + $header_channel + $column * ($header_width + $header_channel)}]
+  set x [expr {$header_west + $column * ($header_width + $header_channel)}]
   set y [expr {$margin + $core_height - ($row + 1) * $header_height - $row * 2.0}]
   set y [expr {floor(($y - $margin) / $row_height) * $row_height + $margin}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
 }
 set header_east [expr {$header_west + $header_span}]
 
 # PRQ: on the south edge, toward the hub, east of the header buffer, each macro with a channel of its own on
 # its pin edge for the same reason
 set prq_x [expr {$margin + $core_width - $prq_span}]
-if {$prq_x < $header_east + 10} {
+if {$prq_x < $header_east + $prq_gap - 0.01} {
   error "request partition: the PRQ and the header buffer overlap"
 }
 foreach inst $prq index {0 1 2} {

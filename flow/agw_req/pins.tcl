@@ -18,7 +18,18 @@ set scan_top 14.0
 set_io_pin_constraint -pin_names [ports {trap_*}] -region left:$middle-$die_height
 set_io_pin_constraint -pin_names [ports {reply_*}] -region left:$scan_top-$middle
 set_io_pin_constraint -pin_names [ports {scan_in* scan_out*}] -region left:0-$scan_top
-set_io_pin_constraint -pin_names [ports {flood_*}] -region right:*
+
+# flood pins on M6 alone, at every second track and centred on the east edge, so that their wires pass over
+# the PRQ macros, which take the edge's lower 85 um on M4; on M4 as well, the pins below the macros' top drew
+# their wires down the 3 um strip east of the macros
+set m6_pitch 0.064
+set flood [lsort -dictionary [ports {flood_*}]]
+set flood_span [expr {2 * $m6_pitch * ([llength $flood] - 1)}]
+set y [expr {round(($die_height - $flood_span) / 2 / $m6_pitch) * $m6_pitch}]
+foreach name $flood {
+  place_pin -pin_name $name -layer M6 -location [list $die_width $y] -force_to_die_boundary
+  set y [expr {$y + 2 * $m6_pitch}]
+}
 
 # hub ports, reset and scan enable on the south edge, toward the hub
 set_io_pin_constraint -pin_names [ports {lkp_* cfg_* rsp_* rst_n scan_en}] -region bottom:*
