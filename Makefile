@@ -299,23 +299,26 @@ $(BUILD)/%/final.png: $(BUILD)/%/final.odb $(BUILD)/%/image.sha
 # the level above applies itself; the typical view serves the sign-off checks that time at TT. A session with
 # several corners would give the fast view the slow corner's delays. The top's sessions load the partitions'
 # views of their corner, so that its arcs through them are whole.
+# Each view is timed on the parasitics that sign-off extracts.
 abstract = mkdir -p $(@D) && \
   grep -v -e set_driving_cell -e set_timing_derate constraints/$(1)_func.sdc > $(@D)/model.sdc && \
   for corner in ss ff tt; do \
     LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE_IN=$< TOP_LAYER=$($(1)_TOP_LAYER) STAGE=abstract CORNER=$$corner SDC=$(@D)/model.sdc \
-    CLOCK_TREE=$(if $(filter %/final.odb,$<),built) \
+    CLOCK_TREE=$(if $(filter %/final.odb,$<),built) ABSTRACT_SPEF=$(BUILD)/$(1)/signoff_rc/ss.spef \
     BLOCK_LEFS= BLOCK_LIBS="$(subst _ss.lib,_$$corner.lib,$($(1)_BLOCK_LIBS))" \
     $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(@D)/$$corner.log || exit 1; \
   done
 
 # the partitions' views come from their routed layouts
-$(BUILD)/agw_slice/abstract/agw_slice.lef: $(BUILD)/agw_slice/final.odb $(BUILD)/agw_slice/abstract.sha
+$(BUILD)/agw_slice/abstract/agw_slice.lef: $(BUILD)/agw_slice/final.odb $(BUILD)/agw_slice/signoff_rc/ss.spef \
+  $(BUILD)/agw_slice/abstract.sha
 	$(call abstract,agw_slice)
 
-$(BUILD)/agw_req/abstract/agw_req.lef: $(BUILD)/agw_req/final.odb $(BUILD)/agw_req/abstract.sha
+$(BUILD)/agw_req/abstract/agw_req.lef: $(BUILD)/agw_req/final.odb $(BUILD)/agw_req/signoff_rc/ss.spef \
+  $(BUILD)/agw_req/abstract.sha
 	$(call abstract,agw_req)
 
-$(BUILD)/agw_top/abstract/agw_top.lef: $(BUILD)/agw_top/final.odb $(BUILD)/agw_top/abstract.sha \
+$(BUILD)/agw_top/abstract/agw_top.lef: $(BUILD)/agw_top/final.odb $(BUILD)/agw_top/signoff_rc/ss.spef $(BUILD)/agw_top/abstract.sha \
   $(foreach corner,ss ff tt,$(subst _ss.lib,_$(corner).lib,$(agw_top_BLOCK_LIBS)))
 	$(call abstract,agw_top)
 

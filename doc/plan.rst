@@ -654,8 +654,19 @@ from the routed layout in a session of its own corner, because a session
 that loads several corners gives the fast view the slow corner's delays.
 Its SDC is the level's own without ``set_driving_cell`` and
 ``set_timing_derate``, since the level above sets drivers and derates itself.
-The top's sessions load the partitions' views of the same corner, so that
-its arcs through the request partition and the slices are whole.
+The view is timed on the layout's parasitics as sign-off extracts them
+(``make signoff-rc``). The layout tool's own extraction gave the request
+partition's clock tree less insertion, so that its FF view asked 23 ps less
+hold at ``trap_tdata`` than those parasitics do. The top's sessions load the
+partitions' views of the same corner, so that its arcs through the request
+partition and the slices are whole.
+
+A view's arcs are nominal, and the top's 5% OCV then falls on each arc as
+a whole. Flat timing instead derates the partition's own clock tree late
+and its input paths early, which asks about 15 ps more hold at the request
+partition's inputs at FF than a derated view can (5% of its 300 ps tree).
+Whether sign-off's derate at the top reaches the views' setup and hold arcs
+at all was not checked.
 
 Ordering models
 ---------------
