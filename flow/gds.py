@@ -56,5 +56,9 @@ for index in layout.layer_indexes():
     copied += shapes.size()
 print(f"gds: {copied} pin shapes copied to their drawing layers")
 
-layout.write(env["GDS"])
+# no timestamps, so that the same layout streams to the same bytes: a run of the top's levels check asks for
+# each partition's whole run on the GDS it reads, and a layout streamed again with a new timestamp had none
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(env["GDS"], save_options)
 print(f"gds: wrote {env['GDS']}, {len(used)} cells used")
