@@ -338,7 +338,7 @@ the flood stage.
 
 .. figure:: images/agw_req_routed.png
 
-   The request partition after routing (the layout of commit d84eca2).
+   The request partition after routing (the layout of commit fde69a5).
 
 Top
 ~~~
@@ -364,7 +364,7 @@ bottom end of that channel.
 .. figure:: images/agw_top_routed.png
 
    The top after routing, with the stations' fences in the band above the
-   slices (the layout of commit caa8a63).
+   slices (the layout of commit 5538232).
 
 Layers
 ~~~~~~

@@ -461,6 +461,47 @@ reaches global and detailed routing.
      - 145
      - -
 
+   * - header macros facing east, flood pins on M4 and M6
+     - fde69a5 (trial)
+     - agw_req
+     - final, the flow's extraction
+     - -102.9
+     - -2,755
+     - +5.1
+     - 295 gcell edges
+     - 0
+     - -
+   * - header macros facing east, 10 um east strip (scratch, stopped)
+     - fde69a5 (trial)
+     - agw_req
+     - global route, repaired
+     - -392.8
+     - -14,234
+     - +2.7
+     -
+     - 612 at the fifth pass
+     - -
+   * - header macros facing east, flood pins on M6 alone
+     - fde69a5
+     - agw_req
+     - final, the flow's extraction
+     - +14.9
+     - 0
+     - +2.2
+     - 76 gcell edges
+     - 0
+     - -
+   * - top on views timed on sign-off's kind of parasitics
+     - 5538232
+     - agw_top
+     - final, the flow's extraction
+     - -52.1
+     - -4,762
+     - +8.7
+     -
+     - 579
+     - -
+
 Records
 -------
 
@@ -499,3 +540,6 @@ Records
   RTL.
 - ``top_bump_feed.rst``: the top fed from its bump sites, and trials of wider
   M8 and M9 straps in a scratch build (best 6.93%, not taken).
+- ``req_pin_edges.rst``: the request partition's header macros facing east
+  and its flood pins on M6, views written on sign-off's kind of parasitics,
+  and a sign-off ECO that was not taken.
