@@ -102,3 +102,37 @@ The router marks a short at each of the top's 579 flood pins, which are
 centred on the notch's vertical edge. Pins moved in to end on the edge gave
 an end-of-line marker and a 1 nm short at each pin (1,158 markers), and so
 did pins 0.4 um long. The pins stay centred on the edge.
+
+Sign-off
+--------
+
+Whole runs with ``--record`` on the layouts of commit 5538232
+(``runs/signoff/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Open items
+   * - slice
+     - SIGNOFF PASS
+     -
+   * - request partition
+     - SIGNOFF OPEN
+     - setup -0.3 ps (one endpoint), hold -0.5 ps at FF (one endpoint), 43
+       slew pins at SS, clock slew 82.2 ps at TT against 60 ps
+   * - top
+     - SIGNOFF OPEN
+     - setup -53.8 ps (114 endpoints), port skew 43.3 ps against 41.65 ps,
+       static drop 13.73% and 13.36% against 1.7%, levels (the request
+       partition's run is open)
+
+The request partition's routing, LVS and DRC pass, and so do the top's.
+A first whole run of the request partition ended FAIL on the clock slew,
+which had no row; a first whole run of the top, started alongside both
+partitions' runs, was stopped when the machine ran out of memory. Flat
+timing on the same layouts: skew passes at every corner and the trap ports
+meet hold; setup -69.3 ps, hold -22.5 ps at the slices' scan outputs and
+-3.7 ps out of a station at FF, tap spread 17.0 ps and insertion 756.4 ps
+at SS stay open. ``make handoff`` was not run on these layouts.

@@ -27,67 +27,69 @@ at every level. Every level has been taken through routing to a GDS, the
 top on the views of the routed partitions with its scripted H-tree. The
 design is **not signed off**.
 
-- The slice is **signed off**: its whole sign-off run of commit 311d184
+- The slice is **signed off**: its whole sign-off run of commit 5538232
   ends SIGNOFF PASS (setup +3.5 ps at SS, hold +0.1 ps at FF, power
   121.7 mW and static drop 0.25% with the SRAM power counted, both
-  estimates). Its layout is that of commit bd925b5.
-- The request partition was laid out anew on the changed RTL. Its whole
-  sign-off run of commit 311d184 ends SIGNOFF FAIL on routing, LVS and
-  DRC, whose rows were added to the pending list after the run had started;
-  a follow-up run of those checks and of slack and electrical, with the rows
-  in place, ends SIGNOFF PARTIAL with all five open
-  ([runs/signoff/agw_req.txt](runs/signoff/agw_req.txt)). Setup is now
-  -12.5 ps at SS on two endpoints (it was -151.6 ps on 385), the flood
-  outputs and hold pass, and 111 pins are over the slew limit at SS (162
-  before). Its routing is worse than before: the flow's router leaves 163
-  markers, 142 of them in the 20 um channel between the west edge and
-  header macro 0, whose 512 data pins face that edge, and sign-off finds
-  186 rule markers and 70 shorts there (51 shorted nets in LVS, 4 M4.S.2
-  markers in DRC). All are listed, and the layout is not fit to hand off
-  until that channel routes.
-- The top of commit 311d184 is laid out on these partitions' views, with
-  its supply pins at the leaf's bump sites (130 um pitch, 11 VDD and 11 VSS)
-  and a new hold ECO on parasitics extracted as sign-off extracts them,
-  which took its worst hold on those parasitics from -8.5 to +10.0 ps. Its
-  whole sign-off run ends **SIGNOFF FAIL**
-  ([runs/signoff/agw_top.txt](runs/signoff/agw_top.txt)) on three items:
-  its DRC check finds two M4.S.2 markers that are the request partition's
-  own, its drop is 13.97% on VDD and 13.59% on VSS against 1.7% with the
-  supply fed only at the bump sites, and its levels check finds the request
-  partition's whole run FAIL. The first two rows were added after the run
-  had started, and no follow-up run of the top was made. Hold now passes in
-  both modes (+1.5 ps), the flood outputs pass, and routing, LVS and every
-  other check pass. Setup is -60.4 ps at SS (121 endpoints, the hub's
-  operation queue into a station's crossbar, it was -118.4 ps), port skew
-  43.6 ps against 41.65 ps (one station register), and the H-tree's latest
-  tap 335.0 ps against 300 ps, all open. Power is 571.1 mW with the SRAM
-  power counted (an estimate). At 130 um a pad meets one or two M9 straps,
-  so each site's current runs along thin M9, and the request partition's
-  upper half lies 75 um or more from the nearest row of sites: the grid or
-  the bump array must change before the drop can close. The flow's own
-  router still marks 579 shorts where the flood ports' pins cross the
-  notch's edge; sign-off's routing check passes.
-- Flat timing across all levels of commit 311d184 now reads parasitics
-  extracted as sign-off extracts them. It gives setup -76.7 ps at SS (the
-  request partition's flood stage to the top's flood outputs), hold -51.8 ps
-  at FF at the request partition's trap ports from the top's inputs (-19.7
-  ps at SS on `reply_tready`), a tap spread of 23.7 ps, a skew of 127.4 ps
-  and an insertion of 786.3 ps at SS, all open. Skew and insertion pass at
-  TT and FF.
+  estimates). Its layout is that of commit bd925b5
+  ([runs/signoff/agw_slice.txt](runs/signoff/agw_slice.txt)).
+- The request partition was laid out again with its header macros facing
+  east and its flood pins on M6 alone (commit fde69a5,
+  [runs/req_pin_edges.rst](runs/req_pin_edges.rst)). It routes clean: the
+  router leaves no marker (it left 163), and sign-off's routing, LVS and DRC
+  checks pass (they found 70 shorts). Its whole sign-off run of commit
+  5538232 ends **SIGNOFF OPEN**
+  ([runs/signoff/agw_req.txt](runs/signoff/agw_req.txt)) on three listed
+  items: setup -0.3 ps at SS on one endpoint (`reply_tready` into the reply
+  stage's clock gate) and hold -0.5 ps at FF on one, 43 pins over the slew
+  limit at SS (the worst 382.6 ps against 320 ps; 111 before), and a clock
+  slew of 82.2 ps at TT against 60 ps at six of the flood stage's registers.
+  The flood outputs pass, power is 64.2 mW and the static drop 0.30%
+  (estimates). An earlier whole run of the same layout ended FAIL on that
+  clock slew, which had no pending row yet. The layout tool's own timing
+  reads +14.9 ps and +2.2 ps.
+- The top of commit 5538232 is laid out on these partitions' views, which
+  are now timed on parasitics extracted as sign-off extracts them (commit
+  5538232). Its whole sign-off run ends **SIGNOFF OPEN**
+  ([runs/signoff/agw_top.txt](runs/signoff/agw_top.txt)): DRC, LVS,
+  routing, electrical and hold pass, the levels check is open because the
+  request partition's run is, and three listed items are open. Setup is -53.8 ps at SS on 114 endpoints (the
+  `learn_valid` input into the learn port's clock gate; -60.4 ps before),
+  port skew 43.3 ps against 41.65 ps at two of 241 port registers, and the
+  static drop 13.73% on VDD and 13.36% on VSS against 1.7% with the supply
+  fed only at the 22 bump sites. Power is 569.9 mW with the SRAM power
+  counted (an estimate). At 130 um a pad meets one or two M9 straps, so
+  each site's current runs along thin M9, and the request partition lies
+  above the last row of sites: the grid or the bump array must change
+  before the drop can close. The H-tree's latest tap is 335.1 ps against
+  300 ps. The flow's own router still marks 579 shorts where the flood
+  ports' pins cross the notch's edge; sign-off's routing check passes.
+- Flat timing across all levels of commit 5538232 reads parasitics
+  extracted as sign-off extracts them. Skew now passes at every corner
+  (87.5 ps at SS, it was 127.4 ps) and the request partition's trap and
+  ready ports meet hold (they missed by 51.8 ps at FF). Setup is -69.3 ps
+  at SS (the `learn_valid` input into the learn port's clock gate), hold
+  -22.5 ps at FF at the slices' scan outputs and -3.7 ps at FF out of two
+  bus stations, the tap spread 17.0 ps at SS (15.2 ps at FF, 15.8 ps at TT)
+  and the insertion 756.4 ps at SS, all open. The partitions' views hold
+  their own clock trees at nominal delay, which flat timing derates by 5%
+  (the plan's Hand-off section).
 
 Every known miss is listed in [signoff/pending](signoff/pending), with the
 sign-off command's figure where it ran. Rows whose key has no colon belong
 to the project's own checks, and a row excuses only the items its key names
 (the keys are listed in the plan's Checks across the levels section). The
 routed check also reads the figures at the start of its rows, such as
-`markers=579 layer=M6` or `setup=-55.5ps`, and fails a miss beyond them.
+`markers=579 layer=M6` or `setup=-52.1ps`, and fails a miss beyond them.
 The run records in [runs/](runs/README.rst) give the causes and the trials.
 
-The figures below come from the layouts of commit 311d184: the whole
-sign-off runs of all three levels, the flat timing check, the cell share
-check and the H-tree's tap report. Timing is at SS in `func`. Power and
-static drop rest on the specification's SRAM power figures and are
-estimates.
+The figures below come from the layouts of commit 5538232 (the request
+partition's floorplan and pins of commit fde69a5, the views of commit
+5538232, the slice's layout of commit bd925b5): the whole sign-off runs of
+all three levels, the flat timing check, the cell share check and the
+H-tree's tap report. Timing is at SS in `func`. Power and static drop rest
+on the specification's SRAM power figures and are estimates. Those layouts'
+GDS files were streamed with a timestamp; commit e45e79a streams
+without one, so that a layout streamed again keeps its bytes.
 
 ![routed top](doc/images/agw_top_routed.png)
 
@@ -95,7 +97,7 @@ estimates.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| clock | 0.833 ns at SS | slice +3.5 ps, request partition -12.5 ps, top -60.4 ps (sign-off, commit 311d184); -76.7 ps flat | sign-off, and flat timing across the levels; slice closed, others open |
+| clock | 0.833 ns at SS | slice +3.5 ps, request partition -0.3 ps, top -53.8 ps (sign-off, layouts of commit 5538232); -69.3 ps flat | sign-off, and flat timing across the levels; slice closed, others open |
 | request interval | 2 cycles | 2.000 with outputs owed after stalls of 1, 2 and 100 cycles of either stream and with learn records at full rate, 2.002 after 1,500 cycles of mixed traffic, each over 1,000 intervals | bench `rate` |
 | update interval | 4 cycles | 4.00, and 3.99 beside requests at full rate | bench `workload` and `rate` |
 | reply latency | 20 cycles | 19 (ARP, NA and configuration read) | bench `latency` |
@@ -104,12 +106,12 @@ estimates.
 | scan chains | 400 flops | longest 277 slice, 331 request partition, 350 top | floorplan check, scan shift |
 | starting utilization | 62% slice, 64% request partition | 62.0%, 63.8% | floorplan check |
 | channels | 12 um | 11.97 um | floorplan check |
-| routing layers | slice M5, request partition M6, top M7 | all route on their layers; the request partition leaves 163 router markers and 51 shorts (open), the top's flow router 579 at its flood pins; sign-off's routing check passes at the slice and the top | routed check and sign-off |
-| static drop | 0.8% partition, 1.7% top | slice 0.25%, request partition 0.25%, top 13.97% VDD and 13.59% VSS (open), with the SRAM power counted (estimates), the top fed at its bump sites | sign-off ir |
-| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 23.7 ps, 786.3 ps, 127.4 ps at SS flat on sign-off's kind of parasitics (insertion and skew pass at TT and FF); latest H-tree tap 335.0 ps against 300 ps | flat timing check and the tree's tap report; all open at SS |
-| hold at partition ports and stations | met at SS and FF | ports -51.8 ps at FF and -19.7 ps at SS (the request partition's trap and ready ports); stations pass | flat timing check; open |
-| hold buffers | under 7% of cell area | 5.32% slice, 4.41% request partition, 2.59% top | cell share check |
-| SLVT | at most 35% of cells | 28.5% slice, 8.0% request partition, 11.6% top | cell share check |
+| routing layers | slice M5, request partition M6, top M7 | all route on their layers; the flow's router leaves no marker at the slice and the request partition, and 579 at the top's flood pins; sign-off's routing check passes at every level | routed check and sign-off |
+| static drop | 0.8% partition, 1.7% top | slice 0.25%, request partition 0.30%, top 13.73% VDD and 13.36% VSS (open), with the SRAM power counted (estimates), the top fed at its bump sites | sign-off ir |
+| tap spread, insertion, skew | 15 ps, 650 ps, 120 ps | 17.0 ps, 756.4 ps, 87.5 ps at SS flat on sign-off's kind of parasitics (skew passes at every corner, insertion at TT and FF, the tap spread at none); latest H-tree tap 335.1 ps against 300 ps | flat timing check and the tree's tap report; tap spread and insertion open |
+| hold at partition ports and stations | met at SS and FF | at FF the slices' scan outputs -22.5 ps and two stations -3.7 and -0.3 ps; every other port and station passes, and all at SS | flat timing check; open |
+| hold buffers | under 7% of cell area | 5.32% slice, 4.33% request partition, 3.75% top | cell share check |
+| SLVT | at most 35% of cells | 28.5% slice, 7.7% request partition, 10.5% top | cell share check |
 
 ## Building
 
