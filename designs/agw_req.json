@@ -21,7 +21,8 @@
     "rtl/req/agw_req_result.sv",
     "rtl/req/agw_req_stage.sv",
     "rtl/req/agw_req_tag_file.sv",
-    "rtl/req/agw_req_tags.sv"
+    "rtl/req/agw_req_tags.sv",
+    "rtl/req/agw_req_watch.sv"
   ],
   "inc": [],
   "clocks": [

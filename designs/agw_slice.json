@@ -49,6 +49,7 @@
       "rtl/req/agw_req_stage.sv",
       "rtl/req/agw_req_tag_file.sv",
       "rtl/req/agw_req_tags.sv",
+      "rtl/req/agw_req_watch.sv",
       "rtl/top/agw_command_station.sv",
       "rtl/top/agw_dispatch.sv",
       "rtl/top/agw_frame_counter.sv",

@@ -5,10 +5,12 @@ The plan was reviewed before design work began, by reviewers who had only
 the requirements and the plan and worked concrete cases through it. A second
 review of the plan added the cases S1 to S3. T1 is a fault found in the RTL
 after its freeze, and the change of the request partition's header reads that
-mends it was reviewed the same way, which added T2 to T6. Each finding below
-was fixed in the plan or the specification as stated, except T6, which stands
-as the specification describes it, and the last column names the
-testbench run (``+test=NAME``), model or report that shows it handled.
+mends it was reviewed the same way, which added T2 to T6. The mend of T6, the
+flags and second lookups of requests that wait to leave, was reviewed the same
+way, which added U1 to U11. Each finding below was fixed in the plan or the
+specification as stated, except U5 and U11, which stand as described, and the
+last column names the testbench run (``+test=NAME``), model or report that
+shows it handled.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +143,61 @@ testbench run (``+test=NAME``), model or report that shows it handled.
      - ``make model``
    * - T6
      - A miss whose key is installed while it waits to leave behind owed outputs gets no deferred reply, where it got one before, and no counter shows it.
+     - serious
+     - Each install flags the requests in the ring whose last lookup missed with the install's key signature, and a flagged head request looks its key up again before it leaves. A hit gives its deferred reply as it leaves, without a PRQ entry.
+     - ``waiting``, ``prq``, ``random``
+   * - U1
+     - An install whose result arrives one cycle before a waiting miss leaves sets the miss's flag too late to stop it, and the PRQ reads the slot before the miss's entry, so the miss gets no deferred reply.
+     - serious
+     - The PRQ reads the slot in the cycle of the install's result, as before. A miss that enters one or two cycles after that read compares its key with the install's in the PRQ's first stage and is answered from the install. The flags, set one cycle after the result, stop every request that would leave later.
+     - ``waiting`` (installs at offsets around the flood's first beat)
+   * - U2
+     - With a register added in front of the PRQ, the specification's boundaries for a miss and an install of the same key, and for two keys on one slot, are one cycle off.
+     - serious
+     - No register stands in front of the PRQ, so the row for two keys on one slot stands. The row for a miss and an install of its key gives exactly one deferred reply either way, with the MAC of the install or of the second lookup.
+     - ``prq``, ``waiting``
+   * - U3
+     - A flag set after the head's second lookup, while the head still waits for its stream, is never looked at, so an install in that window gives no deferred reply.
+     - serious
+     - The head is checked in every cycle until it leaves, and each new flag sends one more lookup.
+     - ``waiting`` (random stalls)
+   * - U4
+     - A reply from a slot read's key check and the reply of an answered request can reach the deferred reply queue in the same cycle.
+     - serious
+     - The answered request's reply waits one cycle in the PRQ's first stage behind a key check, and no request or install can enter in that cycle.
+     - assertion ``answer_waits_alone``, ``waiting``
+   * - U5
+     - A flagged head holds both output streams for its lookup's round trip, so under installs of the keys of waiting requests the request rate falls below one in two cycles.
+     - serious
+     - Stated in Performance. Only installs of the keys of waiting requests, or a false match of the signature, cost the round trip. A log of the last 32 installs, matched against the head's key, would avoid it at about 6,200 flops, beyond the request partition's area goal, and was not built.
+     - ``rate`` (2.000 cycles with learn records beside misses)
+   * - U6
+     - An address-conflict detection request or a configuration packet that is flagged would be looked up again and could get a deferred reply.
+     - serious
+     - Only ARP and NS requests that are not address-conflict detection are looked up again.
+     - ``waiting``, ``prq`` (address checks)
+   * - U7
+     - The cycle and the priority of a flag's set and clear were not stated, so a flag could be lost to a clear in the same cycle.
      - minor
-     - None in the RTL. A buffer of install notifications matched against the PRQ indexes of owed misses would restore the reply, at about 1,300 flops and 64 index comparators, and was not built. The specification states the case, and the requester's retry hits.
-     - ``prq`` and ``random`` allow it only while the miss waits to leave
+     - Installs set flags one cycle after their result and any result for a tag clears its flag, which wins. A result that follows an install reflects it, since the install executed ahead of the lookup in its bank.
+     - ``waiting``
+   * - U8
+     - Second lookups sent ahead of the operation queue delay every later operation, past the stated grant bound of 11 cycles.
+     - minor
+     - Order and outcomes adds two cycles for each second lookup sent meanwhile.
+     - ``ordering``
+   * - U9
+     - If the wait for a third configuration read held the second lookup, a flagged head behind two waiting reads would never leave.
+     - minor
+     - The second lookup is held only by the hub's hold and the rule of one operation in two cycles.
+     - ``backpressure`` (reads behind a stopped reply stream)
+   * - U10
+     - The quoted false-match rate did not hold for a full ring of 64 tags.
+     - minor
+     - The plan quotes it for a full ring with the learn port at full rate: one request in about 2,300 for the 16-bit signature.
+     - plan, Operation
+   * - U11
+     - The ordering models do not cover the flags, the second lookup or the PRQ's first-stage compare.
+     - serious
+     - Not done. The testbench checks the rule at the ports, and the plan's Ordering models section states what the models leave out.
+     - ``waiting``, ``random``

@@ -245,6 +245,21 @@ sent. When the queue is full the reply is dropped and counted in
 ``deferred_dropped``. The request is flooded, so the requester's retry will
 hit.
 
+A request that misses waits for its deferred reply from its lookup on, also
+while it waits to leave behind owed outputs and is in no slot yet. Every
+install whose key has the same signature (bits 26:11 of the hash) as such a
+request flags it. A flagged request that reaches the head of the queue, with
+its lookup missed, looks its key up again before it leaves, and again after
+each later install that flags it while it still waits. If that lookup finds
+the key, the request is still flooded, and as it leaves, its deferred reply
+is queued with the MAC that the lookup read, and it does not enter the PRQ.
+If it misses, the request enters its slot as any miss does. An install whose
+result reaches the request partition no later than the cycle in which the
+request's flood's first beat enters the output registers is matched in the
+PRQ instead. Address-conflict detection requests and configuration packets
+are never looked up again. A key installed and deleted again before its
+request looks it up again gives that request no deferred reply.
+
 A slot is owned by the newest miss written to it. A notification that reads
 the slot for an older request never frees a newer one: if a miss for another
 key is written to the slot while the notification's read is in progress, the
@@ -419,8 +434,10 @@ most significant byte first. Of the result ``c``:
      - bucket within the slice
    * - 18:11
      - PRQ slot index
-   * - 31:19
-     - reserved (planned as a PRQ key signature, which the design does not keep)
+   * - 26:11
+     - key signature of a request that waits to leave, compared with each install's
+   * - 31:27
+     - unused
 
 A bank holds 512 buckets of ``WAYS`` entries (six in this design, 12,288
 entries in all).
@@ -475,10 +492,10 @@ cleared by reset and wrap.
      - writes dropped because the bucket was full of static entries
    * - 12
      - ``ecc_corrected``
-     - lookups, reads and updates, raw writes included, that corrected a codeword
+     - lookups, reads and updates, raw writes included, that corrected a codeword; a request's second lookup is not counted
    * - 13
      - ``ecc_uncorrectable``
-     - lookups, reads and updates, raw writes included, that met an uncorrectable codeword
+     - lookups, reads and updates, raw writes included, that met an uncorrectable codeword; a request's second lookup is not counted
    * - 14
      - ``deletes``
      - entries deleted by learn records and configuration deletes
@@ -503,7 +520,8 @@ cycles for each learn record ahead of it and for each configuration update
 executed meanwhile. A request, or a configuration packet that reads or updates
 the table, is granted at most 11 cycles after its last beat is taken, plus
 four cycles for each configuration update ahead of it that has not been
-granted when that beat is taken, except while two configuration reads wait.
+granted when that beat is taken and two cycles for each second lookup sent
+meanwhile, except while two configuration reads wait.
 In an idle design, a request sees a learn record if its first beat is taken
 at least 0, 1 or 2 cycles after the record, for a record taken in frame 1, 0
 or 3 respectively (see Bank slice). No learn record is taken in frame 2.
@@ -520,9 +538,11 @@ Where requests meet on one address or resource, the outcome is as follows.
    * - two updates to one bucket, back to back
      - the second sees the first, so both keys are installed if there is room
    * - a miss and an install of the same key
-     - if the install executes first the request hits. Otherwise the request is flooded, and it gets a deferred reply if the install's result reaches the request partition in or after the cycle in which the miss enters the PRQ. An install whose result arrives earlier, while the request waits to leave behind owed outputs, sends it no deferred reply, and its retry hits
+     - if the install executes first the request hits. Otherwise the request is flooded and gets exactly one deferred reply: from the install if the install's result reaches the request partition in or after the cycle in which the request leaves, else from the request's second lookup, with the MAC that the key holds when that lookup executes
    * - two keys on one PRQ slot
      - the miss that enters last owns the slot and the other is evicted and counted; an install for the older key whose result reached the request partition before the newer miss entered still sends its deferred reply
+   * - an install and a delete of the key of a request that waits to leave
+     - the request gets a deferred reply only if its second lookup executes before the delete
    * - configuration write, then a lookup behind it on the trap stream
      - the lookup sees the write
    * - write into a full bucket
@@ -563,8 +583,9 @@ cycles.
 
 Backpressure never drops a request, a reply or a learn record. Deferred
 replies are the only loss: the deferred reply queue drops when full, as
-described above, and a miss whose key is installed while it waits to leave
-behind owed outputs gets none (see Order and outcomes).
+described above. A request that waits to leave while its key is installed
+gets its deferred reply from its second lookup, which delays that request and
+those behind it by the lookup's round trip.
 
 Reset
 ~~~~~
@@ -592,7 +613,9 @@ every two cycles on the trap stream and a learn record every four cycles on
 the learn port, both sustained and at the same time, whatever banks they
 hash to. The last beat of the reply to an ARP request, a Neighbor
 Solicitation or a configuration read leaves at most 20 cycles after the first
-beat of the request was taken, when nothing else is in flight.
+beat of the request was taken, when nothing else is in flight. A request
+that is looked up again while it waits to leave holds the outputs behind it
+for that lookup's round trip (see Pending-resolve queue).
 
 Partition ports
 ---------------

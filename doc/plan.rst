@@ -188,12 +188,45 @@ request fill the buffer's one access a cycle, so outputs that are owed after
 a stall leave at the streams' rate while requests keep arriving. A miss
 enters the PRQ from the read register and the tag files, in the cycle after
 its flood's first beat enters the flood stream's output registers, and an
-install notification that meets it there waits a cycle. A miss therefore
-gets no deferred reply from an install whose result reaches the request
-partition while the miss still waits to leave behind owed outputs, and
-nothing counts that case. The requester's retry hits. The hub's signal two
-cycles ahead of each lookup or read result only keeps a deferred reply off
-the reply stream when an immediate reply may need it.
+install notification that meets it there waits a cycle. Every install
+notification is registered once at the PRQ's input, and the PRQ takes it from
+that register.
+
+Between its lookup result and its entry a miss is in no slot, so the requests
+still in the ring are flagged as well. Each lookup's key signature, bits 26:11
+of its CRC, goes with its tag into a 12-entry queue when the lookup is sent;
+lookups come back in the order they were sent, and at most ten are on their
+way. A lookup that misses writes its signature into the result file in place
+of the MAC. One cycle after an install notification reaches the request
+partition, every tag whose last result is a miss with the install's signature
+is flagged, and any result for a tag clears its flag. A result that follows an
+install executed after it in its bank, so it already saw the install. A head
+request (ARP or NS, not address-conflict detection) that missed and is flagged
+does not leave. It sends a lookup of its key again, with its own tag, ahead of
+the operation queue and of the wait for a third configuration read, held only
+by the hub's hold and the rule of one operation in two cycles. It leaves once
+that result is in, unless a new install flags it meanwhile, which sends one
+more. If the lookup hits, the request is still flooded, and in the cycle after
+its flood's first beat enters the output registers its deferred reply, with
+the MAC that the lookup read, goes from the PRQ's first stage to the deferred
+reply queue; the request does not enter its slot. Otherwise it enters its slot
+as any miss does. The PRQ reads a slot for an install in the cycle of its
+result, or one cycle later when a request enters then, so it sees every miss
+that entered before. A miss that enters one or two cycles after that read and
+has the install's key compares its key with the install's in the PRQ's first
+stage and is answered from the install, with the install's MAC. The flags stop
+every request that would leave two cycles or more after the install's result,
+so each install is matched against every waiting request exactly once. The
+PRQ's first stage queues at most one reply a cycle: an answered request waits
+there one cycle while a slot read's key check is in its second stage, and no
+other request or install can come in that cycle. A false match of the 16-bit
+signature costs the head one lookup round trip. With all 64 tags waiting and
+the learn port at full rate, a miss waits about 113 cycles and sees 28
+installs, so about one request in 2,300 pays it. A key installed and deleted
+again before the request's last lookup gives no deferred reply, since that
+lookup misses. The hub's signal two cycles ahead of each lookup or read result
+only keeps a deferred reply off the reply stream when an immediate reply may
+need it.
 
 Floorplan
 ---------
@@ -714,11 +747,13 @@ The models settled these points, which the specification and the RTL follow.
 * Late correction replaces the overwritten way's codeword before the hit is
   chosen, not the chosen result.
 
-The request partition as built differs from the model in two points: it keeps
-no signature flops (every install notification reads its slot), and it sets
-the valid flop in the stage that writes the descriptor, so no descriptor
-write is ever pending. The ownership rules the model checks still hold, and
-the testbench checks them at the ports.
+The request partition as built differs from the model in three points: it
+keeps no signature for a PRQ slot (every install notification reads its
+slot), it sets the valid flop in the stage that writes the descriptor, so no
+descriptor write is ever pending, and it flags requests that wait to leave
+and looks their keys up again, which the model leaves out. The ownership
+rules the model checks still hold, and the testbench checks them and the
+flags at the ports.
 
 Each counterexample of the models became a directed case in the testbench
 (see the verification document). The messages model takes the slice as an

@@ -8,6 +8,9 @@ package agw_pkg;
   localparam int TAGS = 64;
   localparam int TAG_BITS = 6;
   localparam int PRQ_BITS = 8;
+
+  // key signature of a request that waits to leave, from hash bit 11 up
+  localparam int SIGN_BITS = 16;
   localparam int SIGNATURE_BITS = 13;
 
   // scan chains per level, fixed after the first synthesis

@@ -175,10 +175,18 @@ module agw_req
     .write_tag  (alloc_tag),
     .write_data ({sideband, note}),
     .read_select (file_select),
-    .read_data   ({file_sideband, file_note})
+    .read_data   ({file_sideband, file_note}),
+    .stored      ()
   );
 
   // operations to the hub
+  logic                   second_request;
+  logic [TAG_BITS-1:0]    second_tag;
+  logic [KEY_BITS-1:0]    second_key;
+  logic                   second_taken;
+  logic                   second_result;
+  logic [SIGN_BITS-1:0]   lkp_sign;
+
   agw_req_issue u_issue (
     .clk         (clk),
     .reset       (reset),
@@ -192,12 +200,17 @@ module agw_req
     .push_way    (op_way),
     .queue_used  (queue_used),
     .read_done   (read_done),
+    .second_request (second_request),
+    .second_tag  (second_tag),
+    .second_key  (second_key),
+    .second_taken (second_taken),
     .lkp_valid   (lkp_valid),
     .lkp_kind    (lkp_kind),
     .lkp_tag     (lkp_tag),
     .lkp_bank    (lkp_bank),
     .lkp_bucket  (lkp_bucket),
     .lkp_key     (lkp_key),
+    .lkp_sign    (lkp_sign),
     .lkp_hold    (lkp_hold),
     .cfg_valid   (cfg_valid),
     .cfg_kind    (cfg_kind),
@@ -264,6 +277,8 @@ module agw_req
 
   // pending-resolve queue and deferred replies
   logic                   landed_miss;
+  logic                   landed_answered;
+  logic [47:0]            landed_entry_mac;
   logic                   landed_ns;
   logic [49:0]            landed_sideband;
   logic [47:0]            landed_mac;
@@ -284,6 +299,8 @@ module agw_req
   logic                   evicted;
   logic                   dropped;
   logic                   prq_busy;
+  logic                   install;
+  logic [SIGN_BITS-1:0]   install_sign;
 
   agw_req_prq u_prq (
     .clk                (clk),
@@ -294,6 +311,8 @@ module agw_req
     .result_hit         (result_hit),
     .result_data        (result_data[E_MAC+47:KEY_LSB]),
     .landed_miss        (landed_miss),
+    .landed_answered    (landed_answered),
+    .landed_entry_mac   (landed_entry_mac),
     .landed_ns          (landed_ns),
     .landed_sideband    (landed_sideband),
     .landed_mac         (landed_mac),
@@ -311,6 +330,8 @@ module agw_req
     .deferred_target    (push_target),
     .deferred_partial   (push_partial),
     .deferred_entry_mac (push_entry_mac),
+    .install            (install),
+    .install_sign       (install_sign),
     .evicted            (evicted),
     .dropped            (dropped),
     .busy               (prq_busy)
@@ -351,6 +372,29 @@ module agw_req
     .head_entry_mac (deferred_entry_mac)
   );
 
+  // install flags of the requests still in the ring
+  logic                          watch_flag;
+  logic [SIGN_BITS-1:0]          result_sign;
+  logic [TAGS-1:0][SIGN_BITS:0]  result_store;
+
+  agw_req_watch u_watch (
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .sent         (lkp_valid && lkp_kind == OP_LOOKUP),
+    .sent_tag     (lkp_tag),
+    .sent_sign    (lkp_sign),
+    .result_valid (result_valid),
+    .result_kind  (result_kind),
+    .result_tag   (result_tag),
+    .result_sign  (result_sign),
+    .result_store (result_store),
+    .install      (install),
+    .install_sign (install_sign),
+    .read_select  (file_select),
+    .head_flag    (watch_flag)
+  );
+
   // egress
   logic [3:0]             counter_index;
   logic [31:0]            counter_value;
@@ -377,10 +421,13 @@ module agw_req
     .result_way         (result_way),
     .result_data        (result_data),
     .result_ecc         (result_ecc),
+    .result_sign        (result_sign),
     .header_ok          (header_ok),
     .header             (header),
     .head_ready         (head_ready),
     .landed_miss        (landed_miss),
+    .landed_answered    (landed_answered),
+    .landed_entry_mac   (landed_entry_mac),
     .landed_ns          (landed_ns),
     .landed_sideband    (landed_sideband),
     .landed_mac         (landed_mac),
@@ -388,6 +435,13 @@ module agw_req
     .landed_arp_target  (landed_arp_target),
     .landed_ns_target   (landed_ns_target),
     .landed_partial     (landed_partial),
+    .watch_flag         (watch_flag),
+    .result_store       (result_store),
+    .second_request     (second_request),
+    .second_tag         (second_tag),
+    .second_key         (second_key),
+    .second_taken       (second_taken),
+    .second_result      (second_result),
     .deferred_ready     (deferred_ready),
     .deferred_sideband  (deferred_sideband),
     .deferred_ns        (deferred_ns),
@@ -422,8 +476,8 @@ module agw_req
   assign increment = {
     result_valid && !result_tag[TAG_BITS],
     result_valid && result_kind == OP_DELETE && result_hit,
-    result_valid && result_ecc[1],
-    result_valid && result_ecc[0],
+    result_valid && !second_result && result_ecc[1],
+    result_valid && !second_result && result_ecc[0],
     result_valid && result_kind == OP_WRITE && !result_hit,
     result_valid && result_kind == OP_WRITE && result_hit,
     config_packet,

@@ -25,6 +25,7 @@ module agw_req_egress
   input  logic [WAY_BITS-1:0]   result_way,
   input  logic [E_USED-1:1]     result_data,
   input  logic [1:0]            result_ecc,
+  input  logic [SIGN_BITS-1:0]  result_sign,
 
   // header buffer
   input  logic                  header_ok,
@@ -34,6 +35,8 @@ module agw_req_egress
   // The request that left in the last cycle, for the prq: a miss, with the fields of its
   // header and tag files, which stay in their registers for that cycle.
   output logic                  landed_miss,
+  output logic                  landed_answered,
+  output logic [47:0]           landed_entry_mac,
   output logic                  landed_ns,
   output logic [49:0]           landed_sideband,
   output logic [47:0]           landed_mac,
@@ -41,6 +44,16 @@ module agw_req_egress
   output logic [31:0]           landed_arp_target,
   output logic [127:0]          landed_ns_target,
   output logic [15:0]           landed_partial,
+
+  // A head request that missed and is flagged by an install of a key with its
+  // signature looks its key up again before it leaves.
+  input  logic                  watch_flag,
+  output logic [TAGS-1:0][SIGN_BITS:0] result_store,
+  output logic                  second_request,
+  output logic [TAG_BITS-1:0]   second_tag,
+  output logic [KEY_BITS-1:0]   second_key,
+  input  logic                  second_taken,
+  output logic                  second_result,
 
   // deferred replies
   input  logic                  deferred_ready,
@@ -88,14 +101,18 @@ module agw_req_egress
     return value;
   endfunction
 
-  // result as kept per tag: the mac of a lookup, the ecc and way of a configuration operation
+  // Result as kept per tag: the mac of a lookup hit, the key signature of a lookup miss,
+  // the ecc and way of a configuration operation.
   logic [47:0]          result_word;
+  logic [47:0]          stored_word;
+  logic [TAGS-1:0][48:0] result_entries;
   logic                 result_file_write;
   logic [48:0]          file_result;
   logic                 file_result_bypass;
   logic [TAGS-1:0]      done;
 
   assign result_word = result_kind == OP_LOOKUP ? result_data[E_MAC +: 48] : {43'd0, result_ecc, result_way};
+  assign stored_word = result_kind == OP_LOOKUP && !result_hit ? 48'(result_sign) : result_word;
   assign result_file_write = result_valid && result_tag[TAG_BITS];
 
   agw_req_tag_file #(
@@ -106,10 +123,15 @@ module agw_req_egress
     .scan_en    (scan_en),
     .write      (result_file_write),
     .write_tag  (result_tag[TAG_BITS-1:0]),
-    .write_data ({result_hit, result_word}),
+    .write_data ({result_hit, stored_word}),
     .read_select (file_select),
-    .read_data   (file_result)
+    .read_data   (file_result),
+    .stored      (result_entries)
   );
+
+  for (genvar i = 0; i < TAGS; i++) begin : g_store
+    assign result_store[i] = {result_entries[i][48], result_entries[i][SIGN_BITS-1:0]};
+  end
 
   // tag files are read for the head
   logic [TAG_BITS-1:0]  file_tag;
@@ -136,7 +158,7 @@ module agw_req_egress
     info_sideband <= file_sideband;
     info_note <= file_note;
     info_done <= |(done & file_select) || file_result_bypass;
-    {info_hit, info_word} <= file_result_bypass ? {result_hit, result_word} : file_result;
+    {info_hit, info_word} <= file_result_bypass ? {result_hit, stored_word} : file_result;
   end
 
   // item at the head of the ring
@@ -153,6 +175,12 @@ module agw_req_egress
   logic                 counter_read;
   logic                 to_flood;
   logic                 ready;
+  logic                 missed;
+  logic                 flagged;
+  logic                 second_needed;
+  logic                 checking;
+  logic                 second_sent;
+  logic                 answered;
 
   assign item_info = info_head;
   assign result_head = result_valid && result_tag == {1'b1, head_tag};
@@ -163,11 +191,41 @@ module agw_req_egress
   assign request = !item_type[1];
   assign opcode = item_word[15:8];
   assign counter_read = opcode == 8'd4;
-  assign to_flood = request && (!hit || item_acd);
+  assign to_flood = request && (!hit || item_acd || answered);
 
   // A counter read waits for the prq pipeline, so that it counts the evictions and
   // deferred replies of the packets ahead of it.
-  assign ready = item_info && (item_type == TYPE_LOCAL ? !counter_read || !prq_busy : result_ok && (!request || header_ok));
+  assign ready = item_info && (item_type == TYPE_LOCAL ? !counter_read || !prq_busy : result_ok && (!request || header_ok))
+              && !second_needed && !checking;
+
+  // second lookup
+  assign missed = item_info && request && !item_acd && result_ok && !hit && header_ok;
+  assign flagged = watch_flag && !result_head;
+  assign second_needed = missed && flagged && !checking;
+  assign second_request = checking && !second_sent;
+  assign second_tag = head_tag;
+  assign second_key = landed_ns ? {landed_ns_target, info_sideband[49:34], 1'b1}
+                                : {96'd0, landed_arp_target, info_sideband[49:34], 1'b0};
+  assign second_result = second_sent && result_head;
+
+  always_ff @(posedge clk) begin
+    if (reset || release_head) begin
+      checking <= 1'b0;
+      second_sent <= 1'b0;
+      answered <= 1'b0;
+    end
+    else begin
+      if (second_needed)
+        checking <= 1'b1;
+      if (second_request && second_taken)
+        second_sent <= 1'b1;
+      if (second_result) begin
+        checking <= 1'b0;
+        second_sent <= 1'b0;
+        answered <= result_hit;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAGS; i++) begin
@@ -220,7 +278,7 @@ module agw_req_egress
   assign pend_push = pend_valid && (pend_flood ? !flood_skid && !reply_has_second : !reply_skid && !flood_has_second);
 
   // the next header is read while the head could leave
-  assign head_ready = item_info && (result_ok || item_type == TYPE_LOCAL) && !pend_valid;
+  assign head_ready = item_info && (result_ok || item_type == TYPE_LOCAL) && !pend_valid && !checking;
 
   // A deferred reply takes the reply stream only while no immediate reply can need it
   // in the next two cycles: no announced result, and no head item that goes there.
@@ -442,11 +500,18 @@ module agw_req_egress
   assign release_head = push_item;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       landed_miss <= 1'b0;
-    else
-      landed_miss <= push_item && to_flood && !item_acd;
+      landed_answered <= 1'b0;
+    end
+    else begin
+      landed_miss <= push_item && to_flood && !item_acd && !answered;
+      landed_answered <= push_item && answered;
+    end
   end
+
+  // the head's result registers still hold the request that left in the last cycle
+  assign landed_entry_mac = info_word;
 
   assign arp_reply = push_item && request && !to_flood && item_type == TYPE_ARP;
   assign advert_reply = push_item && request && !to_flood && item_type[0];
@@ -457,6 +522,9 @@ module agw_req_egress
 
   deferred_never_splits_a_reply: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(deferred_busy && pend_valid && !pend_flood));
+
+  answered_only_after_miss: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    answered |-> request && !item_acd && hit);
 
   request_leaves_with_header: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (push_item && request) |-> header_ok);

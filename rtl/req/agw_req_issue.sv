@@ -18,12 +18,19 @@ module agw_req_issue
   // configuration reads whose response has left
   input  logic                   read_done,
 
+  // second lookup of the head request, ahead of the queue
+  input  logic                   second_request,
+  input  logic [TAG_BITS-1:0]    second_tag,
+  input  logic [KEY_BITS-1:0]    second_key,
+  output logic                   second_taken,
+
   output logic                   lkp_valid,
   output logic [2:0]             lkp_kind,
   output logic [TAG_BITS-1:0]    lkp_tag,
   output logic [1:0]             lkp_bank,
   output logic [BUCKET_BITS-1:0] lkp_bucket,
   output logic [KEY_BITS-1:0]    lkp_key,
+  output logic [SIGN_BITS-1:0]   lkp_sign,
   input  logic                   lkp_hold,
 
   output logic                   cfg_valid,
@@ -57,16 +64,19 @@ module agw_req_issue
   logic                              head_lookup;
   logic                              head_read;
   logic                              head_raw;
+  logic [KEY_BITS-1:0]               hash_key;
   logic [31:0]                       crc;
 
   logic                              hold_q;
   logic [1:0]                        reads_open;
   logic                              issue;
+  logic                              second;
   logic [2:0]                        op_kind;
   logic [TAG_BITS-1:0]               op_tag;
   logic [1:0]                        op_bank;
   logic [BUCKET_BITS-1:0]            op_bucket;
   logic [KEY_BITS-1:0]               op_key;
+  logic [SIGN_BITS-1:0]              op_sign;
   logic                              key_clock;
   logic                              data_clock;
 
@@ -124,19 +134,23 @@ module agw_req_issue
   assign head_read = head_kind == OP_READ;
   assign head_raw = head_kind == OP_RAW;
 
-  agw_key_hash u_hash (
-    .key (head_data[KEY_LSB +: KEY_BITS]),
-    .crc (crc)
-  );
-
   // at most one operation in two cycles, none in the cycle after a registered hold,
   // and a configuration read only with room for its entry
   always_ff @(posedge clk) begin
     hold_q <= lkp_hold;
   end
 
-  assign issue = count != '0 && !hold_q && !lkp_valid && !cfg_valid && !(head_read && reads_open == READ_SLOTS);
+  assign second = second_request && !hold_q && !lkp_valid && !cfg_valid;
+  assign issue = count != '0 && !second_request && !hold_q && !lkp_valid && !cfg_valid && !(head_read && reads_open == READ_SLOTS);
   assign pop = issue;
+  assign second_taken = second;
+
+  assign hash_key = second_request ? second_key : head_data[KEY_LSB +: KEY_BITS];
+
+  agw_key_hash u_hash (
+    .key (hash_key),
+    .crc (crc)
+  );
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -154,9 +168,13 @@ module agw_req_issue
       op_tag <= '0;
     end
     else begin
-      lkp_valid <= issue && head_lookup;
+      lkp_valid <= second || (issue && head_lookup);
       cfg_valid <= issue && !head_lookup;
-      if (issue) begin
+      if (second) begin
+        op_kind <= OP_LOOKUP;
+        op_tag <= second_tag;
+      end
+      else if (issue) begin
         op_kind <= head_kind;
         op_tag <= head_tag;
       end
@@ -164,22 +182,23 @@ module agw_req_issue
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      op_bank <= head_raw ? head_bank : crc[1:0];
-      op_bucket <= head_raw ? head_bucket : crc[10:2];
+    if (second || issue) begin
+      op_bank <= head_raw && !second_request ? head_bank : crc[1:0];
+      op_bucket <= head_raw && !second_request ? head_bucket : crc[10:2];
+      op_sign <= crc[11 +: SIGN_BITS];
     end
   end
 
   agw_clock_gate u_key_gate (
     .clk       (clk),
-    .enable    (issue),
+    .enable    (second || issue),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (key_clock)
   );
 
   always_ff @(posedge key_clock) begin
-    op_key <= head_data[KEY_LSB +: KEY_BITS];
+    op_key <= hash_key;
   end
 
   agw_clock_gate u_data_gate (
@@ -200,6 +219,7 @@ module agw_req_issue
   assign lkp_bank = op_bank;
   assign lkp_bucket = op_bucket;
   assign lkp_key = op_key;
+  assign lkp_sign = op_sign;
   assign cfg_kind = op_kind;
   assign cfg_tag = op_tag;
   assign cfg_bank = op_bank;
@@ -208,6 +228,9 @@ module agw_req_issue
 
   queue_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     push |-> count != 2'(DEPTH) || pop);
+
+  second_waits_for_its_result: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    second_taken |=> !second_request);
 
   read_slot_returned: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     read_done |-> reads_open != '0);

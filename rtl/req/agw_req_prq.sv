@@ -11,8 +11,11 @@ module agw_req_prq
   input  logic                    result_hit,
   input  logic [E_MAC+47:KEY_LSB] result_data,
 
-  // missed request that left the egress in the last cycle
+  // missed request that left the egress in the last cycle, and one that leaves
+  // answered by its second lookup, with the MAC that lookup read
   input  logic                    landed_miss,
+  input  logic                    landed_answered,
+  input  logic [47:0]             landed_entry_mac,
   input  logic                    landed_ns,
   input  logic [49:0]             landed_sideband,
   input  logic [47:0]             landed_mac,
@@ -33,6 +36,10 @@ module agw_req_prq
   output logic [15:0]             deferred_partial,
   output logic [47:0]             deferred_entry_mac,
 
+  // install notifications as they arrive, for the requests still in the ring
+  output logic                    install,
+  output logic [SIGN_BITS-1:0]    install_sign,
+
   output logic                    evicted,
   output logic                    dropped,
   output logic                    busy
@@ -43,7 +50,7 @@ module agw_req_prq
 
   // stage 0: hash of the missed or installed key
   logic                          miss;
-  logic                          install;
+  logic                          answer;
   logic                          notify;
   logic [KEY_BITS-1:0]           key;
   logic [KEY_BITS-1:0]           arp_key;
@@ -53,9 +60,9 @@ module agw_req_prq
   logic [31:0]                   install_crc;
   logic [PRQ_BITS-1:0]           slot;
 
-  // A miss goes first, and an install notification that meets it waits a cycle with its
-  // slot. Misses leave the egress at most one in two cycles and updates come one a
-  // frame, so the waiting notification always goes in the next cycle.
+  // A leaving request goes first, and an install notification that meets it waits a
+  // cycle with its slot. Requests leave the egress at most one in two cycles and updates
+  // come one a frame, so the waiting notification always goes in the next cycle.
   logic                          waiting;
   logic [PRQ_BITS-1:0]           waiting_slot;
   logic [KEY_BITS-1:0]           waiting_key;
@@ -63,19 +70,22 @@ module agw_req_prq
   logic                          waiting_clock;
 
   assign miss = landed_miss;
+  assign answer = landed_answered;
   assign install = result_valid && result_kind == OP_WRITE && result_hit;
-  assign notify = !miss && (waiting || install);
+  assign notify = !miss && !answer && (waiting || install);
+
+  assign install_sign = install_crc[11 +: SIGN_BITS];
 
   always_ff @(posedge clk) begin
     if (reset)
       waiting <= 1'b0;
     else
-      waiting <= miss && install;
+      waiting <= (miss || answer) && install;
   end
 
   agw_clock_gate u_waiting_gate (
     .clk       (clk),
-    .enable    (miss && install),
+    .enable    ((miss || answer) && install),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (waiting_clock)
@@ -129,8 +139,10 @@ module agw_req_prq
 
   // Stage 1: a blind write, or a read for an install. The descriptor holds the whole
   // key, and with one update a frame the macros see at most three accesses in four
-  // cycles, so a valid flag per slot is all that is kept in flops.
+  // cycles, so a valid flag per slot is all that is kept in flops. An answered request
+  // touches no macro and queues its deferred reply from these registers.
   logic                          p1_miss;
+  logic                          p1_answer;
   logic                          p1_notify;
   logic [PRQ_BITS-1:0]           p1_slot;
   logic [SLOTS-1:0]              p1_select;
@@ -139,22 +151,57 @@ module agw_req_prq
   logic [47:0]                   p1_mac;
   logic [127:0]                  p1_ip;
   logic [15:0]                   p1_partial;
+  logic [47:0]                   p1_entry_mac;
   logic                          p1_clock;
+  logic                          p2_valid;
+  logic                          match;
+  logic                          p2_notify;
+  logic [KEY_BITS-1:0]           p2_key;
+  logic [47:0]                   p2_mac;
+  logic                          meet_read;
+  logic                          meet_check;
+  logic                          meet;
+  logic                          answer_go;
+  logic                          answer_wait;
+
+  // A miss that enters one or two cycles after the slot read of an install of its own
+  // key is answered from that install, since the read comes too early to see its write
+  // and the install's flag too late to stop it.
+  assign meet_read = miss && p1_notify && p1_key == key;
+  assign meet_check = miss && p2_notify && p2_key == key;
+  assign meet = meet_read || meet_check;
+
+  // An answer waits a cycle behind a key check in stage 2, which only an install two
+  // cycles earlier starts, so no new request or install reaches stage 1 meanwhile.
+  // The select is a register of its own, since it steers the whole queue entry.
+  logic                          answer_next;
+
+  assign answer_next = answer || meet || answer_wait;
+  assign answer_wait = p1_answer && p2_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      answer_go <= 1'b0;
+    else
+      answer_go <= answer_next && !match;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       p1_miss <= 1'b0;
+      p1_answer <= 1'b0;
       p1_notify <= 1'b0;
     end
     else begin
-      p1_miss <= miss;
+      p1_miss <= miss && !meet;
+      p1_answer <= answer_next;
       p1_notify <= notify;
     end
   end
 
   agw_clock_gate u_p1_gate (
     .clk       (clk),
-    .enable    (miss || notify),
+    .enable    (miss || answer || notify),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (p1_clock)
@@ -173,11 +220,16 @@ module agw_req_prq
       p1_mac <= result_data[E_MAC +: 48];
     p1_ip <= landed_ip;
     p1_partial <= landed_partial;
+    if (meet_read)
+      p1_entry_mac <= p1_mac;
+    else if (meet_check)
+      p1_entry_mac <= p2_mac;
+    else
+      p1_entry_mac <= landed_entry_mac;
   end
 
   logic [SLOTS-1:0]                     valid;
   logic                                 slot_valid;
-  logic                                 match;
   logic [DESCRIPTOR_BITS-1:0]           descriptor;
   logic [383:0]                         write_data;
   logic [383:0]                         read_data;
@@ -201,19 +253,20 @@ module agw_req_prq
   end
 
   // stage 2: key check of the read descriptor
-  logic                          p2_valid;
   logic [PRQ_BITS-1:0]           p2_slot;
-  logic [KEY_BITS-1:0]           p2_key;
-  logic [47:0]                   p2_mac;
   logic                          key_match;
   logic                          cancel;
   logic                          release_slot;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       p2_valid <= 1'b0;
-    else
+      p2_notify <= 1'b0;
+    end
+    else begin
       p2_valid <= match;
+      p2_notify <= p1_notify;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -224,9 +277,12 @@ module agw_req_prq
     end
   end
 
-  assign {deferred_partial, deferred_target, deferred_ip, deferred_mac, deferred_ns, deferred_sideband} = read_data[DESCRIPTOR_BITS-1:0];
-  assign deferred_entry_mac = p2_mac;
-  assign key_match = p2_valid && {deferred_target, deferred_sideband[49:34], deferred_ns} == p2_key;
+  logic [DESCRIPTOR_BITS-1:0]    stored;
+
+  assign stored = read_data[DESCRIPTOR_BITS-1:0];
+  assign {deferred_partial, deferred_target, deferred_ip, deferred_mac, deferred_ns, deferred_sideband} = answer_go ? descriptor : stored;
+  assign deferred_entry_mac = answer_go ? p1_entry_mac : p2_mac;
+  assign key_match = p2_valid && {stored[354:227], stored[49:34], stored[50]} == p2_key;
 
   // A miss written to the slot between the read and the release owns the slot, but the
   // descriptor that was read still gets its reply.
@@ -235,9 +291,9 @@ module agw_req_prq
 
   // the request that the install answers in this cycle is not evicted, though its flag is still set
   assign evicted = p1_miss && slot_valid && !(key_match && cancel);
-  assign deferred_check = p2_valid;
-  assign deferred_push = key_match && !deferred_full;
-  assign dropped = key_match && deferred_full;
+  assign deferred_check = p2_valid || answer_go;
+  assign deferred_push = (key_match || answer_go) && !deferred_full;
+  assign dropped = (key_match || answer_go) && deferred_full;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -260,18 +316,24 @@ module agw_req_prq
       p2_late <= 1'b0;
     end
     else begin
-      p1_late <= p1_miss || p1_notify;
+      p1_late <= p1_miss || p1_answer || p1_notify;
       p2_late <= p2_valid;
     end
   end
 
-  assign busy = waiting || p1_miss || p1_notify || p1_late || p2_valid || p2_late;
+  assign busy = waiting || p1_miss || p1_answer || p1_notify || p1_late || p2_valid || p2_late;
 
   // updates reach the hub at most one a frame, so two notifications never overlap here
   notifications_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     p1_notify |-> !p2_valid);
 
   waiting_goes: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    waiting |-> !miss && !install);
+    waiting |-> !miss && !answer && !install);
+
+  answer_waits_alone: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    answer_wait |-> !miss && !answer && !notify);
+
+  answer_select: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    answer_go == (p1_answer && !p2_valid));
 
 endmodule

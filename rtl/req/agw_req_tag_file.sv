@@ -12,7 +12,10 @@ module agw_req_tag_file
   input  logic [WIDTH-1:0]    write_data,
 
   input  logic [TAGS-1:0]     read_select,
-  output logic [WIDTH-1:0]    read_data
+  output logic [WIDTH-1:0]    read_data,
+
+  // every entry, for compares across the ring
+  output logic [TAGS-1:0][WIDTH-1:0] stored
 );
 
   logic [TAGS-1:0][WIDTH-1:0] entries;
@@ -35,6 +38,8 @@ module agw_req_tag_file
 
     assign entries[i] = entry;
   end
+
+  assign stored = entries;
 
   // one-hot read select, so that no decoder lies between its registers and the entries
   always_comb begin
