@@ -64,6 +64,16 @@ agw_req_REPAIR_ROUNDS = 1
 # the top's own scan ports move to the ends of their chains once these are stitched
 agw_top_SCAN_PORTS = follow
 
+# Leaf clock buffers get a copy on the far side of an SRAM, and the route ECO repairs hold to 8 ps whenever an
+# end is under it, in the request partition and the top. The slice keeps its layout of commit bd925b5, built
+# without copies and with hold repaired to 5 ps only below zero.
+agw_req_CTS_MACRO_COPIES = 1
+agw_top_CTS_MACRO_COPIES = 1
+agw_req_ROUTE_HOLD_MARGIN = 8
+agw_top_ROUTE_HOLD_MARGIN = 8
+agw_req_ROUTE_HOLD_TRIGGER = 8
+agw_top_ROUTE_HOLD_TRIGGER = 8
+
 # slice and request partition are laid out side by side, and share the machine with other work
 $(BUILD)/agw_slice/%: THREADS = 4
 $(BUILD)/agw_req/%: THREADS = 4
@@ -140,13 +150,13 @@ stage_SETTINGS = $(kit_SETTINGS) LAYOUT_DONT_USE HOLD_CELLS $(1)_TOP_LAYER
 9_detail_place_INPUTS = $(stage_INPUTS) flow/detail_place.tcl
 9_detail_place_SETTINGS = $(stage_SETTINGS)
 10_cts_INPUTS = $(stage_INPUTS) flow/cts.tcl $(if $(filter agw_top,$(1)),flow/agw_top/htree.tcl)
-10_cts_SETTINGS = $(stage_SETTINGS) TT_LIBS
+10_cts_SETTINGS = $(stage_SETTINGS) TT_LIBS $(1)_CTS_MACRO_COPIES
 11_global_route_INPUTS = $(stage_INPUTS) flow/global_route.tcl $(if $(filter agw_top,$(1)),flow/agw_top/htree.tcl)
 11_global_route_SETTINGS = $(stage_SETTINGS) $(1)_REPAIR_ROUNDS
 12_detail_route_INPUTS = $(stage_INPUTS) flow/detail_route.tcl
 12_detail_route_SETTINGS = $(stage_SETTINGS)
 13_route_eco_INPUTS = $(stage_INPUTS) flow/route_eco.tcl
-13_route_eco_SETTINGS = $(stage_SETTINGS) $(1)_ROUTE_SETUP_MARGIN
+13_route_eco_SETTINGS = $(stage_SETTINGS) $(1)_ROUTE_SETUP_MARGIN $(1)_ROUTE_HOLD_MARGIN $(1)_ROUTE_HOLD_TRIGGER
 extract_INPUTS = flow/extract.tcl tools/flow.mk
 extract_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS
 signoff_rc_INPUTS = $(extract_INPUTS)
@@ -176,6 +186,8 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.sha
 level_env = LEVEL=$* LEVEL_DIR=$(BUILD)/$* STAGE_IN=$< TOP_LAYER=$($*_TOP_LAYER) \
   SCAN_EDGE=$($*_SCAN_EDGE) SCAN_PORTS=$(or $($*_SCAN_PORTS),fixed) REPAIR_ROUNDS=$(or $($*_REPAIR_ROUNDS),2) \
   ROUTE_SETUP_MARGIN=$(or $($*_ROUTE_SETUP_MARGIN),25) VT_ECO_MARGIN=$($*_VT_ECO_MARGIN) \
+  ROUTE_HOLD_MARGIN=$(or $($*_ROUTE_HOLD_MARGIN),5) ROUTE_HOLD_TRIGGER=$(or $($*_ROUTE_HOLD_TRIGGER),0) \
+  CTS_MACRO_COPIES=$(or $($*_CTS_MACRO_COPIES),0) \
   HOLD_ECO_MARGIN=$($*_HOLD_ECO_MARGIN) \
   STAGE_SPEF=$(BUILD)/$*/13_route_eco.spef \
   BLOCK_LEFS="$($*_BLOCK_LEFS)" BLOCK_LIBS="$($*_BLOCK_LIBS)"

@@ -1,3 +1,16 @@
+# model SDC
+# The view is timed without port drivers and derates, which the level above sets itself: a BUFx2 on the slice's
+# clock port adds 8.2 ps to clk to scan_out[12] at FF. set_drive 0 does not take a driving cell back, so the
+# lines are dropped from the level's SDC before it is read.
+set model_sdc $::env(LEVEL_DIR)/abstract/model_$::env(CORNER).sdc
+set file [open $::env(SDC)]
+set lines [split [string map [list "\\\n" " "] [read -nonewline $file]] "\n"]
+close $file
+set file [open $model_sdc w]
+puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_timing_derate)\M}] "\n"]
+close $file
+set ::env(SDC) $model_sdc
+
 source flow/open.tcl
 
 # one corner a session, so that each view keeps its own clock-to-output

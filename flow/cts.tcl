@@ -125,6 +125,65 @@ proc add_buffer {master name x y loads} {
   return $buffer
 }
 
+# leaf buffers across a macro
+# The builder clusters sinks by distance alone, so a leaf buffer can drive registers on both sides of an SRAM.
+# Over the macro only M5 and M6 are free: at the request partition one such net took 109 um of wire across a PRQ
+# macro, and six flood registers saw 82 ps of clock slew at TT against 60. The far sinks get a copy of the leaf
+# buffer on the same input net, so that they keep their number of stages.
+if {$::env(CTS_MACRO_COPIES)} {
+  set blockages {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni {agw_slice agw_req}} {
+      lappend blockages [$inst getBBox]
+    }
+  }
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        lappend sinks $term
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_leaf_* [$driver getName]]} {
+      continue
+    }
+    set driver_x [lindex [centre $driver] 0]
+    foreach box $blockages {
+      set far {}
+      foreach term $sinks {
+        lassign [centre [$term getInst]] x y
+        if {$y >= [$box yMin] && $y <= [$box yMax] &&
+            ($driver_x < [$box xMin] && $x > [$box xMax] || $driver_x > [$box xMax] && $x < [$box xMin])} {
+          lappend far $term
+        }
+      }
+      if {![llength $far]} {
+        continue
+      }
+      set xs [lmap term $far {lindex [centre [$term getInst]] 0}]
+      set ys [lmap term $far {lindex [centre [$term getInst]] 1}]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      foreach term $far {
+        $term disconnect
+      }
+      set copy [add_buffer [$driver getMaster] [$driver getName]_across_$copies $x $y $far]
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      set sinks [lmap term $sinks {expr {$term in $far ? [continue] : $term}}]
+      incr copies
+    }
+  }
+  puts "cts: $copies leaf buffers copied for sinks across a macro"
+  estimate
+}
+
 # the tree stands from here on, for the mean arrival and for the port budgets
 set ::clock_tree_built 1
 set register_mean [mean_clock_arrival clk $corner]

@@ -127,7 +127,7 @@ proc repair_hold_routed {scan_free} {
     repair_design -slew_margin 15 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
   }
-  repair_hold -hold_margin 5
+  repair_hold -hold_margin $::hold_margin
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
   check_placement -verbose
@@ -151,20 +151,26 @@ proc repair_hold_routed {scan_free} {
   detailed_route {*}$::route_args -output_drc $reports/route_eco_timing_drc.rpt -verbose 1
 }
 
+# The routed hold margin covers the gap to sign-off's parasitics, and a round runs when an end is under the
+# trigger. On the request partition of commit 5538232 sign-off read hold at FF up to 6.8 ps worse than this
+# session's extraction (3,531 ends under 40 ps, the egress's pend registers behind a 90 um leaf clock net the
+# worst), and a round that ran only below zero left one of them at +4.6 ps here and -0.5 ps in sign-off.
+set hold_margin $::env(ROUTE_HOLD_MARGIN)
+set hold_trigger $::env(ROUTE_HOLD_TRIGGER)
 extract_parasitics -for_timing
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "route eco: setup %.1f ps, hold %.1f ps on the extracted wires" $setup $hold]
 set route_args [list -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -droute_time_limit 1200]
-if {$setup < 0 && $setup >= -100 || $setup >= 0 && $hold < 0} {
+if {$setup < 0 && $setup >= -100 || $setup >= 0 && $hold < $hold_trigger} {
   with_hold_cells {
-    hook_repair_routed $::env(ROUTE_SETUP_MARGIN) 5 $route_args
+    hook_repair_routed $::env(ROUTE_SETUP_MARGIN) $hold_margin $route_args
   }
   drt::check_drc -output_file $reports/route_eco_timing_drc.rpt
   extract_parasitics -for_timing
   puts [format "route eco: setup %.1f ps, hold %.1f ps after the routed-timing repair" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
-} elseif {$hold < 0} {
+} elseif {$hold < $hold_trigger} {
   puts "route eco: setup too far off for a setup repair"
   repair_hold_routed 0
 } elseif {$setup < -100} {
@@ -179,7 +185,7 @@ unset_case_analysis [get_ports scan_en]
 set shift_hold [sta::worst_slack -min]
 set_case_analysis 0 [get_ports scan_en]
 puts [format "route eco: hold %.1f ps with the scan enable free" $shift_hold]
-if {$shift_hold < 0} {
+if {$shift_hold < $hold_trigger} {
   repair_hold_routed 1
   extract_parasitics -for_timing
   unset_case_analysis [get_ports scan_en]

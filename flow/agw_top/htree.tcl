@@ -628,10 +628,13 @@ proc htree_build {} {
   lappend nodes [list htree_half_right $htree_tree_cell [expr {$trunk_x + $half_right}] $half_y htree_trunk 2 ""]
   lappend nodes [list htree_corner_left $htree_corner_cell $outer_left $corner_y htree_half_left 3 ""]
   lappend nodes [list htree_corner_right $htree_corner_cell $outer_right $corner_y htree_half_right 3 ""]
+  # A middle corner stays 30 um inside its half. Clamped 10 um from the outer channel, the left one stood beside
+  # the outer corner, the two corners' legs ran down that channel two tracks apart (4.0 fF between them), and its
+  # taps came 4 ps after the right middle corner's.
   foreach side {left right} clusters [list $left_middle $right_middle] half [list $half_left $half_right] {
     set x [expr {[tcl::mathop::+ {*}[lmap name $clusters {lindex [dict get $centres $name] 0}]] / 3}]
     set centre [expr {$side eq "left" ? $trunk_x - $half : $trunk_x + $half}]
-    set x [expr {min(max($x, $centre - $half + [htree_dbu 10.0]), $centre + $half - [htree_dbu 10.0])}]
+    set x [expr {min(max($x, $centre - $half + [htree_dbu 30.0]), $centre + $half - [htree_dbu 30.0])}]
     lappend nodes [list htree_middle_$side $htree_corner_cell $x [expr {$half_y + $step}] htree_half_$side 3 ""]
   }
 
