@@ -457,13 +457,19 @@ port, is clocked with the hub's cluster, not with the reset cluster, whose
 tree reaches the stations across the die. The learn port's leaf nets are
 padded with small buffers to its latest leaf before the clusters are
 matched, since its registers are judged against the mean arrival of all the
-top's registers. The SRAM clock pins are taken
+top's registers. In the request partition and the top, a leaf buffer whose
+sinks lie on both sides of an SRAM gets a copy, on the same input net, for the
+far side, since over the macro only M5 and M6 are free. The SRAM clock pins are taken
 one buffer ahead of the register tree, about 30 ps early. That meets the
 macros' 50 ps input hold at FF without a delay chain on each of their inputs,
 and gives the read path the same time.
 
 Hold is repaired after the tree (8 ps margin), at global route (8 ps, and 0
-in a second round) and on the routed wires (5 ps). Each repair may use the
+in a second round) and on the routed wires. On the routed wires the request
+partition and the top repair every end under 8 ps to 8 ps, since sign-off's
+parasitics read hold at FF up to 6.8 ps worse than the layout tool's own on the
+request partition's ends under 40 ps. The slice, whose layout dates from
+commit bd925b5, repairs there only below zero, to 5 ps. Each repair may use the
 kit's RVT delay cells (HB1xp67 to HB4xp67), which give about 1.7 times a
 BUFx2's delay for their area at FF, and pads no end that already meets its
 margin: that padding had been most of the hold buffers (about 5,300 of the
