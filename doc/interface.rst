@@ -563,6 +563,13 @@ stream is stalled before its first beat therefore holds back the requests
 behind it on the other stream too. Deferred replies are sent on the reply
 stream between them, in the order they were queued.
 
+Each output stream leaves ``u_req`` through two registers: the output
+register, which the stream's ready enables, and a skid register that takes a
+beat pushed while the output register is held. A request leaves when the
+first beat of its output enters either of them, so on a stopped stream its
+first beat can wait in the skid register behind the last beat of the output
+ahead of it.
+
 Backpressure
 ~~~~~~~~~~~~
 

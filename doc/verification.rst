@@ -70,9 +70,11 @@ fed the transactions exactly as they are taken at the ports: each trap beat
 with its sideband and ``tlast``, and each learn record. It frames the trap
 stream by ``tlast``, applies each packet and learn record in one execution
 order, and appends the outputs that the packet causes to its list of
-expected immediate outputs. A miss enters its PRQ slot only when the first
-beat of its flood is taken, and an install that meets a waiting request adds
-a deferred reply to a second list. Codewords are written with the Hamming code
+expected immediate outputs. A miss waits for its deferred reply from its
+lookup on. It enters its PRQ slot only when the first beat of its flood is
+taken, and an install of its key before that answers it through its second
+lookup, so it never enters. An install that meets a waiting request, in its
+slot or still leaving, adds a deferred reply to a second list. Codewords are written with the Hamming code
 of the Entries section and decoded on every read, so single and double
 errors behave as the design's.
 
@@ -88,16 +90,36 @@ merged at each quiet point.
 
 When an install executes is not seen at the ports. An install applied while
 misses of its slot still wait for their floods to leave can fall before the
-first of those entries or right after any of them, so the model keeps every
-order of installs and entries that is still possible for each PRQ slot. An
-order holds the request in the slot, the deferred replies it gives and the
-evictions it counts. A deferred reply that only some orders give is matched
-like any other and drops the orders without it, and one passed by a later
-reply of the same source drops the orders that give it. What every order of a
-slot agrees on is counted at once, and a counter read must lie within the
-range that the open orders leave. At a quiet point the orders whose replies
-were all sent are kept. The orders of one slot never multiply those of
-another, so a race on a slot does not fork the hypotheses.
+first of them leaves or right after any of them leaves, so the model keeps
+every order of installs and leaving misses that is still possible for each
+PRQ slot. In each order the request that holds the slot when the install
+executes is answered from the PRQ, and every miss of the key that leaves
+later is answered by its second lookup and does not enter the slot. A miss
+whose key is installed after its lookup therefore gets exactly one deferred
+reply in every order, unless a newer miss of its slot entered before the
+install. An order holds the request in the slot, the misses already
+answered, the deferred replies it gives and the evictions it counts.
+
+A deferred reply that only some orders give is matched like any other and
+drops the orders without it, and one passed by a later reply of the same
+source drops the orders that give it. Replies to misses that were still
+leaving are queued as those misses leave, so they are matched in any order
+among the other deferred replies. Such a reply may carry any MAC that its key
+held from the install until the first beat of the miss's flood was taken.
+When the key of a miss answered by its second lookup is gone again before
+the miss leaves (deleted, overwritten by a raw write or replaced in a full
+bucket), each order splits at every point in the misses so answered, and the
+misses behind that point lose their reply and enter their slot.
+
+What every order of a slot agrees on is counted at once, except a reply to a
+miss still leaving, and a counter read must lie within the range that the
+open orders leave. At a quiet point one order is kept for each open slot, so
+that the replies never sent and the evictions of all slots add up to
+``deferred_dropped`` and to ``prq_evicted``, which is read there whenever
+orders are open. Where no choice fits, each slot keeps an order whose replies
+were all sent, else the one that leaves the fewest unsent, and the counters
+then fail. The orders of one slot never multiply those of another, so a race
+on a slot does not fork the hypotheses.
 
 Outcomes that are free
 ----------------------
@@ -116,9 +138,9 @@ Outcomes that are free
    * - deferred reply dropped
      - allowed only when at least four deferred replies left after the install was taken, because four must have waited in the queue. ``deferred_dropped`` must equal the number never sent.
    * - learn record and request offered together
-     - both orders are explained, so a request of the learned key either hits, or is flooded and gets at most one deferred reply. A miss of another key on the slot of a waiting key either leaves the waiting request its deferred reply, or evicts it and counts it in ``prq_evicted``, never both and never neither.
+     - both orders are explained, so a request of the learned key either hits, or is flooded and gets exactly one deferred reply. A miss of another key on the slot of a waiting key either leaves the waiting request its deferred reply, or evicts it and counts it in ``prq_evicted``, never both and never neither.
    * - a miss and an install of its key taken before the first beat of the miss's flood
-     - the install may come before the entry, and the request is flooded with no deferred reply, or after it, and the request gets one. An install of the key of a waiting request may answer it before a newer miss on its slot enters, or find the newer miss there, so the waiting request gets its reply or is counted in ``prq_evicted``.
+     - the install may come before the miss leaves, and the request gets its deferred reply from its second lookup and does not enter its slot, or after, and the install answers it in the slot. The request gets exactly one deferred reply either way, unless a newer miss of its slot entered before the install or the key was deleted again before the miss left. An install of the key of a waiting request may answer it before a newer miss on its slot enters, or find the newer miss there, so the waiting request gets its reply or is counted in ``prq_evicted``.
    * - ``trap_tready`` with configuration reads waiting
      - may fall before all 64 tags are in use only while at least three configuration reads wait for their responses
    * - counter read
@@ -157,6 +179,8 @@ Checks
      - Requests
    * - each deferred reply: the reply a hit would have given, with bit 61 set, for a request that was waiting when its key was installed
      - Pending-resolve queue
+   * - exactly one deferred reply for each miss whose key is installed after its lookup, also while it waits to leave behind owed outputs or a stopped stream, unless a newer miss of its slot evicted it, the queue was full, or the key was deleted again before the miss left
+     - Pending-resolve queue, Order and outcomes
    * - no deferred reply for a request before the output ahead of it has been taken and the flood stream's register is free, since the request enters its slot only as its flood leaves
      - Pending-resolve queue
    * - immediate outputs in request order across both streams
@@ -256,6 +280,14 @@ Runs
      - 3,000 trap operations of every kind and learn records of every kind, among them bursts of two to five configuration writes followed by twelve lookups and reads back to back, with stall settings drawn from the seed (the hold of ``flood_tready`` after a flood's first beat among them) and 10% of trap packets split between their beats, then the stopped flood stream behind misses and the stopped reply stream behind hits
      - everything above
      - all
+   * - ``+test=waiting``
+     - after a reset, for ARP and NS each: a miss A whose flood waits in the flood stream's register (``flood_tready`` low from cycle 0) with a miss B of key K on another slot behind it, and a learn record of K taken in cycle 60; the same with a hit ahead of B behind a stopped reply stream; the same as the first with a configuration write of K right behind B in place of the learn record; the same as the first with A and B on one slot. The stopped stream opens in cycle 260, followed by 300 idle cycles.
+     - two floods (one flood and the hit's reply behind the reply stream), exactly one deferred reply for B with bit 61 set, B's sideband and the installed MAC, ``deferred_replies`` 1, ``prq_evicted`` and ``deferred_dropped`` 0. On one slot, B never enters it, so a learn record of A's key then answers A and ``prq_evicted`` stays 0. One line a case.
+     - R3, Backpressure
+   * - ``+test=waiting_random +seed=1``
+     - 1,500 trap operations (misses, repeated misses of waiting keys, hits, configuration writes and deletes, counter reads, address checks) and learn records offered one at a time, installing and deleting the keys of misses whose floods have not left, with random and long stalls on both output streams and the hold of ``flood_tready`` after a flood's first beat drawn from the seed. A learn record goes to a key none of whose requests was taken in the last 100 cycles, keys of learn records and of configuration writes lie in different buckets and halves of the PRQ, and no request of a learned key or miss on its slot follows for 150 cycles.
+     - exactly one deferred reply for each miss whose key was installed after its lookup (with the exceptions of Order and outcomes), the counters during the run and at the end, at least 50 installs of keys whose misses waited to leave
+     - R3, Backpressure
 
 In Verilator, on the current RTL with ``WAYS`` = 6, ``backpressure`` takes
 3.3 s, ``malformed`` 1.8 s, ``rate`` 1.7 s and every other run under 0.7 s.
@@ -267,7 +299,9 @@ stalls take about 47,000 at its present rate. ``malformed`` runs for about
 44,000, ``config`` for about 14,000, ``workload`` for about 13,000, ``prq``
 and ``ordering`` for about 12,000 and each random run for 19,000 to 23,000.
 The four-state simulator takes 2.3 s for ``backpressure`` and 1.8 s for
-``rate``, and the twelve runs took 13 s together.
+``rate``, and the twelve runs took 13 s together. ``waiting`` runs for about
+8,000 cycles and ``waiting_random`` for 13,000 to 14,000, each in about 1 s
+in the four-state simulator with four threads.
 
 Readings of the specification
 -----------------------------
@@ -294,8 +328,14 @@ the reading below.
      - executed, so a later trap packet sees it and a later counter read includes its other events
    * - a queued deferred reply on an idle reply stream
      - leaves within 2,000 cycles
-   * - when a miss enters its PRQ slot
-     - at the edge at which the first beat of its flood is taken, since the first offer of a beat does not reach the model. An install applied at that edge or later comes after the entry, and one applied earlier may come on either side. While that beat waits on ``flood_tready``, an install is accepted on either side although the entry may already have happened.
+   * - when a miss leaves
+     - at the edge at which the first beat of its flood is taken, since the first offer of a beat does not reach the model. An install applied at that edge or later comes after, and answers the miss in its slot if the miss still holds it. One applied earlier may come on either side, and before the miss leaves it answers the miss through its second lookup. While that beat waits on ``flood_tready``, an install is accepted on either side although the miss may already have left, and both sides give the miss one deferred reply.
+   * - the MAC of a deferred reply to a miss that was still leaving when its key was installed
+     - any MAC that the key held from that install until the first beat of the miss's flood was taken
+   * - a deferred reply from a second lookup
+     - queued as its request leaves, so it may not leave before the output ahead of its request has been taken and the flood stream's register is free, as a reply from the PRQ. It is not held to the order of installs among deferred replies.
+   * - a key that is gone again while its miss waits to leave
+     - a delete, a raw write over the key's way and a replacement in a full bucket are all taken as the delete of Order and outcomes, so the miss may get no deferred reply. A later install of the key while the miss still waits requires the reply again.
    * - ``prq_evicted`` read while misses wait to leave
      - includes the evictions of every miss ahead of the read, and may include those of misses behind it, whose floods could have been loaded while the response waited
    * - a deferred reply that only some orders of its slot give, passed by a later reply of the same source
@@ -351,6 +391,14 @@ Results on the current RTL
      - pass
      - pass
      -
+   * - ``test=waiting``
+     - pass
+     - pass
+     - every case one deferred reply with the installed MAC, ``deferred_replies`` 1, ``prq_evicted`` 0
+   * - ``test=waiting_random +seed=1``
+     - does not finish
+     - pass
+     - 148 installs and 4 deletes of keys whose misses waited to leave, 248 deferred replies
 
 Both simulators print the same lines in every run. The random run also
 passes with seeds 4 to 30 in the four-state simulator.
@@ -417,9 +465,21 @@ requests waiting behind a mix that holds four configuration reads, and with
 reads and hits only, the design fills all 64 tags. With a third read 22
 packets behind the first two, it also filled all 64, which is allowed.
 
-A learn record and a request of its key 0 to 2 cycles behind it gave 5
-floods with deferred replies and 7 hits over 12 cases, and every later
+A learn record and a request of its key 0 to 2 cycles behind it gave 7
+floods with deferred replies and 5 hits over 12 cases, and every later
 offset hit.
+
+``test=waiting_random`` also passes with seeds 2 to 8 in the four-state
+simulator. With seed 9 it fails: the deferred reply of request 306, which
+was answered by its second lookup, left at cycle 2835 while the flood ahead
+of it still held its second beat in the flood stream's register, so the
+request could not yet have left (Pending-resolve queue). Intermediate states
+of the RTL failed the same check with seeds 4, 7 and 8. This is an open
+fault of the design. In Verilator, ``test=waiting_random`` does not finish:
+the model's orders of one slot multiply without bound where a write
+leaves the key of a waiting miss absent from its bucket, which the
+four-state simulator does not show. The
+cause is not found, so the run is checked in the four-state simulator only.
 
 The checks were seen to fail on bad inputs. The rate checks failed on the
 RTL before the header reads were changed (5.04 to 5.20 cycles a request in
@@ -441,6 +501,20 @@ of the testbench (a key assumed alone in its bucket) while they were written.
 A copy of the design whose counters never add the carry into their upper 16
 bits failed ``test=malformed``: ``bad_length`` read 1 where the model and the
 explicit check expected 65,537. Gate-level runs were not run here.
+
+The checks of a miss whose key is installed while it waits to leave were
+seen to fail on the RTL before the second lookup was added. Every case of
+``test=waiting`` printed FAIL with no deferred reply and ``deferred_replies``
+0, and the two cases on one slot also read ``prq_evicted`` 1 (for example
+``waiting: shared_slot_learn_arp: ... 0 deferred replies (MAC none, installed
+72cee95049af), deferred_replies 0, prq_evicted 1: FAIL``).
+``test=waiting_random +seed=1`` failed with 24 errors, and the model's rule
+of exactly one reply failed ``test=backpressure`` and ``test=random +seed=1``
+and ``+seed=3``. In ``test=random +seed=1``, two configuration writes of the
+key of request 81 were taken while its flood waited, no reply followed, and a
+later write answered it from its slot, which gave ``deferred reply at cycle
+3096 matches no waiting request whose key was installed`` and ``1 deferred
+replies were never sent, but deferred_dropped reads 0``. ``test=prq`` and ``test=random +seed=2`` pass there.
 
 The PRQ orders were seen to fail on a design that writes a miss into its slot
 when its lookup returns, as the RTL did before the header reads were

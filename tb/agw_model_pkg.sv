@@ -393,6 +393,11 @@ package agw_model_pkg;
     bit enters;
     int slot;
     bit ruled_out;
+    bit any_order;
+    packet_t request;
+    bit [63:0] sideband;
+    bit ipv6;
+    bit [47:0] macs[$];
     string what;
   } expect_t;
 
@@ -407,10 +412,13 @@ package agw_model_pkg;
     int slot;
   } waiter_t;
 
-  // one order in which the installs on a slot and the entries of the misses leaving for it may have met
+  // one order in which the installs on a slot and the entries of the misses leaving for it may have met.
+  // A claimed miss enters and is answered at once, an answered one found its key by a second lookup and
+  // never enters.
   typedef struct {
     waiter_t holder;
     int claimed[$];
+    int answered[$];
     int floor;
     longint placed;
     int evicted;
@@ -467,7 +475,6 @@ package agw_model_pkg;
     expect_t progress[2];
     bit in_progress[2];
     longint last_start;
-    longint last_flood_end;
     int dropped_total;
 
     bit have_first;
@@ -525,7 +532,6 @@ package agw_model_pkg;
       in_progress[0] = 0;
       in_progress[1] = 0;
       last_start = -1;
-      last_flood_end = -1;
       dropped_total = 0;
       have_first = 0;
       trap_waiting.delete();
@@ -617,6 +623,7 @@ package agw_model_pkg;
           write_code(bank, bucket, match, '0);
           count(from_learn, C_DELETES);
           status |= ST_DONE;
+          touched(bank, bucket);
         end
         return;
       end
@@ -637,14 +644,15 @@ package agw_model_pkg;
       write_code(bank, bucket, way, ecc_encode(entry));
       count(from_learn, C_INSTALLS);
       status |= ST_DONE;
+      touched(bank, bucket);
       install(key, from_learn, taken);
     endfunction
 
     // PRQ
 
-    // A miss enters its slot only when its flood leaves, and the install may execute on either side of
-    // the entries still ahead of it, so each order of the slot grows one branch for every gap the
-    // install can fall into: before the first miss still leaving, or right after the entry of one.
+    // A miss enters its slot only when its flood leaves, and the install may execute before the first miss
+    // still leaving or right after any of them leaves. The request in the slot at that point is answered
+    // from the PRQ, and every miss of the key that leaves later is answered by its second lookup.
     function void install(key_t key, bit from_learn, longint taken);
       int slot = key_slot(key);
       bit [47:0] mac = data[key_bank(key)][key_bucket(key)][find_way(key)][E_MAC +: 48];
@@ -656,45 +664,147 @@ package agw_model_pkg;
           ahead.push_back(leaving[i]);
       for (int o = 0; o < orders[slot].size(); o++) begin
         slot_order_t order = orders[slot][o];
-        if (order.floor < 0) begin
+        for (int g = -1; g < ahead.size(); g++) begin
           slot_order_t next = order;
-          if (next.holder.valid && next.holder.key == key) begin
-            next.replies.push_back(answer(next.holder, mac, from_learn, taken, made));
-            next.holder.valid = 0;
-          end
-          if (ahead.size() > 0)
+          int last;
+          if (g < 0 ? order.floor >= 0 : ahead[g].packet < order.floor)
+            continue;
+          last = -1;
+          if (g >= 0)
+            next.floor = ahead[g].packet;
+          else if (ahead.size() > 0)
             next.placed = now;
+
+          // the request in the slot when the install executes
+          for (int j = g; j >= 0 && last < 0; j--)
+            if (!listed(order.answered, ahead[j].packet))
+              last = j;
+          if (last < 0) begin
+            if (next.holder.valid && next.holder.key == key) begin
+              next.replies.push_back(answer(next.holder, mac, from_learn, taken, 0, made));
+              next.holder.valid = 0;
+            end
+          end else if (ahead[last].key == key && !listed(order.claimed, ahead[last].packet)) begin
+            next.claimed.push_back(ahead[last].packet);
+            next.replies.push_back(answer(ahead[last], mac, from_learn, taken, 1, made));
+          end
+
+          // misses that leave after it
+          for (int j = g + 1; j < ahead.size(); j++)
+            if (ahead[j].key == key && !listed(order.answered, ahead[j].packet) &&
+                !listed(order.claimed, ahead[j].packet)) begin
+              next.answered.push_back(ahead[j].packet);
+              next.replies.push_back(answer(ahead[j], mac, from_learn, taken, 1, made));
+            end
           grown.push_back(next);
         end
-        foreach (ahead[i])
-          if (ahead[i].packet >= order.floor) begin
-            slot_order_t next = order;
-            next.floor = ahead[i].packet;
-            if (ahead[i].key == key && !claimed(order, ahead[i].packet)) begin
-              next.claimed.push_back(ahead[i].packet);
-              next.replies.push_back(answer(ahead[i], mac, from_learn, taken, made));
-            end
-            grown.push_back(next);
-          end
       end
       orders[slot] = grown;
       fold(slot);
     endfunction
 
-    function bit claimed(slot_order_t order, int packet);
-      foreach (order.claimed[i])
-        if (order.claimed[i] == packet)
+    function bit listed(int packets[$], int packet);
+      foreach (packets[i])
+        if (packets[i] == packet)
           return 1;
       return 0;
     endfunction
 
+    function bit still_leaving(int packet);
+      foreach (leaving[i])
+        if (leaving[i].packet == packet)
+          return 1;
+      return 0;
+    endfunction
+
+    // A key that was installed and is gone again before a miss of it leaves may have been missed by that
+    // miss's second lookup, which then enters its slot. Second lookups run in the order of leaving, so
+    // each order splits into one branch for every point in the misses answered so, after the last whose
+    // reply has been seen.
+    function void withdraw(key_t key);
+      int slot = key_slot(key);
+      slot_order_t grown[$];
+      for (int o = 0; o < orders[slot].size(); o++) begin
+        slot_order_t order = orders[slot][o];
+        int found[$];
+        int first;
+        found.delete();
+        first = 0;
+        foreach (leaving[i])
+          if (leaving[i].slot == slot && leaving[i].key == key && listed(order.answered, leaving[i].packet))
+            found.push_back(leaving[i].packet);
+        foreach (found[i])
+          foreach (order.replies[r])
+            if (deferred[order.replies[r]].packet == found[i] && deferred[order.replies[r]].matched)
+              first = i + 1;
+        grown.push_back(order);
+        for (int cut = first; cut < found.size(); cut++) begin
+          slot_order_t next = order;
+          for (int i = cut; i < found.size(); i++) begin
+            foreach (next.answered[a])
+              if (next.answered[a] == found[i]) begin
+                next.answered.delete(a);
+                break;
+              end
+            foreach (next.replies[r])
+              if (deferred[next.replies[r]].packet == found[i]) begin
+                next.replies.delete(r);
+                break;
+              end
+          end
+          grown.push_back(next);
+        end
+      end
+      orders[slot] = grown;
+      fold(slot);
+    endfunction
+
+    // after a write to a bucket: a miss still leaving may read any MAC its key holds from an install on,
+    // and loses its answer if the key is gone
+    function void touched(int bank, int bucket);
+      key_t gone[$];
+      foreach (leaving[i])
+        if (key_bank(leaving[i].key) == bank && key_bucket(leaving[i].key) == bucket) begin
+          int way = find_way(leaving[i].key);
+          if (way < 0) begin
+            bit known;
+            known = 0;
+            foreach (gone[k])
+              if (gone[k] == leaving[i].key)
+                known = 1;
+            if (!known)
+              gone.push_back(leaving[i].key);
+          end else begin
+            bit [47:0] mac = data[bank][bucket][way][E_MAC +: 48];
+            foreach (deferred[d])
+              if (deferred[d].any_order && deferred[d].packet == leaving[i].packet && waiting_reply(d)) begin
+                bit known;
+                known = 0;
+                foreach (deferred[d].macs[m])
+                  if (deferred[d].macs[m] == mac)
+                    known = 1;
+                if (!known)
+                  deferred[d].macs.push_back(mac);
+              end
+          end
+        end
+      foreach (gone[k])
+        withdraw(gone[k]);
+    endfunction
+
     // the deferred reply of the current install to one request, shared by the orders that give it
-    function int answer(waiter_t w, bit [47:0] mac, bit from_learn, longint taken, ref int made[int]);
+    function int answer(waiter_t w, bit [47:0] mac, bit from_learn, longint taken, bit leaving_miss,
+                        ref int made[int]);
       expect_t e;
       if (made.exists(w.packet))
         return made[w.packet];
       e = reply_expect(w.request, w.sideband, w.ipv6, mac, 1'b1);
       e.from_learn = from_learn;
+      e.any_order = leaving_miss;
+      e.request = w.request;
+      e.sideband = w.sideband;
+      e.ipv6 = w.ipv6;
+      e.macs.push_back(mac);
       e.queued_after = taken;
       e.slot = w.slot;
       e.packet = w.packet;
@@ -721,15 +831,23 @@ package agw_model_pkg;
         // an install applied in this cycle or later was taken too late to come before the entry
         if (order.placed >= at)
           continue;
-        if (order.holder.valid)
-          order.evicted++;
-        order.holder = w;
-        foreach (order.claimed[i])
-          if (order.claimed[i] == w.packet) begin
-            order.holder.valid = 0;
-            order.claimed.delete(i);
-            break;
-          end
+        if (listed(order.answered, w.packet)) begin
+          foreach (order.answered[i])
+            if (order.answered[i] == w.packet) begin
+              order.answered.delete(i);
+              break;
+            end
+        end else begin
+          if (order.holder.valid)
+            order.evicted++;
+          order.holder = w;
+          foreach (order.claimed[i])
+            if (order.claimed[i] == w.packet) begin
+              order.holder.valid = 0;
+              order.claimed.delete(i);
+              break;
+            end
+        end
         if (order.floor == w.packet)
           order.floor = -1;
         order.placed = -1;
@@ -748,10 +866,14 @@ package agw_model_pkg;
         return 0;
       if (a.floor != b.floor || a.placed != b.placed || a.evicted != b.evicted)
         return 0;
-      if (a.claimed.size() != b.claimed.size() || a.replies.size() != b.replies.size())
+      if (a.claimed.size() != b.claimed.size() || a.replies.size() != b.replies.size() ||
+          a.answered.size() != b.answered.size())
         return 0;
       for (int i = 0; i < a.claimed.size(); i++)
         if (a.claimed[i] != b.claimed[i])
+          return 0;
+      for (int i = 0; i < a.answered.size(); i++)
+        if (a.answered[i] != b.answered[i])
           return 0;
       for (int i = 0; i < a.replies.size(); i++)
         if (a.replies[i] != b.replies[i])
@@ -767,7 +889,8 @@ package agw_model_pkg;
     endfunction
 
     // Twin orders are merged. What every order of a slot gives is certain and moves into the counters, and
-    // a deferred reply that no order gives any more is ruled out.
+    // a deferred reply that no order gives any more is ruled out. A reply to a miss still leaving stays
+    // open, because a delete can yet take it away.
     function void fold(int slot);
       slot_order_t kept[$];
       int least;
@@ -796,7 +919,7 @@ package agw_model_pkg;
               holding++;
           if (holding == 0)
             deferred[d].ruled_out = 1;
-          else if (holding == kept.size()) begin
+          else if (holding == kept.size() && !still_leaving(deferred[d].packet)) begin
             deferred[d].slot = -1;
             count(deferred[d].from_learn, C_DEFERRED);
             foreach (kept[k])
@@ -832,7 +955,7 @@ package agw_model_pkg;
       low = 0;
       high = 0;
       for (int s = 0; s < PRQ_SLOTS; s++)
-        if (orders[s].size() > 1) begin
+        if (orders[s].size() > 1 || orders[s][0].replies.size() > 0) begin
           int least = 1 << 30;
           int most = 0;
           for (int o = 0; o < orders[s].size(); o++) begin
@@ -868,6 +991,11 @@ package agw_model_pkg;
       e.enters = 0;
       e.slot = -1;
       e.ruled_out = 0;
+      e.any_order = 0;
+      e.request = '0;
+      e.sideband = '0;
+      e.ipv6 = 0;
+      e.macs.delete();
       e.what = "";
       return e;
     endfunction
@@ -1004,6 +1132,7 @@ package agw_model_pkg;
             way = index;
             status |= ST_DONE;
             write_code(bank, bucket, way, {get_field(q, 64, 16), get_field(q, 80, 16)});
+            touched(bank, bucket);
           end else
             e.status_either = {5'b0, ecc, 1'b0};
         end
@@ -1256,17 +1385,13 @@ package agw_model_pkg;
       return !deferred[index].matched && !deferred[index].dropped && !deferred[index].ruled_out;
     endfunction
 
-    // A miss's flood cannot be loaded before the output ahead of it was taken and the flood stream's
-    // register is free, so before that edge has passed the miss is not in its slot.
+    // A miss's flood enters the flood stream's two registers no earlier than the edge at which the first
+    // beat of the output ahead is taken. By then the only flood beat still in them is the last beat of a
+    // flood already started, which leaves the skid register free, so the stream's own state adds nothing.
     function bit may_have_left(int packet, longint cycle);
-      bit still = 0;
-      foreach (leaving[i])
-        if (leaving[i].packet == packet)
-          still = 1;
-      if (!still)
+      if (!still_leaving(packet))
         return 1;
-      return immediate.size() > 0 && immediate[0].packet == packet && !in_progress[1] && last_start < cycle &&
-             last_flood_end < cycle;
+      return immediate.size() > 0 && immediate[0].packet == packet && last_start < cycle;
     endfunction
 
     // Deferred replies of one source leave in the order of their installs. One that an order of its slot
@@ -1276,8 +1401,7 @@ package agw_model_pkg;
       int found = -1;
       int early = -1;
       foreach (deferred[i])
-        if (waiting_reply(i) && found < 0 && user === deferred[i].user &&
-            compare_half(deferred[i], beat, 0, user, 1) == "") begin
+        if (waiting_reply(i) && found < 0 && user === deferred[i].user && choose_mac(i, beat, user)) begin
           if (may_have_left(deferred[i].packet, cycle))
             found = i;
           else
@@ -1300,6 +1424,7 @@ package agw_model_pkg;
         void'(keep_orders(found, 1));
       for (int i = 0; i < found; i++)
         if (waiting_reply(i) && deferred[i].from_learn == deferred[found].from_learn &&
+            !deferred[i].any_order && !deferred[found].any_order &&
             !(deferred[i].slot >= 0 && keep_orders(i, 0))) begin
           string message = drop(i);
           if (message != "")
@@ -1309,6 +1434,23 @@ package agw_model_pkg;
       progress[0] = deferred[found];
       in_progress[0] = 1;
       return "";
+    endfunction
+
+    // A reply to a miss that was still leaving may carry any MAC its key held until the miss left. The
+    // MAC that matches is kept, so that the second beat is judged against the same reply.
+    function bit choose_mac(int index, logic [511:0] beat, logic [63:0] user);
+      if (compare_half(deferred[index], beat, 0, user, 1) == "")
+        return 1;
+      foreach (deferred[index].macs[m]) begin
+        expect_t e = reply_expect(deferred[index].request, deferred[index].sideband, deferred[index].ipv6,
+                                  deferred[index].macs[m], 1'b1);
+        if (compare_half(e, beat, 0, user, 1) == "") begin
+          deferred[index].data = e.data;
+          deferred[index].checksum_either = e.checksum_either;
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     // a deferred reply may only be lost while four others wait in the queue
@@ -1342,8 +1484,6 @@ package agw_model_pkg;
       e = progress[flood];
       other = progress[!flood];
       in_progress[flood] = 0;
-      if (flood)
-        last_flood_end = cycle;
       kind = e.kind;
       taken = e.taken;
       if (e.user[61])
@@ -1354,24 +1494,88 @@ package agw_model_pkg;
       return compare_half(e, beat, 1, e.user, 0);
     endfunction
 
-    // Every deferred reply not seen by now was dropped. Of the orders of a slot, those that give every
-    // reply they own are kept, else the one that leaves the fewest unsent.
-    function string settle_deferred(longint dropped_counter);
-      string message = "";
+    function bit orders_open();
       for (int s = 0; s < PRQ_SLOTS; s++)
-        if (orders[s].size() > 1) begin
+        if (orders[s].size() > 1)
+          return 1;
+      return 0;
+    endfunction
+
+    function int unsent(slot_order_t order);
+      int count = 0;
+      foreach (order.replies[i])
+        if (waiting_reply(order.replies[i]))
+          count++;
+      return count;
+    endfunction
+
+    // Every deferred reply not seen by now was dropped. One order is kept for each open slot, so that the
+    // replies never sent and the evictions of all slots add up to deferred_dropped and prq_evicted. Where
+    // no choice does, or prq_evicted was not read, each slot keeps an order that gives every reply it
+    // owns, else the one that leaves the fewest unsent.
+    function string settle_deferred(longint dropped_counter, longint evicted_counter);
+      string message = "";
+      int open[$];
+      bit solved = 0;
+      for (int s = 0; s < PRQ_SLOTS; s++)
+        if (orders[s].size() > 1)
+          open.push_back(s);
+
+      if (open.size() > 0 && evicted_counter >= 0) begin
+        // reachable sums of evictions and unsent replies, slot by slot, with the order taken to get there
+        longint from[longint];
+        int choice[longint];
+        int target_evicted = int'(evicted_counter) - int'(trap_count[C_PRQ_EVICTED]);
+        int target_unsent = int'(dropped_counter) - dropped_total;
+        longint total;
+        foreach (deferred[i])
+          if (waiting_reply(i) && deferred[i].slot < 0)
+            target_unsent--;
+        from[0] = -1;
+        foreach (open[n]) begin
+          longint base = longint'(n) << 32;
+          longint next = longint'(n + 1) << 32;
+          longint layer[$];
+          layer.delete();
+          foreach (from[state])
+            if ((state >> 32) == n)
+              layer.push_back(state);
+          foreach (layer[l])
+            for (int o = 0; o < orders[open[n]].size(); o++) begin
+              longint grown = next + (layer[l] - base) + (longint'(orders[open[n]][o].evicted) << 16) +
+                              longint'(unsent(orders[open[n]][o]));
+              if (!from.exists(grown)) begin
+                from[grown] = layer[l];
+                choice[grown] = o;
+              end
+            end
+        end
+        total = (longint'(open.size()) << 32) + (longint'(target_evicted) << 16) + longint'(target_unsent);
+        if (target_evicted >= 0 && target_unsent >= 0 && from.exists(total)) begin
+          for (int n = open.size() - 1; n >= 0; n--) begin
+            slot_order_t kept = orders[open[n]][choice[total]];
+            longint previous = from[total];
+            orders[open[n]].delete();
+            orders[open[n]].push_back(kept);
+            fold(open[n]);
+            total = previous;
+          end
+          solved = 1;
+        end
+      end
+
+      if (!solved)
+        foreach (open[n]) begin
+          int s = open[n];
           slot_order_t kept[$];
           int fewest = 1 << 30;
           for (int o = 0; o < orders[s].size(); o++) begin
-            int unsent = 0;
-            foreach (orders[s][o].replies[i])
-              if (waiting_reply(orders[s][o].replies[i]))
-                unsent++;
-            if (unsent < fewest) begin
-              fewest = unsent;
+            int left = unsent(orders[s][o]);
+            if (left < fewest) begin
+              fewest = left;
               kept.delete();
             end
-            if (unsent == fewest && (fewest == 0 || kept.size() == 0))
+            if (left == fewest && (fewest == 0 || kept.size() == 0))
               kept.push_back(orders[s][o]);
           end
           orders[s] = kept;

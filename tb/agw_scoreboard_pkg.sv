@@ -94,6 +94,8 @@ package agw_scoreboard_pkg;
     logic [511:0] response_of[int];
     int replies_seen;
     int floods_seen;
+    logic [511:0] deferred_beats[$];
+    logic [63:0] deferred_users[$];
 
     function new();
       agw_model first;
@@ -250,6 +252,10 @@ package agw_scoreboard_pkg;
       end
       if (reply_start && reply_user[61] !== 1'b1 && reply_user[60:59] !== 2'd2)
         replies_seen++;
+      if (reply_start && reply_user[61] === 1'b1) begin
+        deferred_beats.push_back(reply_beat);
+        deferred_users.push_back(reply_user);
+      end
       if (flood_start)
         floods_seen++;
       if (first_packet >= 0)
@@ -272,11 +278,18 @@ package agw_scoreboard_pkg;
         seen.learn_done = int'(value);
     endfunction
 
-    function void settle_deferred(longint dropped_counter);
+    function void settle_deferred(longint dropped_counter, longint evicted_counter);
       string messages[$];
       foreach (models[i])
-        messages.push_back(models[i].settle_deferred(dropped_counter));
+        messages.push_back(models[i].settle_deferred(dropped_counter, evicted_counter));
       judge(messages);
+    endfunction
+
+    function bit orders_open();
+      foreach (models[i])
+        if (models[i].orders_open())
+          return 1;
+      return 0;
     endfunction
 
     function bit idle();

@@ -105,6 +105,7 @@ package agw_tests_pkg;
     task sync();
       longint queued;
       longint dropped;
+      longint evicted;
       int limit = 2000;
       drain();
       settle_learns();
@@ -117,7 +118,12 @@ package agw_tests_pkg;
         fail($sformatf("deferred_replies reads %0d but only %0d deferred replies left (Pending-resolve queue)",
                        queued, sb.seen.deferred_seen));
       read_counter(C_DEFERRED_DROPPED, dropped);
-      sb.settle_deferred(dropped);
+
+      // orders of a slot still open are told apart by the evictions they count
+      evicted = -1;
+      if (sb.orders_open())
+        read_counter(C_PRQ_EVICTED, evicted);
+      sb.settle_deferred(dropped, evicted);
       sb.merge();
     endtask
 
@@ -1436,8 +1442,8 @@ package agw_tests_pkg;
           hits = sb.replies_seen - replies_before;
           floods = sb.floods_seen - floods_before;
           deferred = sb.seen.deferred_seen - deferred_before;
-          if (!(hits == 1 && floods == 0 && deferred == 0) && !(hits == 0 && floods == 1 && deferred <= 1))
-            fail($sformatf("learn record and a request of its key %0d cycles behind: %0d hits, %0d floods, %0d deferred replies; expected a hit, or a flood and at most one deferred reply (Order and outcomes: a miss and an install of the same key)",
+          if (!(hits == 1 && floods == 0 && deferred == 0) && !(hits == 0 && floods == 1 && deferred == 1))
+            fail($sformatf("learn record and a request of its key %0d cycles behind: %0d hits, %0d floods, %0d deferred replies; expected a hit, or a flood and exactly one deferred reply (Order and outcomes: a miss and an install of the same key)",
                            offset, hits, floods, deferred));
           outcomes = {outcomes, hits > 0 ? "h" : deferred > 0 ? "d" : "f"};
         end
@@ -1814,6 +1820,370 @@ package agw_tests_pkg;
                sb.seen.learn_accepted, sb.seen.deferred_seen, sb.outputs_seen);
     endtask
 
+    // misses that wait to leave while their keys are installed
+
+    // edge of the first beat of a case, and the step before edge n of the case, whose changes that edge sees
+    longint case_start;
+
+    task until_case_cycle(int n);
+      while (cycle < case_start + n - 1)
+        tick();
+    endtask
+
+    // The request of the installed key misses behind an output that waits on a stopped stream. Kinds:
+    // a learn record behind a miss in the flood register, the same behind a hit in the reply register,
+    // a configuration write behind the miss, and a learn record with both misses on one PRQ slot.
+    task waiting_case(string name, int kind, bit family);
+      key_t ahead_key;
+      key_t key;
+      packet_t request;
+      bit [63:0] user;
+      packet_t reply;
+      bit [47:0] mac;
+      int floods_before;
+      int replies_before;
+      int deferred_before;
+      int floods;
+      int replies;
+      int deferred;
+      int learns_before;
+      longint learn_at;
+      longint queued;
+      longint evicted;
+      longint dropped;
+      string problems;
+      string mac_text;
+
+      mac = random_mac();
+      learn_at = -1;
+      problems = "";
+      mac_text = "none";
+      apply_reset(4);
+      wait_until_ready();
+      drain();
+      ahead_key = fresh_key(family);
+      if (kind == 3)
+        key = search_key(family, -1, -1, key_slot(ahead_key));
+      else
+        key = search_key(family, -1, -1, (key_slot(ahead_key) + rng.range(1, PRQ_SLOTS - 1)) % PRQ_SLOTS);
+      if (kind == 1) begin
+        learn_key(ahead_key);
+        drain();
+        settle_learns();
+      end
+      request = request_for(key, 0);
+      user = sideband_for(key);
+      floods_before = sb.floods_seen;
+      replies_before = sb.replies_seen;
+      deferred_before = sb.deferred_beats.size();
+      learns_before = sb.seen.learn_accepted;
+
+      // requests in cycles 0 to 3, the configuration write in 4 and 5
+      if (kind == 1)
+        reply_block = 1;
+      else
+        flood_block = 1;
+      case_start = cycle + 1;
+      void'(send_request(ahead_key));
+      void'(send(request, user));
+      if (kind == 2)
+        void'(send(config_for(CFG_WRITE, key, 0, mac, 16'h0102, 8'h05), config_sideband()));
+      until_case_cycle(kind == 2 ? 6 : 4);
+      if (trap_queue.size() > 0 || trap_busy)
+        fail($sformatf("bench: waiting %s: the requests were not taken in cycles 0 to %0d", name, kind == 2 ? 5 : 3));
+
+      if (kind != 2) begin
+        until_case_cycle(60);
+        send_learn(learn_install(key, 0, mac, 16'h0102, 8'h05));
+        while (sb.seen.learn_accepted == learns_before && cycle < case_start + 250)
+          tick();
+        learn_at = cycle - case_start;
+      end
+      until_case_cycle(260);
+      if (sb.floods_seen != floods_before || sb.replies_seen != replies_before)
+        fail($sformatf("bench: waiting %s: an output left while the %s stream was stopped", name,
+                       kind == 1 ? "reply" : "flood"));
+      reply_block = 0;
+      flood_block = 0;
+      tick(300);
+
+      // B's flood and its one deferred reply, with the installed MAC
+      floods = sb.floods_seen - floods_before;
+      replies = sb.replies_seen - replies_before;
+      deferred = sb.deferred_beats.size() - deferred_before;
+      if (floods != (kind == 1 ? 1 : 2))
+        problems = {problems, $sformatf(" %0d floods, expected %0d;", floods, kind == 1 ? 1 : 2)};
+      if (kind == 1 && replies != 1)
+        problems = {problems, $sformatf(" %0d immediate replies, expected 1;", replies)};
+      if (deferred != 1)
+        problems = {problems, $sformatf(" %0d deferred replies, expected 1;", deferred)};
+      for (int i = deferred_before; i < sb.deferred_beats.size(); i++) begin
+        reply = '0;
+        reply[511:0] = sb.deferred_beats[i];
+        mac_text = $sformatf("%h", 48'(get_field(reply, 6, 6)));
+        if (sb.deferred_users[i][49:0] !== user[49:0] || sb.deferred_users[i][61] !== 1'b1)
+          problems = {problems, $sformatf(" deferred reply tuser %h, not the request's sideband with bit 61;",
+                                          sb.deferred_users[i])};
+        if (get_field(reply, 6, 6) != 128'(mac))
+          problems = {problems, $sformatf(" deferred reply MAC %s, expected %h;", mac_text, mac)};
+      end
+      read_counter(C_DEFERRED, queued);
+      read_counter(C_PRQ_EVICTED, evicted);
+      read_counter(C_DEFERRED_DROPPED, dropped);
+      if (queued != 1 || evicted != 0 || dropped != 0)
+        problems = {problems, $sformatf(" deferred_replies %0d, prq_evicted %0d, deferred_dropped %0d, expected 1, 0, 0;",
+                                        queued, evicted, dropped)};
+
+      // on a shared slot the answered miss never entered, so A still holds the slot
+      if (kind == 3) begin
+        int replies_earlier;
+        replies_earlier = sb.deferred_beats.size();
+        learn_key(ahead_key);
+        drain();
+        settle_learns();
+        tick(100);
+        read_counter(C_PRQ_EVICTED, evicted);
+        if (sb.deferred_beats.size() - replies_earlier != 1 || evicted != 0)
+          problems = {problems, $sformatf(" after A's key was learned: %0d deferred replies, prq_evicted %0d, expected 1 and 0;",
+                                          sb.deferred_beats.size() - replies_earlier, evicted)};
+      end
+      sync();
+
+      $display("waiting: %s: %s, %0d floods, %0d immediate replies, %0d deferred replies (MAC %s, installed %h), deferred_replies %0d, prq_evicted %0d: %s",
+               name, kind == 2 ? "configuration write in cycles 4 and 5" : $sformatf("learn record taken in cycle %0d", learn_at),
+               floods, replies, deferred, mac_text, mac, queued, evicted, problems == "" ? "pass" : "FAIL");
+      if (problems != "")
+        fail($sformatf("waiting %s:%s (Pending-resolve queue: a request that waits to leave while its key is installed)",
+                       name, problems));
+    endtask
+
+    task run_waiting();
+      string kinds[4] = '{"flood_stall_learn", "reply_stall_learn", "flood_stall_write", "shared_slot_learn"};
+      for (int kind = 0; kind < 4; kind++)
+        for (int family = 0; family < 2; family++)
+          waiting_case({kinds[kind], family ? "_ns" : "_arp"}, kind, family);
+    endtask
+
+    // installs of keys whose misses wait to leave, under random stalls of both output streams. Learn
+    // records use even buckets and the lower half of the PRQ, configuration writes the rest, so that no
+    // learn record and trap packet that may pass each other meet on a key, a bucket or a slot.
+    key_t race_keys[$];
+    bit race_learned[$];
+    int race_last_packet[$];
+    longint race_trap_free[$];
+    longint race_slot_free[PRQ_SLOTS];
+    longint race_taken[int];
+    int race_polled = 0;
+
+    function int race_key(bit learned, int slot);
+      key_t key;
+      bit family;
+      bit found;
+      found = 0;
+      for (int tries = 0; tries < 1000 && !found; tries++) begin
+        family = rng.chance(50);
+        if (slot < 0)
+          key = fresh_key(family);
+        else
+          key = search_key(family, -1, -1, slot);
+        found = key_bucket(key) % 2 == (learned ? 0 : 1) && (key_slot(key) < PRQ_SLOTS / 2) == learned;
+      end
+      if (!found)
+        fail("bench: no key found for the learn or configuration side");
+      race_keys.push_back(key);
+      race_learned.push_back(learned);
+      race_last_packet.push_back(-1);
+      race_trap_free.push_back(0);
+      return race_keys.size() - 1;
+    endfunction
+
+    function bit race_leaving(int k);
+      agw_model m = sb.model();
+      foreach (m.leaving[i])
+        if (m.leaving[i].key == race_keys[k])
+          return 1;
+      return 0;
+    endfunction
+
+    function bit race_present(int k);
+      return sb.model().find_way(race_keys[k]) >= 0;
+    endfunction
+
+    // every request of the key granted, by the specification's bound with room to spare
+    function bit race_settled(int k);
+      int packet = race_last_packet[k];
+      return packet < 0 || (race_taken.exists(packet) && race_taken[packet] + 100 <= cycle);
+    endfunction
+
+    function bit race_may_ask(int k);
+      return race_trap_free[k] <= cycle && (!race_learned[k] || race_slot_free[key_slot(race_keys[k])] <= cycle);
+    endfunction
+
+    function void race_request(int k, bit check = 0);
+      race_last_packet[k] = send_request(race_keys[k], check);
+    endfunction
+
+    task race_tick();
+      tick();
+      while (race_polled <= last_taken_packet && !(race_polled == last_taken_packet && trap_busy)) begin
+        race_taken[race_polled] = cycle;
+        race_polled++;
+      end
+    endtask
+
+    task run_waiting_random();
+      int operations = 1500;
+      int installs_waiting = 0;
+      int deletes_waiting = 0;
+      int learn_records = 0;
+      for (int s = 0; s < PRQ_SLOTS; s++)
+        race_slot_free[s] = 0;
+      for (int i = 0; i < 24; i++) begin
+        int k;
+        key_t key;
+        k = race_key(i % 2 == 0, -1);
+        key = race_keys[k];
+        if (race_learned[k])
+          learn_key(key);
+        else
+          write_key(key);
+      end
+      drain();
+      sync();
+      race_polled = next_packet;
+
+      reply_stall_percent = rng.range(10, 40);
+      flood_stall_percent = rng.range(10, 40);
+      long_stall_rate = rng.range(1, 4);
+      flood_split_stall = rng.range(0, 3);
+      $display("waiting_random: stalls %0d%% reply, %0d%% flood, %0d long stalls a thousand cycles, flood second beat held up to %0d",
+               reply_stall_percent, flood_stall_percent, long_stall_rate, flood_split_stall);
+
+      for (int i = 0; i < operations; i++) begin
+        int draw;
+        int k;
+        k = -1;
+        while (trap_queue.size() >= 4)
+          race_tick();
+
+        // learn records, one at a time
+        if (learn_queue.size() == 0 && !learn_busy && rng.chance(35)) begin
+          for (int tries = 0; tries < 12 && k < 0; tries++) begin
+            int pick;
+            pick = rng.range(0, race_keys.size() - 1);
+            if (race_learned[pick] && race_settled(pick) && race_trap_free[pick] <= cycle &&
+                (race_leaving(pick) || tries >= 8))
+              k = pick;
+          end
+          if (k >= 0) begin
+            key_t key;
+            bit remove;
+            key = race_keys[k];
+            remove = rng.chance(30);
+            remove = remove && race_present(k);
+            if (remove || race_present(k) || sb.model().free_ways(key_bank(key), key_bucket(key)) > 0) begin
+              if (race_leaving(k)) begin
+                if (remove)
+                  deletes_waiting++;
+                else
+                  installs_waiting++;
+              end
+              if (remove)
+                send_learn(learn_delete(key));
+              else
+                learn_key(key);
+              learn_records++;
+              race_trap_free[k] = cycle + 150;
+              race_slot_free[key_slot(key)] = cycle + 150;
+            end
+          end
+          k = -1;
+        end
+
+        draw = rng.range(0, 99);
+        if (draw < 30) begin
+          bit learned;
+          int slot;
+          learned = rng.chance(50);
+          slot = -1;
+          if (rng.chance(30)) begin
+            int other;
+            other = rng.range(0, race_keys.size() - 1);
+            if (race_learned[other] == learned)
+              slot = key_slot(race_keys[other]);
+          end
+          k = race_key(learned, slot);
+          if (race_may_ask(k))
+            race_request(k);
+        end else if (draw < 40) begin
+          for (int tries = 0; tries < 8 && k < 0; tries++) begin
+            int pick;
+            pick = rng.range(0, race_keys.size() - 1);
+            if (race_leaving(pick) && race_may_ask(pick))
+              k = pick;
+          end
+          if (k >= 0)
+            race_request(k);
+        end else if (draw < 60) begin
+          for (int tries = 0; tries < 8 && k < 0; tries++) begin
+            int pick;
+            pick = rng.range(0, race_keys.size() - 1);
+            if (race_present(pick) && race_may_ask(pick))
+              k = pick;
+          end
+          if (k >= 0)
+            race_request(k);
+        end else if (draw < 78) begin
+          for (int tries = 0; tries < 8 && k < 0; tries++) begin
+            int pick;
+            pick = rng.range(0, race_keys.size() - 1);
+            if (!race_learned[pick] && (race_leaving(pick) || tries >= 6))
+              k = pick;
+          end
+          if (k >= 0) begin
+            bit is_static;
+            bit [7:0] age;
+            is_static = rng.chance(10);
+            age = 8'(rng.range(0, 255));
+            if (race_leaving(k))
+              installs_waiting++;
+            write_key(race_keys[k], is_static, age);
+          end
+        end else if (draw < 84) begin
+          for (int tries = 0; tries < 8 && k < 0; tries++) begin
+            int pick;
+            pick = rng.range(0, race_keys.size() - 1);
+            if (!race_learned[pick] && race_present(pick) && (race_leaving(pick) || tries >= 6))
+              k = pick;
+          end
+          if (k >= 0) begin
+            if (race_leaving(k))
+              deletes_waiting++;
+            void'(send_config(CFG_DELETE, race_keys[k]));
+          end
+        end else if (draw < 92) begin
+          int counters[4] = '{C_DEFERRED, C_PRQ_EVICTED, C_DEFERRED_DROPPED, C_LEARN_RECORDS};
+          int index;
+          index = counters[rng.range(0, 3)];
+          void'(send(counter_read(index), config_sideband()));
+        end else begin
+          k = race_key(rng.chance(50), -1);
+          if (race_may_ask(k))
+            race_request(k, 1);
+        end
+        race_tick();
+      end
+
+      clear_stalls();
+      drain();
+      sync();
+      read_all_counters();
+      $display("waiting_random: %0d packets, %0d learn records, %0d installs and %0d deletes of keys whose misses waited to leave, %0d deferred replies, %0d outputs",
+               next_packet, learn_records, installs_waiting, deletes_waiting, sb.seen.deferred_seen, sb.outputs_seen);
+      if (installs_waiting < 50)
+        fail($sformatf("bench: waiting_random installed the keys of waiting misses only %0d times", installs_waiting));
+    endtask
+
     task run(string test);
       reset_hold = 1;
       tick(8);
@@ -1830,6 +2200,8 @@ package agw_tests_pkg;
         "malformed": run_malformed();
         "ordering": run_ordering();
         "random": run_random();
+        "waiting": run_waiting();
+        "waiting_random": run_waiting_random();
         default: fail({"bench: unknown test ", test});
       endcase
       finish_run();
