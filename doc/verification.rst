@@ -181,7 +181,7 @@ Checks
      - Pending-resolve queue
    * - exactly one deferred reply for each miss whose key is installed after its lookup, also while it waits to leave behind owed outputs or a stopped stream, unless a newer miss of its slot evicted it, the queue was full, or the key was deleted again before the miss left
      - Pending-resolve queue, Order and outcomes
-   * - no deferred reply for a request before the output ahead of it has been taken and the flood stream's register is free, since the request enters its slot only as its flood leaves
+   * - no deferred reply for a request before the first beat of the output ahead of it has been taken, since the request enters its slot, or queues the reply of its second lookup, only as its flood's first beat enters the flood stream's output registers
      - Pending-resolve queue
    * - immediate outputs in request order across both streams
      - Order of outputs
@@ -281,7 +281,7 @@ Runs
      - everything above
      - all
    * - ``+test=waiting``
-     - after a reset, for ARP and NS each: a miss A whose flood waits in the flood stream's register (``flood_tready`` low from cycle 0) with a miss B of key K on another slot behind it, and a learn record of K taken in cycle 60; the same with a hit ahead of B behind a stopped reply stream; the same as the first with a configuration write of K right behind B in place of the learn record; the same as the first with A and B on one slot. The stopped stream opens in cycle 260, followed by 300 idle cycles.
+     - after a reset, for ARP and NS each: a miss A whose flood waits in the flood stream's output register (``flood_tready`` low from cycle 0) with a miss B of key K on another slot behind it, and a learn record of K taken in cycle 60; the same with a hit ahead of B behind a stopped reply stream; the same as the first with a configuration write of K right behind B in place of the learn record; the same as the first with A and B on one slot. The stopped stream opens in cycle 260, followed by 300 idle cycles.
      - two floods (one flood and the hit's reply behind the reply stream), exactly one deferred reply for B with bit 61 set, B's sideband and the installed MAC, ``deferred_replies`` 1, ``prq_evicted`` and ``deferred_dropped`` 0. On one slot, B never enters it, so a learn record of A's key then answers A and ``prq_evicted`` stays 0. One line a case.
      - R3, Backpressure
    * - ``+test=waiting_random +seed=1``
@@ -290,9 +290,9 @@ Runs
      - R3, Backpressure
 
 In Verilator, on the current RTL with ``WAYS`` = 6, ``backpressure`` takes
-3.3 s, ``malformed`` 1.8 s, ``rate`` 1.7 s and every other run under 0.7 s.
-The twelve runs took 10.7 s together, one after another, on a machine shared
-with layout runs. ``backpressure`` runs for about 85,000 cycles on the
+1.3 s, ``malformed`` 1.2 s, ``rate`` 0.7 s and every other run under 0.5 s.
+The twelve runs took 6.1 s together, one after another, on a machine shared
+with layout runs, not counting the build. ``backpressure`` runs for about 85,000 cycles on the
 current RTL, of which the nine counts of 1,000 requests after the flood
 stalls take about 47,000 at its present rate. ``malformed`` runs for about
 66,000 cycles, nearly all of them one-beat packets, ``rate`` for about
@@ -301,7 +301,8 @@ and ``ordering`` for about 12,000 and each random run for 19,000 to 23,000.
 The four-state simulator takes 2.3 s for ``backpressure`` and 1.8 s for
 ``rate``, and the twelve runs took 13 s together. ``waiting`` runs for about
 8,000 cycles and ``waiting_random`` for 13,000 to 14,000, each in about 1 s
-in the four-state simulator with four threads.
+in the four-state simulator with four threads and in 0.2 to 0.4 s in
+Verilator.
 
 Readings of the specification
 -----------------------------
@@ -329,11 +330,13 @@ the reading below.
    * - a queued deferred reply on an idle reply stream
      - leaves within 2,000 cycles
    * - when a miss leaves
-     - at the edge at which the first beat of its flood is taken, since the first offer of a beat does not reach the model. An install applied at that edge or later comes after, and answers the miss in its slot if the miss still holds it. One applied earlier may come on either side, and before the miss leaves it answers the miss through its second lookup. While that beat waits on ``flood_tready``, an install is accepted on either side although the miss may already have left, and both sides give the miss one deferred reply.
+     - at the edge at which the first beat of its flood is taken, since the first offer of a beat does not reach the model. An install applied at that edge or later comes after, and answers the miss in its slot if the miss still holds it. One applied earlier may come on either side, and before the miss leaves it answers the miss through its second lookup. While that beat waits in the output or skid register, an install is accepted on either side although the miss may already have left, and both sides give the miss one deferred reply.
+   * - the earliest edge at which a miss can leave
+     - the edge at which the first beat of the output ahead of it is taken. Every flood ahead has then started, so at most the last beat of one of them is still in the flood stream's registers, and the skid register is free for the miss's first beat. A stopped flood stream therefore holds the miss back only until the output ahead has started.
    * - the MAC of a deferred reply to a miss that was still leaving when its key was installed
      - any MAC that the key held from that install until the first beat of the miss's flood was taken
    * - a deferred reply from a second lookup
-     - queued as its request leaves, so it may not leave before the output ahead of its request has been taken and the flood stream's register is free, as a reply from the PRQ. It is not held to the order of installs among deferred replies.
+     - queued as its request leaves, so, as a reply from the PRQ, it may not leave before the first beat of the output ahead of its request has been taken. It is not held to the order of installs among deferred replies.
    * - a key that is gone again while its miss waits to leave
      - a delete, a raw write over the key's way and a replacement in a full bucket are all taken as the delete of Order and outcomes, so the miss may get no deferred reply. A later install of the key while the miss still waits requires the reply again.
    * - ``prq_evicted`` read while misses wait to leave
@@ -396,9 +399,13 @@ Results on the current RTL
      - pass
      - every case one deferred reply with the installed MAC, ``deferred_replies`` 1, ``prq_evicted`` 0
    * - ``test=waiting_random +seed=1``
-     - does not finish
      - pass
-     - 148 installs and 4 deletes of keys whose misses waited to leave, 248 deferred replies
+     - pass
+     - 160 installs and 3 deletes of keys whose misses waited to leave, 238 deferred replies
+   * - ``test=waiting_random +seed=2`` to ``12``
+     - pass
+     - pass
+     - 153 to 196 installs and 6 to 17 deletes of keys whose misses waited to leave, 231 to 268 deferred replies
 
 Both simulators print the same lines in every run. The random run also
 passes with seeds 4 to 30 in the four-state simulator.
@@ -469,17 +476,49 @@ A learn record and a request of its key 0 to 2 cycles behind it gave 7
 floods with deferred replies and 5 hits over 12 cases, and every later
 offset hit.
 
-``test=waiting_random`` also passes with seeds 2 to 8 in the four-state
-simulator. With seed 9 it fails: the deferred reply of request 306, which
-was answered by its second lookup, left at cycle 2835 while the flood ahead
-of it still held its second beat in the flood stream's register, so the
-request could not yet have left (Pending-resolve queue). Intermediate states
-of the RTL failed the same check with seeds 4, 7 and 8. This is an open
-fault of the design. In Verilator, ``test=waiting_random`` does not finish:
-the model's orders of one slot multiply without bound where a write
-leaves the key of a waiting miss absent from its bucket, which the
-four-state simulator does not show. The
-cause is not found, so the run is checked in the four-state simulator only.
+In ``test=waiting_random +seed=9``, the deferred reply of request 306,
+which was answered by its second lookup, leaves at cycle 2835 while the flood
+ahead of it still holds its last beat. The first beat of the request's flood
+can wait in the skid register behind that beat (Order of outputs), so the
+reply is allowed. A model that holds the flood stage to one beat reports it
+as
+
+::
+
+   ERROR cycle 2835: model: deferred reply for vrf 26 ip6 418a50283e96aba83e5b1d17c271c2e5 (request 306) left at cycle 2835, before the flood of its request could leave, so the request was not yet in its PRQ slot (Pending-resolve queue)
+
+The same check fails on a copy of the testbench that keeps each flood's first
+beat from the flood sink for six cycles after the design has released it, as
+a design would that lets a miss leave before the output ahead of it.
+``test=waiting`` then fails with ``deferred reply for vrf 18 ip4
+38.216.46.12 (request 1) left at cycle 616, before the flood of its request
+could leave``.
+
+Verilator 5.046 miscompiles two constructs that the testbench used, and the
+testbench now avoids both. Its lifetime pass carried the initial zero of the
+local key in ``race_key`` past the search loop, so every key of
+``waiting_random`` was zero and every miss went to slot 109, where the orders
+of the slot multiplied without bound. The key is now returned from inside the
+loop. An if/else that assigns a wide variable from two function calls is
+turned into one expression that makes both calls, which drew extra random
+numbers in ``race_key`` and ``waiting_case``. Each now makes one call. The
+code that Verilator generates for the testbench was compared with a build
+under ``-fno-life`` and differs only in dead initial values and in arguments
+that are zero either way. The model's ARP and NA reply builders are still
+both called for each expected reply in Verilator, which costs time only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - One-beat flood stage, ``race_key`` as before
+     - Now
+   * - ``test=waiting_random +seed=9``, four-state simulator
+     - ``BENCH FAIL`` at cycle 2835
+     - pass
+   * - ``test=waiting_random +seed=1``, Verilator
+     - no end within 60 s
+     - pass in 0.27 s, the same lines as the four-state simulator
 
 The checks were seen to fail on bad inputs. The rate checks failed on the
 RTL before the header reads were changed (5.04 to 5.20 cycles a request in

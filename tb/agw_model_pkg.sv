@@ -1385,9 +1385,9 @@ package agw_model_pkg;
       return !deferred[index].matched && !deferred[index].dropped && !deferred[index].ruled_out;
     endfunction
 
-    // A miss's flood enters the flood stream's two registers no earlier than the edge at which the first
-    // beat of the output ahead is taken. By then the only flood beat still in them is the last beat of a
-    // flood already started, which leaves the skid register free, so the stream's own state adds nothing.
+    // A miss's flood enters the flood stream's registers no earlier than the edge at which the first beat
+    // of the output ahead is taken. At most the last beat of an earlier flood is still there then, so the
+    // skid register is free and a stopped flood stream holds the miss back no longer.
     function bit may_have_left(int packet, longint cycle);
       if (!still_leaving(packet))
         return 1;

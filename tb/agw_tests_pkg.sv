@@ -1836,6 +1836,7 @@ package agw_tests_pkg;
     task waiting_case(string name, int kind, bit family);
       key_t ahead_key;
       key_t key;
+      int slot;
       packet_t request;
       bit [63:0] user;
       packet_t reply;
@@ -1862,10 +1863,10 @@ package agw_tests_pkg;
       wait_until_ready();
       drain();
       ahead_key = fresh_key(family);
-      if (kind == 3)
-        key = search_key(family, -1, -1, key_slot(ahead_key));
-      else
-        key = search_key(family, -1, -1, (key_slot(ahead_key) + rng.range(1, PRQ_SLOTS - 1)) % PRQ_SLOTS);
+      slot = key_slot(ahead_key);
+      if (kind != 3)
+        slot = (slot + rng.range(1, PRQ_SLOTS - 1)) % PRQ_SLOTS;
+      key = search_key(family, -1, -1, slot);
       if (kind == 1) begin
         learn_key(ahead_key);
         drain();
@@ -1975,21 +1976,22 @@ package agw_tests_pkg;
     longint race_taken[int];
     int race_polled = 0;
 
+    // The key is returned from inside the loop, because Verilator carried its initial zero past the loop.
+    // One call serves both sides, because Verilator makes both calls of an if/else of wide assignments.
     function int race_key(bit learned, int slot);
       key_t key;
       bit family;
-      bit found;
-      found = 0;
-      for (int tries = 0; tries < 1000 && !found; tries++) begin
+      for (int tries = 0; tries < 1000; tries++) begin
         family = rng.chance(50);
-        if (slot < 0)
-          key = fresh_key(family);
-        else
-          key = search_key(family, -1, -1, slot);
-        found = key_bucket(key) % 2 == (learned ? 0 : 1) && (key_slot(key) < PRQ_SLOTS / 2) == learned;
+        key = search_key(family, -1, -1, slot);
+        if (key_bucket(key) % 2 == (learned ? 0 : 1) && (key_slot(key) < PRQ_SLOTS / 2) == learned)
+          return race_add(key, learned);
       end
-      if (!found)
-        fail("bench: no key found for the learn or configuration side");
+      fail("bench: no key found for the learn or configuration side");
+      return race_add(key, learned);
+    endfunction
+
+    function int race_add(key_t key, bit learned);
       race_keys.push_back(key);
       race_learned.push_back(learned);
       race_last_packet.push_back(-1);
