@@ -8,7 +8,7 @@ after its freeze, and the change of the request partition's header reads that
 mends it was reviewed the same way, which added T2 to T6. The mend of T6, the
 flags and second lookups of requests that wait to leave, was reviewed the same
 way, which added U1 to U11. Each finding below was fixed in the plan or the
-specification as stated, except U5 and U11, which stand as described, and the
+specification as stated, except U5, which stands as described, and the
 last column names the testbench run (``+test=NAME``), model or report that
 shows it handled.
 
@@ -199,5 +199,5 @@ shows it handled.
    * - U11
      - The ordering models do not cover the flags, the second lookup or the PRQ's first-stage compare.
      - serious
-     - Not done. The testbench checks the rule at the ports, and the plan's Ordering models section states what the models leave out.
-     - ``waiting``, ``random``
+     - The messages model flags a miss that waits to leave on an install of its key, looks its key up again ahead of the operation queue and fails a miss that leaves without its reply. The PRQ's first-stage compare stays with the testbench, and the plan's Ordering models section states what the model leaves out.
+     - messages model (fault ``BUG_NO_SECOND_LOOKUP`` fails in 10 steps), ``waiting``, ``random``

@@ -728,12 +728,12 @@ requires to fail.
      - 3.7 million
      - more than one bucket, the reset sweep, codewords beyond three kinds, the output register
    * - messages, three tags with learn traffic
-     - lookups see exactly the updates granted before them, order, PRQ slot ownership with misses entering as their floods leave, the cancel bit, the match against a pending descriptor write, ``lkp_hold`` room, draining within 32 cycles
-     - 7.1 million
-     - the table's data, configuration reads, counters, the four-slice merge, two-beat streams
+     - lookups see exactly the updates granted before them, order, PRQ slot ownership with misses entering as their floods leave, the cancel bit, the match against a pending descriptor write, ``lkp_hold`` room, draining within 32 cycles, and a deferred reply for every miss whose key is installed while it waits to leave, from its second lookup
+     - 12.5 million
+     - the table's data, configuration reads, counters, the four-slice merge, two-beat streams, false matches of the key signature (the signature is the key), the PRQ's first-stage compare
    * - messages, four tags
      - as above, without learn traffic
-     - 4.0 million
+     - 7.7 million
      - as above
 
 The models settled these points, which the specification and the RTL follow.
@@ -756,10 +756,14 @@ The models settled these points, which the specification and the RTL follow.
 The request partition as built differs from the model in three points: it
 keeps no signature for a PRQ slot (every install notification reads its
 slot), it sets the valid flop in the stage that writes the descriptor, so no
-descriptor write is ever pending, and it flags requests that wait to leave
-and looks their keys up again, which the model leaves out. The ownership
-rules the model checks still hold, and the testbench checks them and the
-flags at the ports.
+descriptor write is ever pending, and a miss that enters one or two cycles
+after an install's slot read is answered by a key compare in the PRQ's first
+stage, where the model's miss enters the PRQ in the cycle its flood leaves.
+The ownership rules the model checks still hold, and the testbench checks
+them and the first-stage compare at the ports. The three-tag run of the
+messages model took 8.7 minutes on eight threads beside sign-off runs (35
+minutes of processor time), past the five minutes the team allows, and was
+not cut down; the four-tag run took 4.3 minutes.
 
 Each counterexample of the models became a directed case in the testbench
 (see the verification document). The messages model takes the slice as an

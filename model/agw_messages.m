@@ -4,7 +4,9 @@
 -- the plan. Parsing, the header buffer and the sideband file take no cycles, and
 -- a reply or flood packet leaves in one transfer instead of two beats, though a
 -- flood still takes two cycles of its stream. A miss enters the PRQ in the cycle
--- its flood leaves, one cycle earlier than in the plan. Entries
+-- its flood leaves, one cycle earlier than in the plan. A waiting miss is flagged
+-- by an install of its own key, since the signature is the key here, and the
+-- PRQ's first-stage compare is left to the testbench. Entries
 -- carry no data, configuration reads are left out because they take the lookup
 -- path, and counters are not kept. A learn record arrives in the same cycle as a
 -- trap request only when that request is a lookup.
@@ -33,6 +35,7 @@ const
   BUG_NO_WRITE_MATCH : false;
   BUG_LOOKUP_PASSES_CONFIG : false;
   BUG_HOLD_WITHOUT_ROOM : false;
+  BUG_NO_SECOND_LOOKUP : false;
 
 type
   Tag : scalarset(TAGS);
@@ -50,6 +53,12 @@ type
     key : Key;
     ahead : array[Tag] of boolean;
     expected : boolean;
+    -- a miss that waits to leave: flagged by an install, looking its key up again,
+    -- answered by that lookup, and (ghost) installed while it waited
+    flagged : boolean;
+    checking : boolean;
+    answered : boolean;
+    installed : boolean;
   end;
 
   TagQueue : record
@@ -176,6 +185,22 @@ begin
   for u : Tag do
     tags[t].ahead[u] := false;
   endfor;
+  tags[t].flagged := false;
+  tags[t].checking := false;
+  tags[t].answered := false;
+  tags[t].installed := false;
+end;
+
+procedure push_front(var q : TagQueue; t : Tag);
+begin
+  assert q.count < TAGS "tag queue overflow";
+  for i : 0..TAGS-2 do
+    if TAGS - 1 - i <= q.count & TAGS - 1 - i > 0 then
+      q.entry[TAGS - 1 - i] := q.entry[TAGS - 2 - i];
+    endif;
+  endfor;
+  q.entry[0] := t;
+  q.count := q.count + 1;
 end;
 
 function is_config(t : Tag) : boolean;
@@ -268,16 +293,43 @@ begin
   undefine results[0];
   results[0].kind := RSP_NONE;
 
-  -- flood stream, a packet in two cycles; its miss enters the PRQ as it leaves
+  -- a flagged head miss looks its key up again, ahead of the operation queue
+  if floods.count > 0 then
+    t := floods.entry[0];
+    if tags[t].state = TAG_FLOOD & tags[t].flagged & !tags[t].answered & !BUG_NO_SECOND_LOOKUP then
+      tags[t].flagged := false;
+      tags[t].checking := true;
+      tags[t].state := TAG_QUEUED;
+      for u : Tag do
+        tags[t].ahead[u] := false;
+      endfor;
+      push_front(outbound, t);
+    endif;
+  endif;
+
+  -- flood stream, a packet in two cycles; a miss enters the PRQ as it leaves, or
+  -- queues its deferred reply when its second lookup found the key
   miss_now := false;
   if flood_second then
     flood_second := false;
   elsif input.flood_ready & floods.count > 0 then
-    flood_second := true;
-    miss_now := true;
-    miss_key := tags[floods.entry[0]].key;
-    free_tag(floods.entry[0]);
-    pop_tag(floods);
+    t := floods.entry[0];
+    if tags[t].state = TAG_FLOOD & (!tags[t].flagged | tags[t].answered | BUG_NO_SECOND_LOOKUP) then
+      assert !tags[t].installed | tags[t].answered "a miss whose key was installed while it waited leaves without its deferred reply";
+      flood_second := true;
+      if tags[t].answered then
+        cover "deferred reply from a second lookup" true;
+        cover "deferred reply from a second lookup dropped on a full queue" deferred = DEFERRED_SLOTS;
+        if deferred < DEFERRED_SLOTS then
+          deferred := deferred + 1;
+        endif;
+      else
+        miss_now := true;
+        miss_key := tags[t].key;
+      endif;
+      free_tag(t);
+      pop_tag(floods);
+    endif;
   endif;
 
   read_now := false;
@@ -287,7 +339,13 @@ begin
       error "lookup result for a tag that is not waiting for one";
     endif;
     assert m.hit = tags[t].expected "lookup result differs from the updates granted before it";
-    if m.hit then
+    if tags[t].checking then
+      -- second lookup: the miss is still at the head of the flood queue
+      tags[t].checking := false;
+      tags[t].state := TAG_FLOOD;
+      tags[t].answered := m.hit;
+      cover "second lookup misses" !m.hit;
+    elsif m.hit then
       tags[t].state := TAG_REPLY;
       push_tag(replies, t);
     else
@@ -324,6 +382,24 @@ begin
     writes.entry[writes.count].key := miss_key;
     writes.entry[writes.count].id := id;
     writes.count := writes.count + 1;
+  endif;
+
+  -- Flags of the misses that wait to leave. A delete takes back the ghost's claim,
+  -- since a key installed and deleted again may give no deferred reply.
+  if m.kind = RSP_CONFIG | m.kind = RSP_LEARN then
+    for u : Tag do
+      if tags[u].state = TAG_FLOOD | tags[u].checking then
+        if tags[u].key = m.key & !tags[u].answered then
+          if m.installs then
+            tags[u].flagged := true;
+            tags[u].installed := true;
+            cover "install while a second lookup is on its way" tags[u].checking;
+          else
+            tags[u].installed := false;
+          endif;
+        endif;
+      endif;
+    endfor;
   endif;
 
   -- ghost: misses in the PRQ now wait for an install that followed them

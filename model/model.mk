@@ -17,7 +17,7 @@ messages_four_tags.settings := TAGS=4 LEARN_TRAFFIC=false
 # runs with a deliberate fault that must fail with the named error
 MODEL_FAULT := pipeline_no_late_correction pipeline_late_correction_on_result \
   messages_no_cancel messages_no_write_match messages_lookup_passes_config \
-  messages_hold_without_room
+  messages_hold_without_room messages_no_second_lookup
 
 pipeline_no_late_correction.source := agw_slice_pipeline
 pipeline_no_late_correction.settings := BUG_NO_LATE_CORRECTION=true
@@ -43,6 +43,10 @@ messages_lookup_passes_config.error := operation granted ahead of an earlier one
 messages_hold_without_room.source := agw_messages
 messages_hold_without_room.settings := TAGS=4 LEARN_TRAFFIC=false BUG_HOLD_WITHOUT_ROOM=true
 messages_hold_without_room.error := operation reached a full hub queue
+
+messages_no_second_lookup.source := agw_messages
+messages_no_second_lookup.settings := BUG_NO_SECOND_LOOKUP=true
+messages_no_second_lookup.error := a miss whose key was installed while it waited leaves without its deferred reply
 
 .PHONY: model
 model: $(MODEL_PASS:%=$(MODEL_OUT)/%.pass) $(MODEL_FAULT:%=$(MODEL_OUT)/%.fault)
