@@ -501,6 +501,46 @@ reaches global and detailed routing.
      -
      - 579
      - -
+   * - misses that wait to leave: signature compared in the install's result cycle (scratch)
+     - e396446 (trial)
+     - agw_req
+     - global route, repaired
+     - -278.5
+     - -24,245
+     - -16.0
+     - 639 gcell edges
+     - -
+     - -
+   * - misses that wait to leave: signature registered beside the compares
+     - e396446
+     - agw_req
+     - final, the flow's extraction
+     - +21.3
+     - 0
+     - +8.0
+     - 192 gcell edges
+     - 0
+     - 23,029
+   * - slice rebuilt with leaf copies and the 8 ps routed hold margin (not taken)
+     - d60689a (trial)
+     - agw_slice
+     - final, the flow's extraction
+     - -40.3
+     - -2,282
+     - +8.1
+     -
+     - 0
+     - -
+   * - top on the views of the partitions of commit e396446
+     - f4fbbab
+     - agw_top
+     - final, the flow's extraction
+     - -64.0
+     - -89.3
+     - +8.5
+     -
+     - 579
+     - -
 
 Records
 -------
@@ -540,6 +580,10 @@ Records
   RTL.
 - ``top_bump_feed.rst``: the top fed from its bump sites, and trials of wider
   M8 and M9 straps in a scratch build (best 6.93%, not taken).
+- ``waiting_misses.rst``: deferred replies for misses that wait to leave:
+  the tests that failed before the mend, the signature's cost against the
+  area goal, the layouts of the request partition and the top, and the
+  three figures that the layouts of commit 5538232 made worse.
 - ``req_pin_edges.rst``: the request partition's header macros facing east
   and its flood pins on M6, views written on sign-off's kind of parasitics,
   and a sign-off ECO that was not taken.

@@ -13,18 +13,18 @@ agw_req,bench_request_interval_reply_one_cycles,2
 agw_req,bench_request_interval_reply_short_cycles,2
 agw_req,bench_update_interval_cycles,4
 agw_req,bench_update_interval_flood_short_learning_cycles,3.99
-agw_req,cell_area_um2,11507.3
-agw_req,core_area_um2,29604.2
-agw_req,die_area_um2,30442.6
+agw_req,cell_area_um2,12439.7
+agw_req,core_area_um2,30588.4
+agw_req,die_area_um2,31434.4
 agw_req,excepted_endpoints,0
 agw_req,exceptions,1
-agw_req,hold_slack_ns,-0.000492
+agw_req,hold_slack_ns,0.001531
 agw_req,period_ns,0.833
-agw_req,power_mw,64.1531
-agw_req,setup_slack_ns,-0.000301
-agw_req,synth_cells,47517
-agw_req,timed_endpoints,106115
-agw_req,wire_length_um,940246
+agw_req,power_mw,66.0334
+agw_req,setup_slack_ns,0.013025
+agw_req,synth_cells,52079
+agw_req,timed_endpoints,107896
+agw_req,wire_length_um,996272
 agw_slice,bench_reply_latency_cycles,19
 agw_slice,bench_request_interval_after_mixed_cycles,2.002
 agw_slice,bench_request_interval_after_stalls_cycles,2
