@@ -300,6 +300,11 @@ request partition at that commit:
    * - request partition die
      - 282.6 by 107.2 um
 
+Since commit e396446, which flags and looks up again the misses that wait to
+leave, the request partition's cells and macros take 19,540 um2 at the
+floorplan, so at 64% its die is 282.6 by 111.2 um (31,434 um2, within the area
+goal of 31,500 um2). W and H are unchanged.
+
 Commit 828f337 changed the request partition's egress, for the setup miss
 that its whole sign-off run of commit fc563fd reads from the reply stage to
 the flood stage (-134.1 ps), and commit 2f66809 took the change back, since
