@@ -65,15 +65,15 @@ agw_top,bench_request_interval_reply_one_cycles,2
 agw_top,bench_request_interval_reply_short_cycles,2
 agw_top,bench_update_interval_cycles,4
 agw_top,bench_update_interval_flood_short_learning_cycles,3.99
-agw_top,cell_area_um2,4615.88
+agw_top,cell_area_um2,4523.24
 agw_top,core_area_um2,690486
 agw_top,die_area_um2,694426
 agw_top,excepted_endpoints,0
 agw_top,exceptions,1
-agw_top,hold_slack_ns,0.005631
+agw_top,hold_slack_ns,-0.009783
 agw_top,period_ns,0.833
-agw_top,power_mw,569.9
-agw_top,setup_slack_ns,-0.053826
+agw_top,power_mw,571.448
+agw_top,setup_slack_ns,-0.037184
 agw_top,synth_cells,15157
 agw_top,timed_endpoints,43144
-agw_top,wire_length_um,1.51158e+06
+agw_top,wire_length_um,1.47366e+06

@@ -122,3 +122,58 @@ new top (the learn port's), against 335.1 before and the 329.4 ps of commit
 29df805. The left middle corner's taps still arrive 2 to 4 ps after the
 right middle corner's at the tap inputs (276.0 against 272.3 ps), and the
 request partition's tap reads 329.9 ps. This figure is not met.
+
+Sign-off
+--------
+
+Whole runs with ``--record`` on the layouts of commit f4fbbab (excerpts in
+runs/signoff/):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS / hold at FF (ps)
+     - Open items
+   * - slice (layout of commit bd925b5)
+     - SIGNOFF PASS
+     - +3.5 / +0.1
+     -
+   * - request partition
+     - SIGNOFF PASS
+     - +13.0 / +1.5
+     -
+   * - top
+     - SIGNOFF OPEN
+     - -37.2 / -9.8
+     - slack, clocks (port skew 42.8 ps), ir (12.91% and 13.64%)
+
+The three figures that the layouts of commit 5538232 made worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 29df805
+     - Commit 5538232
+     - Commit f4fbbab
+   * - request partition hold at FF, sign-off
+     - +2.0 ps
+     - -0.5 ps
+     - +1.5 ps
+   * - request partition clock slew at TT, worst clock pin against 60 ps
+     - met
+     - 82.2 ps
+     - 56.6 ps (a PRQ macro; clocks check passes)
+   * - H-tree latest tap at SS, tap report
+     - 329.4 ps
+     - 335.1 ps
+     - 330.9 ps, not met
+
+The top's hold at FF, which passed at commit 5538232 (+5.6 ps), now misses by
+9.8 ps on 37 of the ``learn_data`` inputs into the learn port's record
+registers, while their setup improved from -53.8 to -37.2 ps: the learn
+port's registers are clocked later than before. The flow's hold ECO read those
+ends at +10 ps or more, timing SS and FF together; the cause of the gap to
+sign-off was not settled in this round.
