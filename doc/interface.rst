@@ -254,11 +254,13 @@ each later install that flags it while it still waits. If that lookup finds
 the key, the request is still flooded, and as it leaves, its deferred reply
 is queued with the MAC that the lookup read, and it does not enter the PRQ.
 If it misses, the request enters its slot as any miss does. An install whose
-result reaches the request partition no later than the cycle in which the
+result reaches the request partition in or after the cycle in which the
 request's flood's first beat enters the output registers is matched in the
 PRQ instead. Address-conflict detection requests and configuration packets
-are never looked up again. A key installed and deleted again before its
-request looks it up again gives that request no deferred reply.
+are never looked up again. A key installed and then deleted, replaced or
+overwritten again (any update after which a lookup of it misses) before its
+request looks it up again gives that request no deferred reply: that lookup
+misses, and the request enters its slot.
 
 A slot is owned by the newest miss written to it. A notification that reads
 the slot for an older request never frees a newer one: if a miss for another
@@ -541,8 +543,8 @@ Where requests meet on one address or resource, the outcome is as follows.
      - if the install executes first the request hits. Otherwise the request is flooded and gets exactly one deferred reply: from the install if the install's result reaches the request partition in or after the cycle in which the request leaves, else from the request's second lookup, with the MAC that the key holds when that lookup executes
    * - two keys on one PRQ slot
      - the miss that enters last owns the slot and the other is evicted and counted; an install for the older key whose result reached the request partition before the newer miss entered still sends its deferred reply
-   * - an install and a delete of the key of a request that waits to leave
-     - the request gets a deferred reply only if its second lookup executes before the delete
+   * - an install, then a delete, replacement or raw write over the key of a request that waits to leave
+     - the request gets a deferred reply only if its second lookup executes before the update that removes the key; otherwise that lookup misses and the request enters its slot
    * - configuration write, then a lookup behind it on the trap stream
      - the lookup sees the write
    * - write into a full bucket

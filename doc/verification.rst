@@ -140,7 +140,7 @@ Outcomes that are free
    * - learn record and request offered together
      - both orders are explained, so a request of the learned key either hits, or is flooded and gets exactly one deferred reply. A miss of another key on the slot of a waiting key either leaves the waiting request its deferred reply, or evicts it and counts it in ``prq_evicted``, never both and never neither.
    * - a miss and an install of its key taken before the first beat of the miss's flood
-     - the install may come before the miss leaves, and the request gets its deferred reply from its second lookup and does not enter its slot, or after, and the install answers it in the slot. The request gets exactly one deferred reply either way, unless a newer miss of its slot entered before the install or the key was deleted again before the miss left. An install of the key of a waiting request may answer it before a newer miss on its slot enters, or find the newer miss there, so the waiting request gets its reply or is counted in ``prq_evicted``.
+     - the install may come before the miss leaves, and the request gets its deferred reply from its second lookup and does not enter its slot, or after, and the install answers it in the slot. The request gets exactly one deferred reply either way, unless a newer miss of its slot entered before the install or the key was deleted, replaced or overwritten again before the miss's second lookup executed. An install of the key of a waiting request may answer it before a newer miss on its slot enters, or find the newer miss there, so the waiting request gets its reply or is counted in ``prq_evicted``.
    * - ``trap_tready`` with configuration reads waiting
      - may fall before all 64 tags are in use only while at least three configuration reads wait for their responses
    * - counter read
@@ -179,7 +179,7 @@ Checks
      - Requests
    * - each deferred reply: the reply a hit would have given, with bit 61 set, for a request that was waiting when its key was installed
      - Pending-resolve queue
-   * - exactly one deferred reply for each miss whose key is installed after its lookup, also while it waits to leave behind owed outputs or a stopped stream, unless a newer miss of its slot evicted it, the queue was full, or the key was deleted again before the miss left
+   * - exactly one deferred reply for each miss whose key is installed after its lookup, also while it waits to leave behind owed outputs or a stopped stream, unless a newer miss of its slot evicted it, the queue was full, or the key was deleted, replaced or overwritten again before the miss's second lookup executed
      - Pending-resolve queue, Order and outcomes
    * - no deferred reply for a request before the first beat of the output ahead of it has been taken, since the request enters its slot, or queues the reply of its second lookup, only as its flood's first beat enters the flood stream's output registers
      - Pending-resolve queue

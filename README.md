@@ -27,9 +27,9 @@ and `rate` still holds the request interval at 2.000 cycles with outputs
 owed after every stall. The RTL passes every bench run in Verilator and in
 the four-state simulator, and the messages model checks the new rule (its
 three-tag run took 8.7 minutes beside sign-off runs, past the team's five).
-A key installed and deleted again while its request waits gives that request
-no deferred reply, and each second lookup holds the outputs for a round
-trip; the specification states both. Every
+A key installed and then deleted, replaced or overwritten again while its
+request waits gives that request no deferred reply, and each second lookup
+holds the outputs for a round trip; the specification states both. Every
 level has been taken through routing to a GDS, the top on the views of the
 routed partitions with its scripted H-tree. The design is **not signed
 off**: both partitions are, the top is not.
