@@ -374,6 +374,13 @@ module agw_req
 
   // install flags of the requests still in the ring
   logic                          watch_flag;
+  logic                          watch_double;
+  logic                          watch_stale;
+  logic [KEY_BITS-1:0]           record_key;
+  logic [47:0]                   record_mac;
+  logic                          record_new;
+  logic [47:0]                   record_mac_held;
+  logic                          head_load;
   logic [SIGN_BITS-1:0]          result_sign;
   logic [TAGS-1:0][SIGN_BITS:0]  result_store;
 
@@ -391,8 +398,17 @@ module agw_req
     .result_store (result_store),
     .install      (install),
     .install_sign (install_sign),
+    .install_key  (result_data[KEY_LSB +: KEY_BITS]),
+    .install_mac  (result_data[E_MAC +: 48]),
     .read_select  (file_select),
-    .head_flag    (watch_flag)
+    .head_load    (head_load),
+    .head_flag    (watch_flag),
+    .head_double  (watch_double),
+    .head_stale   (watch_stale),
+    .record_key   (record_key),
+    .record_mac   (record_mac),
+    .record_new   (record_new),
+    .record_mac_held (record_mac_held)
   );
 
   // egress
@@ -436,6 +452,12 @@ module agw_req
     .landed_ns_target   (landed_ns_target),
     .landed_partial     (landed_partial),
     .watch_flag         (watch_flag),
+    .watch_double       (watch_double),
+    .watch_stale        (watch_stale),
+    .record_key         (record_key),
+    .record_new         (record_new),
+    .record_mac_held    (record_mac_held),
+    .head_load          (head_load),
     .result_store       (result_store),
     .second_request     (second_request),
     .second_tag         (second_tag),

@@ -46,8 +46,15 @@ module agw_req_egress
   output logic [15:0]           landed_partial,
 
   // A head request that missed and is flagged by an install of a key with its
-  // signature looks its key up again before it leaves.
+  // signature is answered from the install log, or looks its key up again before it
+  // leaves where the log cannot tell.
   input  logic                  watch_flag,
+  input  logic                  watch_double,
+  input  logic                  watch_stale,
+  input  logic [KEY_BITS-1:0]   record_key,
+  input  logic                  record_new,
+  input  logic [47:0]           record_mac_held,
+  output logic                  head_load,
   output logic [TAGS-1:0][SIGN_BITS:0] result_store,
   output logic                  second_request,
   output logic [TAG_BITS-1:0]   second_tag,
@@ -181,6 +188,13 @@ module agw_req_egress
   logic                 checking;
   logic                 second_sent;
   logic                 answered;
+  logic [KEY_BITS-1:0]  head_key;
+  logic                 record_match;
+  logic                 record_answer;
+  logic                 match_held;
+  logic                 head_held;
+  logic                 double_known;
+  logic                 double_wait;
 
   assign item_info = info_head;
   assign result_head = result_valid && result_tag == {1'b1, head_tag};
@@ -196,17 +210,37 @@ module agw_req_egress
   // A counter read waits for the prq pipeline, so that it counts the evictions and
   // deferred replies of the packets ahead of it.
   assign ready = item_info && (item_type == TYPE_LOCAL ? !counter_read || !prq_busy : result_ok && (!request || header_ok))
-              && !second_needed && !checking;
+              && !second_needed && !checking && !double_wait;
 
-  // second lookup
+  // A flagged miss is answered by the logged install that flagged it last if that install
+  // has its key. It looks its key up again only if the log entry was overwritten, or if
+  // an earlier install that flagged it may have had its key. The compare feeds only the
+  // landing registers; a head flagged twice waits a cycle for the registered compare.
   assign missed = item_info && request && !item_acd && result_ok && !hit && header_ok;
   assign flagged = watch_flag && !result_head;
-  assign second_needed = missed && flagged && !checking;
+  assign head_key = landed_ns ? {landed_ns_target, info_sideband[49:34], 1'b1}
+                              : {96'd0, landed_arp_target, info_sideband[49:34], 1'b0};
+  assign record_match = record_key == head_key;
+  assign record_answer = missed && flagged && !watch_stale && !checking && record_match;
+  assign double_known = head_held && !record_new;
+  assign double_wait = missed && flagged && watch_double && !watch_stale && !checking && !double_known;
+  assign second_needed = missed && flagged && !checking && (watch_stale || (watch_double && double_known && !match_held));
   assign second_request = checking && !second_sent;
   assign second_tag = head_tag;
-  assign second_key = landed_ns ? {landed_ns_target, info_sideband[49:34], 1'b1}
-                                : {96'd0, landed_arp_target, info_sideband[49:34], 1'b0};
+  assign second_key = head_key;
   assign second_result = second_sent && result_head;
+  assign head_load = !info_head && tags_used != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      match_held <= 1'b0;
+      head_held <= 1'b0;
+    end
+    else begin
+      match_held <= record_match;
+      head_held <= item_info && !release_head;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || release_head) begin
@@ -499,19 +533,23 @@ module agw_req_egress
   // ring, prq and counters
   assign release_head = push_item;
 
+  logic                 landed_record;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       landed_miss <= 1'b0;
       landed_answered <= 1'b0;
+      landed_record <= 1'b0;
     end
     else begin
-      landed_miss <= push_item && to_flood && !item_acd && !answered;
-      landed_answered <= push_item && answered;
+      landed_miss <= push_item && to_flood && !item_acd && !answered && !record_answer;
+      landed_answered <= push_item && (answered || record_answer);
+      landed_record <= push_item && !answered && record_answer;
     end
   end
 
   // the head's result registers still hold the request that left in the last cycle
-  assign landed_entry_mac = info_word;
+  assign landed_entry_mac = landed_record ? record_mac_held : info_word;
 
   assign arp_reply = push_item && request && !to_flood && item_type == TYPE_ARP;
   assign advert_reply = push_item && request && !to_flood && item_type[0];
@@ -525,6 +563,9 @@ module agw_req_egress
 
   answered_only_after_miss: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     answered |-> request && !item_acd && hit);
+
+  flagged_twice_leaves_on_known_compare: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (push_item && missed && flagged && watch_double && !watch_stale && !checking) |-> double_known && match_held == record_match);
 
   request_leaves_with_header: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (push_item && request) |-> header_ok);

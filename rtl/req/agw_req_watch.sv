@@ -19,13 +19,23 @@ module agw_req_watch
   // hit and signature of each tag's last result
   input  logic [TAGS-1:0][SIGN_BITS:0]   result_store,
 
-  // install notifications as they arrive
+  // install notifications as they arrive, with the installed key and MAC
   input  logic                           install,
   input  logic [SIGN_BITS-1:0]           install_sign,
+  input  logic [KEY_BITS-1:0]            install_key,
+  input  logic [47:0]                    install_mac,
 
-  // the head's flag, read like the other tag files
+  // The head's flag, read like the other tag files, and the logged install that
+  // flagged it last. The log is read in the cycle that loads a new head.
   input  logic [TAGS-1:0]                read_select,
-  output logic                           head_flag
+  input  logic                           head_load,
+  output logic                           head_flag,
+  output logic                           head_double,
+  output logic                           head_stale,
+  output logic [KEY_BITS-1:0]            record_key,
+  output logic [47:0]                    record_mac,
+  output logic                           record_new,
+  output logic [47:0]                    record_mac_held
 );
 
   // Lookups come back in the order they were sent, since the hub grants in queue order
@@ -91,6 +101,9 @@ module agw_req_watch
   // installs, registered here beside the compares
   logic                  install_late;
   logic [SIGN_BITS-1:0]  late_sign;
+  logic [KEY_BITS-1:0]   late_key;
+  logic [47:0]           late_mac;
+  logic                  late_clock;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -99,50 +112,192 @@ module agw_req_watch
       install_late <= install;
   end
 
-  always_ff @(posedge clk) begin
-    if (install)
-      late_sign <= install_sign;
+  agw_clock_gate u_late_gate (
+    .clk       (clk),
+    .enable    (install),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (late_clock)
+  );
+
+  always_ff @(posedge late_clock) begin
+    late_sign <= install_sign;
+    late_key <= install_key;
+    late_mac <= install_mac;
   end
 
-  // flags
-  logic [TAGS-1:0] flags;
-  logic [TAGS-1:0] flags_next;
-  logic            flag_read;
+  // flags, each with the log place of the last install that set it
+  logic [TAGS-1:0]       sets;
+  logic                  flagging;
+  logic [5:0]            log_next;
+  logic [5:0]            log_last;
+  logic                  last_flagging;
+  logic [TAGS-1:0]       flags;
+  logic [TAGS-1:0]       flags_next;
+  logic [TAGS-1:0]       double;
+  logic [TAGS-1:0]       double_next;
+  logic [TAGS-1:0]       stale;
+  logic [TAGS-1:0]       stale_next;
+  logic [TAGS-1:0][5:0]  places;
+  logic [TAGS-1:0][5:0]  places_next;
+  logic                  flag_read;
+  logic                  double_read;
+  logic                  stale_read;
+  logic [5:0]            place_read;
+  logic [5:0]            place_address;
 
   for (genvar i = 0; i < TAGS; i++) begin : g_flag
-    logic set;
     logic clear;
+    logic place_clock;
 
     // A result clears the flag after an install that reached the partition ahead of it,
     // since that install executed ahead of the lookup in its bank.
-    assign set = install_late && !result_store[i][SIGN_BITS] && result_store[i][SIGN_BITS-1:0] == late_sign;
+    assign sets[i] = install_late && !result_store[i][SIGN_BITS] && result_store[i][SIGN_BITS-1:0] == late_sign;
     assign clear = result_valid && result_tag == {1'b1, TAG_BITS'(i)};
-    assign flags_next[i] = !clear && (flags[i] || set);
+    assign flags_next[i] = !clear && (flags[i] || sets[i]);
+    assign double_next[i] = !clear && (double[i] || (sets[i] && flags[i]));
+
+    // only an install that flags a request takes a log entry, the oldest
+    assign stale_next[i] = !clear && !sets[i] && (stale[i] || (flagging && flags[i] && places[i] == log_next));
+    assign places_next[i] = sets[i] ? log_next : places[i];
+
+    agw_clock_gate u_place_gate (
+      .clk       (clk),
+      .enable    (sets[i]),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (place_clock)
+    );
+
+    always_ff @(posedge place_clock) begin
+      places[i] <= log_next;
+    end
   end
 
+  assign flagging = |sets;
+
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       flags <= '0;
-    else
+      double <= '0;
+      stale <= '0;
+      log_next <= '0;
+      log_last <= '0;
+      last_flagging <= 1'b0;
+    end
+    else begin
       flags <= flags_next;
+      double <= double_next;
+      stale <= stale_next;
+      if (flagging) begin
+        log_next <= log_next + 1'b1;
+        log_last <= log_next;
+      end
+      if (install_late)
+        last_flagging <= flagging;
+    end
   end
 
   // head read, one-hot
   always_comb begin
     flag_read = 1'b0;
+    double_read = 1'b0;
+    stale_read = 1'b0;
+    place_read = '0;
     for (int i = 0; i < TAGS; i++) begin
       flag_read = flag_read | (read_select[i] & flags_next[i]);
+      double_read = double_read | (read_select[i] & double_next[i]);
+      stale_read = stale_read | (read_select[i] & stale_next[i]);
+      place_read = place_read | ({6{read_select[i] & flags_next[i]}} & places_next[i]);
     end
   end
 
+  // The log is addressed from the registers alone. A head flagged in the cycle of its
+  // load has the newest entry, which it takes from the install's registers.
+  always_comb begin
+    place_address = '0;
+    for (int i = 0; i < TAGS; i++) begin
+      place_address = place_address | ({6{read_select[i] & flags[i]}} & places[i]);
+    end
+  end
+
+  logic [5:0]            head_place;
+
   always_ff @(posedge clk) begin
     head_flag <= flag_read;
+    head_double <= double_read;
+    head_stale <= stale_read;
+    head_place <= place_read;
   end
+
+  // Install log. An install that flags a request is written two cycles after its
+  // notification, or three when a head is loaded then; loads are never in two cycles
+  // running, and installs come at most one a frame.
+  logic                  write_waiting;
+  logic                  write_now;
+  logic                  loaded;
+  logic [255:0]          log_data;
+  logic                  forward;
+  logic [KEY_BITS-1:0]   held_key;
+
+  assign write_now = write_waiting && !head_load;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_waiting <= 1'b0;
+      loaded <= 1'b0;
+    end
+    else begin
+      write_waiting <= flagging || (write_waiting && head_load);
+      loaded <= head_load;
+    end
+  end
+
+  agw_sram_64x256 u_log (
+    .clk   (clk),
+    .ce    (head_load || write_now),
+    .we    (write_now),
+    .addr  (write_now ? log_last : place_address),
+    .wdata (256'({late_mac, late_key})),
+    .rdata (log_data)
+  );
+
+  // The newest entry is taken from the install's registers until the next install
+  // loads them; otherwise the entry read at the load, held while the head waits.
+  assign forward = head_place == log_last && last_flagging && !install_late;
+
+  always_comb begin
+    if (forward)
+      {record_mac, record_key} = {late_mac, late_key};
+    else if (loaded)
+      {record_mac, record_key} = log_data[KEY_BITS + 47:0];
+    else
+      {record_mac, record_key} = {record_mac_held, held_key};
+  end
+
+  logic forward_late;
+
+  always_ff @(posedge clk) begin
+    {record_mac_held, held_key} <= {record_mac, record_key};
+    forward_late <= forward;
+  end
+
+  // the record differs from the one of the last cycle
+  assign record_new = loaded || (forward && !forward_late);
 
   fifo_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     sent |-> count != COUNT_BITS'(DEPTH) || returned);
 
   lookups_return_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     returned |-> count != '0 && fifo_tag[0] == result_tag[TAG_BITS-1:0]);
+
+  log_written_before_next_install: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    install |-> !install_late && !write_waiting);
+
+  forwarded_until_written: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    write_waiting |-> last_flagging && !install_late);
+
+  loads_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    head_load |=> !head_load);
 
 endmodule
