@@ -55,7 +55,14 @@ module agw_req
   input  logic                   rsp_hit,
   input  logic [WAY_BITS-1:0]    rsp_way,
   input  logic [E_USED-1:1]      rsp_data,
-  input  logic [1:0]             rsp_ecc
+  input  logic [1:0]             rsp_ecc,
+
+  // install log SRAM at the top
+  output logic                   log_enable,
+  output logic                   log_write,
+  output logic [5:0]             log_address,
+  output logic [KEY_BITS+47:0]   log_write_data,
+  input  logic [KEY_BITS+47:0]   log_read_data
 );
 
   logic                   reset;
@@ -383,6 +390,7 @@ module agw_req
   logic                          head_load;
   logic [SIGN_BITS-1:0]          result_sign;
   logic [TAGS-1:0][SIGN_BITS:0]  result_store;
+  logic [TAGS-1:0]               result_done;
 
   agw_req_watch u_watch (
     .clk          (clk),
@@ -396,6 +404,7 @@ module agw_req
     .result_tag   (result_tag),
     .result_sign  (result_sign),
     .result_store (result_store),
+    .result_done  (result_done),
     .install      (install),
     .install_sign (install_sign),
     .install_key  (result_data[KEY_LSB +: KEY_BITS]),
@@ -408,7 +417,12 @@ module agw_req
     .record_key   (record_key),
     .record_mac   (record_mac),
     .record_new   (record_new),
-    .record_mac_held (record_mac_held)
+    .record_mac_held (record_mac_held),
+    .log_enable   (log_enable),
+    .log_write    (log_write),
+    .log_address  (log_address),
+    .log_write_data (log_write_data),
+    .log_read_data  (log_read_data)
   );
 
   // egress
@@ -459,6 +473,7 @@ module agw_req
     .record_mac_held    (record_mac_held),
     .head_load          (head_load),
     .result_store       (result_store),
+    .result_done        (result_done),
     .second_request     (second_request),
     .second_tag         (second_tag),
     .second_key         (second_key),

@@ -56,6 +56,7 @@ module agw_req_egress
   input  logic [47:0]           record_mac_held,
   output logic                  head_load,
   output logic [TAGS-1:0][SIGN_BITS:0] result_store,
+  output logic [TAGS-1:0]       result_done,
   output logic                  second_request,
   output logic [TAG_BITS-1:0]   second_tag,
   output logic [KEY_BITS-1:0]   second_key,
@@ -139,6 +140,8 @@ module agw_req_egress
   for (genvar i = 0; i < TAGS; i++) begin : g_store
     assign result_store[i] = {result_entries[i][48], result_entries[i][SIGN_BITS-1:0]};
   end
+
+  assign result_done = done;
 
   // tag files are read for the head
   logic [TAG_BITS-1:0]  file_tag;
@@ -301,6 +304,7 @@ module agw_req_egress
   logic                 push_item;
   logic                 pend_push;
   logic                 block_deferred;
+  logic                 head_floods;
   logic                 deferred_start;
   logic                 deferred_second;
   logic                 build_deferred;
@@ -315,9 +319,13 @@ module agw_req_egress
   assign head_ready = item_info && (result_ok || item_type == TYPE_LOCAL) && !pend_valid && !checking;
 
   // A deferred reply takes the reply stream only while no immediate reply can need it
-  // in the next two cycles: no announced result, and no head item that goes there.
+  // in the next two cycles: no head item that goes there, and no announced result unless
+  // the head is a request known to go to the flood stream, since the item behind it
+  // leaves two cycles after it at the earliest.
   assign block_deferred = tags_used != '0 && (!item_info || item_type[1] || (result_ok && !to_flood));
-  assign deferred_start = deferred_ready && !deferred_busy && !reply_skid && !(pend_valid && !pend_flood) && !fetch_valid && !block_deferred;
+  assign head_floods = item_info && request && result_ok && to_flood;
+  assign deferred_start = deferred_ready && !deferred_busy && !reply_skid && !(pend_valid && !pend_flood)
+                       && (!fetch_valid || head_floods) && !block_deferred;
   assign deferred_second = deferred_busy && !reply_skid;
   assign deferred_pop = deferred_second;
   assign build_deferred = deferred_busy || !(item_info && request && result_ok && !to_flood);

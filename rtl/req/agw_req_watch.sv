@@ -16,8 +16,10 @@ module agw_req_watch
   input  logic [TAG_BITS:0]              result_tag,
   output logic [SIGN_BITS-1:0]           result_sign,
 
-  // hit and signature of each tag's last result
+  // hit and signature of each tag's last result, and the tags whose request has its
+  // result and has not left
   input  logic [TAGS-1:0][SIGN_BITS:0]   result_store,
+  input  logic [TAGS-1:0]                result_done,
 
   // install notifications as they arrive, with the installed key and MAC
   input  logic                           install,
@@ -35,7 +37,14 @@ module agw_req_watch
   output logic [KEY_BITS-1:0]            record_key,
   output logic [47:0]                    record_mac,
   output logic                           record_new,
-  output logic [47:0]                    record_mac_held
+  output logic [47:0]                    record_mac_held,
+
+  // install log, a 64x256 SRAM at the top beside the partition's south edge
+  output logic                           log_enable,
+  output logic                           log_write,
+  output logic [5:0]                     log_address,
+  output logic [KEY_BITS+47:0]           log_write_data,
+  input  logic [KEY_BITS+47:0]           log_read_data
 );
 
   // Lookups come back in the order they were sent, since the hub grants in queue order
@@ -152,7 +161,7 @@ module agw_req_watch
 
     // A result clears the flag after an install that reached the partition ahead of it,
     // since that install executed ahead of the lookup in its bank.
-    assign sets[i] = install_late && !result_store[i][SIGN_BITS] && result_store[i][SIGN_BITS-1:0] == late_sign;
+    assign sets[i] = install_late && result_done[i] && !result_store[i][SIGN_BITS] && result_store[i][SIGN_BITS-1:0] == late_sign;
     assign clear = result_valid && result_tag == {1'b1, TAG_BITS'(i)};
     assign flags_next[i] = !clear && (flags[i] || sets[i]);
     assign double_next[i] = !clear && (double[i] || (sets[i] && flags[i]));
@@ -236,7 +245,6 @@ module agw_req_watch
   logic                  write_waiting;
   logic                  write_now;
   logic                  loaded;
-  logic [255:0]          log_data;
   logic                  forward;
   logic [KEY_BITS-1:0]   held_key;
 
@@ -253,14 +261,12 @@ module agw_req_watch
     end
   end
 
-  agw_sram_64x256 u_log (
-    .clk   (clk),
-    .ce    (head_load || write_now),
-    .we    (write_now),
-    .addr  (write_now ? log_last : place_address),
-    .wdata (256'({late_mac, late_key})),
-    .rdata (log_data)
-  );
+  // The log's ports are driven from registers through the address select alone, and its
+  // read data goes to the compare and the record register, within the ports' budget.
+  assign log_enable = head_load || write_now;
+  assign log_write = write_now;
+  assign log_address = write_now ? log_last : place_address;
+  assign log_write_data = {late_mac, late_key};
 
   // The newest entry is taken from the install's registers until the next install
   // loads them; otherwise the entry read at the load, held while the head waits.
@@ -270,7 +276,7 @@ module agw_req_watch
     if (forward)
       {record_mac, record_key} = {late_mac, late_key};
     else if (loaded)
-      {record_mac, record_key} = log_data[KEY_BITS + 47:0];
+      {record_mac, record_key} = log_read_data;
     else
       {record_mac, record_key} = {record_mac_held, held_key};
   end

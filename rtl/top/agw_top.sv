@@ -158,6 +158,12 @@ module agw_top
   );
 
   // request partition
+  logic                   log_enable;
+  logic                   log_write;
+  logic [5:0]             log_address;
+  logic [KEY_BITS+47:0]   log_write_data;
+  logic [KEY_BITS+47:0]   log_read_data;
+
   agw_req u_req (
     .clk             (clk),
     .rst_n           (early_rst_n),
@@ -201,8 +207,27 @@ module agw_top
     .rsp_hit         (rsp_hit),
     .rsp_way         (rsp_way),
     .rsp_data        (rsp_data),
-    .rsp_ecc         (rsp_ecc)
+    .rsp_ecc         (rsp_ecc),
+    .log_enable      (log_enable),
+    .log_write       (log_write),
+    .log_address     (log_address),
+    .log_write_data  (log_write_data),
+    .log_read_data   (log_read_data)
   );
+
+  // the request partition's install log, beside its south edge, where the partition has no room
+  logic [255:0]           log_read_word;
+
+  agw_sram_64x256 u_log (
+    .clk   (clk),
+    .ce    (log_enable),
+    .we    (log_write),
+    .addr  (log_address),
+    .wdata (256'(log_write_data)),
+    .rdata (log_read_word)
+  );
+
+  assign log_read_data = log_read_word[KEY_BITS + 47:0];
 
   // hub
   agw_hub u_hub (
