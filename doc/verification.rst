@@ -72,8 +72,8 @@ stream by ``tlast``, applies each packet and learn record in one execution
 order, and appends the outputs that the packet causes to its list of
 expected immediate outputs. A miss waits for its deferred reply from its
 lookup on. It enters its PRQ slot only when the first beat of its flood is
-taken, and an install of its key before that answers it through its second
-lookup, so it never enters. An install that meets a waiting request, in its
+taken, and an install of its key before that answers it as it leaves, so it
+never enters. An install that meets a waiting request, in its
 slot or still leaving, adds a deferred reply to a second list. Codewords are written with the Hamming code
 of the Entries section and decoded on every read, so single and double
 errors behave as the design's.
@@ -94,7 +94,7 @@ first of them leaves or right after any of them leaves, so the model keeps
 every order of installs and leaving misses that is still possible for each
 PRQ slot. In each order the request that holds the slot when the install
 executes is answered from the PRQ, and every miss of the key that leaves
-later is answered by its second lookup and does not enter the slot. A miss
+later is answered as it leaves and does not enter the slot. A miss
 whose key is installed after its lookup therefore gets exactly one deferred
 reply in every order, unless a newer miss of its slot entered before the
 install. An order holds the request in the slot, the misses already
@@ -106,10 +106,21 @@ source drops the orders that give it. Replies to misses that were still
 leaving are queued as those misses leave, so they are matched in any order
 among the other deferred replies. Such a reply may carry any MAC that its key
 held from the install until the first beat of the miss's flood was taken.
-When the key of a miss answered by its second lookup is gone again before
-the miss leaves (deleted, overwritten by a raw write or replaced in a full
-bucket), each order splits at every point in the misses so answered, and the
-misses behind that point lose their reply and enter their slot.
+
+Each miss still leaving counts the installs that flag it, which are those of
+any key with its key signature (bits 26:11 of the hash), and the installs
+that followed its last flag. A miss looks its key up again before it leaves
+when it was flagged two or more times and the last flag came from another
+key, or when 64 installs that take a log entry followed its last flag. The
+model takes the second case from 60 installs on and counts every install,
+dropped writes included, because it may apply an install a few places
+earlier than the design does and does not follow which misses the design
+still holds. Every other miss is answered from the install log and keeps its
+deferred reply when its key is gone again (deleted, overwritten by a raw
+write or replaced in a full bucket). When the key of a miss that looks it up
+again is gone, or is gone by the time the miss comes to look it up again,
+each order splits at every point in the misses so answered, and the misses
+behind that point lose their reply and enter their slot.
 
 What every order of a slot agrees on is counted at once, except a reply to a
 miss still leaving, and a counter read must lie within the range that the
@@ -136,11 +147,11 @@ Outcomes that are free
    * - deferred replies among immediate replies
      - deferred replies (``reply_tuser`` bit 61) are matched by content anywhere on the reply stream, in queue order among those from learn records and among those from configuration writes
    * - deferred reply dropped
-     - allowed only when at least four deferred replies left after the install was taken, because four must have waited in the queue. ``deferred_dropped`` must equal the number never sent.
+     - allowed only when at least four deferred replies left after the install was taken, because four must have waited in the queue. ``deferred_dropped`` must equal the number never sent. ``test=rate_installs`` allows no drop at all.
    * - learn record and request offered together
      - both orders are explained, so a request of the learned key either hits, or is flooded and gets exactly one deferred reply. A miss of another key on the slot of a waiting key either leaves the waiting request its deferred reply, or evicts it and counts it in ``prq_evicted``, never both and never neither.
    * - a miss and an install of its key taken before the first beat of the miss's flood
-     - the install may come before the miss leaves, and the request gets its deferred reply from its second lookup and does not enter its slot, or after, and the install answers it in the slot. The request gets exactly one deferred reply either way, unless a newer miss of its slot entered before the install or the key was deleted, replaced or overwritten again before the miss's second lookup executed. An install of the key of a waiting request may answer it before a newer miss on its slot enters, or find the newer miss there, so the waiting request gets its reply or is counted in ``prq_evicted``.
+     - the install may come before the miss leaves, and the request gets its deferred reply as it leaves and does not enter its slot, or after, and the install answers it in the slot. The request gets exactly one deferred reply either way, unless a newer miss of its slot entered before the install, or the miss looks its key up again and finds it deleted, replaced or overwritten. An install of the key of a waiting request may answer it before a newer miss on its slot enters, or find the newer miss there, so the waiting request gets its reply or is counted in ``prq_evicted``.
    * - ``trap_tready`` with configuration reads waiting
      - may fall before all 64 tags are in use only while at least three configuration reads wait for their responses
    * - counter read
@@ -164,6 +175,9 @@ The rate run installs keys of waiting requests without reading
 request has left, and no new miss is sent to its slot until a deferred reply
 shows that the install was executed. Deferred replies leave in the order of
 their installs, so the n-th deferred reply seen proves the first n installs.
+``test=rate_installs`` does install keys of requests that still wait to leave,
+and every request of that run is for a new key, so no request meets a learn
+record of its own key and every request misses.
 
 Checks
 ------
@@ -179,9 +193,11 @@ Checks
      - Requests
    * - each deferred reply: the reply a hit would have given, with bit 61 set, for a request that was waiting when its key was installed
      - Pending-resolve queue
-   * - exactly one deferred reply for each miss whose key is installed after its lookup, also while it waits to leave behind owed outputs or a stopped stream, unless a newer miss of its slot evicted it, the queue was full, or the key was deleted, replaced or overwritten again before the miss's second lookup executed
+   * - exactly one deferred reply for each miss whose key is installed after its lookup, also while it waits to leave behind owed outputs or a stopped stream and when the key is deleted, replaced or overwritten again before it leaves, unless a newer miss of its slot evicted it, the queue was full, or the miss may look its key up again (two or more flags with the last from another key, or 60 or more installs after its last flag) and the key is gone by then
      - Pending-resolve queue, Order and outcomes
-   * - no deferred reply for a request before the first beat of the output ahead of it has been taken, since the request enters its slot, or queues the reply of its second lookup, only as its flood's first beat enters the flood stream's output registers
+   * - a miss that looks its key up again and finds it gone gets no deferred reply, enters its slot, and is answered from there by the next install of its key
+     - Pending-resolve queue
+   * - no deferred reply for a request before the first beat of the output ahead of it has been taken, since the request enters its slot, or queues its reply from the install log or its second lookup, only as its flood's first beat enters the flood stream's output registers
      - Pending-resolve queue
    * - immediate outputs in request order across both streams
      - Order of outputs
@@ -205,6 +221,10 @@ Checks
      - Performance, Backpressure
    * - request interval at most 2 cycles with both readies high over 1,000 requests back to back with no stall, after ``flood_tready`` or ``reply_tready`` was low for 1, 2 or 100 cycles, and after 1,500 cycles of mixed traffic, counted while the outputs are still owed, and the update interval at most 4 cycles beside the requests
      - Performance, Backpressure
+   * - request interval at most 2.01 cycles from the first beat of request 600 to that of request 1,100, while learn records every fourth cycle install the keys of requests that wait to leave behind owed floods
+     - Performance, Pending-resolve queue
+   * - no deferred reply dropped while the reply stream is never stopped and carries nothing but deferred replies, at most one every fourth cycle
+     - Pending-resolve queue
    * - with one output stream stopped, ``trap_tready`` falls, with at most 66 requests taken, and with fewer than 64 only while three or more configuration reads wait
      - Backpressure
    * - a configuration read waiting behind two others is not passed by the write of its key behind it
@@ -281,13 +301,17 @@ Runs
      - everything above
      - all
    * - ``+test=waiting``
-     - after a reset, for ARP and NS each: a miss A whose flood waits in the flood stream's output register (``flood_tready`` low from cycle 0) with a miss B of key K on another slot behind it, and a learn record of K taken in cycle 60; the same with a hit ahead of B behind a stopped reply stream; the same as the first with a configuration write of K right behind B in place of the learn record; the same as the first with A and B on one slot. The stopped stream opens in cycle 260, followed by 300 idle cycles.
-     - two floods (one flood and the hit's reply behind the reply stream), exactly one deferred reply for B with bit 61 set, B's sideband and the installed MAC, ``deferred_replies`` 1, ``prq_evicted`` and ``deferred_dropped`` 0. On one slot, B never enters it, so a learn record of A's key then answers A and ``prq_evicted`` stays 0. One line a case.
+     - after a reset, for ARP and NS each: a miss A whose flood waits in the flood stream's output register (``flood_tready`` low from cycle 0) with a miss B of key K on another slot behind it, and a learn record of K taken in cycle 60; the same with a hit ahead of B behind a stopped reply stream; the same as the first with a configuration write of K right behind B in place of the learn record; the same as the first with A and B on one slot. Then, with a second miss A2 between A and B, a learn record of K taken in cycle 60 and a learn record that deletes K in cycle 100, alone, followed by 70 learn records that install A2's key, or followed by one that installs another key with K's signature. The stopped stream opens in cycle 260 (520 with the 70 installs), followed by 300 idle cycles.
+     - two floods (one flood and the hit's reply behind the reply stream, three with A2), exactly one deferred reply for B with bit 61 set, B's sideband and the installed MAC, ``deferred_replies`` 1, ``prq_evicted`` and ``deferred_dropped`` 0, also when K was deleted again. On one slot, B never enters it, so a learn record of A's key then answers A and ``prq_evicted`` stays 0. After the 70 installs the one deferred reply is A2's, with the last MAC, and after the install of the other key there is none. In these two cases B looked K up again and entered its slot, so a new learn record of K then gives B exactly one deferred reply with the new MAC. One line a case.
      - R3, Backpressure
    * - ``+test=waiting_random +seed=1``
      - 1,500 trap operations (misses, repeated misses of waiting keys, hits, configuration writes and deletes, counter reads, address checks) and learn records offered one at a time, installing and deleting the keys of misses whose floods have not left, with random and long stalls on both output streams and the hold of ``flood_tready`` after a flood's first beat drawn from the seed. A learn record goes to a key none of whose requests was taken in the last 100 cycles, keys of learn records and of configuration writes lie in different buckets and halves of the PRQ, and no request of a learned key or miss on its slot follows for 150 cycles.
      - exactly one deferred reply for each miss whose key was installed after its lookup (with the exceptions of Order and outcomes), the counters during the run and at the end, at least 50 installs of keys whose misses waited to leave
      - R3, Backpressure
+   * - ``+test=rate_installs +seed=1``, ``+seed=2``
+     - three cases, each after a reset with ``reply_tready`` high: 1,200 ARP requests and Neighbor Solicitations of new keys back to back from cycle 0, ``flood_tready`` low in cycles 20 to 119, and in every fourth cycle in which the learn port holds no record, a learn record that installs the key of the newest request whose first beat was taken 40 or more cycles before, each request once (case ``every_request``), the same for one request in eight with keys of no request in the other records (``one_in_eight``), or keys of no request alone (``other_keys``)
+     - the mean interval between the first beats of requests 600 and 1,100 at most 2.01 cycles, ``deferred_dropped`` 0 and at least as many deferred replies as installs of requests that still waited to leave, all outputs and counters. One line a case with the interval, the learn records, the installs of requests that still waited to leave, the deferred replies and ``deferred_dropped``.
+     - throughput, R3
 
 In Verilator, on the current RTL with ``WAYS`` = 6, ``backpressure`` takes
 1.3 s, ``malformed`` 1.2 s, ``rate`` 0.7 s and every other run under 0.5 s.
@@ -300,9 +324,11 @@ stalls take about 47,000 at its present rate. ``malformed`` runs for about
 and ``ordering`` for about 12,000 and each random run for 19,000 to 23,000.
 The four-state simulator takes 2.3 s for ``backpressure`` and 1.8 s for
 ``rate``, and the twelve runs took 13 s together. ``waiting`` runs for about
-8,000 cycles and ``waiting_random`` for 13,000 to 14,000, each in about 1 s
-in the four-state simulator with four threads and in 0.2 to 0.4 s in
-Verilator.
+14,000 cycles and ``waiting_random`` for 13,000 to 14,000, each in about 1 s
+in the four-state simulator with four threads and in 0.4 to 0.5 s in
+Verilator. ``rate_installs`` runs for about 8,400 cycles on the current RTL
+and 30,000 on the RTL before the install log, in under 2 s in the four-state
+simulator with two threads and in 1.0 to 1.5 s in Verilator.
 
 Readings of the specification
 -----------------------------
@@ -330,15 +356,19 @@ the reading below.
    * - a queued deferred reply on an idle reply stream
      - leaves within 2,000 cycles
    * - when a miss leaves
-     - at the edge at which the first beat of its flood is taken, since the first offer of a beat does not reach the model. An install applied at that edge or later comes after, and answers the miss in its slot if the miss still holds it. One applied earlier may come on either side, and before the miss leaves it answers the miss through its second lookup. While that beat waits in the output or skid register, an install is accepted on either side although the miss may already have left, and both sides give the miss one deferred reply.
+     - at the edge at which the first beat of its flood is taken, since the first offer of a beat does not reach the model. An install applied at that edge or later comes after, and answers the miss in its slot if the miss still holds it. One applied earlier may come on either side, and before the miss leaves it answers the miss as it leaves. While that beat waits in the output or skid register, an install is accepted on either side although the miss may already have left, and both sides give the miss one deferred reply.
    * - the earliest edge at which a miss can leave
      - the edge at which the first beat of the output ahead of it is taken. Every flood ahead has then started, so at most the last beat of one of them is still in the flood stream's registers, and the skid register is free for the miss's first beat. A stopped flood stream therefore holds the miss back only until the output ahead has started.
    * - the MAC of a deferred reply to a miss that was still leaving when its key was installed
-     - any MAC that the key held from that install until the first beat of the miss's flood was taken
-   * - a deferred reply from a second lookup
+     - any MAC that the key held from that install until the first beat of the miss's flood was taken, in the model. The explicit checks of ``test=waiting`` require the MAC of the last install.
+   * - a deferred reply from the install log or a second lookup
      - queued as its request leaves, so, as a reply from the PRQ, it may not leave before the first beat of the output ahead of its request has been taken. It is not held to the order of installs among deferred replies.
    * - a key that is gone again while its miss waits to leave
-     - a delete, a raw write over the key's way and a replacement in a full bucket are all taken as the delete of Order and outcomes, so the miss may get no deferred reply. A later install of the key while the miss still waits requires the reply again.
+     - a delete, a raw write over the key's way and a replacement in a full bucket are all taken as the delete of Order and outcomes. The miss still gets its deferred reply, unless it may look its key up again, and then it may get none. A later install of the key while the miss still waits requires the reply again.
+   * - the installs counted towards a second lookup
+     - every install applied after the last flag, from 60 on, although only installs that flag a waiting miss take a log entry and the limit is 64. A dropped write counts as well.
+   * - the installs that flag a miss
+     - those applied between the miss's lookup and the first beat of its flood taken, in the execution order of the hypothesis
    * - ``prq_evicted`` read while misses wait to leave
      - includes the evictions of every miss ahead of the read, and may include those of misses behind it, whose floods could have been loaded while the response waited
    * - a deferred reply that only some orders of its slot give, passed by a later reply of the same source
@@ -397,18 +427,52 @@ Results on the current RTL
    * - ``test=waiting``
      - pass
      - pass
-     - every case one deferred reply with the installed MAC, ``deferred_replies`` 1, ``prq_evicted`` 0
+     - one deferred reply with the installed MAC in the first ten cases, also where K was deleted again, ``deferred_replies`` 1, ``prq_evicted`` 0. After the 70 installs, one reply for A2 with the last MAC, and after the install of the other key, none. In both, the new learn record of K then answered B from its slot.
    * - ``test=waiting_random +seed=1``
      - pass
      - pass
-     - 160 installs and 3 deletes of keys whose misses waited to leave, 238 deferred replies
-   * - ``test=waiting_random +seed=2`` to ``12``
+     - 123 installs and 9 deletes of keys whose misses waited to leave, 211 deferred replies
+   * - ``test=waiting_random +seed=2`` to ``5``, ``10``, ``11``
+     - not run
      - pass
-     - pass
-     - 153 to 196 installs and 6 to 17 deletes of keys whose misses waited to leave, 231 to 268 deferred replies
+     - 137 to 160 installs and 4 to 9 deletes of keys whose misses waited to leave, 210 to 258 deferred replies
+   * - ``test=waiting_random +seed=6`` to ``9``
+     - not run
+     - FAIL
+     - the request partition's assertion ``never_over_allocated`` in ``agw_req_tags`` fails, and ``trap_tready`` is unknown from a cycle between 537 and 684 on
+   * - ``test=waiting_random +seed=12``
+     - not run
+     - FAIL
+     - ``prq_evicted`` reads 73 where the model allows 74 to 83, and ``deferred_dropped`` reads 3 where 2 replies were never sent
+   * - ``test=rate_installs +seed=1``, ``2``
+     - FAIL
+     - FAIL
+     - 2.000 cycles a request in every case, but 570 of the 600 deferred replies of ``every_request`` and 139 of the 150 of ``one_in_eight`` dropped (see below)
 
-Both simulators print the same lines in every run. The random run also
-passes with seeds 4 to 30 in the four-state simulator.
+Both simulators print the same lines in every run of the list. The random run
+also passes with seeds 4 to 30 in the four-state simulator, except seed 19,
+which stops on the same tag assertion at cycle 1255. Seeds 6 to 9 and 12 of
+``waiting_random`` and seed 19 of ``random`` pass on the RTL of commit
+d1182f9, and fail in the same way on the current RTL with the testbench of
+that commit, so they do not come from the model's rule for misses answered
+from the install log. They are not in the run list.
+
+In ``test=rate_installs`` the design keeps the rate in all three cases, with
+599 installs of requests that still waited to leave in ``every_request`` and
+149 in ``one_in_eight``, but it drops their deferred replies although the
+reply stream is never stopped and carries nothing else. With ``+seed=1``, in
+``every_request``, the reply to request 0, which had entered its slot before
+the flood stall, left at cycle 61. The replies to requests 2, 4, 6 and 8,
+answered from the install log as they left after the stall, left only at
+cycles 2418 to 2424, once the trap stream had run dry, and those to requests
+1150 to 1198 followed. The other 570 were dropped and counted in
+``deferred_dropped``. ``one_in_eight`` shows the same pattern with 11 replies
+and 139 drops. Every seed from 1 to 10 gives the same counts. The model's
+drop rule (four replies left after the install) accepts these drops, so the
+run checks ``deferred_dropped`` and the number of replies itself::
+
+   rate_installs every_request: 2.000 cycles a request from request 600 to 1100, 600 learn records, 599 installs of requests still waiting to leave, 600 installs in all, 30 deferred replies, deferred_dropped 570: FAIL
+   ERROR cycle 3104: rate_installs every_request: 30 deferred replies for 599 installs of requests still waiting to leave, deferred_dropped 570, with the reply stream never stopped (Pending-resolve queue)
 
 Every case of ``test=rate`` counts 1,000 intervals with the outputs still
 owed, and the mean must be at most 2.005 cycles.
@@ -505,7 +569,10 @@ numbers in ``race_key`` and ``waiting_case``. Each now makes one call. The
 code that Verilator generates for the testbench was compared with a build
 under ``-fno-life`` and differs only in dead initial values and in arguments
 that are zero either way. The model's ARP and NA reply builders are still
-both called for each expected reply in Verilator, which costs time only.
+both called for each expected reply in Verilator, which costs time only. An
+initialized local array of the seven case names of ``test=waiting`` was freed
+twice when the run returned from its first case, and the names now come from
+a function.
 
 .. list-table::
    :header-rows: 1
@@ -567,6 +634,27 @@ model that never places an install after a pending entry failed ``test=prq``,
 ``test=ordering`` and ``test=random +seed=1`` and ``+seed=3`` on unexplained
 deferred replies, and one that always does failed ``test=backpressure`` and
 the same two random runs.
+
+The checks of misses answered from the install log were seen to fail on the
+RTL of commit d1182f9, which looks every flagged miss up again, with the
+testbench as it is now. ``test=rate_installs`` measured 18.000 cycles a
+request in ``every_request`` and 3.984 in ``one_in_eight``, against 2.000
+in ``other_keys``, with no deferred reply dropped. In ``test=waiting``, both
+``flood_stall_learn_delete`` cases gave no deferred reply, which the model reports as ``deferred reply for vrf 1
+ip4 98.252.118.207 (request 78) (install taken at cycle 7994) was never
+sent`` and the case's own check as ``0 deferred replies, expected 1``. The
+``flood_stall_delete_installs`` cases failed on the MAC of A2's reply
+(``deferred reply MAC ae7bffd108b6, expected 5ce8454db0b6``), since that
+RTL's second lookup read an earlier MAC, and the two
+``flood_stall_delete_signature`` cases passed there. ``test=waiting_random``
+failed with each of the seeds 1 to 12, each time first on a deferred reply
+that the PRQ sent, after a later install, to a miss whose key had been
+deleted before its second lookup. The model expects that miss's reply from
+the install log as it leaves, and no reply from the later install (``deferred
+reply at cycle 937 matches no waiting request whose key was installed`` with
+``+seed=1``). The same seeds pass there with the testbench of that commit. On the current RTL the model alone passed
+``test=rate_installs`` until the run's own check of ``deferred_dropped`` was
+added.
 
 Coverage
 ~~~~~~~~

@@ -13,6 +13,11 @@ package agw_model_pkg;
   localparam int BUCKETS = 1 << BUCKET_BITS;
   localparam int PRQ_SLOTS = 1 << PRQ_BITS;
 
+  // A miss that leaves 64 installs after the last one that flagged it looks its key up again. The model
+  // allows it from 60 on, because it may apply an install a few places earlier than the design does, and
+  // counts every install, also one that flags no waiting miss and so takes no log entry.
+  localparam int LOOK_AGAIN_INSTALLS = 60;
+
   // counter indices
   localparam int C_PACKETS = 0;
   localparam int C_BAD_LENGTH = 1;
@@ -229,6 +234,12 @@ package agw_model_pkg;
     return int'(crc[18:11]);
   endfunction
 
+  function automatic bit [15:0] key_signature(key_t key);
+    /*verilator no_inline_task*/
+    bit [31:0] crc = key_crc(key);
+    return crc[26:11];
+  endfunction
+
   // SEC-DED: data bits at the positions that are not powers of two, in ascending order
 
   function automatic codeword_t ecc_encode(entry_t data);
@@ -401,7 +412,8 @@ package agw_model_pkg;
     string what;
   } expect_t;
 
-  // a request that missed, on its way out or waiting in its PRQ slot
+  // a request that missed, on its way out or waiting in its PRQ slot, with the installs that flagged it
+  // while it was leaving
   typedef struct {
     bit valid;
     key_t key;
@@ -410,6 +422,10 @@ package agw_model_pkg;
     bit ipv6;
     int packet;
     int slot;
+    bit [15:0] signature;
+    int flags;
+    bit own_last;
+    int installs_after;
   } waiter_t;
 
   // one order in which the installs on a slot and the entries of the misses leaving for it may have met.
@@ -636,14 +652,18 @@ package agw_model_pkg;
           if (!data[bank][bucket][w][E_STATIC] &&
               (way < 0 || data[bank][bucket][w][E_AGE +: 8] > data[bank][bucket][way][E_AGE +: 8]))
             way = w;
+
+      // a dropped write still counts towards the second lookup, which only widens what is allowed
       if (way < 0) begin
         count(from_learn, C_UPDATE_DROPPED);
         status |= ST_FULL;
+        flag_leaving(key, 0);
         return;
       end
       write_code(bank, bucket, way, ecc_encode(entry));
       count(from_learn, C_INSTALLS);
       status |= ST_DONE;
+      flag_leaving(key, 1);
       touched(bank, bucket);
       install(key, from_learn, taken);
     endfunction
@@ -717,10 +737,42 @@ package agw_model_pkg;
       return 0;
     endfunction
 
+    // A miss answered from the install log looks its key up again only when another key's install
+    // flagged it last, or when the log may have moved on since its last flag.
+    function bit looks_again(waiter_t w);
+      return (w.flags >= 2 && !w.own_last) || w.installs_after >= LOOK_AGAIN_INSTALLS;
+    endfunction
+
+    // every install flags the misses still leaving that share its key signature
+    function void flag_leaving(key_t key, bit written);
+      bit [15:0] signature = key_signature(key);
+      key_t gone[$];
+      foreach (leaving[i]) begin
+        bit earlier = looks_again(leaving[i]);
+        leaving[i].installs_after++;
+        if (written && leaving[i].signature == signature) begin
+          leaving[i].flags++;
+          leaving[i].own_last = leaving[i].key == key;
+          leaving[i].installs_after = 0;
+        end
+        if (!earlier && looks_again(leaving[i]) && find_way(leaving[i].key) < 0) begin
+          bit known = 0;
+          foreach (gone[k])
+            if (gone[k] == leaving[i].key)
+              known = 1;
+          if (!known)
+            gone.push_back(leaving[i].key);
+        end
+      end
+      foreach (gone[k])
+        withdraw(gone[k]);
+    endfunction
+
     // A key that was installed and is gone again before a miss of it leaves may have been missed by that
-    // miss's second lookup, which then enters its slot. Second lookups run in the order of leaving, so
-    // each order splits into one branch for every point in the misses answered so, after the last whose
-    // reply has been seen.
+    // miss's second lookup, which then enters its slot. Only a miss that looks its key up again is
+    // affected, since the install log answers the others with the MAC it holds. Second lookups run in the
+    // order of leaving, so each order splits into one branch for every point in the misses answered so,
+    // after the last whose reply has been seen.
     function void withdraw(key_t key);
       int slot = key_slot(key);
       slot_order_t grown[$];
@@ -731,7 +783,8 @@ package agw_model_pkg;
         found.delete();
         first = 0;
         foreach (leaving[i])
-          if (leaving[i].slot == slot && leaving[i].key == key && listed(order.answered, leaving[i].packet))
+          if (leaving[i].slot == slot && leaving[i].key == key && looks_again(leaving[i]) &&
+              listed(order.answered, leaving[i].packet))
             found.push_back(leaving[i].packet);
         foreach (found[i])
           foreach (order.replies[r])
@@ -1059,6 +1112,10 @@ package agw_model_pkg;
           w.ipv6 = ipv6;
           w.packet = op.packet;
           w.slot = key_slot(key);
+          w.signature = key_signature(key);
+          w.flags = 0;
+          w.own_last = 0;
+          w.installs_after = 0;
           leaving.push_back(w);
           e.enters = 1;
         end

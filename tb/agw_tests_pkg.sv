@@ -16,6 +16,10 @@ package agw_tests_pkg;
   localparam real UPDATE_INTERVAL_LIMIT = 4.005;
   localparam int RATE_INTERVALS = 1000;
 
+  // installs of waiting requests: the requests offered, and the interval allowed from request 600 to 1,100
+  localparam int INSTALL_REQUESTS = 1200;
+  localparam real INSTALL_INTERVAL_LIMIT = 2.01;
+
   class agw_tests extends agw_stimulus;
 
     // waits, reads and quiet points
@@ -1007,6 +1011,133 @@ package agw_tests_pkg;
       read_all_counters();
     endtask
 
+    // Misses behind a flood stall while learn records install the keys of some of them as they wait to
+    // leave. Share 1 installs every request once, 8 one request in eight, 0 none.
+    task rate_installs_case(string name, int share);
+      longint taken[];
+      key_t keys[$];
+      key_t key;
+      bit family;
+      int first;
+      int polled;
+      int newest;
+      int installed;
+      int records;
+      int installs;
+      int waiting_installs;
+      bit used[bit [15:0]];
+      int deferred_before;
+      int deferred;
+      longint dropped;
+      int offset;
+      agw_model model;
+      real requests;
+      string verdict;
+
+      clear_stalls();
+      clear_patterns();
+      apply_reset(4);
+      wait_until_ready();
+      drain();
+      deferred_before = sb.deferred_beats.size();
+      taken = new[INSTALL_REQUESTS];
+      foreach (taken[i])
+        taken[i] = -1;
+
+      // Every request is offered from cycle 0, each for a new key. Keys of requests and learn records
+      // never share a signature, because an install that flags a request of another key can make that
+      // request look its key up again, which the specification lets hold the outputs.
+      case_start = cycle + 1;
+      first = next_packet;
+      for (int i = 0; i < INSTALL_REQUESTS; i++) begin
+        family = rng.chance(50);
+        key = fresh_key(family);
+        while (used.exists(key_signature(key)))
+          key = fresh_key(family);
+        used[key_signature(key)] = 1;
+        keys.push_back(key);
+        void'(send_request(key));
+      end
+
+      polled = 0;
+      newest = -1;
+      installed = -1;
+      records = 0;
+      installs = 0;
+      waiting_installs = 0;
+      while (cycle < case_start + 40000) begin
+        while (polled < INSTALL_REQUESTS && first + polled <= last_taken_packet) begin
+          taken[polled] = cycle;
+          polled++;
+        end
+        offset = int'(cycle + 1 - case_start);
+
+        // flood stall of cycles 20 to 119
+        if (offset == 20)
+          flood_block = 1;
+        if (offset == 120)
+          flood_block = 0;
+
+        // a learn record every fourth cycle while the port is free
+        if (offset % 4 == 0 && learn_queue.size() == 0 && !learn_busy) begin
+          while (newest + 1 < polled && taken[newest + 1] - case_start <= offset - 40)
+            newest++;
+          if (newest >= 0 && newest > installed && (share == 1 || (share == 8 && (installed < 0 || newest >= installed + 8)))) begin
+            model = sb.model();
+            foreach (model.leaving[i])
+              if (model.leaving[i].key == keys[newest])
+                waiting_installs++;
+            learn_key(keys[newest]);
+            installed = newest;
+            installs++;
+            records++;
+          end else if (share != 1) begin
+            family = rng.chance(50);
+            key = fresh_key(family);
+            while (used.exists(key_signature(key)))
+              key = fresh_key(family);
+            learn_key(key);
+            records++;
+          end
+        end
+        if (polled == INSTALL_REQUESTS && offset - 40 >= taken[INSTALL_REQUESTS - 1] - case_start)
+          break;
+        tick();
+      end
+      flood_block = 0;
+      if (polled < INSTALL_REQUESTS)
+        fail($sformatf("rate_installs %s: only %0d of %0d requests taken in 40000 cycles (Performance)", name, polled,
+                       INSTALL_REQUESTS));
+      drain();
+      sync();
+      read_counter(C_DEFERRED_DROPPED, dropped);
+
+      // first beats of requests 600 and 1,100
+      requests = 1.0e9;
+      if (polled > 1100)
+        requests = real'(taken[1100] - taken[600]) / 500.0;
+      deferred = sb.deferred_beats.size() - deferred_before;
+      verdict = requests <= INSTALL_INTERVAL_LIMIT && dropped == 0 && deferred >= waiting_installs ? "pass" : "FAIL";
+      $display("rate_installs %s: %0.3f cycles a request from request 600 to 1100, %0d learn records, %0d installs of requests still waiting to leave, %0d installs in all, %0d deferred replies, deferred_dropped %0d: %s",
+               name, requests, records, waiting_installs, installs, deferred, dropped, verdict);
+      if (requests > INSTALL_INTERVAL_LIMIT)
+        fail($sformatf("rate_installs %s: request interval %0.3f cycles with both readies high and %0d installs of waiting requests, more than 2 (Performance)",
+                       name, requests, waiting_installs));
+
+      // The reply stream carries nothing but deferred replies and is never stopped, and a reply comes at
+      // most every fourth cycle, so the queue of four never fills and no reply may be dropped.
+      if (dropped != 0 || deferred < waiting_installs)
+        fail($sformatf("rate_installs %s: %0d deferred replies for %0d installs of requests still waiting to leave, deferred_dropped %0d, with the reply stream never stopped (Pending-resolve queue)",
+                       name, deferred, waiting_installs, dropped));
+    endtask
+
+    task run_rate_installs();
+      rate_installs_case("every_request", 1);
+      rate_installs_case("one_in_eight", 8);
+      rate_installs_case("other_keys", 0);
+      read_all_counters();
+    endtask
+
     task run_config();
       key_t a = search_key(0, 0, -1, -1);
       key_t b = search_key(1, 1, -1, -1);
@@ -1830,12 +1961,35 @@ package agw_tests_pkg;
         tick();
     endtask
 
+    // a key of the same signature, from bits 26:11 of the hash
+    function key_t signature_twin(key_t key);
+      key_t twin;
+      for (int tries = 0; tries < (1 << 22); tries++) begin
+        twin = fresh_key(key_family(key));
+        if (key_signature(twin) == key_signature(key) && twin != key)
+          return twin;
+      end
+      fail("bench: no key found with the same signature");
+      return twin;
+    endfunction
+
     // The request of the installed key misses behind an output that waits on a stopped stream. Kinds:
     // a learn record behind a miss in the flood register, the same behind a hit in the reply register,
-    // a configuration write behind the miss, and a learn record with both misses on one PRQ slot.
+    // a configuration write behind the miss, a learn record with both misses on one PRQ slot, and a
+    // learn record that installs the key and a second one that deletes it behind two misses. Kinds 5 and
+    // 6 add 70 installs of the key of the second miss ahead, or an install of another key with the same
+    // signature, after the delete, so that the request looks its key up again, misses, and enters its
+    // slot. In kind 5 the second miss ahead then gets the one deferred reply, with the last MAC.
     task waiting_case(string name, int kind, bit family);
       key_t ahead_key;
+      key_t second_key;
+      key_t twin_key;
       key_t key;
+      packet_t second_request;
+      bit [63:0] second_user;
+      bit [47:0] second_mac;
+      bit [63:0] want_user;
+      bit [47:0] want_mac;
       int slot;
       packet_t request;
       bit [63:0] user;
@@ -1849,14 +2003,19 @@ package agw_tests_pkg;
       int deferred;
       int learns_before;
       longint learn_at;
+      longint delete_at;
+      int open_at;
+      int expected_deferred;
       longint queued;
       longint evicted;
       longint dropped;
       string problems;
       string mac_text;
+      string updates;
 
       mac = random_mac();
       learn_at = -1;
+      delete_at = -1;
       problems = "";
       mac_text = "none";
       apply_reset(4);
@@ -1867,10 +2026,24 @@ package agw_tests_pkg;
       if (kind != 3)
         slot = (slot + rng.range(1, PRQ_SLOTS - 1)) % PRQ_SLOTS;
       key = search_key(family, -1, -1, slot);
+      second_key = ahead_key;
+      if (kind >= 4)
+        while (key_slot(second_key) == slot || second_key == ahead_key)
+          second_key = fresh_key(family);
+      twin_key = key;
+      if (kind == 6)
+        twin_key = signature_twin(key);
+      open_at = kind == 5 ? 520 : 260;
+      expected_deferred = kind == 6 ? 0 : 1;
+      second_mac = '0;
       if (kind == 1) begin
         learn_key(ahead_key);
         drain();
         settle_learns();
+      end
+      if (kind >= 4) begin
+        second_request = request_for(second_key, 0);
+        second_user = sideband_for(second_key);
       end
       request = request_for(key, 0);
       user = sideband_for(key);
@@ -1879,19 +2052,22 @@ package agw_tests_pkg;
       deferred_before = sb.deferred_beats.size();
       learns_before = sb.seen.learn_accepted;
 
-      // requests in cycles 0 to 3, the configuration write in 4 and 5
+      // requests in cycles 0 to 3, the configuration write or the second miss ahead in 4 and 5
       if (kind == 1)
         reply_block = 1;
       else
         flood_block = 1;
       case_start = cycle + 1;
       void'(send_request(ahead_key));
+      if (kind >= 4)
+        void'(send(second_request, second_user));
       void'(send(request, user));
       if (kind == 2)
         void'(send(config_for(CFG_WRITE, key, 0, mac, 16'h0102, 8'h05), config_sideband()));
-      until_case_cycle(kind == 2 ? 6 : 4);
+      until_case_cycle(kind == 2 || kind >= 4 ? 6 : 4);
       if (trap_queue.size() > 0 || trap_busy)
-        fail($sformatf("bench: waiting %s: the requests were not taken in cycles 0 to %0d", name, kind == 2 ? 5 : 3));
+        fail($sformatf("bench: waiting %s: the requests were not taken in cycles 0 to %0d", name,
+                       kind == 2 || kind >= 4 ? 5 : 3));
 
       if (kind != 2) begin
         until_case_cycle(60);
@@ -1900,7 +2076,24 @@ package agw_tests_pkg;
           tick();
         learn_at = cycle - case_start;
       end
-      until_case_cycle(260);
+
+      // the key is gone again while the request still waits two places behind the stopped flood. The 70
+      // installs of kind 5 take up to 290 cycles to execute, one every four, so its stream opens later.
+      if (kind >= 4) begin
+        until_case_cycle(100);
+        send_learn(learn_delete(key));
+        while (sb.seen.learn_accepted == learns_before + 1 && cycle < case_start + 250)
+          tick();
+        delete_at = cycle - case_start;
+        if (kind == 5)
+          for (int i = 0; i < 70; i++) begin
+            second_mac = random_mac();
+            send_learn(learn_install(second_key, 0, second_mac, 16'h0104, 8'h07));
+          end
+        if (kind == 6)
+          learn_key(twin_key);
+      end
+      until_case_cycle(open_at);
       if (sb.floods_seen != floods_before || sb.replies_seen != replies_before)
         fail($sformatf("bench: waiting %s: an output left while the %s stream was stopped", name,
                        kind == 1 ? "reply" : "flood"));
@@ -1908,32 +2101,34 @@ package agw_tests_pkg;
       flood_block = 0;
       tick(300);
 
-      // B's flood and its one deferred reply, with the installed MAC
+      // floods and deferred replies, B's with the installed MAC or A2's with the last MAC in kind 5
+      want_user = kind == 5 ? second_user : user;
+      want_mac = kind == 5 ? second_mac : mac;
       floods = sb.floods_seen - floods_before;
       replies = sb.replies_seen - replies_before;
       deferred = sb.deferred_beats.size() - deferred_before;
-      if (floods != (kind == 1 ? 1 : 2))
-        problems = {problems, $sformatf(" %0d floods, expected %0d;", floods, kind == 1 ? 1 : 2)};
+      if (floods != (kind == 1 ? 1 : kind >= 4 ? 3 : 2))
+        problems = {problems, $sformatf(" %0d floods, expected %0d;", floods, kind == 1 ? 1 : kind >= 4 ? 3 : 2)};
       if (kind == 1 && replies != 1)
         problems = {problems, $sformatf(" %0d immediate replies, expected 1;", replies)};
-      if (deferred != 1)
-        problems = {problems, $sformatf(" %0d deferred replies, expected 1;", deferred)};
+      if (deferred != expected_deferred)
+        problems = {problems, $sformatf(" %0d deferred replies, expected %0d;", deferred, expected_deferred)};
       for (int i = deferred_before; i < sb.deferred_beats.size(); i++) begin
         reply = '0;
         reply[511:0] = sb.deferred_beats[i];
         mac_text = $sformatf("%h", 48'(get_field(reply, 6, 6)));
-        if (sb.deferred_users[i][49:0] !== user[49:0] || sb.deferred_users[i][61] !== 1'b1)
+        if (sb.deferred_users[i][49:0] !== want_user[49:0] || sb.deferred_users[i][61] !== 1'b1)
           problems = {problems, $sformatf(" deferred reply tuser %h, not the request's sideband with bit 61;",
                                           sb.deferred_users[i])};
-        if (get_field(reply, 6, 6) != 128'(mac))
-          problems = {problems, $sformatf(" deferred reply MAC %s, expected %h;", mac_text, mac)};
+        if (get_field(reply, 6, 6) != 128'(want_mac))
+          problems = {problems, $sformatf(" deferred reply MAC %s, expected %h;", mac_text, want_mac)};
       end
       read_counter(C_DEFERRED, queued);
       read_counter(C_PRQ_EVICTED, evicted);
       read_counter(C_DEFERRED_DROPPED, dropped);
-      if (queued != 1 || evicted != 0 || dropped != 0)
-        problems = {problems, $sformatf(" deferred_replies %0d, prq_evicted %0d, deferred_dropped %0d, expected 1, 0, 0;",
-                                        queued, evicted, dropped)};
+      if (queued != expected_deferred || evicted != 0 || dropped != 0)
+        problems = {problems, $sformatf(" deferred_replies %0d, prq_evicted %0d, deferred_dropped %0d, expected %0d, 0, 0;",
+                                        queued, evicted, dropped, expected_deferred)};
 
       // on a shared slot the answered miss never entered, so A still holds the slot
       if (kind == 3) begin
@@ -1948,21 +2143,62 @@ package agw_tests_pkg;
           problems = {problems, $sformatf(" after A's key was learned: %0d deferred replies, prq_evicted %0d, expected 1 and 0;",
                                           sb.deferred_beats.size() - replies_earlier, evicted)};
       end
+
+      // the request that looked its key up again waits in its slot, so a new install of the key answers it
+      if (kind >= 5) begin
+        int replies_earlier;
+        bit [47:0] later_mac;
+        replies_earlier = sb.deferred_beats.size();
+        later_mac = random_mac();
+        send_learn(learn_install(key, 0, later_mac, 16'h0103, 8'h06));
+        drain();
+        settle_learns();
+        tick(100);
+        if (sb.deferred_beats.size() - replies_earlier != 1)
+          problems = {problems, $sformatf(" after the key was learned again: %0d deferred replies, expected 1;",
+                                          sb.deferred_beats.size() - replies_earlier)};
+        for (int i = replies_earlier; i < sb.deferred_beats.size(); i++) begin
+          reply = '0;
+          reply[511:0] = sb.deferred_beats[i];
+          if (get_field(reply, 6, 6) != 128'(later_mac) || sb.deferred_users[i][49:0] !== user[49:0])
+            problems = {problems, $sformatf(" after the key was learned again: MAC %h, tuser %h, expected MAC %h;",
+                                            48'(get_field(reply, 6, 6)), sb.deferred_users[i], later_mac)};
+        end
+      end
       sync();
 
-      $display("waiting: %s: %s, %0d floods, %0d immediate replies, %0d deferred replies (MAC %s, installed %h), deferred_replies %0d, prq_evicted %0d: %s",
+      updates = "";
+      if (kind >= 4)
+        updates = $sformatf(", delete taken in cycle %0d", delete_at);
+      if (kind == 5)
+        updates = {updates, ", 70 installs of the key ahead"};
+      if (kind == 6)
+        updates = {updates, ", an install of a key with the same signature"};
+      $display("waiting: %s: %s%s, %0d floods, %0d immediate replies, %0d deferred replies (MAC %s, installed %h), deferred_replies %0d, prq_evicted %0d: %s",
                name, kind == 2 ? "configuration write in cycles 4 and 5" : $sformatf("learn record taken in cycle %0d", learn_at),
-               floods, replies, deferred, mac_text, mac, queued, evicted, problems == "" ? "pass" : "FAIL");
+               updates, floods, replies, deferred, mac_text, want_mac, queued, evicted, problems == "" ? "pass" : "FAIL");
       if (problems != "")
         fail($sformatf("waiting %s:%s (Pending-resolve queue: a request that waits to leave while its key is installed)",
                        name, problems));
     endtask
 
+    // the names come from a case, because an initialized array of seven names was freed twice in Verilator
+    function string waiting_kind(int kind);
+      case (kind)
+        0: return "flood_stall_learn";
+        1: return "reply_stall_learn";
+        2: return "flood_stall_write";
+        3: return "shared_slot_learn";
+        4: return "flood_stall_learn_delete";
+        5: return "flood_stall_delete_installs";
+        default: return "flood_stall_delete_signature";
+      endcase
+    endfunction
+
     task run_waiting();
-      string kinds[4] = '{"flood_stall_learn", "reply_stall_learn", "flood_stall_write", "shared_slot_learn"};
-      for (int kind = 0; kind < 4; kind++)
+      for (int kind = 0; kind < 7; kind++)
         for (int family = 0; family < 2; family++)
-          waiting_case({kinds[kind], family ? "_ns" : "_arp"}, kind, family);
+          waiting_case({waiting_kind(kind), family ? "_ns" : "_arp"}, kind, family);
     endtask
 
     // installs of keys whose misses wait to leave, under random stalls of both output streams. Learn
@@ -2197,6 +2433,7 @@ package agw_tests_pkg;
         "reset": run_reset();
         "backpressure": run_backpressure();
         "rate": run_rate();
+        "rate_installs": run_rate_installs();
         "config": run_config();
         "prq": run_prq();
         "malformed": run_malformed();
