@@ -10,15 +10,7 @@ proc macros_of {block name} {
   }
   return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
-set header {}
-set log {}
-foreach inst [macros_of $block fakeram7_64x256] {
-  if {[string match u_watch.* [$inst getName]]} {
-    lappend log $inst
-  } else {
-    lappend header $inst
-  }
-}
+set header [macros_of $block fakeram7_64x256]
 set prq [macros_of $block fakeram_256x128]
 set header_master [[ord::get_db] findMaster fakeram7_64x256]
 set prq_master [[ord::get_db] findMaster fakeram_256x128]
@@ -26,8 +18,8 @@ set header_width [expr {[$header_master getWidth] / double($dbu)}]
 set header_height [expr {[$header_master getHeight] / double($dbu)}]
 set prq_width [expr {[$prq_master getWidth] / double($dbu)}]
 set prq_height [expr {[$prq_master getHeight] / double($dbu)}]
-if {[llength $header] != 4 || [llength $log] != 1 || [llength $prq] != 3} {
-  error "request partition: [llength $header] header buffer, [llength $log] install log and [llength $prq] PRQ macros, against 4, 1 and 3"
+if {[llength $header] != 4 || [llength $prq] != 3} {
+  error "request partition: [llength $header] header buffer and [llength $prq] PRQ macros, against 4 and 3"
 }
 
 set req_area 0.0
@@ -37,8 +29,7 @@ foreach inst [$block getInsts] {
 }
 source flow/outline.tcl
 
-# core: the width of the upright square less its strips, and the height that gives 70%, which keeps the die
-# within its area goal with the install log's macro
+# core: the width of the upright square less its strips, and the height that gives 64%
 set site_width 0.054
 set row_height 0.270
 set margin $req_margin
@@ -106,12 +97,7 @@ foreach inst $prq index {0 1 2} {
   place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation R0
 }
 
-# install log: on the south edge west of the PRQ, its pins facing west toward the watch unit and the result
-# registers, with its own channel there and 3 um between its back and the PRQ's channel
-set log_x [expr {$margin + floor(($prq_x - $prq_gap - $header_width - $margin) / $site_width) * $site_width}]
-place_macro -macro_name [[lindex $log 0] getName] -location [list $log_x $margin] -orientation R0
-
-foreach inst [concat $header $log $prq] {
+foreach inst [concat $header $prq] {
   $inst setPlacementStatus FIRM
 }
 cut_rows -halo_width_x 2 -halo_width_y 2

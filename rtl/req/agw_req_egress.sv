@@ -218,7 +218,8 @@ module agw_req_egress
   // A flagged miss is answered by the logged install that flagged it last if that install
   // has its key. It looks its key up again only if the log entry was overwritten, or if
   // an earlier install that flagged it may have had its key. The compare feeds only the
-  // landing registers; a head flagged twice waits a cycle for the registered compare.
+  // landing registers; a head flagged twice waits a cycle for the registered compare,
+  // which counts only once the head's header is in its register.
   assign missed = item_info && request && !item_acd && result_ok && !hit && header_ok;
   assign flagged = watch_flag && !result_head;
   assign head_key = landed_ns ? {landed_ns_target, info_sideband[49:34], 1'b1}
@@ -241,7 +242,7 @@ module agw_req_egress
     end
     else begin
       match_held <= record_match;
-      head_held <= item_info && !release_head;
+      head_held <= item_info && !release_head && header_ok;
     end
   end
 
