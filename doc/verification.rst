@@ -101,8 +101,12 @@ install. An order holds the request in the slot, the misses already
 answered, the deferred replies it gives and the evictions it counts.
 
 A deferred reply that only some orders give is matched like any other and
-drops the orders without it, and one passed by a later reply of the same
-source drops the orders that give it. Replies to misses that were still
+drops the orders without it. One passed by a later reply of the same source
+will never be sent. If four deferred replies have left since its install was
+taken, the queue may have been full, so the reply may have been dropped as
+well as never given, and the orders that give it stay open until a counter
+read or a quiet point tells them apart. Otherwise the orders that give it
+are dropped. Replies to misses that were still
 leaving are queued as those misses leave, so they are matched in any order
 among the other deferred replies. Such a reply may carry any MAC that its key
 held from the install until the first beat of the miss's flood was taken.
@@ -304,7 +308,7 @@ Runs
      - after a reset, for ARP and NS each: a miss A whose flood waits in the flood stream's output register (``flood_tready`` low from cycle 0) with a miss B of key K on another slot behind it, and a learn record of K taken in cycle 60; the same with a hit ahead of B behind a stopped reply stream; the same as the first with a configuration write of K right behind B in place of the learn record; the same as the first with A and B on one slot. Then, with a second miss A2 between A and B, a learn record of K taken in cycle 60 and a learn record that deletes K in cycle 100, alone, followed by 70 learn records that install A2's key, or followed by one that installs another key with K's signature. The stopped stream opens in cycle 260 (520 with the 70 installs), followed by 300 idle cycles.
      - two floods (one flood and the hit's reply behind the reply stream, three with A2), exactly one deferred reply for B with bit 61 set, B's sideband and the installed MAC, ``deferred_replies`` 1, ``prq_evicted`` and ``deferred_dropped`` 0, also when K was deleted again. On one slot, B never enters it, so a learn record of A's key then answers A and ``prq_evicted`` stays 0. After the 70 installs the one deferred reply is A2's, with the last MAC, and after the install of the other key there is none. In these two cases B looked K up again and entered its slot, so a new learn record of K then gives B exactly one deferred reply with the new MAC. One line a case.
      - R3, Backpressure
-   * - ``+test=waiting_random +seed=1``
+   * - ``+test=waiting_random +seed=1``, ``+seed=17``, ``+seed=22``
      - 1,500 trap operations (misses, repeated misses of waiting keys, hits, configuration writes and deletes, counter reads, address checks) and learn records offered one at a time, installing and deleting the keys of misses whose floods have not left, with random and long stalls on both output streams and the hold of ``flood_tready`` after a flood's first beat drawn from the seed. A learn record goes to a key none of whose requests was taken in the last 100 cycles, keys of learn records and of configuration writes lie in different buckets and halves of the PRQ, and no request of a learned key or miss on its slot follows for 150 cycles.
      - exactly one deferred reply for each miss whose key was installed after its lookup (with the exceptions of Order and outcomes), the counters during the run and at the end, at least 50 installs of keys whose misses waited to leave
      - R3, Backpressure
@@ -372,7 +376,7 @@ the reading below.
    * - ``prq_evicted`` read while misses wait to leave
      - includes the evictions of every miss ahead of the read, and may include those of misses behind it, whose floods could have been loaded while the response waited
    * - a deferred reply that only some orders of its slot give, passed by a later reply of the same source
-     - taken as never given, not as dropped from a full queue
+     - dropped from a full queue or never given, whichever the counters fit, once four deferred replies have left since its install was taken, and never given before that
 
 Results on the current RTL
 --------------------------
@@ -432,42 +436,62 @@ Results on the current RTL
      - pass
      - pass
      - 123 installs and 9 deletes of keys whose misses waited to leave, 211 deferred replies
-   * - ``test=waiting_random +seed=2`` to ``5``, ``10``, ``11``
+   * - ``test=waiting_random +seed=2`` to ``21``, ``23`` to ``30``
      - not run
      - pass
-     - 137 to 160 installs and 4 to 9 deletes of keys whose misses waited to leave, 210 to 258 deferred replies
-   * - ``test=waiting_random +seed=6`` to ``9``
+     - 119 to 185 installs and 1 to 15 deletes of keys whose misses waited to leave, 222 to 267 deferred replies over seeds 1 to 30
+   * - ``test=waiting_random +seed=22``
      - not run
      - FAIL
-     - the request partition's assertion ``never_over_allocated`` in ``agw_req_tags`` fails, and ``trap_tready`` is unknown from a cycle between 537 and 684 on
-   * - ``test=waiting_random +seed=12``
+     - ``3 deferred replies were never sent, but deferred_dropped reads 2`` at cycle 8687 (see below)
+   * - ``test=random +seed=4`` to ``30``
      - not run
-     - FAIL
-     - ``prq_evicted`` reads 73 where the model allows 74 to 83, and ``deferred_dropped`` reads 3 where 2 replies were never sent
+     - pass
+     -
    * - ``test=rate_installs +seed=1``, ``2``
-     - FAIL
-     - FAIL
-     - 2.000 cycles a request in every case, but 570 of the 600 deferred replies of ``every_request`` and 139 of the 150 of ``one_in_eight`` dropped (see below)
+     - not run
+     - pass
+     - 2.000 cycles a request in every case, 600 deferred replies for 599 installs of waiting requests in ``every_request``, 150 for 149 in ``one_in_eight``, ``deferred_dropped`` 0
 
-Both simulators print the same lines in every run of the list. The random run
-also passes with seeds 4 to 30 in the four-state simulator, except seed 19,
-which stops on the same tag assertion at cycle 1255. Seeds 6 to 9 and 12 of
-``waiting_random`` and seed 19 of ``random`` pass on the RTL of commit
-d1182f9, and fail in the same way on the current RTL with the testbench of
-that commit, so they do not come from the model's rule for misses answered
-from the install log. They are not in the run list.
+The four-state rows were run on the RTL of commit 1c3bb71, the Verilator
+rows on earlier RTL. ``test=waiting_random +seed=17`` is listed for a reply
+from the PRQ that is dropped from a full queue while a miss of another key
+on its slot is still leaving. Request 199 waited in PRQ slot 61 and request
+227 was still leaving when learn records installed both keys. Their results
+reached the request partition in cycles 1030 and 1034 and request 227 left
+in cycle 1052, so the first install answered 199 from its slot, the second
+answered 227 from the install log, and nothing was evicted. No deferred
+reply left between cycles 993 and 1041, and 199's reply was dropped and
+counted in ``deferred_dropped``. Seed 18 has the same case with one key in
+slot 2 (result in cycle 866, the second miss leaving in cycle 992).
 
-In ``test=rate_installs`` the design keeps the rate in all three cases, with
-599 installs of requests that still waited to leave in ``every_request`` and
-149 in ``one_in_eight``, but it drops their deferred replies although the
-reply stream is never stopped and carries nothing else. With ``+seed=1``, in
+``test=waiting_random +seed=22`` fails on the design and stays in the run
+list. Request 196 (VRF 20, IPv6 ``a32dbdd51bb5e0de48513ecf289f2746``)
+missed in cycle 814 and waited to leave behind the flood stream until
+cycle 1442. Two configuration writes of its key flagged it, with results at
+the request partition in cycles 838 and 1326 (MACs ``e02ef05903d5`` and
+``a47f527e0a8c``), and no install of another key flagged it. Up to the
+delete, 16 installs of any key came after the second. A configuration
+delete of the key went to the hub in cycle 1421, and in cycle 1425 the
+request was looked up again under its own tag, missed and got no deferred reply, which ``deferred_dropped``
+does not count. Neither case of a second lookup in the Pending-resolve queue
+section applies, so the request must be answered from the install log with
+MAC ``a47f527e0a8c``. Request 197 of ``waiting_random +seed=18``, flagged
+three times by its own key, was also looked up again (cycle 1076), but its
+key was still held and the reply is the same either way.
+
+On the RTL before commit 1c3bb71, the design kept the rate in all three
+cases of ``test=rate_installs``, with 599 installs of requests that still
+waited to leave in ``every_request`` and 149 in ``one_in_eight``, but it
+dropped their deferred replies although the reply stream is never stopped
+and carries nothing else. With ``+seed=1``, in
 ``every_request``, the reply to request 0, which had entered its slot before
 the flood stall, left at cycle 61. The replies to requests 2, 4, 6 and 8,
 answered from the install log as they left after the stall, left only at
 cycles 2418 to 2424, once the trap stream had run dry, and those to requests
 1150 to 1198 followed. The other 570 were dropped and counted in
 ``deferred_dropped``. ``one_in_eight`` shows the same pattern with 11 replies
-and 139 drops. Every seed from 1 to 10 gives the same counts. The model's
+and 139 drops. Every seed from 1 to 10 gave the same counts. The model's
 drop rule (four replies left after the install) accepts these drops, so the
 run checks ``deferred_dropped`` and the number of replies itself::
 

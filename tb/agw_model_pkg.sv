@@ -401,6 +401,7 @@ package agw_model_pkg;
     longint queued_after;
     bit matched;
     bit dropped;
+    bit passed;
     bit enters;
     int slot;
     bit ruled_out;
@@ -1041,6 +1042,7 @@ package agw_model_pkg;
       e.queued_after = 0;
       e.matched = 0;
       e.dropped = 0;
+      e.passed = 0;
       e.enters = 0;
       e.slot = -1;
       e.ruled_out = 0;
@@ -1438,8 +1440,13 @@ package agw_model_pkg;
       return "";
     endfunction
 
-    function bit waiting_reply(int index);
+    // a passed reply can no longer be sent, but still counts as unsent in the orders that give it
+    function bit unsent_reply(int index);
       return !deferred[index].matched && !deferred[index].dropped && !deferred[index].ruled_out;
+    endfunction
+
+    function bit waiting_reply(int index);
+      return unsent_reply(index) && !deferred[index].passed;
     endfunction
 
     // A miss's flood enters the flood stream's registers no earlier than the edge at which the first beat
@@ -1451,9 +1458,11 @@ package agw_model_pkg;
       return immediate.size() > 0 && immediate[0].packet == packet && last_start < cycle;
     endfunction
 
-    // Deferred replies of one source leave in the order of their installs. One that an order of its slot
-    // gives but that was passed can only have been dropped, so those orders are given up first, and
-    // only a reply that every order gives goes to the drop rule.
+    // Deferred replies of one source leave in the order of their installs, so a reply that was passed will
+    // never be sent. Where only some orders of its slot give it and the queue may have been full, it may
+    // have been dropped as well as never given, and the slot stays open for the counters to decide.
+    // Otherwise the orders that give it are given up, and a reply that every order gives goes to the
+    // drop rule.
     function string start_deferred(logic [511:0] beat, logic [63:0] user, longint cycle);
       int found = -1;
       int early = -1;
@@ -1481,11 +1490,14 @@ package agw_model_pkg;
         void'(keep_orders(found, 1));
       for (int i = 0; i < found; i++)
         if (waiting_reply(i) && deferred[i].from_learn == deferred[found].from_learn &&
-            !deferred[i].any_order && !deferred[found].any_order &&
-            !(deferred[i].slot >= 0 && keep_orders(i, 0))) begin
-          string message = drop(i);
-          if (message != "")
-            return message;
+            !deferred[i].any_order && !deferred[found].any_order) begin
+          if (deferred[i].slot >= 0 && sent_after(i) >= 4 && !every_order_gives(i))
+            deferred[i].passed = 1;
+          else if (!(deferred[i].slot >= 0 && keep_orders(i, 0))) begin
+            string message = drop(i);
+            if (message != "")
+              return message;
+          end
         end
       deferred[found].matched = 1;
       progress[0] = deferred[found];
@@ -1510,12 +1522,25 @@ package agw_model_pkg;
       return 0;
     endfunction
 
-    // a deferred reply may only be lost while four others wait in the queue
-    function string drop(int index);
+    function int sent_after(int index);
       int later = 0;
       foreach (seen.deferred_ends[i])
         if (seen.deferred_ends[i] >= deferred[index].queued_after)
           later++;
+      return later;
+    endfunction
+
+    function bit every_order_gives(int index);
+      int slot = deferred[index].slot;
+      for (int o = 0; o < orders[slot].size(); o++)
+        if (!gives(orders[slot][o], index))
+          return 0;
+      return 1;
+    endfunction
+
+    // a deferred reply may only be lost while four others wait in the queue
+    function string drop(int index);
+      int later = sent_after(index);
       deferred[index].dropped = 1;
       dropped_total++;
       if (later < 4)
@@ -1561,7 +1586,7 @@ package agw_model_pkg;
     function int unsent(slot_order_t order);
       int count = 0;
       foreach (order.replies[i])
-        if (waiting_reply(order.replies[i]))
+        if (unsent_reply(order.replies[i]))
           count++;
       return count;
     endfunction
@@ -1586,7 +1611,7 @@ package agw_model_pkg;
         int target_unsent = int'(dropped_counter) - dropped_total;
         longint total;
         foreach (deferred[i])
-          if (waiting_reply(i) && deferred[i].slot < 0)
+          if (unsent_reply(i) && deferred[i].slot < 0)
             target_unsent--;
         from[0] = -1;
         foreach (open[n]) begin
@@ -1639,7 +1664,7 @@ package agw_model_pkg;
           fold(s);
         end
       foreach (deferred[i])
-        if (!deferred[i].matched && !deferred[i].dropped && !deferred[i].ruled_out) begin
+        if (unsent_reply(i)) begin
           string text = drop(i);
           if (message == "")
             message = text;
