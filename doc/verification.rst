@@ -436,14 +436,10 @@ Results on the current RTL
      - pass
      - pass
      - 123 installs and 9 deletes of keys whose misses waited to leave, 211 deferred replies
-   * - ``test=waiting_random +seed=2`` to ``21``, ``23`` to ``30``
+   * - ``test=waiting_random +seed=2`` to ``30``
      - not run
      - pass
      - 119 to 185 installs and 1 to 15 deletes of keys whose misses waited to leave, 222 to 267 deferred replies over seeds 1 to 30
-   * - ``test=waiting_random +seed=22``
-     - not run
-     - FAIL
-     - ``3 deferred replies were never sent, but deferred_dropped reads 2`` at cycle 8687 (see below)
    * - ``test=random +seed=4`` to ``30``
      - not run
      - pass
@@ -453,50 +449,22 @@ Results on the current RTL
      - pass
      - 2.000 cycles a request in every case, 600 deferred replies for 599 installs of waiting requests in ``every_request``, 150 for 149 in ``one_in_eight``, ``deferred_dropped`` 0
 
-The four-state rows were run on the RTL of commit 1c3bb71, the Verilator
-rows on earlier RTL. ``test=waiting_random +seed=17`` is listed for a reply
-from the PRQ that is dropped from a full queue while a miss of another key
-on its slot is still leaving. Request 199 waited in PRQ slot 61 and request
-227 was still leaving when learn records installed both keys. Their results
-reached the request partition in cycles 1030 and 1034 and request 227 left
-in cycle 1052, so the first install answered 199 from its slot, the second
-answered 227 from the install log, and nothing was evicted. No deferred
-reply left between cycles 993 and 1041, and 199's reply was dropped and
-counted in ``deferred_dropped``. Seed 18 has the same case with one key in
-slot 2 (result in cycle 866, the second miss leaving in cycle 992).
+The four-state rows were run on the RTL of commit 5322bf0, the Verilator
+rows on earlier RTL. ``test=waiting_random +seed=17`` covers a deferred reply
+from a PRQ slot that is dropped from a full queue while a miss of another key
+on the same slot is answered from the install log, so that nothing is
+evicted. ``+seed=22`` covers a request flagged by two installs of its own key
+whose header reaches the read register a cycle after the request reaches the
+head; it is answered from the install log even though its key is deleted
+before it leaves.
 
-``test=waiting_random +seed=22`` fails on the design and stays in the run
-list. Request 196 (VRF 20, IPv6 ``a32dbdd51bb5e0de48513ecf289f2746``)
-missed in cycle 814 and waited to leave behind the flood stream until
-cycle 1442. Two configuration writes of its key flagged it, with results at
-the request partition in cycles 838 and 1326 (MACs ``e02ef05903d5`` and
-``a47f527e0a8c``), and no install of another key flagged it. Up to the
-delete, 16 installs of any key came after the second. A configuration
-delete of the key went to the hub in cycle 1421, and in cycle 1425 the
-request was looked up again under its own tag, missed and got no deferred reply, which ``deferred_dropped``
-does not count. Neither case of a second lookup in the Pending-resolve queue
-section applies, so the request must be answered from the install log with
-MAC ``a47f527e0a8c``. Request 197 of ``waiting_random +seed=18``, flagged
-three times by its own key, was also looked up again (cycle 1076), but its
-key was still held and the reply is the same either way.
-
-On the RTL before commit 1c3bb71, the design kept the rate in all three
-cases of ``test=rate_installs``, with 599 installs of requests that still
-waited to leave in ``every_request`` and 149 in ``one_in_eight``, but it
-dropped their deferred replies although the reply stream is never stopped
-and carries nothing else. With ``+seed=1``, in
-``every_request``, the reply to request 0, which had entered its slot before
-the flood stall, left at cycle 61. The replies to requests 2, 4, 6 and 8,
-answered from the install log as they left after the stall, left only at
-cycles 2418 to 2424, once the trap stream had run dry, and those to requests
-1150 to 1198 followed. The other 570 were dropped and counted in
-``deferred_dropped``. ``one_in_eight`` shows the same pattern with 11 replies
-and 139 drops. Every seed from 1 to 10 gave the same counts. The model's
-drop rule (four replies left after the install) accepts these drops, so the
-run checks ``deferred_dropped`` and the number of replies itself::
+The model's drop rule (four replies left after the install) would accept
+deferred replies dropped behind a full queue under full-rate traffic, so
+``test=rate_installs`` checks ``deferred_dropped`` and the number of replies
+itself. That check failed on the RTL of commit 3f7e422, which kept the rate
+but held the replies from the install log until the trap stream ran dry::
 
    rate_installs every_request: 2.000 cycles a request from request 600 to 1100, 600 learn records, 599 installs of requests still waiting to leave, 600 installs in all, 30 deferred replies, deferred_dropped 570: FAIL
-   ERROR cycle 3104: rate_installs every_request: 30 deferred replies for 599 installs of requests still waiting to leave, deferred_dropped 570, with the reply stream never stopped (Pending-resolve queue)
 
 Every case of ``test=rate`` counts 1,000 intervals with the outputs still
 owed, and the mean must be at most 2.005 cycles.
