@@ -49,6 +49,12 @@ set_input_delay {*}$outside -min 20 [get_ports lkp_hold]
 set_input_delay {*}$outside -max 500 [get_ports {rsp_* rst_n}]
 set_input_delay {*}$outside -min 20 [get_ports {rsp_* rst_n}]
 
+# install log SRAM at the top, on the partitions' default budget
+set_output_delay {*}$outside -max 322 [get_ports {log_enable log_write log_address* log_write_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {log_enable log_write log_address* log_write_data*}]
+set_input_delay {*}$outside -max 322 [get_ports log_read_data*]
+set_input_delay {*}$outside -min 20 [get_ports log_read_data*]
+
 # scan
 set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 20 [get_ports {scan_en scan_in*}]

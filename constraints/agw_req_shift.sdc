@@ -21,6 +21,12 @@ set_input_delay {*}$outside -min 20 [get_ports {trap_tvalid trap_tdata* trap_tus
 set_output_delay {*}$outside -max 5030 [get_ports {trap_tready reply_tvalid reply_tdata* reply_tuser* reply_tlast flood_tvalid flood_tdata* flood_tuser* flood_tlast}]
 set_output_delay {*}$outside -min 0 [get_ports {trap_tready reply_tvalid reply_tdata* reply_tuser* reply_tlast flood_tvalid flood_tdata* flood_tuser* flood_tlast}]
 
+# install log SRAM at the top
+set_input_delay {*}$outside -max 5030 [get_ports log_read_data*]
+set_input_delay {*}$outside -min 20 [get_ports log_read_data*]
+set_output_delay {*}$outside -max 5030 [get_ports {log_enable log_write log_address* log_write_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {log_enable log_write log_address* log_write_data*}]
+
 # hub ports, reset and scan keep 40% of the period inside the partition
 set_input_delay {*}$outside -max 6000 [get_ports {lkp_hold rsp_* rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -min 20 [get_ports {lkp_hold rsp_* rst_n scan_en scan_in*}]

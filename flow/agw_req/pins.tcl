@@ -31,8 +31,8 @@ foreach name $flood {
   set y [expr {$y + 2 * $m6_pitch}]
 }
 
-# hub ports, reset and scan enable on the south edge, toward the hub
-set_io_pin_constraint -pin_names [ports {lkp_* cfg_* rsp_* rst_n scan_en}] -region bottom:*
+# hub ports, the install log's ports, reset and scan enable on the south edge, toward the hub and the log
+set_io_pin_constraint -pin_names [ports {lkp_* cfg_* rsp_* log_* rst_n scan_en}] -region bottom:*
 
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 3
 

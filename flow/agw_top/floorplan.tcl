@@ -11,9 +11,17 @@ proc insts_of {block master} {
 }
 set slices [insts_of $block agw_slice]
 set req [insts_of $block agw_req]
-set queue [insts_of $block fakeram7_64x256]
-if {[llength $slices] != 4 || [llength $req] != 1 || [llength $queue] != 1} {
-  error "top: [llength $slices] slices, [llength $req] request partitions and [llength $queue] learn queues"
+set queue {}
+set log {}
+foreach inst [insts_of $block fakeram7_64x256] {
+  if {[string match u_log.* [$inst getName]]} {
+    lappend log $inst
+  } else {
+    lappend queue $inst
+  }
+}
+if {[llength $slices] != 4 || [llength $req] != 1 || [llength $queue] != 1 || [llength $log] != 1} {
+  error "top: [llength $slices] slices, [llength $req] request partitions, [llength $queue] learn queues and [llength $log] install logs"
 }
 set req_master [$req getMaster]
 set req_height [expr {[$req_master getHeight] / double($dbu)}]
@@ -54,7 +62,14 @@ set queue_x [expr {$notch_x - $strip - $queue_width - 4.0}]
 set queue_y [expr {$notch_y + 2.0}]
 place_macro -macro_name [$queue getName] -location [list $queue_x $queue_y] -orientation R0
 
-foreach inst [concat $slices $req $queue] {
+# the request partition's install log below its south edge, under the pins of the log's read data and beside
+# those of its write data, with a channel of 8 um to the partition
+set req_width [expr {[$req_master getWidth] / double($dbu)}]
+set log_x [expr {$req_x + floor(0.45 * $req_width / $track_grid) * $track_grid}]
+set log_y [expr {$req_y - 8.0 - $queue_height}]
+place_macro -macro_name [$log getName] -location [list $log_x $log_y] -orientation R0
+
+foreach inst [concat $slices $req $queue $log] {
   $inst setPlacementStatus FIRM
 }
 cut_rows -halo_width_x 1 -halo_width_y 1
