@@ -7,10 +7,11 @@ review of the plan added the cases S1 to S3. T1 is a fault found in the RTL
 after its freeze, and the change of the request partition's header reads that
 mends it was reviewed the same way, which added T2 to T6. The mend of T6, the
 flags and second lookups of requests that wait to leave, was reviewed the same
-way, which added U1 to U11. Each finding below was fixed in the plan or the
-specification as stated, except U5, which stands as described, and the
-last column names the testbench run (``+test=NAME``), model or report that
-shows it handled.
+way, which added U1 to U11. The install log, which answers those requests
+without a second lookup and mends U5, was reviewed the same way, which added
+V1 to V9. Each finding below was fixed in the plan or the specification as
+stated, except V3 and V5, which stand as described, and the last column names
+the testbench run (``+test=NAME``), model or report that shows it handled.
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +170,8 @@ shows it handled.
    * - U5
      - A flagged head holds both output streams for its lookup's round trip, so under installs of the keys of waiting requests the request rate falls below one in two cycles.
      - serious
-     - Stated in Performance. Only installs of the keys of waiting requests, or a false match of the signature, cost the round trip. A log of the last 32 installs, matched against the head's key, would avoid it at about 6,200 flops, beyond the request partition's area goal, and was not built.
-     - ``rate`` (2.000 cycles with learn records beside misses)
+     - Mended by the install log (V1 to V9): a flagged request is answered from the logged install as it leaves, and only the cases of V3 and V5 still hold the outputs.
+     - ``rate_installs`` (2.000 cycles with every request's key installed while it waits)
    * - U6
      - An address-conflict detection request or a configuration packet that is flagged would be looked up again and could get a deferred reply.
      - serious
@@ -201,3 +202,48 @@ shows it handled.
      - serious
      - The messages model flags a miss that waits to leave on an install of its key, looks its key up again ahead of the operation queue and fails a miss that leaves without its reply. The PRQ's first-stage compare stays with the testbench, and the plan's Ordering models section states what the model leaves out.
      - messages model (fault ``BUG_NO_SECOND_LOOKUP`` fails in 10 steps), ``waiting``, ``random``
+   * - V1
+     - A head flagged after its record was read compares its key with a stale record, enters its slot after the install's slot read, and gets no deferred reply.
+     - serious
+     - While the head's place is the newest log entry, the record is taken from the install's registers, and the record register keeps it after the next install.
+     - ``waiting`` (installs while the head waits behind a stopped stream)
+   * - V2
+     - A head flagged a second time after its load keeps the first install's MAC, or is answered from the first install although the last one has another key.
+     - serious
+     - Covered by V1's rule: the new flag's place is the newest entry, so the record follows it, and the marked head's compare decides.
+     - ``waiting`` (two installs of one signature), ``waiting_random``
+   * - V3
+     - A head marked by two installs waits one cycle for the registered compare; with every fourth request's key installed twice while it waits, requests are taken one in 2.25 cycles.
+     - serious
+     - Stands, and is stated in Performance and Backpressure. Taking the compare a cycle earlier needs the log read beside the header buffer's read of the tag behind the head, and was not built.
+     - none (no run installs keys twice at full rate)
+   * - V4
+     - The specification's boundary between the log and the PRQ was one cycle off the plan's: an install whose result arrives in the cycle before the request leaves is matched in the PRQ's first stage.
+     - minor
+     - The specification names that cycle, and states that a request answered from the log is not matched again in the PRQ.
+     - ``waiting``, ``prq``
+   * - V5
+     - A stale head and a head whose last install has another key still hold the outputs for a lookup round trip, so after a long stall with 64 flagging installs the rate falls for a while.
+     - minor
+     - Stands, and is stated in Pending-resolve queue and Performance. Only installs that flag a waiting request take a log entry, so installs of other keys never make an entry stale.
+     - ``waiting`` (cases with 70 installs and with a second signature)
+   * - V6
+     - Tags that had left, or whose last result was not a lookup miss, could be flagged and take log entries, and a new flag had to win over a stale mark.
+     - minor
+     - Only tags whose request has its result and has not left are flagged, and a new flag clears the stale mark.
+     - ``waiting_random``, ``random``
+   * - V7
+     - The record must be held in a register, since the SRAM's output changes at the next access.
+     - minor
+     - The read data is taken into a 193-bit record register in the cycle after the read.
+     - ``waiting_random``
+   * - V8
+     - The fifth 64x256 macro did not fit in the request partition's row, and with it the die exceeded the area goal.
+     - minor
+     - The log's SRAM stands at the top below the partition's south edge, and the partition starts at 66.5%, which keeps its die within the goal. The design holds 73 SRAMs at four ways.
+     - floorplan check, sign-off goals
+   * - V9
+     - The messages model still described the second lookups for every flagged request.
+     - minor
+     - The messages model answers a flagged miss from a small install log and looks its key up again only when its entry was taken again.
+     - messages model

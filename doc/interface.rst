@@ -248,19 +248,31 @@ hit.
 A request that misses waits for its deferred reply from its lookup on, also
 while it waits to leave behind owed outputs and is in no slot yet. Every
 install whose key has the same signature (bits 26:11 of the hash) as such a
-request flags it. A flagged request that reaches the head of the queue, with
-its lookup missed, looks its key up again before it leaves, and again after
-each later install that flags it while it still waits. If that lookup finds
-the key, the request is still flooded, and as it leaves, its deferred reply
-is queued with the MAC that the lookup read, and it does not enter the PRQ.
-If it misses, the request enters its slot as any miss does. An install whose
-result reaches the request partition in or after the cycle in which the
-request's flood's first beat enters the output registers is matched in the
-PRQ instead. Address-conflict detection requests and configuration packets
-are never looked up again. A key installed and then deleted, replaced or
-overwritten again (any update after which a lookup of it misses) before its
-request looks it up again gives that request no deferred reply: that lookup
-misses, and the request enters its slot.
+request flags it, and the install's key and MAC are kept in a 64-entry
+install log. When a flagged request leaves with its lookup missed, its key is
+compared with the key of the last install that flagged it. If they are
+equal, the request is still flooded, its deferred reply is queued with that
+install's MAC as it leaves, and it does not enter the PRQ. Otherwise it
+enters its slot as any miss does. The install decides the reply, so the
+request gets it even if the key is deleted, replaced or overwritten after
+that install.
+
+A flagged request looks its key up again before it leaves in two cases only:
+when an earlier install flagged it as well and the last one has another key,
+and when 64 more installs that flag waiting requests have come after the last
+install that flagged it, which overwrites its log entry. Only an install
+that flags at least one request takes a log entry. If that lookup finds the
+key, the request is flooded and, as it leaves, its deferred reply is queued
+with the MAC that the lookup read. If the lookup misses, because the key was
+deleted, replaced or overwritten again (any update after which a lookup of it
+misses) before the lookup executes, or was never installed, the request gets
+no deferred reply and enters its slot.
+
+An install whose result reaches the request partition in or after the cycle
+before the one in which the request's flood's first beat enters the output
+registers is matched in the PRQ instead. A request answered from the log is
+not matched again in the PRQ. Address-conflict detection requests and
+configuration packets are never answered from the log or looked up again.
 
 A slot is owned by the newest miss written to it. A notification that reads
 the slot for an older request never frees a newer one: if a miss for another
@@ -540,11 +552,11 @@ Where requests meet on one address or resource, the outcome is as follows.
    * - two updates to one bucket, back to back
      - the second sees the first, so both keys are installed if there is room
    * - a miss and an install of the same key
-     - if the install executes first the request hits. Otherwise the request is flooded and gets exactly one deferred reply: from the install if the install's result reaches the request partition in or after the cycle in which the request leaves, else from the request's second lookup, with the MAC that the key holds when that lookup executes
+     - if the install executes first the request hits. Otherwise the request is flooded and gets exactly one deferred reply, with the install's MAC: in the PRQ if the install's result reaches the request partition in or after the cycle before the one in which the request leaves, else from the install log as the request leaves. In the two cases of Pending-resolve queue the reply comes from the request's second lookup, with the MAC that the key holds when that lookup executes
    * - two keys on one PRQ slot
      - the miss that enters last owns the slot and the other is evicted and counted; an install for the older key whose result reached the request partition before the newer miss entered still sends its deferred reply
    * - an install, then a delete, replacement or raw write over the key of a request that waits to leave
-     - the request gets a deferred reply only if its second lookup executes before the update that removes the key; otherwise that lookup misses and the request enters its slot
+     - the request gets its deferred reply from the install. A request that looks its key up again (see Pending-resolve queue) gets one only if that lookup executes before the update that removes the key; otherwise the lookup misses and the request enters its slot
    * - configuration write, then a lookup behind it on the trap stream
      - the lookup sees the write
    * - write into a full bucket
@@ -593,8 +605,10 @@ cycles.
 Backpressure never drops a request, a reply or a learn record. Deferred
 replies are the only loss: the deferred reply queue drops when full, as
 described above. A request that waits to leave while its key is installed
-gets its deferred reply from its second lookup, which delays that request and
-those behind it by the lookup's round trip.
+gets its deferred reply from the install log as it leaves. A request flagged
+by two or more installs delays itself and those behind it by one cycle, and
+one that looks its key up again (see Pending-resolve queue) by the lookup's
+round trip.
 
 Reset
 ~~~~~
@@ -620,11 +634,14 @@ Performance
 With ``reply_tready`` and ``flood_tready`` high, the design accepts a request
 every two cycles on the trap stream and a learn record every four cycles on
 the learn port, both sustained and at the same time, whatever banks they
-hash to. The last beat of the reply to an ARP request, a Neighbor
-Solicitation or a configuration read leaves at most 20 cycles after the first
-beat of the request was taken, when nothing else is in flight. A request
-that is looked up again while it waits to leave holds the outputs behind it
-for that lookup's round trip (see Pending-resolve queue).
+hash to, also with outputs owed after stalls and whatever keys the learn
+records and configuration writes install. The last beat of the reply to an
+ARP request, a Neighbor Solicitation or a configuration read leaves at most
+20 cycles after the first beat of the request was taken, when nothing else is
+in flight. Two exceptions hold the request rate: a request flagged by two or
+more installs waits one cycle before it leaves, and a request that is looked
+up again while it waits to leave (see Pending-resolve queue) holds the outputs
+behind it for that lookup's round trip.
 
 Partition ports
 ---------------
@@ -635,12 +652,16 @@ exceptions, each one register deep: ``reply_tready`` and ``flood_tready``
 enable the output registers of ``u_req`` directly, because a registered
 ready would either lose or repeat a beat, and ``rst_n`` of ``u_req`` resets
 the ready register of the trap stream one stage ahead of the logic behind it.
+The ``log_*`` ports of ``u_req`` drive and read the install log's SRAM at the
+top: the outputs come from registers through the address select, and the read
+data goes to a key compare and the record register, because a register on
+either side would add a cycle to the log's read in the cycle that loads a head.
 
 Request partition
 ~~~~~~~~~~~~~~~~~
 
 ``agw_req`` carries the three streams of the top unchanged, and these ports
-to the hub.
+to the hub and to the install log.
 
 .. list-table::
    :header-rows: 1
@@ -705,6 +726,18 @@ to the hub.
      - in
      - 1, 3, 218, 2
      - as the slice's ``res_*``
+   * - ``log_enable``, ``log_write``, ``log_address``
+     - out
+     - 1, 1, 6
+     - access to the install log: enable, write, entry
+   * - ``log_write_data``
+     - out
+     - 193
+     - installed MAC in bits 192:145 and key in bits 144:0
+   * - ``log_read_data``
+     - in
+     - 193
+     - the entry read, in the cycle after its access, as written
 
 ``u_req`` sends at most one operation, on ``lkp_*`` or ``cfg_*``, in any two
 consecutive cycles. When ``lkp_hold`` is high at its pin in cycle ``c``, no

@@ -35,12 +35,12 @@ Levels
    * - ``agw_top``
      - the die
      - hub (update arbiter, lookup dispatch, crossbar, configuration decoder, response merge), learn queue, bus stations, learn port registers, reset cluster
-     - 1 fakeram7_64x256 (learn queue)
+     - 2 fakeram7_64x256 (learn queue, the request partition's install log)
      - 30,000 own
 
 The slice is hardened once and placed four times from one abstract. ``WAYS``
 (2 to 6, planned 4) sets the size: 8,192 entries at 4 ways and 4,096 at 2.
-At four ways the design holds 72 SRAMs and about 300,000 cells. ``WAYS`` is
+At four ways the design holds 73 SRAMs and about 300,000 cells. ``WAYS`` is
 set after the first synthesis to the value whose total cell count lies
 nearest 300,000, and the cell counts of that synthesis are recorded in
 runs/.
@@ -198,33 +198,74 @@ of its CRC, goes with its tag into a 12-entry queue when the lookup is sent;
 lookups come back in the order they were sent, and at most ten are on their
 way. A lookup that misses writes its signature into the result file in place
 of the MAC. One cycle after an install notification reaches the request
-partition, every tag whose last result is a miss with the install's signature
-is flagged, and any result for a tag clears its flag. A result that follows an
-install executed after it in its bank, so it already saw the install. A head
-request (ARP or NS, not address-conflict detection) that missed and is flagged
-does not leave. It sends a lookup of its key again, with its own tag, ahead of
-the operation queue and of the wait for a third configuration read, held only
-by the hub's hold and the rule of one operation in two cycles. It leaves once
-that result is in, unless a new install flags it meanwhile, which sends one
-more. If the lookup hits, the request is still flooded, and in the cycle after
-its flood's first beat enters the output registers its deferred reply, with
-the MAC that the lookup read, goes from the PRQ's first stage to the deferred
-reply queue; the request does not enter its slot. Otherwise it enters its slot
-as any miss does. The PRQ reads a slot for an install in the cycle of its
-result, or one cycle later when a request enters then, so it sees every miss
-that entered before. A miss that enters one or two cycles after that read and
-has the install's key compares its key with the install's in the PRQ's first
-stage and is answered from the install, with the install's MAC. The flags stop
-every request that would leave two cycles or more after the install's result,
-so each install is matched against every waiting request exactly once. The
-PRQ's first stage queues at most one reply a cycle: an answered request waits
-there one cycle while a slot read's key check is in its second stage, and no
-other request or install can come in that cycle. A false match of the 16-bit
-signature costs the head one lookup round trip. With all 64 tags waiting and
-the learn port at full rate, a miss waits about 113 cycles and sees 28
-installs, so about one request in 2,300 pays it. A key installed and deleted
-again before the request's last lookup gives no deferred reply, since that
-lookup misses. The hub's signal two cycles ahead of each lookup or read result
+partition, every tag whose request has its result, has not left and missed
+with the install's signature is flagged, and any result for a tag clears its
+flag. A result that follows an install executed after it in its bank, so it
+already saw the install.
+
+An install that flags at least one tag takes the oldest entry of the install
+log, which holds the installed key and MAC (193 bits), and each tag that it
+flags keeps the entry's place. The log is a fakeram7_64x256 (``u_log``) that
+stands at the top below the request partition's south edge, since the
+partition has no room for it within its area goal, and the partition drives
+and reads it on its ``log_*`` ports. The entry is written two cycles after the
+install's notification, or three when a head is loaded in that cycle. The log
+is read in the cycle that loads a new head into the egress, at the place of
+the head's flag, and the read data is taken into a 193-bit record register in
+the next cycle, which holds it while the head waits. While the head's place is
+the newest entry, the record is taken from the install's registers instead,
+until the next install loads them, so a head flagged in or after its load
+cycle has the right record and no read waits for its write. A head request
+(ARP or NS, not address-conflict detection) that missed and is flagged
+compares its key with the record's as it leaves. If they are equal, the
+request is flooded, and in the cycle after its flood's first beat enters the
+output registers its deferred reply, with the record's MAC, goes from the
+PRQ's first stage to the deferred reply queue; the request does not enter its
+slot. Otherwise it enters its slot as any miss does, so a false match of the
+16-bit signature costs nothing. The compare feeds only the registers that
+hand the request to the PRQ, and no request waits for it.
+
+A tag flagged a second time keeps only the newest place and is marked, and a
+flagged tag whose entry is taken again, 64 flagging installs later, is marked
+stale; a new flag clears the stale mark. A marked head waits one cycle for the
+registered compare and, if the record holds another key, looks its key up
+again, as does a stale head: it sends a lookup with its own tag, ahead of the
+operation queue and of the wait for a third configuration read, held only by
+the hub's hold and the rule of one operation in two cycles, and leaves once
+that result is in. If that lookup hits, the request is answered as from the
+log, with the MAC that the lookup read. Only this lookup, and the marked
+head's one cycle, hold the outputs. With all 64 tags waiting and the learn
+port at full rate, a miss waits about 113 cycles and sees 28 installs, so
+about one request in 2,300 sees a second install of its signature. A key
+installed twice while its request waits also marks it, and the compare then
+answers it after the one cycle.
+
+The PRQ reads a slot for an install in the cycle of its result, or one cycle
+later when a request enters then, so it sees every miss that entered before.
+A miss that enters one or two cycles after that read and has the install's
+key compares its key with the install's in the PRQ's first stage and is
+answered from the install, with the install's MAC. The flags stop every
+request that would leave two cycles or more after the install's result, and a
+head ignores a flag set in the cycle in which it leaves, so each install is
+matched against every waiting request exactly once: by the log if its result
+arrives two cycles or more before the request leaves, else in the PRQ. A
+request answered from the log is not matched again in the PRQ, and a miss
+answered by the first stage's compare does not take its slot. The PRQ's first
+stage queues at most one reply a cycle: an answered request waits there one
+cycle while a slot read's key check is in its second stage, and no other
+request or install can come in that cycle. A key installed and then removed
+again before a request that looks it up again executes that lookup gives it
+no deferred reply, since the lookup misses; every other flagged request has
+its reply from the install.
+
+A deferred reply takes the reply stream only while no immediate reply can
+need it in the next two cycles: never while the head item goes to the reply
+stream, and in a cycle with an announced result only while the head is a
+request known to go to the flood stream, since the item behind it leaves two
+cycles after it at the earliest. With misses back to back at full rate, a
+deferred reply so goes beside every flood.
+
+The hub's signal two cycles ahead of each lookup or read result
 only keeps a deferred reply off the reply stream when an immediate reply may
 need it.
 
@@ -300,10 +341,12 @@ request partition at that commit:
    * - request partition die
      - 282.6 by 107.2 um
 
-Since commit e396446, which flags and looks up again the misses that wait to
-leave, the request partition's cells and macros take 19,540 um2 at the
-floorplan, so at 64% its die is 282.6 by 111.2 um (31,434 um2, within the area
-goal of 31,500 um2). W and H are unchanged.
+Since commit 1c3bb71, which answers the misses that wait to leave from an
+install log, the request partition's cells and macros take 20,177 um2 at the
+floorplan. At 64% its die would be 282.6 by 114.8 um, over the area goal of
+31,500 um2, so it starts at 66.5% and is 282.6 by 110.4 um (31,206 um2). The
+log's SRAM stands at the top, 8 um below the partition's south edge and 45% of
+its width from its west edge, where the top has room. W and H are unchanged.
 
 Commit 828f337 changed the request partition's egress, for the setup miss
 that its whole sign-off run of commit fc563fd reads from the reply stage to
@@ -586,7 +629,10 @@ inside its partition and leaves 60% (500 ps) to the top-level wire and the
 far register. The partition constraints therefore put 500 ps of outside delay
 on the hub-facing ports. The stream ports of ``u_req`` get the top's outside
 delay plus 30 ps for the short top-level wire between the die edge and the
-partition's west and east edges.
+partition's west and east edges. The ``log_*`` ports to the install log's SRAM
+are the exception (see the specification's Partition ports): they keep the
+default budget of 322 ps outside, which covers the SRAM's 218 ps clock to
+output at the top.
 
 ``reply_tready`` and ``flood_tready`` enable the output registers of ``u_req``
 directly. At the top they have 833 - 375 - 25 = 433 ps and 833 - 292 - 25 =
