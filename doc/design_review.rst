@@ -201,7 +201,7 @@ the testbench run (``+test=NAME``), model or report that shows it handled.
      - The ordering models do not cover the flags, the second lookup or the PRQ's first-stage compare.
      - serious
      - The messages model flags a miss that waits to leave on an install of its key, looks its key up again ahead of the operation queue and fails a miss that leaves without its reply. The PRQ's first-stage compare stays with the testbench, and the plan's Ordering models section states what the model leaves out.
-     - messages model (fault ``BUG_NO_SECOND_LOOKUP`` fails in 10 steps), ``waiting``, ``random``
+     - messages model (since the install log, faults ``BUG_NO_LOG_ANSWER`` and ``BUG_NO_STALE_LOOKUP``), ``waiting``, ``random``
    * - V1
      - A head flagged after its record was read compares its key with a stale record, enters its slot after the install's slot read, and gets no deferred reply.
      - serious
@@ -245,5 +245,5 @@ the testbench run (``+test=NAME``), model or report that shows it handled.
    * - V9
      - The messages model still described the second lookups for every flagged request.
      - minor
-     - The messages model answers a flagged miss from a small install log and looks its key up again only when its entry was taken again.
-     - messages model
+     - The messages model answers a flagged miss from a two-entry install log and looks its key up again only when its entry was taken again.
+     - messages model (faults ``BUG_NO_LOG_ANSWER`` fails in 10 steps, ``BUG_NO_STALE_LOOKUP`` in 18)

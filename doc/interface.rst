@@ -263,10 +263,13 @@ and when 64 more installs that flag waiting requests have come after the last
 install that flagged it, which overwrites its log entry. Only an install
 that flags at least one request takes a log entry. If that lookup finds the
 key, the request is flooded and, as it leaves, its deferred reply is queued
-with the MAC that the lookup read. If the lookup misses, because the key was
-deleted, replaced or overwritten again (any update after which a lookup of it
-misses) before the lookup executes, or was never installed, the request gets
-no deferred reply and enters its slot.
+with the MAC that the lookup read, and it does not enter the PRQ. If the
+lookup misses, because the key was deleted, replaced or overwritten again
+(any update after which a lookup of it misses) before the lookup executes, or
+was never installed, the request gets no deferred reply and enters its slot.
+The lookup decides for every install whose result reaches the request
+partition before the lookup's result, since such an install executed before
+the lookup.
 
 An install whose result reaches the request partition in or after the cycle
 before the one in which the request's flood's first beat enters the output

@@ -233,7 +233,9 @@ again, as does a stale head: it sends a lookup with its own tag, ahead of the
 operation queue and of the wait for a third configuration read, held only by
 the hub's hold and the rule of one operation in two cycles, and leaves once
 that result is in. If that lookup hits, the request is answered as from the
-log, with the MAC that the lookup read. Only this lookup, and the marked
+log, with the MAC that the lookup read. Its result clears the head's flag like
+any result, so an install whose result arrives while the lookup is on its way
+executed before it, and the lookup decides for it too. Only this lookup, and the marked
 head's one cycle, hold the outputs. With all 64 tags waiting and the learn
 port at full rate, a miss waits about 113 cycles and sees 28 installs, so
 about one request in 2,300 sees a second install of its signature. A key
