@@ -65,14 +65,22 @@ agw_req_REPAIR_ROUNDS = 1
 agw_top_SCAN_PORTS = follow
 
 # Leaf clock buffers get a copy on the far side of an SRAM, and the route ECO repairs hold to 8 ps whenever an
-# end is under it, in the request partition and the top. The slice keeps its layout of commit bd925b5, built
-# without copies and with hold repaired to 5 ps only below zero.
+# end is under it, in the request partition and the top. The slice is built without copies, with hold repaired
+# to 5 ps only below zero in its route ECO and to 10 ps in its hold ECO.
 agw_req_CTS_MACRO_COPIES = 1
 agw_top_CTS_MACRO_COPIES = 1
 agw_req_ROUTE_HOLD_MARGIN = 8
 agw_top_ROUTE_HOLD_MARGIN = 8
 agw_req_ROUTE_HOLD_TRIGGER = 8
 agw_top_ROUTE_HOLD_TRIGGER = 8
+
+# The trap inputs' capture registers get 30 ps more hold margin in the request partition's route ECO. The top's
+# clock reaches the partition some 220 ps deep and is derated there without reconvergence credit against the
+# port budgets' reference register, so flat timing read these inputs up to 27 ps worse than the partition alone
+# (trap_tdata[405] at FF: +26.5 ps alone, -0.8 ps flat). Their hold uncertainty there is the constraints' 10 ps
+# and those 30.
+agw_req_ROUTE_INPUT_HOLD_PORTS = trap_*
+agw_req_ROUTE_INPUT_HOLD_UNCERTAINTY = 40
 
 # slice and request partition are laid out side by side, and share the machine with other work
 $(BUILD)/agw_slice/%: THREADS = 4
@@ -156,7 +164,8 @@ stage_SETTINGS = $(kit_SETTINGS) LAYOUT_DONT_USE HOLD_CELLS $(1)_TOP_LAYER
 12_detail_route_INPUTS = $(stage_INPUTS) flow/detail_route.tcl
 12_detail_route_SETTINGS = $(stage_SETTINGS)
 13_route_eco_INPUTS = $(stage_INPUTS) flow/route_eco.tcl
-13_route_eco_SETTINGS = $(stage_SETTINGS) $(1)_ROUTE_SETUP_MARGIN $(1)_ROUTE_HOLD_MARGIN $(1)_ROUTE_HOLD_TRIGGER
+13_route_eco_SETTINGS = $(stage_SETTINGS) $(1)_ROUTE_SETUP_MARGIN $(1)_ROUTE_HOLD_MARGIN $(1)_ROUTE_HOLD_TRIGGER \
+  $(1)_ROUTE_INPUT_HOLD_PORTS $(1)_ROUTE_INPUT_HOLD_UNCERTAINTY
 extract_INPUTS = flow/extract.tcl tools/flow.mk
 extract_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS
 signoff_rc_INPUTS = $(extract_INPUTS)
@@ -187,6 +196,7 @@ level_env = LEVEL=$* LEVEL_DIR=$(BUILD)/$* STAGE_IN=$< TOP_LAYER=$($*_TOP_LAYER)
   SCAN_EDGE=$($*_SCAN_EDGE) SCAN_PORTS=$(or $($*_SCAN_PORTS),fixed) REPAIR_ROUNDS=$(or $($*_REPAIR_ROUNDS),2) \
   ROUTE_SETUP_MARGIN=$(or $($*_ROUTE_SETUP_MARGIN),25) VT_ECO_MARGIN=$($*_VT_ECO_MARGIN) \
   ROUTE_HOLD_MARGIN=$(or $($*_ROUTE_HOLD_MARGIN),5) ROUTE_HOLD_TRIGGER=$(or $($*_ROUTE_HOLD_TRIGGER),0) \
+  ROUTE_INPUT_HOLD_PORTS="$($*_ROUTE_INPUT_HOLD_PORTS)" ROUTE_INPUT_HOLD_UNCERTAINTY=$(or $($*_ROUTE_INPUT_HOLD_UNCERTAINTY),0) \
   CTS_MACRO_COPIES=$(or $($*_CTS_MACRO_COPIES),0) \
   HOLD_ECO_MARGIN=$($*_HOLD_ECO_MARGIN) \
   STAGE_SPEF=$(BUILD)/$*/13_route_eco.spef \
@@ -259,14 +269,25 @@ $(BUILD)/%/14_vt_eco.odb: $(BUILD)/%/13_route_eco.odb $(BUILD)/%/13_route_eco.sp
 	$(call stage,flow/vt_eco.tcl)
 
 # The levels of HOLD_ECO_LEVELS repair hold on sign-off's kind of parasitics, which at the top clock the reset
-# cluster 33 ps later against the learn queue than the route ECO's extraction does.
-HOLD_ECO_LEVELS = agw_top
+# cluster 33 ps later against the learn queue than the route ECO's extraction does. The slice takes 10 ps there,
+# since flat timing read hold inside slices 2 and 3 at -4.2 ps at FF where the slice alone passed by 0.1 ps.
+HOLD_ECO_LEVELS = agw_top agw_slice
 agw_top_HOLD_ECO_MARGIN = 10
+agw_slice_HOLD_ECO_MARGIN = 10
 
 $(BUILD)/%/14_hold_eco.odb: $(BUILD)/%/13_route_eco.odb $(BUILD)/%/13_route_eco.spef $(BUILD)/%/14_hold_eco.sha
 	$(call stage,flow/hold_eco.tcl)
 
-last_eco = $(if $(filter $(1),$(VT_ECO_LEVELS)),14_vt_eco,$(if $(filter $(1),$(HOLD_ECO_LEVELS)),14_hold_eco,13_route_eco))
+# a level in both lists repairs hold after its VT ECO, on the same parasitics, since that ECO moves no wire
+15_hold_eco_INPUTS = $(14_hold_eco_INPUTS)
+15_hold_eco_SETTINGS = $(14_hold_eco_SETTINGS)
+$(BUILD)/%/15_hold_eco.odb: private CORNERS = ss ff
+$(BUILD)/%/15_hold_eco.odb: private CLOCK_TREE = built
+$(BUILD)/%/15_hold_eco.odb: $(BUILD)/%/14_vt_eco.odb $(BUILD)/%/13_route_eco.spef $(BUILD)/%/15_hold_eco.sha
+	$(call stage,flow/hold_eco.tcl)
+
+last_eco = $(if $(filter $(1),$(VT_ECO_LEVELS)),$(if $(filter $(1),$(HOLD_ECO_LEVELS)),15_hold_eco,14_vt_eco),$(if \
+  $(filter $(1),$(HOLD_ECO_LEVELS)),14_hold_eco,13_route_eco))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/$$(call last_eco,$$*).odb $(BUILD)/%/final.sha
 	$(call stage,flow/final.tcl)

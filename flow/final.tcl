@@ -25,6 +25,7 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $level_dir/fina
 
 # routed timing at both corners, with extracted parasitics
 extract_parasitics -for_timing
+constraints_on_wires
 write_spef $level_dir/final.spef
 report_worst_slack -max -digits 1 > $reports/final_summary.txt
 report_tns -digits 1 >> $reports/final_summary.txt

@@ -18,7 +18,8 @@ if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
 }
 set corner_files [dict create ss $::env(SS_LIBS) ff $::env(FF_LIBS) tt $::env(TT_LIBS)]
 if {[llength $corners] == 1} {
-  foreach lib [concat [dict get $corner_files $corner] $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
+  set block_libs [string map [list _ss.lib _$corner.lib] $::env(BLOCK_LIBS)]
+  foreach lib [concat [dict get $corner_files $corner] $::env(MACRO_LIBS) $block_libs] {
     read_liberty $lib
   }
 } else {
@@ -38,12 +39,33 @@ if {[string match *.v $::env(STAGE_IN)]} {
   read_db $::env(STAGE_IN)
 }
 
+# Sign-off's parasitics, where the stage has them, are read before the constraints, because the port budgets'
+# reference register is picked from the clock arrivals as the SDC is read. Picked on the unextracted top, it was
+# a crossbar register 30 ps later at FF than sign-off's, and the hold ECO read the learn port's inputs 20 ps
+# better than sign-off did.
+if {[info exists session_spef]} {
+  if {[llength $corners] == 1} {
+    read_spef $session_spef
+  } else {
+    foreach name $corners {
+      read_spef -corner $name $session_spef
+    }
+  }
+}
+
 # once the tree is built, port budgets count from its mean arrival at the registers
 if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "built"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# after a session's own extraction the constraints are read again, so that the port budgets' reference
+# register is picked on its wires
+proc constraints_on_wires {} {
+  read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl

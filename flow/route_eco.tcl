@@ -158,6 +158,21 @@ proc repair_hold_routed {scan_free} {
 set hold_margin $::env(ROUTE_HOLD_MARGIN)
 set hold_trigger $::env(ROUTE_HOLD_TRIGGER)
 extract_parasitics -for_timing
+constraints_on_wires
+
+# more hold margin at the capture registers of the named input ports, in this session only
+if {$::env(ROUTE_INPUT_HOLD_PORTS) ne ""} {
+  set input_hold $::env(ROUTE_INPUT_HOLD_UNCERTAINTY)
+  set clock_pins {}
+  foreach cell [get_fanout -from [get_ports $::env(ROUTE_INPUT_HOLD_PORTS)] -endpoints_only -only_cells] {
+    if {[get_full_name $cell] ne ""} {
+      lappend clock_pins {*}[get_pins -quiet [get_full_name $cell]/CLK]
+    }
+  }
+  set_clock_uncertainty -hold $input_hold $clock_pins
+  puts [format "route eco: %d capture registers of %s take %.0f ps of hold uncertainty" [llength $clock_pins] \
+    $::env(ROUTE_INPUT_HOLD_PORTS) $input_hold]
+}
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "route eco: setup %.1f ps, hold %.1f ps on the extracted wires" $setup $hold]

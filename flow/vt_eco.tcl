@@ -1,3 +1,4 @@
+set session_spef $::env(STAGE_SPEF)
 source flow/open.tcl
 
 # Threshold-voltage ECO on the routed layout. The layout sessions' extraction reads setup about 25 ps better
@@ -7,9 +8,6 @@ source flow/open.tcl
 # and pins, so no cell moves and no wire changes. A cell with under VT_ECO_HOLD_ROOM of hold slack on its
 # output keeps its Vt, and a swap that leaves an end missing hold is taken back.
 set reports $level_dir/reports
-foreach name $corners {
-  read_spef -corner $name $::env(STAGE_SPEF)
-}
 set margin $::env(VT_ECO_MARGIN)
 set db [ord::get_db]
 

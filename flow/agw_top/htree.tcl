@@ -2,14 +2,18 @@
 set htree_tree_cell BUFx16f_ASAP7_75t_L
 set htree_corner_cell BUFx24_ASAP7_75t_L
 set htree_tap_cell BUFx16f_ASAP7_75t_L
+# The request partition's tap drives its 5.1 fF clock pin, against 3.6 fF at a slice, over a leg that shares
+# no run with its corner's other legs. A BUFx12f, whose smaller input loads the end of the corner's 1.9 kohm
+# leg less, brings it 3.1 ps earlier at SS.
+set htree_req_tap_cell BUFx12f_ASAP7_75t_L
 
-# clusters by the prefix of their cells' names in the RTL's hierarchy, the longest match ruling; the learn queue
-# and frame counter stand in the hub, and each slice's crossbar register in its station's cluster. The reset
-# block's second stage for the hub and learn port is clocked with the hub: in the reset cluster, whose tree
-# reaches the stations all over the die, it launched 300 ps after the hub's clock gates, whose enables it
-# drives (the top's sign-off run of commit d84eca2: -154.4 ps)
+# clusters by the prefix of their cells' names in the RTL's hierarchy, the longest match ruling; the learn queue,
+# the install log and the frame counter stand in the hub, and each slice's crossbar register in its station's
+# cluster. The reset block's second stage for the hub and learn port is clocked with the hub: in the reset
+# cluster, whose tree reaches the stations all over the die, it launched 300 ps after the hub's clock gates,
+# whose enables it drives (the top's sign-off run of commit d84eca2: -154.4 ps)
 set htree_clusters {
-  hub {u_hub. u_learn_queue. u_frame_counter. u_reset.reset$}
+  hub {u_hub. u_learn_queue. u_log. u_frame_counter. u_reset.reset$}
   learn_port {u_learn_port.}
   reset {u_reset.}
   station0 {g_station[0]. u_hub.u_dispatch.g_crossbar[0].}
@@ -482,7 +486,7 @@ proc htree_sinks {net} {
 
 proc htree_build {} {
   global block dbu htree_runs htree_rows htree_fixed htree_die_boxes htree_m6_keepout
-  global htree_tree_cell htree_corner_cell htree_tap_cell htree_clusters htree_step htree_reach htree_spare
+  global htree_tree_cell htree_corner_cell htree_tap_cell htree_req_tap_cell htree_clusters htree_step htree_reach htree_spare
 
   # partitions and the clusters of the clock's sinks
   set slices {}
@@ -649,18 +653,30 @@ proc htree_build {} {
     set x [expr {($index < 2 ? $outer_left : $outer_right) + ($index % 2 ? $pitch : -$pitch)}]
     lappend nodes [list htree_tap_[$slice getName] $htree_tap_cell $x [lindex $pin 1] $corner 4 [$slice getName]]
   }
-  lappend nodes [list htree_tap_[$req getName] $htree_tap_cell $req_tap_x $req_tap_y htree_corner_left 4 [$req getName]]
+  lappend nodes [list htree_tap_[$req getName] $htree_req_tap_cell $req_tap_x $req_tap_y htree_corner_left 4 [$req getName]]
   set reach_x [expr {$level4_m6 - [htree_dbu $htree_spare]}]
   set reach_y [expr {$level4_m7 - [htree_dbu $htree_spare]}]
   set reach_output [expr {$output - [htree_dbu [expr {2 * $htree_spare}]]}]
+  # A corner's cluster taps stand one row apart at the height of the cluster farthest from it, so that its three
+  # legs take the same hairpin on neighbouring tracks, where the extraction counts no coupling between wires of
+  # one net. At the clusters' own heights (223 to 294 um) the left middle corner's legs shared less of their runs
+  # and carried 40.1 fF against 36.1 fF on the right (36.6 against 34.9 fF stacked), and its taps came 2 to 4 ps
+  # later.
   foreach {parent clusters} [list htree_middle_left $left_middle htree_middle_right $right_middle htree_corner_right [list $right_outer]] {
     lassign [lsearch -inline -index 0 $nodes $parent] name cell px py
+    set farthest [lindex [lsort -integer -decreasing -index 1 [lmap cluster $clusters {
+      list $cluster [expr {abs([lindex [dict get $centres $cluster] 0] - $px)}]
+    }]] 0 0]
+    set tap_row [expr {max(min([lindex [dict get $centres $farthest] 1], $strip_y + [htree_dbu 90.0]), $strip_y + [htree_dbu 3.0])}]
+    set row 0
     foreach cluster $clusters {
       lassign [dict get $centres $cluster] x y
       set y [expr {max(min($y, $strip_y + [htree_dbu 90.0]), $strip_y + [htree_dbu 3.0])}]
       set tap_x [expr {min(max($x, $px - $reach_x), $px + $reach_x)}]
-      set tap_y [expr {min(max($y, $py - $reach_y), $py + $reach_y)}]
-      set x [expr {min(max($x, $tap_x - $reach_output), $tap_x + $reach_output)}]
+      set tap_y [expr {min(max($tap_row + $row * [htree_dbu 0.27], $py - $reach_y), $py + $reach_y)}]
+      incr row
+      set reach [expr {max($reach_output - abs($y - $tap_y), 0)}]
+      set x [expr {min(max($x, $tap_x - $reach), $tap_x + $reach)}]
       lappend nodes [list htree_tap_$cluster $htree_tap_cell $tap_x $tap_y $parent 4 $cluster]
       lappend nodes [list htree_entry_$cluster $htree_tree_cell $x $y htree_tap_$cluster 5 $cluster]
     }

@@ -44,8 +44,17 @@ set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set req_x0 [expr {[[$req_inst getBBox] xMin] / double($dbu)}]
 set req_m7_offset [expr {fmod($core_x0 + 2.0 - $req_x0 + 5.4 * 100, 5.4)}]
 add_pdn_stripe -grid req -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset $req_m7_offset -starts_with POWER
+# M8 too stands at half the pitch over the partition. Its 94 mA reaches M9 over M8 alone, and near the worst
+# node of the sign-off run of commit f4fbbab (VSS 13.64%, at the partition's centre) the largest currents ran
+# along M8, 3.3 mA a strap. The drop analysed on the placed top with that run's instance powers fell from 13.6%
+# to 12.1% on VSS and from 12.9% to 12.3% on VDD, the worst node then on slice 3.
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set req_y0 [expr {[[$req_inst getBBox] yMin] / double($dbu)}]
+set req_m8_offset [expr {fmod($core_y0 + 4.0 - $req_y0 + 5.4 * 100, 5.4)}]
+add_pdn_stripe -grid req -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset $req_m8_offset -starts_with POWER
 add_pdn_connect -grid req -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid req -layers {M7 M8}
+add_pdn_connect -grid req -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name sram -macro -cells fakeram7_64x256 -halo 1.0 -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
