@@ -129,6 +129,46 @@ if {$absent} {
   finish
 }
 
+# parasitics: the top's own, then each partition instance's from its level. They go in ahead of the
+# constraints, since the port budgets' reference register is picked from the clock arrivals as the constraints
+# are read; picked without wire delays, it put the request partition's trap ports 23 ps under sign-off's reading.
+set level_spef [dict create agw_req $req_spef agw_slice $slice_spef]
+set spef_files [list {} $top_spef agw_top]
+foreach {instance module} $partitions {
+  lappend spef_files $instance [dict get $level_spef $module] $module
+}
+set spef_log [open ${prefix}_spef.log w]
+set refused 0
+foreach {instance path module} $spef_files {
+  set where [expr {$instance eq "" ? "top" : $instance}]
+  set file [open $path]
+  set head [read $file 4096]
+  close $file
+  set design ""
+  regexp {\*DESIGN\s+"([^"]*)"} $head -> design
+  if {$design ne $module} {
+    judge "" "input parasitics $where" 0 "$path describes '$design', not $module"
+    incr refused
+    continue
+  }
+  set command [list read_spef $path]
+  if {$instance ne ""} {
+    set command [list read_spef -path $instance $path]
+  }
+  set text ""
+  set failed [catch {with_output_to_variable text $command} message]
+  puts $spef_log "# $where $path\n$text"
+  set warnings [regexp -all -line {^\[WARNING} $text]
+  if {$failed || $warnings} {
+    judge "" "input parasitics $where" 0 "$path read with [expr {$failed ? "error $message and " : ""}]$warnings warnings"
+    incr refused
+  }
+}
+if {$refused} {
+  close $spef_log
+  finish
+}
+
 # constraints; the port budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
@@ -190,44 +230,6 @@ foreach library $::env(MACRO_LIBS) {
       note "derate $side cell $value on $macro added, the constraints lack it"
     }
   }
-}
-
-# parasitics: the top's own, then each partition instance's from its level
-set level_spef [dict create agw_req $req_spef agw_slice $slice_spef]
-set spef_files [list {} $top_spef agw_top]
-foreach {instance module} $partitions {
-  lappend spef_files $instance [dict get $level_spef $module] $module
-}
-set spef_log [open ${prefix}_spef.log w]
-set refused 0
-foreach {instance path module} $spef_files {
-  set where [expr {$instance eq "" ? "top" : $instance}]
-  set file [open $path]
-  set head [read $file 4096]
-  close $file
-  set design ""
-  regexp {\*DESIGN\s+"([^"]*)"} $head -> design
-  if {$design ne $module} {
-    judge "" "input parasitics $where" 0 "$path describes '$design', not $module"
-    incr refused
-    continue
-  }
-  set command [list read_spef $path]
-  if {$instance ne ""} {
-    set command [list read_spef -path $instance $path]
-  }
-  set text ""
-  set failed [catch {with_output_to_variable text $command} message]
-  puts $spef_log "# $where $path\n$text"
-  set warnings [regexp -all -line {^\[WARNING} $text]
-  if {$failed || $warnings} {
-    judge "" "input parasitics $where" 0 "$path read with [expr {$failed ? "error $message and " : ""}]$warnings warnings"
-    incr refused
-  }
-}
-if {$refused} {
-  close $spef_log
-  finish
 }
 
 # what the timer finds wanting once it has the parasitics: warnings, nets without parasitics or in part
