@@ -199,8 +199,9 @@ level_env = LEVEL=$* LEVEL_DIR=$(BUILD)/$* STAGE_IN=$< TOP_LAYER=$($*_TOP_LAYER)
   ROUTE_INPUT_HOLD_PORTS="$($*_ROUTE_INPUT_HOLD_PORTS)" ROUTE_INPUT_HOLD_UNCERTAINTY=$(or $($*_ROUTE_INPUT_HOLD_UNCERTAINTY),0) \
   CTS_MACRO_COPIES=$(or $($*_CTS_MACRO_COPIES),0) \
   HOLD_ECO_MARGIN=$($*_HOLD_ECO_MARGIN) \
-  STAGE_SPEF=$(BUILD)/$*/13_route_eco.spef \
+  STAGE_SPEF=$(BUILD)/$*/$(stage_spef) \
   BLOCK_LEFS="$($*_BLOCK_LEFS)" BLOCK_LIBS="$($*_BLOCK_LIBS)"
+stage_spef = 13_route_eco.spef
 stage = mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports && \
   $(level_env) STAGE=$(basename $(@F)) SDC=constraints/$*_func.sdc CORNERS="$(CORNERS)" CLOCK_TREE=$(CLOCK_TREE) \
   $(LAYOUT) $(1) 2>&1 | tee $(BUILD)/$*/logs/$(basename $(@F)).log
@@ -278,15 +279,21 @@ agw_slice_HOLD_ECO_MARGIN = 10
 $(BUILD)/%/14_hold_eco.odb: $(BUILD)/%/13_route_eco.odb $(BUILD)/%/13_route_eco.spef $(BUILD)/%/14_hold_eco.sha
 	$(call stage,flow/hold_eco.tcl)
 
-# a level in both lists repairs hold after its VT ECO, on the same parasitics, since that ECO moves no wire
-15_hold_eco_INPUTS = $(14_hold_eco_INPUTS)
-15_hold_eco_SETTINGS = $(14_hold_eco_SETTINGS)
-$(BUILD)/%/15_hold_eco.odb: private CORNERS = ss ff
-$(BUILD)/%/15_hold_eco.odb: private CLOCK_TREE = built
-$(BUILD)/%/15_hold_eco.odb: $(BUILD)/%/14_vt_eco.odb $(BUILD)/%/13_route_eco.spef $(BUILD)/%/15_hold_eco.sha
-	$(call stage,flow/hold_eco.tcl)
+# A level in both lists repairs hold first and then takes its setup misses by the VT ECO, on the parasitics of
+# the repaired layout: the other way round, the slice's hold cells left it +0.4 ps of setup at sign-off.
+$(BUILD)/%/14_hold_eco.spef: $(BUILD)/%/14_hold_eco.odb $(BUILD)/%/extract.sha
+	STAGE_DEF=$(BUILD)/$*/14_hold_eco.def SPEF_OUT=$@ BLOCK_LEFS="$($*_BLOCK_LEFS)" \
+	$(EXTRACT) flow/extract.tcl 2>&1 | tee $(BUILD)/$*/logs/14_hold_eco_extract.log
 
-last_eco = $(if $(filter $(1),$(VT_ECO_LEVELS)),$(if $(filter $(1),$(HOLD_ECO_LEVELS)),15_hold_eco,14_vt_eco),$(if \
+15_vt_eco_INPUTS = $(14_vt_eco_INPUTS)
+15_vt_eco_SETTINGS = $(14_vt_eco_SETTINGS)
+$(BUILD)/%/15_vt_eco.odb: private CORNERS = ss ff
+$(BUILD)/%/15_vt_eco.odb: private CLOCK_TREE = built
+$(BUILD)/%/15_vt_eco.odb: private stage_spef = 14_hold_eco.spef
+$(BUILD)/%/15_vt_eco.odb: $(BUILD)/%/14_hold_eco.odb $(BUILD)/%/14_hold_eco.spef $(BUILD)/%/15_vt_eco.sha
+	$(call stage,flow/vt_eco.tcl)
+
+last_eco = $(if $(filter $(1),$(VT_ECO_LEVELS)),$(if $(filter $(1),$(HOLD_ECO_LEVELS)),15_vt_eco,14_vt_eco),$(if \
   $(filter $(1),$(HOLD_ECO_LEVELS)),14_hold_eco,13_route_eco))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/$$(call last_eco,$$*).odb $(BUILD)/%/final.sha
