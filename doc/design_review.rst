@@ -245,5 +245,5 @@ the testbench run (``+test=NAME``), model or report that shows it handled.
    * - V9
      - The messages model still described the second lookups for every flagged request.
      - minor
-     - The messages model answers a flagged miss from a two-entry install log and looks its key up again only when its entry was taken again.
-     - messages model (faults ``BUG_NO_LOG_ANSWER`` fails in 10 steps, ``BUG_NO_STALE_LOOKUP`` in 18)
+     - The messages model answers a flagged miss from an install log of one entry (two in a run without learn traffic) and looks its key up again only when its entry was taken again. Its learn queue has one entry, so that every run ends within five minutes.
+     - messages model (faults ``BUG_NO_LOG_ANSWER`` and ``BUG_NO_STALE_LOOKUP``)

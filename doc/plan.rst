@@ -234,8 +234,8 @@ operation queue and of the wait for a third configuration read, held only by
 the hub's hold and the rule of one operation in two cycles, and leaves once
 that result is in. If that lookup hits, the request is answered as from the
 log, with the MAC that the lookup read. Its result clears the head's flag like
-any result, so an install whose result arrives while the lookup is on its way
-executed before it, and the lookup decides for it too. Only this lookup, and the marked
+any result: an install whose result arrives while the lookup is on its way
+executed before the lookup, so the lookup decides for that install too. Only this lookup, and the marked
 head's one cycle, hold the outputs. With all 64 tags waiting and the learn
 port at full rate, a miss waits about 113 cycles and sees 28 installs, so
 about one request in 2,300 sees a second install of its signature. A key
@@ -781,12 +781,16 @@ requires to fail.
      - 3.7 million
      - more than one bucket, the reset sweep, codewords beyond three kinds, the output register
    * - messages, three tags with learn traffic
-     - lookups see exactly the updates granted before them, order, PRQ slot ownership with misses entering as their floods leave, the cancel bit, the match against a pending descriptor write, ``lkp_hold`` room, draining within 32 cycles, and a deferred reply for every miss whose key is installed while it waits to leave, from its second lookup
-     - 12.5 million
-     - the table's data, configuration reads, counters, the four-slice merge, two-beat streams, false matches of the key signature (the signature is the key), the PRQ's first-stage compare
+     - lookups see exactly the updates granted before them, order, PRQ slot ownership with misses entering as their floods leave, the cancel bit, the match against a pending descriptor write, ``lkp_hold`` room, draining within 32 cycles, and exactly one deferred reply for every miss whose key is installed while it waits to leave, from an install log of one entry, or from its second lookup once its entry was taken again
+     - 4.5 million
+     - the table's data, configuration reads, counters, the four-slice merge, two-beat streams, false matches of the key signature (the signature is the key, so a marked head never meets another key), the PRQ's first-stage compare, the log's read at a head's load and its record register, a learn queue of more than one entry
    * - messages, four tags
      - as above, without learn traffic
-     - 7.7 million
+     - 7.6 million
+     - as above
+   * - messages, two log entries
+     - as above, with a log of two entries, three tags and no learn traffic
+     - 0.7 million
      - as above
 
 The models settled these points, which the specification and the RTL follow.
@@ -813,10 +817,11 @@ descriptor write is ever pending, and a miss that enters one or two cycles
 after an install's slot read is answered by a key compare in the PRQ's first
 stage, where the model's miss enters the PRQ in the cycle its flood leaves.
 The ownership rules the model checks still hold, and the testbench checks
-them and the first-stage compare at the ports. The three-tag run of the
-messages model took 8.7 minutes on eight threads beside sign-off runs (35
-minutes of processor time), past the five minutes the team allows, and was
-not cut down; the four-tag run took 4.3 minutes.
+them and the first-stage compare at the ports. On four threads the
+three-tag run of the messages model takes 3.0 minutes and the four-tag run
+4.7 minutes, near the five minutes the team allows; its learn queue has one
+entry to keep them there, so the learn port's accounting with a queued record
+behind the port register is checked by the testbench alone.
 
 Each counterexample of the models became a directed case in the testbench
 (see the verification document). The messages model takes the slice as an

@@ -1,22 +1,32 @@
--- Three tags, two keys in one bucket and one PRQ slot, a two-entry hub queue and
--- learn queue, and one deferred reply. The slice executes each operation at its
--- grant and returns the result two cycles later, instead of the eleven cycles of
--- the plan. Parsing, the header buffer and the sideband file take no cycles, and
--- a reply or flood packet leaves in one transfer instead of two beats, though a
--- flood still takes two cycles of its stream. A miss enters the PRQ in the cycle
--- its flood leaves, one cycle earlier than in the plan. A waiting miss is flagged
--- by an install of its own key, since the signature is the key here, and the
--- PRQ's first-stage compare is left to the testbench. Entries
--- carry no data, configuration reads are left out because they take the lookup
--- path, and counters are not kept. A learn record arrives in the same cycle as a
--- trap request only when that request is a lookup.
+-- Three tags, two keys in one bucket and one PRQ slot, a two-entry hub queue, a
+-- one-entry learn queue and one deferred reply. The slice executes each
+-- operation at its grant and returns the result two cycles later, instead of
+-- the chip's eleven cycles. Parsing, the header buffer and the sideband
+-- file take no cycles, and a reply or flood packet leaves in one transfer
+-- instead of two beats, though a flood still takes two cycles of its stream. A
+-- miss enters the PRQ in the cycle its flood leaves, one cycle earlier than in
+-- the chip. A waiting miss is flagged by an install of its own key, since the
+-- signature is the key here, and the PRQ's first-stage compare is left to the
+-- testbench. Entries carry no data, configuration reads are left out because
+-- they take the lookup path, and counters are not kept. A learn record arrives
+-- in the same cycle as a trap request only when that request is a lookup.
+--
+-- The install log has one entry instead of 64, or two in a run without learn
+-- records, so that a flag goes stale after one or two other flagging installs.
+-- It is kept newest first instead of as a ring with a write pointer. An entry is
+-- written in the cycle of its install's result and read as its request leaves,
+-- so the read at head load, the held record and the forwarding from the
+-- install's registers are left out. A second flag always carries the key of the
+-- first here, so it needs no mark, and the second lookup after a record of
+-- another key is not reached.
 
 const
   TAGS : 3;
   KEYS : 2;
   HUB_SLOTS : 2;
-  LEARN_SLOTS : 2;
+  LEARN_SLOTS : 1;
   RESULT_DELAY : 2;
+  LOG_SLOTS : 1;
   DEFERRED_SLOTS : 1;
   WRITE_SLOTS : 2;
   MISS_IDS : 4;
@@ -35,12 +45,14 @@ const
   BUG_NO_WRITE_MATCH : false;
   BUG_LOOKUP_PASSES_CONFIG : false;
   BUG_HOLD_WITHOUT_ROOM : false;
-  BUG_NO_SECOND_LOOKUP : false;
+  BUG_NO_LOG_ANSWER : false;
+  BUG_NO_STALE_LOOKUP : false;
 
 type
   Tag : scalarset(TAGS);
   Key : scalarset(KEYS);
   MissId : scalarset(MISS_IDS);
+  LogPlace : 0..LOG_SLOTS-1;
   Frame : 0..3;
 
   Request : enum { REQ_NONE, REQ_LOOKUP, REQ_WRITE, REQ_DELETE };
@@ -53,12 +65,17 @@ type
     key : Key;
     ahead : array[Tag] of boolean;
     expected : boolean;
-    -- a miss that waits to leave: flagged by an install, looking its key up again,
-    -- answered by that lookup, and (ghost) installed while it waited
+    -- a miss that waits to leave
     flagged : boolean;
+    place : LogPlace;
+    stale : boolean;
     checking : boolean;
     answered : boolean;
+    -- ghost: its key installed while it waited, flagging installs of other keys
+    -- since then, and a delete of its key since then
     installed : boolean;
+    age : 0..LOG_SLOTS;
+    removed : boolean;
   end;
 
   TagQueue : record
@@ -154,6 +171,9 @@ var
   slot_read : SlotRead;
   deferred : 0..DEFERRED_SLOTS;
 
+  -- install log, newest entry first
+  log_key : array[LogPlace] of Key;
+
   -- ownership of the slot
   owner : MissId;
   misses : array[MissId] of MissRecord;
@@ -186,9 +206,12 @@ begin
     tags[t].ahead[u] := false;
   endfor;
   tags[t].flagged := false;
+  tags[t].stale := false;
   tags[t].checking := false;
   tags[t].answered := false;
   tags[t].installed := false;
+  tags[t].age := 0;
+  tags[t].removed := false;
 end;
 
 procedure push_front(var q : TagQueue; t : Tag);
@@ -206,6 +229,17 @@ end;
 function is_config(t : Tag) : boolean;
 begin
   return tags[t].request = REQ_WRITE | tags[t].request = REQ_DELETE;
+end;
+
+-- misses that an install can flag
+function waiting(t : Tag) : boolean;
+begin
+  return (tags[t].state = TAG_FLOOD | tags[t].checking) & !tags[t].answered;
+end;
+
+function relook(t : Tag) : boolean;
+begin
+  return tags[t].flagged & tags[t].stale & !BUG_NO_STALE_LOOKUP;
 end;
 
 function referenced(i : MissId) : boolean;
@@ -279,6 +313,9 @@ var m : Message;
     id : MissId;
     miss_key : Key;
     found : boolean;
+    logged : boolean;
+    replied : boolean;
+    flagging : boolean;
     hub_free : 0..HUB_SLOTS;
     learn_free : 0..LEARN_SLOTS;
     accepted : boolean;
@@ -293,11 +330,14 @@ begin
   undefine results[0];
   results[0].kind := RSP_NONE;
 
-  -- a flagged head miss looks its key up again, ahead of the operation queue
+  -- a stale head looks its key up again, ahead of the operation queue
   if floods.count > 0 then
     t := floods.entry[0];
-    if tags[t].state = TAG_FLOOD & tags[t].flagged & !tags[t].answered & !BUG_NO_SECOND_LOOKUP then
+    if tags[t].state = TAG_FLOOD & relook(t) then
+      cover "stale miss looks its key up again" true;
       tags[t].flagged := false;
+      undefine tags[t].place;
+      tags[t].stale := false;
       tags[t].checking := true;
       tags[t].state := TAG_QUEUED;
       for u : Tag do
@@ -307,19 +347,36 @@ begin
     endif;
   endif;
 
-  -- flood stream, a packet in two cycles; a miss enters the PRQ as it leaves, or
-  -- queues its deferred reply when its second lookup found the key
+  -- flood stream, a packet in two cycles
   miss_now := false;
   if flood_second then
     flood_second := false;
   elsif input.flood_ready & floods.count > 0 then
     t := floods.entry[0];
-    if tags[t].state = TAG_FLOOD & (!tags[t].flagged | tags[t].answered | BUG_NO_SECOND_LOOKUP) then
-      assert !tags[t].installed | tags[t].answered "a miss whose key was installed while it waited leaves without its deferred reply";
+    if tags[t].state = TAG_FLOOD & !relook(t) then
+      logged := false;
+      if tags[t].flagged & !tags[t].stale & !BUG_NO_LOG_ANSWER then
+        logged := log_key[tags[t].place] = tags[t].key;
+      endif;
+      replied := logged | tags[t].answered;
+
+      -- A delete after the install keeps the reply from the log. A stale miss looks
+      -- its key up again, so only a key still installed owes it a reply.
+      if tags[t].installed & tags[t].age < LOG_SLOTS then
+        assert replied "a miss whose key was installed while it waited leaves without its deferred reply";
+      endif;
+      if tags[t].installed & !tags[t].removed then
+        assert replied "a miss whose key stayed installed while it waited leaves without its deferred reply";
+      endif;
+      assert !replied | tags[t].installed "deferred reply for a miss whose key was not installed while it waited";
+
+      -- reply from the log or the second lookup, else into the PRQ
       flood_second := true;
-      if tags[t].answered then
-        cover "deferred reply from a second lookup" true;
-        cover "deferred reply from a second lookup dropped on a full queue" deferred = DEFERRED_SLOTS;
+      if replied then
+        cover "deferred reply from the install log" logged;
+        cover "deferred reply from the install log after a delete of its key" logged & tags[t].removed;
+        cover "deferred reply from a second lookup" tags[t].answered;
+        cover "deferred reply from a second lookup dropped on a full queue" tags[t].answered & deferred = DEFERRED_SLOTS;
         if deferred < DEFERRED_SLOTS then
           deferred := deferred + 1;
         endif;
@@ -345,6 +402,20 @@ begin
       tags[t].state := TAG_FLOOD;
       tags[t].answered := m.hit;
       cover "second lookup misses" !m.hit;
+      -- three tags without learn records have no tag left for the install and delete
+      cover "second lookup misses a key installed on its way"
+        !m.hit & tags[t].flagged | TAGS = 3 & !LEARN_TRAFFIC;
+
+      -- Every install whose result came before this one executed before the
+      -- lookup, so the lookup decides for them and the flag is cleared.
+      tags[t].flagged := false;
+      undefine tags[t].place;
+      tags[t].stale := false;
+      if !m.hit then
+        tags[t].installed := false;
+        tags[t].age := 0;
+        tags[t].removed := false;
+      endif;
     elsif m.hit then
       tags[t].state := TAG_REPLY;
       push_tag(replies, t);
@@ -384,18 +455,54 @@ begin
     writes.count := writes.count + 1;
   endif;
 
-  -- Flags of the misses that wait to leave. A delete takes back the ghost's claim,
-  -- since a key installed and deleted again may give no deferred reply.
+  -- flags of the misses that wait to leave, one log entry for each flagging install
   if m.kind = RSP_CONFIG | m.kind = RSP_LEARN then
+    flagging := false;
     for u : Tag do
-      if tags[u].state = TAG_FLOOD | tags[u].checking then
-        if tags[u].key = m.key & !tags[u].answered then
-          if m.installs then
-            tags[u].flagged := true;
-            tags[u].installed := true;
-            cover "install while a second lookup is on its way" tags[u].checking;
+      if waiting(u) & tags[u].key = m.key then
+        flagging := m.installs;
+      endif;
+    endfor;
+
+    -- The log is shifted rather than written at a pointer, so a place counts
+    -- the flagging installs since its own and the ring's phase adds no states.
+    if flagging then
+      for i : LogPlace do
+        if i < LOG_SLOTS - 1 then
+          if isundefined(log_key[LOG_SLOTS - 2 - i]) then
+            undefine log_key[LOG_SLOTS - 1 - i];
           else
-            tags[u].installed := false;
+            log_key[LOG_SLOTS - 1 - i] := log_key[LOG_SLOTS - 2 - i];
+          endif;
+        endif;
+      endfor;
+      log_key[0] := m.key;
+    endif;
+
+    for u : Tag do
+      if waiting(u) then
+        if tags[u].key = m.key & m.installs then
+          cover "waiting miss flagged a second time" tags[u].flagged;
+          cover "install while a second lookup is on its way" tags[u].checking;
+          tags[u].flagged := true;
+          tags[u].place := 0;
+          tags[u].stale := false;
+          tags[u].installed := true;
+          tags[u].age := 0;
+          tags[u].removed := false;
+        elsif tags[u].key = m.key then
+          tags[u].removed := tags[u].installed;
+        elsif flagging then
+          if tags[u].flagged & !tags[u].stale then
+            if tags[u].place = LOG_SLOTS - 1 then
+              tags[u].stale := true;
+              undefine tags[u].place;
+            else
+              tags[u].place := tags[u].place + 1;
+            endif;
+          endif;
+          if tags[u].installed & tags[u].age < LOG_SLOTS then
+            tags[u].age := tags[u].age + 1;
           endif;
         endif;
       endif;
@@ -548,7 +655,7 @@ begin
     undefine hub.entry[hub.count];
   elsif frame = 1 & learns.count > 0 then
     execute(RSP_LEARN, learns.entry[0], REQ_WRITE);
-    for i : 0..LEARN_SLOTS-2 do
+    for i : 0..LEARN_SLOTS-1 do
       if i + 1 < learns.count then
         learns.entry[i] := learns.entry[i + 1];
       endif;
@@ -627,10 +734,15 @@ begin
   learn_free := LEARN_SLOTS - learns.count;
   learn_ready := learn_free > (learn_port_valid ? 1 : 0);
 
-  -- unreferenced miss identifiers are idle
+  -- unreferenced miss identifiers and log entries are idle
   for i : MissId do
     if !referenced(i) then
       undefine misses[i];
+    endif;
+  endfor;
+  for p : LogPlace do
+    if !exists u : Tag do tags[u].flagged & !tags[u].stale & tags[u].place = p endexists then
+      undefine log_key[p];
     endif;
   endfor;
 
@@ -689,6 +801,7 @@ begin
   undefine slot_read;
   slot_read.active := false;
   deferred := 0;
+  undefine log_key;
   undefine owner;
   undefine misses;
 end;

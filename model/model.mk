@@ -3,21 +3,25 @@ MODEL_OUT := build/model
 RUMUR := rumur
 MODEL_CC := cc
 MODEL_CFLAGS := -O2 -mcx16
-MODEL_THREADS := 8
+MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 600
 
 # runs that must pass
-MODEL_PASS := pipeline messages messages_four_tags
+MODEL_PASS := pipeline messages messages_four_tags messages_two_log_entries
 
 pipeline.source := agw_slice_pipeline
 messages.source := agw_messages
 messages_four_tags.source := agw_messages
 messages_four_tags.settings := TAGS=4 LEARN_TRAFFIC=false
 
+# two-entry install log, without learn records to keep the run short
+messages_two_log_entries.source := agw_messages
+messages_two_log_entries.settings := LOG_SLOTS=2 LEARN_TRAFFIC=false
+
 # runs with a deliberate fault that must fail with the named error
 MODEL_FAULT := pipeline_no_late_correction pipeline_late_correction_on_result \
   messages_no_cancel messages_no_write_match messages_lookup_passes_config \
-  messages_hold_without_room messages_no_second_lookup
+  messages_hold_without_room messages_no_log_answer messages_no_stale_lookup
 
 pipeline_no_late_correction.source := agw_slice_pipeline
 pipeline_no_late_correction.settings := BUG_NO_LATE_CORRECTION=true
@@ -44,9 +48,13 @@ messages_hold_without_room.source := agw_messages
 messages_hold_without_room.settings := TAGS=4 LEARN_TRAFFIC=false BUG_HOLD_WITHOUT_ROOM=true
 messages_hold_without_room.error := operation reached a full hub queue
 
-messages_no_second_lookup.source := agw_messages
-messages_no_second_lookup.settings := BUG_NO_SECOND_LOOKUP=true
-messages_no_second_lookup.error := a miss whose key was installed while it waited leaves without its deferred reply
+messages_no_log_answer.source := agw_messages
+messages_no_log_answer.settings := BUG_NO_LOG_ANSWER=true
+messages_no_log_answer.error := a miss whose key was installed while it waited leaves without its deferred reply
+
+messages_no_stale_lookup.source := agw_messages
+messages_no_stale_lookup.settings := LOG_SLOTS=2 LEARN_TRAFFIC=false BUG_NO_STALE_LOOKUP=true
+messages_no_stale_lookup.error := a miss whose key stayed installed while it waited leaves without its deferred reply
 
 .PHONY: model
 model: $(MODEL_PASS:%=$(MODEL_OUT)/%.pass) $(MODEL_FAULT:%=$(MODEL_OUT)/%.fault)
