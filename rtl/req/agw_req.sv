@@ -410,6 +410,7 @@ module agw_req
     .install_key  (result_data[KEY_LSB +: KEY_BITS]),
     .install_mac  (result_data[E_MAC +: 48]),
     .read_select  (file_select),
+    .read_tag     (head_tag),
     .head_load    (head_load),
     .head_flag    (watch_flag),
     .head_double  (watch_double),

@@ -30,6 +30,7 @@ module agw_req_watch
   // The head's flag, read like the other tag files, and the logged install that
   // flagged it last. The log is read in the cycle that loads a new head.
   input  logic [TAGS-1:0]                read_select,
+  input  logic [TAG_BITS-1:0]            read_tag,
   input  logic                           head_load,
   output logic                           head_flag,
   output logic                           head_double,
@@ -207,28 +208,23 @@ module agw_req_watch
     end
   end
 
-  // head read, one-hot
+  // Head read, one-hot for the flag as for the other tag files. The rest is read by the
+  // head's tag, so that the ring's one-hot select, which the tag files across the
+  // partition share, does not also reach every register here.
   always_comb begin
     flag_read = 1'b0;
-    double_read = 1'b0;
-    stale_read = 1'b0;
-    place_read = '0;
     for (int i = 0; i < TAGS; i++) begin
       flag_read = flag_read | (read_select[i] & flags_next[i]);
-      double_read = double_read | (read_select[i] & double_next[i]);
-      stale_read = stale_read | (read_select[i] & stale_next[i]);
-      place_read = place_read | ({6{read_select[i] & flags_next[i]}} & places_next[i]);
     end
   end
 
+  assign double_read = double_next[read_tag];
+  assign stale_read = stale_next[read_tag];
+  assign place_read = flags_next[read_tag] ? places_next[read_tag] : '0;
+
   // The log is addressed from the registers alone. A head flagged in the cycle of its
   // load has the newest entry, which it takes from the install's registers.
-  always_comb begin
-    place_address = '0;
-    for (int i = 0; i < TAGS; i++) begin
-      place_address = place_address | ({6{read_select[i] & flags[i]}} & places[i]);
-    end
-  end
+  assign place_address = flags[read_tag] ? places[read_tag] : '0;
 
   logic [5:0]            head_place;
 
