@@ -258,8 +258,9 @@ $(BUILD)/%/13_route_eco.odb: $(BUILD)/%/12_detail_route.odb $(BUILD)/%/13_route_
 # The levels of VT_ECO_LEVELS take their last setup misses on sign-off's kind of parasitics, by a threshold
 # voltage ECO on the routed database that moves no cell and no wire: the route ECO's extraction reads the
 # slice's setup about 25 ps better than sign-off does.
-VT_ECO_LEVELS = agw_slice
+VT_ECO_LEVELS = agw_slice agw_req
 agw_slice_VT_ECO_MARGIN = 10
+agw_req_VT_ECO_MARGIN = 10
 export VT_ECO_HOLD_ROOM = 15
 
 $(BUILD)/%/13_route_eco.spef: $(BUILD)/%/13_route_eco.odb $(BUILD)/%/extract.sha

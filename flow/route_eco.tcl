@@ -106,8 +106,9 @@ set count [reroute_rounds $reports/route_drc.rpt first]
 
 file delete -force $reports/route_eco_timing_drc.rpt
 # Timing: the routed layout's extracted wires, then setup and hold repair on them. Where setup misses by no
-# more than 100 ps (a slice routed once came to -75.7 ps, which three rounds took to -1.2 ps), the router's
-# own routed-timing repair takes both: it repairs on extracted wires, routes
+# more than 200 ps (a slice routed once came to -75.7 ps, which three rounds took to -1.2 ps, and the request
+# partition with the install log's ports came to -116.9 ps, which it took to -19.7 ps with no router
+# violation left), the router's own routed-timing repair takes both: it repairs on extracted wires, routes
 # and extracts again, and takes back a round that loses. On the slice it closed a miss of 6.8 ps that a single
 # repair and route had left. It aims ROUTE_SETUP_MARGIN past zero (25 ps unless the level sets another): sign-off
 # read the slice's setup 21 ps worse than this session's extraction does (-15.7 ps against +5.6 ps at a margin
@@ -177,7 +178,7 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "route eco: setup %.1f ps, hold %.1f ps on the extracted wires" $setup $hold]
 set route_args [list -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -droute_time_limit 1200]
-if {$setup < 0 && $setup >= -100 || $setup >= 0 && $hold < $hold_trigger} {
+if {$setup < 0 && $setup >= -200 || $setup >= 0 && $hold < $hold_trigger} {
   with_hold_cells {
     hook_repair_routed $::env(ROUTE_SETUP_MARGIN) $hold_margin $route_args
   }
@@ -188,7 +189,7 @@ if {$setup < 0 && $setup >= -100 || $setup >= 0 && $hold < $hold_trigger} {
 } elseif {$hold < $hold_trigger} {
   puts "route eco: setup too far off for a setup repair"
   repair_hold_routed 0
-} elseif {$setup < -100} {
+} elseif {$setup < -200} {
   puts "route eco: setup too far off for a setup repair"
 }
 
