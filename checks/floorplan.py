@@ -9,7 +9,7 @@ LEVELS = ["agw_slice", "agw_req", "agw_top"]
 PARTITIONS = {"agw_slice": "agw_slice", "agw_req": "agw_req"}
 
 # plan figures
-UTILIZATION = {"agw_slice": 0.62, "agw_req": 0.665}
+UTILIZATION = {"agw_slice": 0.62, "agw_req": 0.64}
 UTILIZATION_TOLERANCE = 0.01
 KEEP_OUT_UM = {"agw_slice": 2.0, "agw_req": 2.0, "agw_top": 1.0}
 CHANNEL_MAX_UM = 12.0

@@ -1,7 +1,7 @@
 # The top's outline: a 2:1 bounding box of width W, whose bar holds the four slices with three channels and a
 # strip along the die edge, and whose upright square of side W/4 holds the request partition against its top
 # and the hub below it. Either the slices or the upright set W. The request partition's floorplan gives its
-# area (req_area), from which its height follows at 66.5%; the top gives its height (req_height).
+# area (req_area), from which its height follows at 64%; the top gives its height (req_height).
 set slice_def [file dirname $level_dir]/agw_slice/1_floorplan.def
 set file [open $slice_def]
 set text [read $file]
@@ -15,7 +15,7 @@ set channel 12.0
 set strip 6.0
 set hub_height 60.0
 set req_margin 1.08
-set req_utilization 0.665
+set req_utilization 0.64
 set grid 0.432
 
 proc req_height_at {width} {

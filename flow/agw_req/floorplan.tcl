@@ -29,8 +29,7 @@ foreach inst [$block getInsts] {
 }
 source flow/outline.tcl
 
-# core: the width of the upright square less its strips, and the height that gives 66.5%, which keeps the die
-# within its area goal with the install log's registers
+# core: the width of the upright square less its strips, and the height that gives 64%
 set site_width 0.054
 set row_height 0.270
 set margin $req_margin
