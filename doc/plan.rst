@@ -344,11 +344,13 @@ request partition at that commit:
      - 282.6 by 107.2 um
 
 Since commit 1c3bb71, which answers the misses that wait to leave from an
-install log, the request partition's cells and macros take 20,177 um2 at the
-floorplan. At 64% its die would be 282.6 by 114.8 um, over the area goal of
-31,500 um2, so it starts at 66.5% and is 282.6 by 110.4 um (31,206 um2). The
-log's SRAM stands at the top, 8 um below the partition's south edge and 45% of
-its width from its west edge, where the top has room. W and H are unchanged.
+install log, the request partition's cells and macros take 20,161 um2 at the
+floorplan, and at 64% its die is 282.6 by 114.8 um (32,427 um2), 2.9% over
+the area goal of 31,500 um2. At 66.5%, which met the goal, global routing
+read -284 ps after repair and the route ECO left 861 router violations and
+-173.5 ps, against -100.1 ps and none at 64%. The log's SRAM stands at the
+top, 8 um below the partition's south edge and 45% of its width from its west
+edge, where the top has room. W and H are unchanged.
 
 Commit 828f337 changed the request partition's egress, for the setup miss
 that its whole sign-off run of commit fc563fd reads from the reply stage to
