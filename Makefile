@@ -174,7 +174,7 @@ signoff_rc_SETTINGS = $(extract_SETTINGS) RC_CORNERS $(1)_BLOCK_LEFS
 14_vt_eco_INPUTS = $(stage_INPUTS) flow/vt_eco.tcl
 14_vt_eco_SETTINGS = $(stage_SETTINGS) $(1)_VT_ECO_MARGIN VT_ECO_HOLD_ROOM
 14_hold_eco_INPUTS = $(stage_INPUTS) flow/hold_eco.tcl
-14_hold_eco_SETTINGS = $(stage_SETTINGS) $(1)_HOLD_ECO_MARGIN
+14_hold_eco_SETTINGS = $(stage_SETTINGS) $(1)_HOLD_ECO_MARGIN $(1)_HOLD_ECO_REDO_PORTS
 final_INPUTS = $(stage_INPUTS) flow/final.tcl flow/macro_edge_vias.tcl
 final_SETTINGS = $(stage_SETTINGS) VT_ECO_LEVELS HOLD_ECO_LEVELS
 gds_INPUTS = flow/gds.py tools/flow.mk
@@ -200,7 +200,7 @@ level_env = LEVEL=$* LEVEL_DIR=$(BUILD)/$* STAGE_IN=$< TOP_LAYER=$($*_TOP_LAYER)
   ROUTE_INPUT_HOLD_PORTS="$($*_ROUTE_INPUT_HOLD_PORTS)" ROUTE_INPUT_HOLD_UNCERTAINTY=$(or $($*_ROUTE_INPUT_HOLD_UNCERTAINTY),0) \
   ROUTE_SLEW_REPAIR=$(or $($*_ROUTE_SLEW_REPAIR),0) \
   CTS_MACRO_COPIES=$(or $($*_CTS_MACRO_COPIES),0) \
-  HOLD_ECO_MARGIN=$($*_HOLD_ECO_MARGIN) \
+  HOLD_ECO_MARGIN=$($*_HOLD_ECO_MARGIN) HOLD_ECO_REDO_PORTS="$($*_HOLD_ECO_REDO_PORTS)" \
   STAGE_SPEF=$(BUILD)/$*/$(stage_spef) \
   BLOCK_LEFS="$($*_BLOCK_LEFS)" BLOCK_LIBS="$($*_BLOCK_LIBS)"
 stage_spef = 13_route_eco.spef
@@ -277,6 +277,7 @@ $(BUILD)/%/14_vt_eco.odb: $(BUILD)/%/13_route_eco.odb $(BUILD)/%/13_route_eco.sp
 # since flat timing read hold inside slices 2 and 3 at -4.2 ps at FF where the slice alone passed by 0.1 ps.
 HOLD_ECO_LEVELS = agw_top agw_slice
 agw_top_HOLD_ECO_MARGIN = 10
+agw_top_HOLD_ECO_REDO_PORTS = learn_*
 agw_slice_HOLD_ECO_MARGIN = 10
 
 $(BUILD)/%/14_hold_eco.odb: $(BUILD)/%/13_route_eco.odb $(BUILD)/%/13_route_eco.spef $(BUILD)/%/14_hold_eco.sha

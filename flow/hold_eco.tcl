@@ -29,6 +29,33 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental -allow_congestion
+
+# The hold cells that earlier stages put behind HOLD_ECO_REDO_PORTS come out, and the repair below puts back
+# what these parasitics ask for. At the top of commit 7384132 the repair after the tree, on estimated wires,
+# left three delay cells on each learn_data input (250 ps at SS), and sign-off read setup at -82.6 ps there.
+set removed {}
+if {[info exists ::env(HOLD_ECO_REDO_PORTS)] && $::env(HOLD_ECO_REDO_PORTS) ne ""} {
+  foreach cell [get_fanout -from [get_ports $::env(HOLD_ECO_REDO_PORTS)] -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || ![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    lappend removed [get_full_name $cell]
+  }
+}
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+lappend lines [format "hold eco: %d hold cells behind %s taken out" [llength $removed] \
+  [expr {[info exists ::env(HOLD_ECO_REDO_PORTS)] ? $::env(HOLD_ECO_REDO_PORTS) : "no port"}]]
+puts [lindex $lines end]
+
 unset_case_analysis [get_ports scan_en]
 repair_hold -hold_margin $margin
 set_case_analysis 0 [get_ports scan_en]
