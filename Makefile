@@ -79,7 +79,6 @@ agw_top_ROUTE_HOLD_TRIGGER = 8
 # port budgets' reference register, so flat timing read these inputs up to 27 ps worse than the partition alone
 # (trap_tdata[405] at FF: +26.5 ps alone, -0.8 ps flat). Their hold uncertainty there is the constraints' 10 ps
 # and those 30.
-agw_req_ROUTE_SLEW_REPAIR = 1
 agw_req_ROUTE_INPUT_HOLD_PORTS = trap_*
 agw_req_ROUTE_INPUT_HOLD_UNCERTAINTY = 40
 
@@ -166,7 +165,7 @@ stage_SETTINGS = $(kit_SETTINGS) LAYOUT_DONT_USE HOLD_CELLS $(1)_TOP_LAYER
 12_detail_route_SETTINGS = $(stage_SETTINGS)
 13_route_eco_INPUTS = $(stage_INPUTS) flow/route_eco.tcl
 13_route_eco_SETTINGS = $(stage_SETTINGS) $(1)_ROUTE_SETUP_MARGIN $(1)_ROUTE_HOLD_MARGIN $(1)_ROUTE_HOLD_TRIGGER \
-  $(1)_ROUTE_INPUT_HOLD_PORTS $(1)_ROUTE_INPUT_HOLD_UNCERTAINTY $(1)_ROUTE_SLEW_REPAIR
+  $(1)_ROUTE_INPUT_HOLD_PORTS $(1)_ROUTE_INPUT_HOLD_UNCERTAINTY
 extract_INPUTS = flow/extract.tcl tools/flow.mk
 extract_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS
 signoff_rc_INPUTS = $(extract_INPUTS)
@@ -198,7 +197,6 @@ level_env = LEVEL=$* LEVEL_DIR=$(BUILD)/$* STAGE_IN=$< TOP_LAYER=$($*_TOP_LAYER)
   ROUTE_SETUP_MARGIN=$(or $($*_ROUTE_SETUP_MARGIN),25) VT_ECO_MARGIN=$($*_VT_ECO_MARGIN) \
   ROUTE_HOLD_MARGIN=$(or $($*_ROUTE_HOLD_MARGIN),5) ROUTE_HOLD_TRIGGER=$(or $($*_ROUTE_HOLD_TRIGGER),0) \
   ROUTE_INPUT_HOLD_PORTS="$($*_ROUTE_INPUT_HOLD_PORTS)" ROUTE_INPUT_HOLD_UNCERTAINTY=$(or $($*_ROUTE_INPUT_HOLD_UNCERTAINTY),0) \
-  ROUTE_SLEW_REPAIR=$(or $($*_ROUTE_SLEW_REPAIR),0) \
   CTS_MACRO_COPIES=$(or $($*_CTS_MACRO_COPIES),0) \
   HOLD_ECO_MARGIN=$($*_HOLD_ECO_MARGIN) HOLD_ECO_REDO_PORTS="$($*_HOLD_ECO_REDO_PORTS)" \
   STAGE_SPEF=$(BUILD)/$*/$(stage_spef) \

@@ -119,7 +119,7 @@ file delete -force $reports/route_eco_timing_drc.rpt
 # scan_free, the scan enable is left free for the repair, so that its paths to the scan flops' SE pins, which
 # only shift mode times, are repaired too; that round repairs hold alone, since a slew repair on the request
 # partition's routed layout (172 buffers) left the router with 653 violations over the PRQ's macros.
-proc repair_hold_routed {scan_free {hold 1}} {
+proc repair_hold_routed {scan_free} {
   global block reports
   set before [cell_states]
   global_route -start_incremental -allow_congestion
@@ -128,9 +128,7 @@ proc repair_hold_routed {scan_free {hold 1}} {
     repair_design -slew_margin 15 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
   }
-  if {$hold} {
-    repair_hold -hold_margin $::hold_margin
-  }
+  repair_hold -hold_margin $::hold_margin
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
   check_placement -verbose
@@ -209,17 +207,6 @@ if {$shift_hold < $hold_trigger} {
   unset_case_analysis [get_ports scan_en]
   puts [format "route eco: hold %.1f ps with the scan enable free, after its repair" [sta::worst_slack -min]]
   set_case_analysis 0 [get_ports scan_en]
-}
-
-# Slew: the routed-timing repair leaves slew alone, and on the request partition of commit 1969ac5 four scan
-# enable pins of the deferred reply queue came to 386 ps against 320 ps in sign-off, whose parasitics read
-# slews higher than this session's. Where the level asks for it, one round of design repair with its margin of
-# 15% runs on the routed layout.
-if {$::env(ROUTE_SLEW_REPAIR)} {
-  puts "route eco: [sta::max_slew_violation_count] pins over their slew limit"
-  repair_hold_routed 0 0
-  extract_parasitics -for_timing
-  puts "route eco: [sta::max_slew_violation_count] pins over their slew limit after its repair"
 }
 
 if {[file exists $reports/route_eco_timing_drc.rpt]} {
