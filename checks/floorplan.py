@@ -394,7 +394,7 @@ def level_rules(level):
     if level == "agw_req":
         return [(["trap_*", "reply_*", "scan_in*", "scan_out*"], "left"),
                 (["flood_*"], "right"),
-                (["lkp_*", "cfg_*", "rsp_*", "rst_n", "scan_en", "clk"], "bottom")]
+                (["lkp_*", "cfg_*", "rsp_*", "log_*", "rst_n", "scan_en", "clk"], "bottom")]
     return [(["trap_*", "reply_*"], "left"),
             (["learn_*", "clk", "rst_n", "scan_en"], "bottom"),
             (["flood_*"], "notch")]
