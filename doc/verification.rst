@@ -651,9 +651,17 @@ added.
 Coverage
 ~~~~~~~~
 
-Sign-off measures coverage over all eleven runs together (``--only
-coverage``), at each level with that level's RTL. The bar is 90% of lines and
-of branches.
+Sign-off runs twelve of these runs at each level, the list in the level's
+design file: ``workload``, ``latency``, ``reset``, ``backpressure``, ``rate``,
+``config``, ``prq``, ``malformed``, ``ordering`` and ``random +seed=1``
+everywhere, then ``random +seed=2`` and ``+seed=3`` at the slice and the top,
+and ``waiting`` and ``waiting_random +seed=1`` at the request partition, whose
+install log the random runs barely reach. With the random runs there, its
+mutation check of the layout of commit c2683cc caught 25 of 30 drawn mutants,
+against the bar of 85%, four of the five survivors in the watch unit.
+
+Sign-off measures coverage over those runs together (``--only coverage``), at
+each level with that level's RTL. The bar is 90% of lines and of branches.
 
 .. list-table::
    :header-rows: 1
