@@ -541,6 +541,66 @@ reaches global and detailed routing.
      -
      - 579
      - -
+   * - install log SRAM inside the request partition, 70% (scratch, stopped)
+     - c356d84 (trial)
+     - agw_req
+     - global route, repaired
+     - -604.8
+     - -160,405
+     - -49.0
+     - 21,232 tracks
+     - -
+     - -
+   * - install log SRAM at the top, request partition at 66.5% (scratch, stopped)
+     - 1969ac5 (trial)
+     - agw_req
+     - route ECO, extracted wires
+     - -173.5
+     -
+     - -21.8
+     - 1,496 tracks
+     - 861
+     - -
+   * - request partition at 64%
+     - c2683cc
+     - agw_req
+     - final, the flow's extraction
+     - +26.3
+     - 0
+     - +6.9
+     - 140 tracks
+     - 0
+     - 23,824
+   * - as above, a slew round after the route ECO (taken back)
+     - 3aef820
+     - agw_req
+     - final, the flow's extraction
+     - +7.7
+     - 0
+     - +1.5
+     -
+     - 0
+     - -
+   * - slice with its hold ECO and then its VT ECO
+     - c2683cc
+     - agw_slice
+     - final, the flow's extraction
+     - -2.0
+     - -2.0
+     - +6.0
+     -
+     - 0
+     - 38,335
+   * - top on the views of the partitions of commit c2683cc, learn port hold cells repaired again
+     - c2683cc
+     - agw_top
+     - final, the flow's extraction
+     - -37.0
+     - -1,485
+     - +2.5
+     - 11 tracks
+     - 579
+     - -
 
 Records
 -------
@@ -587,3 +647,6 @@ Records
 - ``req_pin_edges.rst``: the request partition's header macros facing east
   and its flood pins on M6, views written on sign-off's kind of parasitics,
   and a sign-off ECO that was not taken.
+- ``install_log.rst``: the request rate with installs of the keys of waiting
+  misses, the install log, its SRAM moved to the top, and the request
+  partition's utilization against its area goal.
