@@ -84,8 +84,8 @@
       "+test=malformed",
       "+test=ordering",
       "+test=random +seed=1",
-      "+test=waiting",
-      "+test=waiting_random +seed=1"
+      "+test=random +seed=2",
+      "+test=waiting"
     ],
     "instance": "dut.u_req"
   },

@@ -305,8 +305,8 @@ Runs
      - everything above
      - all
    * - ``+test=waiting``
-     - after a reset, for ARP and NS each: a miss A whose flood waits in the flood stream's output register (``flood_tready`` low from cycle 0) with a miss B of key K on another slot behind it, and a learn record of K taken in cycle 60; the same with a hit ahead of B behind a stopped reply stream; the same as the first with a configuration write of K right behind B in place of the learn record; the same as the first with A and B on one slot. Then, with a second miss A2 between A and B, a learn record of K taken in cycle 60 and a learn record that deletes K in cycle 100, alone, followed by 70 learn records that install A2's key, or followed by one that installs another key with K's signature. The stopped stream opens in cycle 260 (520 with the 70 installs), followed by 300 idle cycles.
-     - two floods (one flood and the hit's reply behind the reply stream, three with A2), exactly one deferred reply for B with bit 61 set, B's sideband and the installed MAC, ``deferred_replies`` 1, ``prq_evicted`` and ``deferred_dropped`` 0, also when K was deleted again. On one slot, B never enters it, so a learn record of A's key then answers A and ``prq_evicted`` stays 0. After the 70 installs the one deferred reply is A2's, with the last MAC, and after the install of the other key there is none. In these two cases B looked K up again and entered its slot, so a new learn record of K then gives B exactly one deferred reply with the new MAC. One line a case.
+     - after a reset, for ARP and NS each: a miss A whose flood waits in the flood stream's output register (``flood_tready`` low from cycle 0) with a miss B of key K on another slot behind it, and a learn record of K taken in cycle 60; the same with a hit ahead of B behind a stopped reply stream; the same as the first with a configuration write of K right behind B in place of the learn record; the same as the first with A and B on one slot. Then, with a second miss A2 between A and B, a learn record of K taken in cycle 60 and a learn record that deletes K in cycle 100, alone, followed by 70 learn records that install A2's key, or followed by one that installs another key with K's signature, and the last two without the delete. The stopped stream opens in cycle 260 (520 with the 70 installs), followed by 300 idle cycles. Three cases then fill all 64 tags with misses of keys on distinct PRQ slots, 66 requests back to back of either family behind a stopped flood stream, and install the key of every request taken while it waits, then delete every key again, or install the keys of the even or the odd requests only, each followed by a key with the same signature. No more than 64 installs flag waiting requests in a case, so no log entry is overwritten.
+     - two floods (one flood and the hit's reply behind the reply stream, three with A2), exactly one deferred reply for B with bit 61 set, B's sideband and the installed MAC, ``deferred_replies`` 1, ``prq_evicted`` and ``deferred_dropped`` 0, also when K was deleted again. On one slot, B never enters it, so a learn record of A's key then answers A and ``prq_evicted`` stays 0. After the 70 installs the one deferred reply is A2's, with the last MAC, and after the install of the other key there is none. In these two cases B looked K up again and entered its slot, so a new learn record of K then gives B exactly one deferred reply with the new MAC. Without the delete, B's second lookup finds K, so B gets exactly one deferred reply with K's MAC (A2 one with the last MAC after the 70 installs) and the new learn record of K gives none. In the tag cases, exactly one deferred reply with the installed MAC for every request whose key was installed and none for the others, all 66 floods, ``deferred_dropped`` and ``prq_evicted`` 0. One line a case.
      - R3, Backpressure
    * - ``+test=waiting_random +seed=1``, ``+seed=17``, ``+seed=22``
      - 1,500 trap operations (misses, repeated misses of waiting keys, hits, configuration writes and deletes, counter reads, address checks) and learn records offered one at a time, installing and deleting the keys of misses whose floods have not left, with random and long stalls on both output streams and the hold of ``flood_tready`` after a flood's first beat drawn from the seed. A learn record goes to a key none of whose requests was taken in the last 100 cycles, keys of learn records and of configuration writes lie in different buckets and halves of the PRQ, and no request of a learned key or miss on its slot follows for 150 cycles.
@@ -328,9 +328,9 @@ stalls take about 47,000 at its present rate. ``malformed`` runs for about
 and ``ordering`` for about 12,000 and each random run for 19,000 to 23,000.
 The four-state simulator takes 2.3 s for ``backpressure`` and 1.8 s for
 ``rate``, and the twelve runs took 13 s together. ``waiting`` runs for about
-14,000 cycles and ``waiting_random`` for 13,000 to 14,000, each in about 1 s
-in the four-state simulator with four threads and in 0.4 to 0.5 s in
-Verilator. ``rate_installs`` runs for about 8,400 cycles on the current RTL
+23,000 cycles, in 3 to 4 s in the four-state simulator with two threads and
+in 4.4 s in Verilator, and ``waiting_random`` for 13,000 to 14,000, in about 1 s with four threads and
+in 0.4 to 0.5 s in Verilator. ``rate_installs`` runs for about 8,400 cycles on the current RTL
 and 30,000 on the RTL before the install log, in under 2 s in the four-state
 simulator with two threads and in 1.0 to 1.5 s in Verilator.
 
@@ -431,7 +431,7 @@ Results on the current RTL
    * - ``test=waiting``
      - pass
      - pass
-     - one deferred reply with the installed MAC in the first ten cases, also where K was deleted again, ``deferred_replies`` 1, ``prq_evicted`` 0. After the 70 installs, one reply for A2 with the last MAC, and after the install of the other key, none. In both, the new learn record of K then answered B from its slot.
+     - one deferred reply with the installed MAC in the first ten cases, also where K was deleted again, ``deferred_replies`` 1, ``prq_evicted`` 0. After the 70 installs, one reply for A2 with the last MAC, and after the install of the other key, none. In both, the new learn record of K then answered B from its slot. Without the delete, one reply for B with K's MAC in both (and A2's after the 70 installs). In the tag cases, 65 requests were taken behind the stopped flood stream and 65, 33 and 32 deferred replies came, one for each installed key.
    * - ``test=waiting_random +seed=1``
      - pass
      - pass
@@ -648,17 +648,33 @@ reply at cycle 937 matches no waiting request whose key was installed`` with
 ``test=rate_installs`` until the run's own check of ``deferred_dropped`` was
 added.
 
+The cases of ``test=waiting`` without the delete were seen to fail on the
+current RTL with a testbench copy that still deletes K in cycle 100, which
+gives B the outputs of a design that never looks K up again: no deferred
+reply as it leaves, and one from its slot after the new learn record of K.
+Each of the four cases failed, for example ``deferred replies for B 0 and for
+A2 1, expected 1 and 1`` and ``after the key was learned again: 1 deferred
+replies, expected 0``. With the install of request 27 withheld in the same
+copy, each tag case failed with ``request 27: 0 deferred replies, expected
+1``, which is what a request in a tag whose flag is lost or whose second
+lookup is forced or suppressed gives. The tag that each request takes is not
+checked by the testbench. A probe of ``lkp_tag`` on the current RTL showed
+requests 1 to 64 in tags 1 to 63 and 0, so that every tag holds an installed
+waiting request in the delete case and in one of the two signature cases.
+
 Coverage
 ~~~~~~~~
 
 Sign-off runs twelve of these runs at each level, the list in the level's
 design file: ``workload``, ``latency``, ``reset``, ``backpressure``, ``rate``,
-``config``, ``prq``, ``malformed``, ``ordering`` and ``random +seed=1``
-everywhere, then ``random +seed=2`` and ``+seed=3`` at the slice and the top,
-and ``waiting`` and ``waiting_random +seed=1`` at the request partition, whose
-install log the random runs barely reach. With the random runs there, its
-mutation check of the layout of commit c2683cc caught 25 of 30 drawn mutants,
-against the bar of 85%, four of the five survivors in the watch unit.
+``config``, ``prq``, ``malformed``, ``ordering``, ``random +seed=1`` and
+``random +seed=2`` everywhere, then ``random +seed=3`` at the slice and the
+top, and ``waiting`` at the request partition, whose install log the random
+runs barely reach. With random seeds 2 and 3 there, and again with
+``waiting`` and ``waiting_random +seed=1`` in their place, its mutation check
+of the layout of commit c2683cc caught 25 of 30 drawn mutants, against the bar
+of 85%. Four of the five survivors lay in the watch unit, and the cases that
+``waiting`` has had since aim at them.
 
 Sign-off measures coverage over those runs together (``--only coverage``), at
 each level with that level's RTL. The bar is 90% of lines and of branches.

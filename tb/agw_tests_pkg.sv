@@ -1979,7 +1979,9 @@ package agw_tests_pkg;
     // learn record that installs the key and a second one that deletes it behind two misses. Kinds 5 and
     // 6 add 70 installs of the key of the second miss ahead, or an install of another key with the same
     // signature, after the delete, so that the request looks its key up again, misses, and enters its
-    // slot. In kind 5 the second miss ahead then gets the one deferred reply, with the last MAC.
+    // slot. In kind 5 the second miss ahead then gets the one deferred reply, with the last MAC. Kinds 7
+    // and 8 are kinds 5 and 6 without the delete, so the second lookup finds the key and answers the
+    // request, which then never enters its slot.
     task waiting_case(string name, int kind, bit family);
       key_t ahead_key;
       key_t second_key;
@@ -2006,6 +2008,10 @@ package agw_tests_pkg;
       longint delete_at;
       int open_at;
       int expected_deferred;
+      int own_deferred;
+      int second_deferred;
+      int own_seen;
+      int second_seen;
       longint queued;
       longint evicted;
       longint dropped;
@@ -2031,10 +2037,12 @@ package agw_tests_pkg;
         while (key_slot(second_key) == slot || second_key == ahead_key)
           second_key = fresh_key(family);
       twin_key = key;
-      if (kind == 6)
+      if (kind == 6 || kind == 8)
         twin_key = signature_twin(key);
-      open_at = kind == 5 ? 520 : 260;
-      expected_deferred = kind == 6 ? 0 : 1;
+      open_at = kind == 5 || kind == 7 ? 520 : 260;
+      own_deferred = kind == 5 || kind == 6 ? 0 : 1;
+      second_deferred = kind == 5 || kind == 7 ? 1 : 0;
+      expected_deferred = own_deferred + second_deferred;
       second_mac = '0;
       if (kind == 1) begin
         learn_key(ahead_key);
@@ -2077,20 +2085,23 @@ package agw_tests_pkg;
         learn_at = cycle - case_start;
       end
 
-      // the key is gone again while the request still waits two places behind the stopped flood. The 70
-      // installs of kind 5 take up to 290 cycles to execute, one every four, so its stream opens later.
+      // the key is gone again while the request still waits two places behind the stopped flood, except
+      // in kinds 7 and 8. The 70 installs of kinds 5 and 7 take up to 290 cycles to execute, one every
+      // four, so their stream opens later.
       if (kind >= 4) begin
         until_case_cycle(100);
-        send_learn(learn_delete(key));
-        while (sb.seen.learn_accepted == learns_before + 1 && cycle < case_start + 250)
-          tick();
-        delete_at = cycle - case_start;
-        if (kind == 5)
+        if (kind <= 6) begin
+          send_learn(learn_delete(key));
+          while (sb.seen.learn_accepted == learns_before + 1 && cycle < case_start + 250)
+            tick();
+          delete_at = cycle - case_start;
+        end
+        if (kind == 5 || kind == 7)
           for (int i = 0; i < 70; i++) begin
             second_mac = random_mac();
             send_learn(learn_install(second_key, 0, second_mac, 16'h0104, 8'h07));
           end
-        if (kind == 6)
+        if (kind == 6 || kind == 8)
           learn_key(twin_key);
       end
       until_case_cycle(open_at);
@@ -2101,12 +2112,12 @@ package agw_tests_pkg;
       flood_block = 0;
       tick(300);
 
-      // floods and deferred replies, B's with the installed MAC or A2's with the last MAC in kind 5
-      want_user = kind == 5 ? second_user : user;
-      want_mac = kind == 5 ? second_mac : mac;
+      // floods and deferred replies, B's with the installed MAC and A2's with the last MAC
       floods = sb.floods_seen - floods_before;
       replies = sb.replies_seen - replies_before;
       deferred = sb.deferred_beats.size() - deferred_before;
+      own_seen = 0;
+      second_seen = 0;
       if (floods != (kind == 1 ? 1 : kind >= 4 ? 3 : 2))
         problems = {problems, $sformatf(" %0d floods, expected %0d;", floods, kind == 1 ? 1 : kind >= 4 ? 3 : 2)};
       if (kind == 1 && replies != 1)
@@ -2114,8 +2125,16 @@ package agw_tests_pkg;
       if (deferred != expected_deferred)
         problems = {problems, $sformatf(" %0d deferred replies, expected %0d;", deferred, expected_deferred)};
       for (int i = deferred_before; i < sb.deferred_beats.size(); i++) begin
+        bit for_second;
         reply = '0;
         reply[511:0] = sb.deferred_beats[i];
+        for_second = second_deferred > 0 && sb.deferred_users[i][49:0] === second_user[49:0];
+        want_user = for_second ? second_user : user;
+        want_mac = for_second ? second_mac : mac;
+        if (for_second)
+          second_seen++;
+        else
+          own_seen++;
         mac_text = $sformatf("%h", 48'(get_field(reply, 6, 6)));
         if (sb.deferred_users[i][49:0] !== want_user[49:0] || sb.deferred_users[i][61] !== 1'b1)
           problems = {problems, $sformatf(" deferred reply tuser %h, not the request's sideband with bit 61;",
@@ -2123,6 +2142,10 @@ package agw_tests_pkg;
         if (get_field(reply, 6, 6) != 128'(want_mac))
           problems = {problems, $sformatf(" deferred reply MAC %s, expected %h;", mac_text, want_mac)};
       end
+      if (own_seen != own_deferred || second_seen != second_deferred)
+        problems = {problems, $sformatf(" deferred replies for B %0d and for A2 %0d, expected %0d and %0d;",
+                                        own_seen, second_seen, own_deferred, second_deferred)};
+      want_mac = own_deferred == 0 && second_deferred > 0 ? second_mac : mac;
       read_counter(C_DEFERRED, queued);
       read_counter(C_PRQ_EVICTED, evicted);
       read_counter(C_DEFERRED_DROPPED, dropped);
@@ -2144,7 +2167,8 @@ package agw_tests_pkg;
                                           sb.deferred_beats.size() - replies_earlier, evicted)};
       end
 
-      // the request that looked its key up again waits in its slot, so a new install of the key answers it
+      // A request whose second lookup missed waits in its slot, so a new install of the key answers it.
+      // One that the lookup answered never entered, and the install finds the slot empty.
       if (kind >= 5) begin
         int replies_earlier;
         bit [47:0] later_mac;
@@ -2154,9 +2178,9 @@ package agw_tests_pkg;
         drain();
         settle_learns();
         tick(100);
-        if (sb.deferred_beats.size() - replies_earlier != 1)
-          problems = {problems, $sformatf(" after the key was learned again: %0d deferred replies, expected 1;",
-                                          sb.deferred_beats.size() - replies_earlier)};
+        if (sb.deferred_beats.size() - replies_earlier != 1 - own_deferred)
+          problems = {problems, $sformatf(" after the key was learned again: %0d deferred replies, expected %0d;",
+                                          sb.deferred_beats.size() - replies_earlier, 1 - own_deferred)};
         for (int i = replies_earlier; i < sb.deferred_beats.size(); i++) begin
           reply = '0;
           reply[511:0] = sb.deferred_beats[i];
@@ -2168,17 +2192,148 @@ package agw_tests_pkg;
       sync();
 
       updates = "";
-      if (kind >= 4)
+      if (kind >= 4 && kind <= 6)
         updates = $sformatf(", delete taken in cycle %0d", delete_at);
-      if (kind == 5)
+      if (kind == 5 || kind == 7)
         updates = {updates, ", 70 installs of the key ahead"};
-      if (kind == 6)
+      if (kind == 6 || kind == 8)
         updates = {updates, ", an install of a key with the same signature"};
       $display("waiting: %s: %s%s, %0d floods, %0d immediate replies, %0d deferred replies (MAC %s, installed %h), deferred_replies %0d, prq_evicted %0d: %s",
                name, kind == 2 ? "configuration write in cycles 4 and 5" : $sformatf("learn record taken in cycle %0d", learn_at),
                updates, floods, replies, deferred, mac_text, want_mac, queued, evicted, problems == "" ? "pass" : "FAIL");
       if (problems != "")
         fail($sformatf("waiting %s:%s (Pending-resolve queue: a request that waits to leave while its key is installed)",
+                       name, problems));
+    endtask
+
+    // Misses behind a stopped flood stream fill all 64 tags, and the key of every request taken is
+    // installed while it waits. Group -1 deletes every key again afterwards, so each request is answered
+    // from the install log alone. Groups 0 and 1 install only the keys of every second request, each
+    // followed by a key with the same signature, so that each of them looks its key up again and finds
+    // it. At most 64 installs flag waiting requests, so no log entry is overwritten. Keys use distinct
+    // PRQ slots, which keeps the misses that enter the PRQ apart.
+    task waiting_tags_case(string name, int group);
+      key_t keys[$];
+      bit [63:0] users[$];
+      bit [47:0] macs[$];
+      bit installed[$];
+      int owner[bit [49:0]];
+      int counts[$];
+      bit used_slot[int];
+      key_t key;
+      key_t twin;
+      bit family;
+      int first;
+      int taken;
+      int installs;
+      int floods_before;
+      int deferred_before;
+      int floods;
+      int answered;
+      longint queued;
+      longint dropped;
+      longint evicted;
+      packet_t reply;
+      string problems;
+
+      problems = "";
+      clear_stalls();
+      clear_patterns();
+      apply_reset(4);
+      wait_until_ready();
+      drain();
+      floods_before = sb.floods_seen;
+      deferred_before = sb.deferred_beats.size();
+
+      // two more requests than tags, back to back
+      flood_block = 1;
+      case_start = cycle + 1;
+      first = next_packet;
+      for (int i = 0; i < TAGS + 2; i++) begin
+        family = rng.chance(50);
+        key = fresh_key(family);
+        while (used_slot.exists(key_slot(key)))
+          key = fresh_key(family);
+        used_slot[key_slot(key)] = 1;
+        keys.push_back(key);
+        users.push_back(sideband_for(key));
+        macs.push_back('0);
+        installed.push_back(0);
+        counts.push_back(0);
+        owner[users[i][49:0]] = i;
+        void'(send(request_for(key, 0), users[i]));
+      end
+      until_case_cycle(200);
+      taken = last_taken_packet - first + 1;
+      if (taken < TAGS)
+        problems = {problems, $sformatf(" only %0d requests taken behind the stopped flood stream;", taken)};
+
+      // installs of the taken requests only, since a later one would hit
+      installs = 0;
+      for (int i = 0; i < taken; i++) begin
+        if (group >= 0 && i % 2 != group)
+          continue;
+        macs[i] = random_mac();
+        installed[i] = 1;
+        send_learn(learn_install(keys[i], 0, macs[i], 16'h0105, 8'h08));
+        installs++;
+        if (group >= 0) begin
+          twin = signature_twin(keys[i]);
+          learn_key(twin);
+          installs++;
+        end
+      end
+      if (group < 0)
+        for (int i = 0; i < taken; i++)
+          send_learn(learn_delete(keys[i]));
+
+      // up to 65 records wait inside after the last is taken, one executed every four cycles
+      while ((learn_queue.size() > 0 || learn_busy) && cycle < case_start + 2000)
+        tick();
+      tick(300);
+      if (sb.floods_seen != floods_before)
+        problems = {problems, $sformatf(" %0d floods left while the flood stream was stopped;",
+                                        sb.floods_seen - floods_before)};
+      flood_block = 0;
+      drain();
+      tick(100);
+
+      floods = sb.floods_seen - floods_before;
+      if (floods != TAGS + 2)
+        problems = {problems, $sformatf(" %0d floods, expected %0d;", floods, TAGS + 2)};
+      for (int i = deferred_before; i < sb.deferred_beats.size(); i++) begin
+        int k;
+        reply = '0;
+        reply[511:0] = sb.deferred_beats[i];
+        if (!owner.exists(sb.deferred_users[i][49:0])) begin
+          problems = {problems, $sformatf(" deferred reply with tuser %h, no request's sideband;", sb.deferred_users[i])};
+          continue;
+        end
+        k = owner[sb.deferred_users[i][49:0]];
+        counts[k]++;
+        if (!installed[k] || get_field(reply, 6, 6) != 128'(macs[k]))
+          problems = {problems, $sformatf(" request %0d: deferred reply MAC %h, expected %s;", k,
+                                          48'(get_field(reply, 6, 6)),
+                                          installed[k] ? $sformatf("%h", macs[k]) : "no reply")};
+      end
+      answered = 0;
+      foreach (counts[i]) begin
+        if (counts[i] != int'(installed[i]))
+          problems = {problems, $sformatf(" request %0d: %0d deferred replies, expected %0d;", i, counts[i],
+                                          installed[i])};
+        answered += counts[i];
+      end
+      read_counter(C_DEFERRED, queued);
+      read_counter(C_DEFERRED_DROPPED, dropped);
+      read_counter(C_PRQ_EVICTED, evicted);
+      if (dropped != 0 || evicted != 0)
+        problems = {problems, $sformatf(" deferred_dropped %0d, prq_evicted %0d, expected 0 and 0;", dropped, evicted)};
+      sync();
+
+      $display("waiting: %s: %0d requests taken behind the stopped flood stream, %0d installs, %0d floods, %0d deferred replies, deferred_replies %0d: %s",
+               name, taken, installs, floods, answered, queued, problems == "" ? "pass" : "FAIL");
+      if (problems != "")
+        fail($sformatf("waiting %s:%s (Pending-resolve queue: a request in every tag that waits to leave while its key is installed)",
                        name, problems));
     endtask
 
@@ -2191,14 +2346,19 @@ package agw_tests_pkg;
         3: return "shared_slot_learn";
         4: return "flood_stall_learn_delete";
         5: return "flood_stall_delete_installs";
-        default: return "flood_stall_delete_signature";
+        6: return "flood_stall_delete_signature";
+        7: return "flood_stall_installs";
+        default: return "flood_stall_signature";
       endcase
     endfunction
 
     task run_waiting();
-      for (int kind = 0; kind < 7; kind++)
+      for (int kind = 0; kind < 9; kind++)
         for (int family = 0; family < 2; family++)
           waiting_case({waiting_kind(kind), family ? "_ns" : "_arp"}, kind, family);
+      waiting_tags_case("every_tag_delete", -1);
+      waiting_tags_case("every_tag_signature_even", 0);
+      waiting_tags_case("every_tag_signature_odd", 1);
     endtask
 
     // installs of keys whose misses wait to leave, under random stalls of both output streams. Learn
