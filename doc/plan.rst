@@ -423,7 +423,8 @@ the flood stage.
 
 .. figure:: images/agw_req_routed.png
 
-   The request partition after routing (the layout of commit fde69a5).
+   The request partition after routing (the layout of commit c2683cc, drawn
+   by flow/image.tcl).
 
 Top
 ~~~
@@ -449,7 +450,8 @@ bottom end of that channel.
 .. figure:: images/agw_top_routed.png
 
    The top after routing, with the stations' fences in the band above the
-   slices (the layout of commit 5538232).
+   slices and the install log's SRAM below the request partition (the layout
+   of commit c2683cc, drawn by flow/image.tcl).
 
 Layers
 ~~~~~~

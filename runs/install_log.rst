@@ -104,3 +104,45 @@ missed in signoff/pending.
 Before this round the route ECO's routed-timing repair ran only for setup
 misses down to -100 ps. On the layout at 66.5% it took -116.9 ps to -19.7 ps
 with no router violation left, so the bound is now -200 ps.
+
+Sign-off
+--------
+
+The request partition's whole run first failed its mutation check: 25 of 30
+drawn mutants caught, against the bar of 85%, both with random seeds 2 and 3
+in its bench list and with ``waiting`` and ``waiting_random +seed=1`` in
+their place. Four survivors lay in the watch unit and were observable only
+where a request's key stays installed: a log entry taken again, a second
+install of another key with the same signature, and a flag or mark confined
+to one tag. The run ``waiting`` now has those cases, with a waiting request
+in every one of the 64 tags, and the partition's whole run of commit fa013c3
+passes the mutation check and ends SIGNOFF OPEN on its two listed items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run
+     - Setup at SS
+     - Hold at FF
+     - Open items
+   * - slice
+     - SIGNOFF PASS (commit c2683cc)
+     - +3.5 ps
+     - +10.1 ps
+     - none
+   * - request partition
+     - SIGNOFF OPEN (commit fa013c3)
+     - +23.2 ps
+     - +4.4 ps
+     - die area 32,426 um2 against 31,500; four scan enable pins at 0.386 ns against 0.32 ns
+   * - top
+     - not completed
+     - -62.4 ps (95 endpoints), single checks
+     - passes, single checks
+     - see below
+
+The top's whole run was stopped twice by the machine's memory limit (47 GB)
+while the request partition's whole run ran beside it, the second time after
+its first twenty minutes. Its slack, electrical, clock and drop checks were
+run on their own instead (``--only``), on the same layout.
