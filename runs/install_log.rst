@@ -144,5 +144,10 @@ passes the mutation check and ends SIGNOFF OPEN on its two listed items.
 
 The top's whole run was stopped twice by the machine's memory limit (47 GB)
 while the request partition's whole run ran beside it, the second time after
-its first twenty minutes. Its slack, electrical, clock and drop checks were
-run on their own instead (``--only``), on the same layout.
+its first twenty minutes, and a full disk stopped a run of its single checks.
+Its slack, electrical, clock and drop checks were then run on their own
+(``--only``), on the same layout: setup -62.4 ps at SS on 95 endpoints, the
+reset's path to slice 3 the worst; hold, the electrical checks and the clock
+checks pass, port skew included; static drop 11.86% on VDD and 12.09% on VSS
+against 1.7% (12.91% and 13.64% before), with M8 at half pitch over the
+request partition.
